@@ -37,6 +37,16 @@ package kale_pkg;
   // access slots and time-out
   localparam int ACCESS_TIMEOUT = 1024;
 
+  // admission loop arithmetic
+  localparam int LEVEL_W = 16;
+  localparam int ROOM_W = 17;
+
+  // ledger fields of a debug read
+  localparam logic [1:0] FIELD_CHARGED = 2'd0;
+  localparam logic [1:0] FIELD_DRAWN = 2'd1;
+  localparam logic [1:0] FIELD_RETURNED = 2'd2;
+  localparam logic [1:0] FIELD_REPAID = 2'd3;
+
   // reset values
   localparam logic [FREE_W-1:0] POOL_SIZE_RESET = 20'h40000;
   localparam logic [3*CLASSES-1:0] ALPHA_RESET = 24'h249249;
@@ -48,6 +58,36 @@ package kale_pkg;
   localparam logic [2:0] RATE_SHIFT_RESET = 3'd3;
   localparam logic [5:0] FANIN_THRESHOLD_RESET = 6'd63;
   localparam logic [COUNT_W-1:0] RATE_THRESHOLD_RESET = 24'hFF_FFFF;
+
+  // sums of three to five words through carry-save stages, plus ones (0 to 2) in free carry slots
+  function automatic logic [23:0] sum_of_three(input logic [23:0] a, input logic [23:0] b,
+                                               input logic [23:0] c, input logic [1:0] ones);
+    logic [23:0] sum;
+    logic [23:0] carry;
+    sum = a ^ b ^ c;
+    carry = {(a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]), ones[0] | ones[1]};
+    return sum + carry + 24'(ones[1]);
+  endfunction
+
+  function automatic logic [23:0] sum_of_four(input logic [23:0] a, input logic [23:0] b,
+                                              input logic [23:0] c, input logic [23:0] d,
+                                              input logic [1:0] ones);
+    logic [23:0] sum;
+    logic [23:0] carry;
+    sum = a ^ b ^ c;
+    carry = {(a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]), ones[0] | ones[1]};
+    return sum_of_three(sum, carry, d, {1'b0, ones[1]});
+  endfunction
+
+  function automatic logic [23:0] sum_of_five(input logic [23:0] a, input logic [23:0] b,
+                                              input logic [23:0] c, input logic [23:0] d,
+                                              input logic [23:0] e, input logic [1:0] ones);
+    logic [23:0] sum;
+    logic [23:0] carry;
+    sum = a ^ b ^ c;
+    carry = {(a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]), ones[0] | ones[1]};
+    return sum_of_four(sum, carry, d, e, {1'b0, ones[1]});
+  endfunction
 
   // table word
   typedef struct packed {
