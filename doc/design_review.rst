@@ -1,0 +1,128 @@
+Kale-BRE design review
+======================
+
+The architecture was reviewed before design work, against the requirements alone, by reviewers
+who had no part in it. Each finding below was shown with a failing case, and the architecture
+was fixed before the RTL was written. Findings DR-1 to DR-10 come from the first review and
+SR-1 to SR-3 from a second reading of the architecture. The fixes are part of the Kale-BRE
+specification.
+
+The table reflects the tests as written. Whether each test passes is recorded in the run
+records, and a row's status is updated from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The loop forwarded the loan room of the previous charge to the same queue, with that
+       charge's limit. A queue taking a charge every cycle kept borrowing against a threshold of
+       1,200 after a refill elsewhere had lowered it to 688, so 40 charges were admitted that
+       the reference model refuses. Incast changes were lost the same way.
+     - high
+     - The loop forwards use and loan, and each charge applies its own limits. A carried room
+       is corrected by the limit difference, computed one stage early.
+     - ``+test=same_queue``
+   * - DR-2
+     - At line rate a charge arrives every cycle, so a table access that waits for an idle
+       cycle never completes and the register port hangs. The table could not be reloaded
+       under traffic after a core reset.
+     - high
+     - A one-entry skid per pipeline lets an access take a slot at once (verdict latency 7
+       meanwhile). A further access waits for a gap, and 1,024 cycles without a slot end it
+       with an error.
+     - ``+test=access``, including the time-out
+   * - DR-3
+     - Free space came from a pipelined tree and showed a grant three cycles late. With 5,000
+       cells free, a chunk of 4,096 and three partitions low, 12,288 cells were granted, the free
+       space wrapped, and a lone low partition got four chunks and wrapped its allowance.
+     - high
+     - Free space is one register, each grant is subtracted in its own cycle, free space
+       never goes below zero, grants in flight count toward a partition's level, and the
+       low mark plus four chunks stays within 16 bits.
+     - ``+test=exhaustion``, and the conservation check at the end of every run
+   * - DR-4
+     - 16-bit rooms wrapped when a limit fell below the use. Cap 4,095, loan 3,000 and
+       threshold 2,000 gave a room of 64,536, and a reserve lowered from 4,000 to 100 under a
+       use of 3,000 wrapped the same way. A boost of 5 turned cap 2,048 into 0.
+     - high
+     - Rooms are 17-bit signed and boost is 0 to 3, so the effective cap stays below 2^15.
+     - ``+test=limits``, which also covers reclaims above the occupancy
+   * - DR-5
+     - In the late change, a queue borrowed to 3,000 under an incast cap of 4,000. After incast
+       ended (cap 1,000) and reclaims took the loan to 950, a 50-cell borrow was admitted,
+       although the loan had passed the cap.
+     - high
+     - Every charge decision, admitted or refused, sets the hold-off flag when the loan after
+       its own draw is at or above the effective cap, and every charge writes its entry back.
+     - Late-change testbench runs at the set and clear boundaries. Not built yet.
+   * - DR-6
+     - A debug read waiting under a burst to the same queue took the slot at which the last
+       charge wrote copy C, and returned the unknown value of a read and write at one edge.
+     - medium
+     - Debug reads pass through the merge stage and return the bypassed value.
+     - ``+test=access``
+   * - DR-7
+     - A register-side reset during a table read let a write be accepted right after it. The
+       write was acknowledged with the stale read's data and never carried out. An access
+       during a core reset waited without an answer.
+     - medium
+     - The core captures an access on acceptance and holds busy until it has finished and seen
+       the request drop. Busy reads high after a register-side reset. Accesses during a core
+       reset or initialization are answered with an error, and after its reset the core waits
+       for the request to be low.
+     - ``+test=resets``
+   * - DR-8
+     - With ``clk_core`` entering at the middle of the west edge, the east column's verdict
+       registers were 480 to 590 um from the clock pin. The tree's spread and its OCV ate into
+       the 440 ps output budget and the port-register skew window.
+     - medium
+     - ``clk_core`` enters at the middle of the north edge, with spines along the I/O strips.
+     - Port budgets and port skew at the top in the full sign-off run, and the flat timing run.
+       The clock tree is not built yet.
+   * - DR-9
+     - Nothing held the base revision below the 28% SLVT limit. At 27.95%, the late change's 74
+       cells, placed as SLVT to fit the loop, would take the revision to 28.2%.
+     - medium
+     - The base revision keeps at most 26.5% SLVT.
+     - The SLVT share script on both revisions. Not built yet.
+   * - DR-10
+     - The first top estimate had a 32 um west strip and 18 um north and south strips, wider
+       than the 12 um limit on gaps around the partitions.
+     - medium
+     - Every gap around and between partitions is at most 12 um (top about 460 x 238 um),
+       and the south row's pool interface runs through the central channel.
+     - The floorplan check in CI, which measures every gap.
+   * - SR-1
+     - With separate skids, a copy R debug read delayed only the reclaim pipeline. On queue 5
+       (reserve 100, use 100, cap 0), a 10-cell reclaim and a 10-cell charge one cycle later
+       were decided at one edge, and the charge was refused instead of admitted.
+     - high
+     - One delayed state serves both pipelines. An access takes the slot in both at once, and
+       the state ends only in a cycle with neither a charge nor a reclaim waiting.
+     - ``+test=access``
+   * - SR-2
+     - With low mark 100 and chunk 64, a partition held 154 cells of allowance, above the low
+       mark but below a 200-cell borrow. Every such charge was refused and no refill came,
+       indefinitely, with the pool nearly free.
+     - high
+     - The low mark is at least 255, the largest single borrow, at reset (1,024) and on every
+       write.
+     - ``+test=exhaustion``
+   * - SR-3
+     - After a core reset, reclaims of packets admitted before it released the space of new
+       packets, so a queue could exceed its reserve without a loan.
+     - medium
+     - None in the design, which has no record of the old packets. The specification and the
+       integration notes require that those packets be drained or discarded before charges
+       resume, and that their reclaims not be presented once ``pool_ready`` is high.
+     - None. The rule concerns the traffic outside the block.
+
+Two further runs are not tied to one finding. The sustained line-rate workload
+(``+test=workload``) measures the charge rate and the verdict latency and gives the activity
+for power, and ``+test=random`` runs random traffic.

@@ -1,0 +1,192 @@
+Kale-BRE integration notes
+==========================
+
+Kale-BRE is delivered as one hard block, ``kale_top``, with its eight partitions inside. Its
+ports and registers are specified in the Kale-BRE interface and its behaviour in the Kale-BRE
+specification. These notes give what the chip team needs to place, connect, time and start it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Entry
+   * - ``clk_core``
+     - 800 MHz
+     - 100 MHz
+     - middle of the north edge, between the buses of partitions 3 and 4
+   * - ``clk_reg``
+     - 100 MHz
+     - 100 MHz
+     - west edge
+
+The two clocks are asynchronous to each other, and every crossing between them is inside the
+block. Port budgets count from the mean clock arrival at the block's port registers, which the
+timing model carries as the block's clock latency. The chip's launching and capturing registers
+for the admission, reclaim and pool buses should be balanced against that arrival.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low, may be asserted at any time and in any order,
+and are released inside the block two or three cycles of their own clock after the pin is released. The
+clock of each domain must run during and after its reset, because every flop past the reset
+synchronizer has a synchronous reset.
+
+``rst_core_n`` alone clears all core state, including the pool configuration, the tables and
+the ledgers, and drops charges and reclaims in flight without a verdict. ``rst_reg_n`` alone
+resets only the register side. Traffic continues, and an access already taken completes and is
+not acknowledged. The register host should be reset together with ``rst_reg_n``, because a
+request still high when the reset ends is taken as a new access.
+
+Start-up
+--------
+
+1. Release ``rst_core_n`` and ``rst_reg_n`` with both clocks running.
+2. Wait for ``pool_ready``. The partitions clear their tables and ledgers in 256 ``clk_core``
+   cycles first. Register accesses before then are answered with ``reg_error``.
+3. Set the pool (``POOL_SIZE``, ``ALPHA``, ``REFILL_LOW``, ``REFILL_CHUNK``) and the partition
+   registers (estimator settings and ``BOOST``).
+4. Load the reserve and cap table of every queue in use (``TABLE_q``).
+5. Start traffic.
+
+Charges and reclaims presented while ``pool_ready`` is low are ignored. Until a queue's table
+entry is loaded, its charges are refused.
+
+After a core reset
+~~~~~~~~~~~~~~~~~~
+
+The block keeps no record of packets admitted before a core reset. Those packets must be
+drained or discarded before charges resume, and their reclaims must never be presented once
+``pool_ready`` is high. Otherwise a reclaim of an old packet releases the space of a new one,
+and the buffer is over-committed.
+
+Register port
+-------------
+
+The port is a four-phase request and acknowledge in ``clk_reg`` with one access outstanding.
+An access that reports ``reg_error`` had no effect. The usual causes are an unmapped address, a
+write to a read-only register, a pool write that fails its check, an access while
+``pool_ready`` is low, and a table or ledger access that found no slot.
+
+A table write or ledger debug read uses a pipeline slot of its partition. The first such access
+is served at once under any traffic and adds one cycle to the verdict latency (7 cycles) until
+the partition sees a cycle with neither a charge nor a reclaim. A further access to the same
+partition waits for that cycle, and after 1,024 ``clk_core`` cycles without one it ends with
+``reg_error``. Software that updates tables under traffic should therefore retry a refused
+access, or spread its accesses over the partitions. Partition registers, top registers and
+other partitions are not held up by this.
+
+Port budgets
+------------
+
+Every charge, reclaim, verdict and pool bit is registered beside its pin. The external delays
+below are those of the block's constraints, measured from the mean clock arrival at the port
+registers. Ports are assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and to drive 3 fF, and
+every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left inside the block
+   * - ``charge_*`` in
+     - ``clk_core``
+     - 810 ps
+     - 440 ps, pin to first flop
+   * - ``verdict_*`` out
+     - ``clk_core``
+     - 810 ps
+     - 440 ps, clock to pin
+   * - ``reclaim_*`` in
+     - ``clk_core``
+     - 560 ps
+     - 690 ps
+   * - ``pool_status``, ``pool_ready`` out
+     - ``clk_core``
+     - 500 ps
+     - 750 ps
+   * - ``reg_*``
+     - ``clk_reg``
+     - 5 ns
+     - 5 ns
+   * - every port in ``shift``
+     - both at 10 ns
+     - 5 ns
+     - 5 ns
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Outline
+     - about 460 x 238 um, first estimate. The final outline follows the first synthesis and
+       is given by the LEF.
+   * - Routing layers
+     - M1 to M7 inside the block. M8 and above are free for the chip.
+   * - North edge
+     - admission buses (charge and verdict) in partition order 0 to 7 from west to east,
+       ``pool_status`` and ``pool_ready``
+   * - South edge
+     - reclaim buses in partition order 0 to 7 from west to east
+   * - West edge
+     - register port, ``clk_reg``, resets, ``scan_en`` and the 34 scan chains
+   * - Supply
+     - M7 straps over the partitions. The supply pins are given by the LEF.
+   * - Static IR drop
+     - 2% per rail inside the block (1.0% in each partition and 1.0% at the top). The chip's
+       own drop to the block's supply pins is outside this budget.
+   * - Macro power
+     - 17 mW per partition, 136 mW in all, as assumed for the power grid
+
+Partitions are placed in two rows of four inside the outline, with column k holding
+partitions 2k (north) and 2k + 1 (south), so each bus enters the block above or below its own
+partition.
+
+Scan
+----
+
+The block has 34 scan chains, each within one clock domain. Partition p has four, on
+``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``. The top's ``clk_core`` chain is on bit 32 and its
+``clk_reg`` chain on bit 33. Shift runs with ``scan_en`` high and both clocks at 100 MHz.
+``scan_en`` is also the test enable of every clock gate, and must be low in functional mode.
+
+Hand-off views
+--------------
+
+The hand-off views are not built yet. For each revision, the base and the late change, the
+block will be delivered as:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - layout of ``kale_top`` with its partitions
+   * - LEF
+     - abstract with outline, pins and blockages
+   * - Liberty
+     - timing model at the slow and fast sign-off corners
+   * - Netlist
+     - gate-level Verilog of the top and the partition
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - constraints for ``func`` and ``shift``
+
+The slack of the admission loop is recorded with each revision.

@@ -1,0 +1,704 @@
+Kale-BRE specification
+======================
+
+Kale-BRE admits or refuses the buffer charge of each packet for a 12.8 Tb/s shared-buffer
+switch. The switch has 32 ports of 400G, each with 64 egress queues. Every queue has a reserve
+of its own and may borrow from a shared pool up to a loan cap. A charge asks for buffer cells
+for one packet, and a reclaim returns them when the packet leaves. The block is built in ASAP7
+and runs at 800 MHz (period 1.250 ns).
+
+The block consists of eight identical hardened partitions (``kale_partition``, placed as
+``u_partition_0`` to ``u_partition_7``) and a top level (``kale_top``). Each partition owns four
+ports, that is 256 queues, and takes one charge and one reclaim per cycle. This is line rate at
+250-byte packets, because 4 x 400 Gb/s divided by 2,000 bits is 800 million packets per second.
+The top level holds the shared-pool accountant, the allowance refill, the register port and the
+registered I/O of all partitions. Ports and registers are specified in the Kale-BRE interface.
+
+Function
+--------
+
+A charge carries a queue (8 bits), a number of cells (8 bits), a source port (5 bits) and a
+tag (8 bits). Its verdict returns the tag with two flags, admit and borrowed. A reclaim carries a
+queue and a number of cells and has no response. Both are valid-only streams, which the block
+never stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - Charge pipeline
+     - Admits a charge against the queue's reserve, and otherwise borrows from the shared pool
+       up to the queue's loan limit and the partition's allowance.
+   * - Reclaim pipeline
+     - Returns cells, repaying the queue's loan before it restores the reserve.
+   * - Rate estimators
+     - 4 x ``ESTIMATORS_PER_PORT`` units that measure arrival rate and source fan-in. An
+       estimator's incast flag raises the loan cap of the queues that use it.
+   * - Allowance counter
+     - Holds the part of the shared pool handed to the partition. Borrows draw on it and the
+       top refills it.
+   * - Configuration
+     - Partition registers, and table writes and ledger debug reads carried by pipeline slots.
+   * - Pool accountant (top)
+     - Keeps the free space of the shared pool and derives the eight class thresholds.
+   * - Allowance refill (top)
+     - Grants fixed chunks of free space to partitions whose allowance runs low.
+   * - Register port (top)
+     - Four-phase request and acknowledge in ``clk_reg``, crossed into ``clk_core``.
+
+.. list-table:: Parameters (package ``kale_pkg``)
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Name
+     - Value
+     - Note
+   * - ``PARTITIONS``
+     - 8
+     -
+   * - ``QUEUES``
+     - 256
+     - per partition. Queue bits [7:6] give the port, bit 7 the ledger bank.
+   * - ``ESTIMATORS_PER_PORT``
+     - 8
+     - any value from 4 to 12 is supported
+   * - ``CLASSES``
+     - 8
+     - threshold classes
+   * - ``COUNT_W``
+     - 24
+     - ledger counters, which wrap modulo 2^24
+   * - ``ALLOWANCE_W``, ``THRESHOLD_W``
+     - 16
+     -
+   * - ``FREE_W``
+     - 20
+     - pool free space and pool size, in cells
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+``clk_core`` runs at 800 MHz and ``clk_reg`` at 100 MHz. The two are asynchronous. The
+functional mode is ``func``. In the scan shift mode ``shift``, both clocks run at 100 MHz with
+``scan_en`` at 1. The partitions have ``clk_core`` only.
+
+Pipeline
+--------
+
+Edges below are rising edges of ``clk_core``, counted from the edge ``c`` at which the top's
+input register captures the charge from the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Edge
+     - Stage
+     - Action
+   * - c
+     - Top input
+     - The charge is captured beside its pins. Its valid bit is taken as 0 while
+       ``pool_ready`` is low.
+   * - c + 1
+     - Partition input
+     - The partition's input register captures it. In the following cycle the issue
+       multiplexer picks an access, the skid entry or the input register (section Access slots).
+   * - c + 2
+     - Read
+     - The table and both copy C ledger macros capture the read address.
+   * - c + 3
+     - Merge
+     - Read data is registered and merged with the decisions of edges c + 1 and c + 2. The
+       effective cap, class threshold, loan limit and occupancy are computed here.
+   * - c + 4
+     - Decision
+     - The decision (verdict, new ledger entry, allowance) is registered. It is merged with
+       the decisions of edge c + 3 on the way.
+   * - c + 5
+     - Write and output
+     - The ledger macros capture the write, and the top's output register captures the
+       verdict.
+
+The verdict is on the pins after edge c + 5, so it is sampled at edge c + 6, six cycles after
+its charge. While a register access holds the skid (section Access slots), every stage from the
+read onward is one edge later and the latency is 7 cycles. The requirement is 7. Verdicts leave
+each partition in the order of their charges.
+
+A reclaim passes the same stages against the copy R ledgers and has no table read. Its
+decision at edge D drives the repayment ``pool_repaid`` to the top, which adds it into the free
+space at edge D + 4 (section Allowance and pool accounting).
+
+Ledgers, table and register files
+---------------------------------
+
+Each partition keeps two ledgers of running totals per queue. The charge ledger holds cells
+charged and loan drawn, and the reclaim ledger holds cells returned and loan repaid. The
+counters are 24 bits wide and wrap. For a queue:
+
+- occupancy = (charged - returned) mod 2^24,
+- loan = (drawn - repaid) mod 2^24,
+- use = occupancy - loan, the part of the occupancy held in the reserve.
+
+The decision rules keep the loan at or below the occupancy, so use is never negative.
+
+.. list-table:: Ledger and table words
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Word
+     - Fields
+   * - Charge ledger (64 bits)
+     - [23:0] charged, [47:24] drawn, [48] hold-off flag, [63:49] zero
+   * - Reclaim ledger (64 bits)
+     - [23:0] returned, [47:24] repaid, [63:48] zero
+   * - Table (32 bits)
+     - [11:0] reserve, [23:12] cap, [26:24] class, [30:27] estimator, [31] spare
+
+The hold-off flag belongs to the late change. The base revision carries it through every
+bypass register and writes it back as read, so it stays 0. The spare table bit is stored and
+read back and has no function.
+
+Each ledger is held twice, one copy for each pipeline that reads it. Copy C is read by the
+charge pipeline and copy R by the reclaim pipeline. Every copy is banked by queue bit 7 across
+two ``fakeregfile_128x64`` macros addressed by queue bits [6:0]. The charge pipeline writes both
+copies of the charge ledger and the reclaim pipeline both copies of the reclaim ledger, with
+all write-mask bits set. Every macro therefore has one writer and one reader, and both of its
+ports can be used in every cycle. Both macro clocks are ``clk_core``.
+
+.. list-table:: Memories of one partition
+   :header-rows: 1
+   :widths: 38 22 20 20
+
+   * - Instance
+     - Macro
+     - Written by
+     - Read by
+   * - ``u_charge_ledger_c_0``, ``u_charge_ledger_c_1``
+     - ``fakeregfile_128x64``
+     - charge
+     - charge
+   * - ``u_charge_ledger_r_0``, ``u_charge_ledger_r_1``
+     - ``fakeregfile_128x64``
+     - charge
+     - reclaim
+   * - ``u_reclaim_ledger_c_0``, ``u_reclaim_ledger_c_1``
+     - ``fakeregfile_128x64``
+     - reclaim
+     - charge
+   * - ``u_reclaim_ledger_r_0``, ``u_reclaim_ledger_r_1``
+     - ``fakeregfile_128x64``
+     - reclaim
+     - reclaim
+   * - ``u_table``
+     - ``fakeram7_256x32``
+     - table writes
+     - charge
+
+The suffix is the bank. Each instance is a wrapper (``kale_ledger_ram`` or ``kale_table_ram``)
+around the macro instance ``u_macro``. The 72 macros of the block are the eight partitions'
+nine.
+
+A read and a write of one register-file address at one edge return an unknown word. The
+project's model of ``fakeregfile_128x64`` returns X in that case and holds its output while
+``ren_in`` is low. A decision at edge D is written at edge D + 1. A read captured at edge i
+therefore misses the decisions of edges i - 1 (whose write meets the read at edge i), i and
+i + 1, while the charge that it serves is decided at i + 2. The merge stage replaces the read
+word by the newest decision of edges i - 1 and i for the same queue, and the decision stage
+does the same with edge i + 1, for both ledgers. The selects come from queue matches
+registered one stage early, so a word from a colliding read is always discarded and never
+reaches a register. Debug reads take the same path.
+
+The table is a single-port macro that reads before it writes. It is read for every issued
+charge, and written by table writes in access slots and by initialization. It needs no bypass,
+because a charge issued in a later slot reads it after the write.
+
+Admission loop
+--------------
+
+A charge or reclaim decided at edge D sees every charge and reclaim decided at earlier edges,
+in both pipelines, and the allowance after edge D - 1. A charge and a reclaim decided at the
+same edge both commit, whatever their queues, and neither sees the other. Only this visibility
+is required of the RTL, and the reference model follows it.
+
+Three decisions of each pipeline are in flight when a read is made, and the bypass covers
+exactly those. The decisions of edges D - 3 and D - 2 are merged at the merge stage. The
+decision of edge D - 1 closes the one-cycle loop in the decision stage, which takes the use and
+loan forwarded from the charge decided at D - 1 for the same queue, the reclaim decided at
+D - 1 for the same queue and the current allowance. Its path is the bypass select, the
+occupancy subtract, the reserve and limit compares, the decision and the new-loan select.
+
+The loop forwards the queue's use and loan, and each charge applies its own limits, because
+thresholds and incast can move between two consecutive charges to one queue. Where a room
+(limit minus use) is carried to save a subtract, the forwarded room is corrected by the
+difference between the two charges' limits, computed one stage early. Rooms are 17-bit signed,
+because a lowered reserve, cap or threshold can leave the use above its limit. The reclaim
+decision stage reads the charge decision of the previous cycle in the same way. Both decision
+stages and the allowance counter are placed as one cluster.
+
+Decision rules
+--------------
+
+All arithmetic below is exact integer arithmetic.
+
+Charge
+~~~~~~
+
+A charge of n cells to queue q decided at edge D uses:
+
+- occupancy, loan and use of q, with the visibility of section Admission loop,
+- R = reserve, the cap, class k and estimator field e from the table word of q, as read in
+  pipeline order (section Access slots),
+- incast = the incast flag after edge D - 2 of estimator ``q[7:6] * ESTIMATORS_PER_PORT + e``,
+  or 0 when e is ``ESTIMATORS_PER_PORT`` or more,
+- Ceff = cap << boost[k] when incast is set, else cap, with the ``BOOST`` register after edge
+  D - 2 (boost is 0 to 3, so Ceff < 2^15),
+- T = the class k threshold held in the partition's threshold input register after edge
+  D - 2,
+- L = min(Ceff, T),
+- A = the allowance after edge D - 1.
+
+If use + n <= R, the charge is admitted with x = 0. Otherwise it needs
+x = n - max(0, R - use) cells of loan and is admitted if loan + x <= L and x <= A. An admitted
+charge adds n to charged, x to drawn, and takes x from the allowance. A refused charge changes
+no count, and its ledger entry is written back unchanged. The verdict carries the tag, admit,
+and borrowed = admit and x > 0. Every valid charge, admitted or refused, updates its estimator
+at edge D.
+
+Reclaim
+~~~~~~~
+
+A reclaim of n cells to queue q decided at edge D returns n' = min(n, occupancy) cells. When
+n exceeds the occupancy, the partition's underflow counter (16 bits, saturating) is
+incremented. The repayment is y = min(n', loan). The reclaim adds n' to returned and y to
+repaid, and drives y on ``pool_repaid`` from edge D (0 in a cycle without a reclaim decision).
+
+Rate estimators
+---------------
+
+Each estimator holds a count (24 bits, saturating), a source map (32 bits, one per source
+port), a rate average (24 bits), a fan-in (6 bits) and an incast flag, all reset to 0. A
+16-bit epoch counter counts from 0 to ``EPOCH_LENGTH`` - 1. An edge at which it holds
+``EPOCH_LENGTH`` - 1 is an epoch end, and the counter returns to 0 there. ``EPOCH_LENGTH`` = 0
+stops the epochs. A write to ``EPOCH_LENGTH`` restarts the counter at 0. Whether the write edge
+is an epoch end is decided from the counter and length held before it.
+
+A charge decided at edge D that is not an epoch end adds n to its estimator's count,
+saturating, and sets bit ``source`` of its map. At an epoch end, every estimator computes from
+its values before the edge:
+
+- average <= average + ((count - average) >>> ``RATE_SHIFT``), with a 25-bit signed
+  difference and an arithmetic shift, which rounds towards minus infinity,
+- fan-in <= popcount(map),
+- incast <= (popcount(map) >= ``FANIN_THRESHOLD``) and (new average >= ``RATE_THRESHOLD``),
+- count <= n and map <= the bit of its source, if a charge for this estimator is decided at the
+  same edge, else count <= 0 and map <= 0.
+
+The reset values of the thresholds keep incast clear until software sets them.
+
+Allowance and pool accounting
+-----------------------------
+
+Allowance
+~~~~~~~~~
+
+Each partition's allowance A is a 16-bit register, reset to 0. At every edge t,
+A(t) = A(t - 1) - x(t) + refill(t - 1), where x(t) is the loan drawn by a charge admitted at edge
+t and refill(t - 1) is the partition's input register of ``pool_refill`` after edge t - 1. The
+refill rules keep A within 16 bits. A is driven on ``pool_allowance``.
+
+Free space
+~~~~~~~~~~
+
+Pool use is the allowances handed out plus the loans outstanding. The top keeps the free space
+F as one 20-bit register, reset to the reset value of ``POOL_SIZE``. At every edge t,
+F(t) = F(t - 1) - G(t) + S(t) + W(t), where:
+
+- G(t) is the chunk granted at edge t, or 0,
+- S(t) is the sum of the eight partitions' repayments decided at edge t - 4 (captured at t - 3,
+  added in pairs at t - 2 and in total at t - 1),
+- W(t) is the change of ``POOL_SIZE`` by a register write that takes effect at edge t.
+
+A grant needs F(t - 1) to cover it, and a ``POOL_SIZE`` write that could leave F below one
+chunk is refused (Kale-BRE interface, section Top registers), so F never goes below zero. The
+repayments reach F four edges late, which errs on the safe side. F saturates at 2^20 - 1,
+which a consistent pool size never reaches.
+
+When no grant or repayment is in flight, F + the sum of all allowances + the sum of all loans
+= ``POOL_SIZE``. The testbench checks this at the end of every run.
+
+Thresholds and pool status
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The class thresholds are registered at the top, thr[k](t) = min(F(t - 1) >> alpha[k], 65535),
+sent to all eight partitions and registered again at each partition's input. A charge decided
+at edge D therefore uses F after edge D - 4. The top may duplicate these registers for fan-out.
+The top's ``pool_status`` register is min(F(t - 1) >> 4, 65535), the free space in 16-cell
+units.
+
+Refill
+~~~~~~
+
+The refill is decided between edges t - 1 and t and registered at edge t. For each partition p:
+
+- Aq(p) is the top's input register of partition p's ``pool_allowance``, so Aq(p) after edge
+  t - 1 is A(p) after edge t - 2,
+- inflight(p) is the sum of grants to p made at edges t - 3, t - 2 and t - 1, which have not
+  reached Aq(p) yet,
+- level(p) = Aq(p) + inflight(p), in 18 bits, and p is eligible if level(p) < ``REFILL_LOW``.
+
+A round-robin pointer, reset to 0, picks the first eligible partition at or after it,
+wrapping. If there is one and F(t - 1) >= ``REFILL_CHUNK``, that partition is granted
+``REFILL_CHUNK`` at edge t (its ``pool_refill`` register holds the chunk for one cycle, all
+others 0), G(t) is the chunk and the pointer moves to the granted partition plus one.
+Otherwise nothing is granted and the pointer stays. At most one grant is made per cycle.
+
+``REFILL_LOW`` is kept at 255 or more, the largest single borrow, so a partition whose
+allowance is too small for a borrow is always eligible for a refill. ``REFILL_LOW`` + 4 x
+``REFILL_CHUNK`` is kept within 65,535, so no allowance wraps. Borrows lower A after Aq was
+taken, so the level can only overstate the allowance, and a refill can come late but never
+over-commits the pool.
+
+Access slots
+------------
+
+Table reads and writes and ledger debug reads through copy C use a slot of the charge
+pipeline. Ledger debug reads through copy R use a slot of the reclaim pipeline. Partition
+registers are served without a slot. Each pipeline has a one-entry skid register at its input,
+and the partition has one ``delayed`` bit common to both pipelines. In each issue cycle:
+
+- insert = an access is pending and ``delayed`` is 0,
+- on insert, the targeted pipeline issues the access, the other issues nothing, and both input
+  registers move into the skids,
+- else, if ``delayed`` is 1, each pipeline issues its skid entry and moves its input register
+  into the skid,
+- else each pipeline issues its input register,
+- the next ``delayed`` = (insert or ``delayed``) and (a charge or a reclaim is valid in the
+  input registers).
+
+Both pipelines are therefore delayed together, so charges and reclaims keep their relative
+order, and the delayed state ends only in a cycle in which neither a charge nor a reclaim waits
+at the inputs. No charge or reclaim is ever dropped. A further access waits until the delayed
+state ends. An access that has not been issued 1,024 issue cycles after it arrived is dropped
+and answered with an error and no effect.
+
+A table write is seen by every charge issued in a later slot and by none issued earlier. A
+ledger debug read returns the field as a charge issued in its slot would see it, that is with
+every decision of earlier edges through the bypass.
+
+Register port and clock-domain crossing
+---------------------------------------
+
+The register port is a four-phase request and acknowledge in ``clk_reg``. The request crosses
+into ``clk_core`` as a synchronized level, and the address, direction and data are held in
+``clk_reg`` registers that stay stable while that level is high, so they cross as a qualified
+bus. The core returns two levels, busy and done, and the register side synchronizes them and
+the core's ``pool_ready``. Every synchronizer is a ``kale_sync`` of two flops.
+
+.. list-table:: Register side (``clk_reg``)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - State
+     - Action
+   * - IDLE
+     - On ``reg_req`` with busy and done both read low, if ``pool_ready`` reads low, answer at
+       once with an error and go to ACK. Otherwise capture ``reg_addr``, ``reg_write`` and
+       ``reg_wdata``, raise the request level and go to WAIT.
+   * - WAIT
+     - If ``pool_ready`` reads low, drop the request level, answer with an error and go to ACK.
+       Otherwise, when done reads high, take the result registers of the core (stable while
+       done is high) and go to ACK.
+   * - ACK
+     - ``reg_ack`` is high. When ``reg_req`` is low, drop ``reg_ack`` and the request level and
+       go to IDLE.
+
+.. list-table:: Core side (``clk_core``)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - State
+     - Action
+   * - WAIT_LOW
+     - Reset state. Go to IDLE when the request level reads low, so a request raised before
+       the reset is never taken.
+   * - IDLE
+     - When the request reads high, capture address, direction and data, raise busy and go
+       to SERVE.
+   * - SERVE
+     - Serve the access (top register, or a partition access over the ``cfg_`` bus). If
+       ``pool_ready`` is low, finish with an error and no effect. Load the result registers,
+       raise done and go to DONE.
+   * - DONE
+     - When the request reads low, drop busy and done and go to IDLE.
+
+The busy synchronizer resets to 1 and the done and ready synchronizers to 0. The core
+captures the access when it accepts it and keeps busy high until it has finished and seen the
+request drop, so the register side never takes a new request while an older one is still in
+the core. The timing of an access at both levels is given in the Kale-BRE interface.
+
+Resets and initialization
+-------------------------
+
+``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and released in their
+own domain by a ``kale_reset_sync``. Every other flop has a synchronous reset, because the
+ASAP7 scan flops have none. Each partition takes the top's synchronized core reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_core_n`` clears all core state, including the top registers, the pool accountant, the
+partitions, their ledgers and table. Charges and reclaims in flight are dropped without a
+verdict. ``pool_ready`` falls, and while it is low the top's input registers take every charge
+and reclaim as invalid. The register side keeps running. An access that is waiting or that
+arrives during the core reset or the initialization is answered by the register side with an
+error and no effect. After the reset the core takes a request only once it has seen the request level low.
+
+The ledgers hold no record of packets admitted before a core reset. Those packets must be
+drained or discarded before charges resume, and their reclaims must not be presented once
+``pool_ready`` is high. Otherwise an old reclaim releases the space of a new packet and the
+queue can exceed its reserve without a loan.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_reg_n`` resets only the register side. Traffic, the core and all registers continue. An
+access already accepted by the core completes with its effect and is never acknowledged.
+Because the busy synchronizer resets to 1, the register side takes no request until busy reads
+low. A request raised in the first cycle after the reset is then served normally.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After the core reset is released, each partition writes zero into every table entry and
+every ledger entry, address i in cycle i for 256 cycles (ledger address i[6:0] in bank i[7]). Its
+``init_done`` rises at the edge after the last write. The top's ``pool_ready`` register is the
+AND of the eight ``init_done`` outputs, registered once more. The table must then be loaded
+before traffic, because until then every charge that needs cells is refused.
+
+Scan and clock gating
+---------------------
+
+The design is fully scanned. Flops are swapped to scan flops after the floorplan and stitched
+by location after global placement. Chains stay within one clock domain. Each partition has
+four chains on its own scan ports, brought to top ports, and the top adds one ``clk_core``
+chain and one ``clk_reg`` chain, 34 in all. In the RTL the scan ports are declared and the
+outputs tied to 0.
+
+Clock gates use the ``ICGx1_ASAP7_75t_R`` family behind the wrapper ``kale_clock_gate``, with
+the test enable driven by ``scan_en``. They gate the estimator state (enabled by a charge for
+that estimator or an epoch end), the pipeline stage registers (enabled by the stage's valid
+bit) and the configuration registers (enabled by a write). Register files, clock gates and
+synchronizers each sit behind a wrapper.
+
+Floorplan and clocking
+----------------------
+
+Partition
+~~~~~~~~~
+
+The partition is a near-square rectangle at 52% utilization, counted as cells and macros over
+the core area, routed on M1 to M6. Its pins are placed by data flow:
+
+- north: charge, verdict and the pool interface (thresholds and refill in, allowance and
+  repayment out),
+- south: reclaim,
+- west: configuration bus, reset, scan and clock.
+
+Macro pins are on M4 along one vertical edge of each macro, so macros are placed in R0 or MY
+only, with a channel of at least 6 um in front of each pin edge. The copy C ledgers and the
+table lie north of the middle, near the charge pins, and the copy R ledgers south of it, near
+the reclaim pins. The loop cluster is at the centre between them, and the estimators on the
+east side. The power grid uses M1 and M2 rails, M5 and M6 straps over the macros, and supply
+pins on M6.
+
+Top
+~~~
+
+The top is a rectangle routed on M1 to M7 with the partitions in two rows of four, all in R0.
+Column k holds partitions 2k (north) and 2k + 1 (south), so the admission buses on the north
+edge and the reclaim buses on the south edge run in partition order from west to east, above
+and below their own column. The channels between partitions are 10 um, and the strips at the
+edges at most 12 um, so no gap around or between partitions is wider than 12 um.
+
+A north strip holds the admission I/O registers and the pool accountant, a south strip the
+reclaim I/O registers, and a west strip the register port, clocks, resets and scan. The south
+row's admission and pool signals, about 210 per partition, reach its north edge through the
+vertical channels and over the north row on M7. The top grid adds M7 straps over the
+partitions onto their M6 supply pins.
+
+Clocks
+~~~~~~
+
+``clk_core`` enters at the middle of the north edge, between the buses of partitions 3 and 4.
+It runs down the middle channel to a trunk along the central channel, with a branch up and
+down each vertical channel to each partition's west-edge clock pin. The I/O registers of the
+north and south strips hang on spines along their strips, so the port registers of all
+columns stay within the sign-off skew window around their mean arrival. ``clk_reg`` enters on the west edge.
+
+Sizes and margins
+-----------------
+
+Timing conditions
+~~~~~~~~~~~~~~~~~
+
+Timing is closed at SS, 0.63 V, 100 C, with 5% OCV on cells and nets and 10% on the macros,
+which have a typical view only. Setup uncertainty is 30 ps and hold uncertainty 10 ps, and hold
+is also checked at FF. Figures that rest on the typical-only macro views are estimates. In
+``shift`` every port is timed at 5 ns against the 10 ns clock.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, and every charge,
+reclaim, verdict and pool status bit is registered beside its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Interface
+     - External delay
+     - Period
+     - Left inside
+   * - Charge in, verdict out
+     - 810 ps (65%)
+     - 1,250 ps
+     - 440 ps
+   * - Reclaim in
+     - 560 ps
+     - 1,250 ps
+     - 690 ps
+   * - Pool status out
+     - 500 ps
+     - 1,250 ps
+     - 750 ps
+   * - Register port
+     - 5 ns
+     - 10 ns
+     - 5 ns
+
+Partition boundary
+~~~~~~~~~~~~~~~~~~
+
+.. note::
+
+   Every partition port is registered at both ends, so each path between the top and a
+   partition has one full cycle. The partition's port budgets split that cycle between the
+   top's wiring and the partition's own input and output paths. The figures of that split are
+   set in the partition's constraints, and their derivation from the top's wiring is still to
+   be added here. The hold of these paths is fixed at FF.
+
+Widths
+~~~~~~
+
+A queue's occupancy is below 2^16 (a reserve below 2^12 plus a loan below 2^15), so 24-bit
+counters that wrap give exact differences. The use never exceeds the largest reserve, and the
+loan limit L is below 2^15, so a room and its correction by a limit difference lie within
+plus or minus 2^16, which 17-bit signed values hold. ``pool_status`` needs no saturation, since
+F >> 4 is below 2^16. Each allowance stays below ``REFILL_LOW`` + ``REFILL_CHUNK`` after a
+grant, which the register rules keep within 16 bits with three chunks to spare.
+
+Latency and loop
+~~~~~~~~~~~~~~~~
+
+The verdict takes 6 cycles against the 7 allowed, and 7 while a register access holds the skid.
+The loop is one cycle, and after routing the base revision keeps at least 40 ps of setup slack
+in it for the logic that the late change adds there.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+Cell estimates are 21,000 per partition and 12,000 at the top, 180,000 in all. The sign-off
+ceilings are twice these (42,000 and 24,000). ``ESTIMATORS_PER_PORT`` is set within 4 to 12
+after the first synthesis, which changes area and not throughput.
+
+The partition's first estimate is 102 x 102 um. Its nine macros take 2,598 um2 (eight
+register files of 8.36 x 33.6 um and a table of 8.36 x 42.0 um), and its standard cells about
+2,800 um2 after scan and clock tree. At 52% utilization the core needs 5,400 / 0.52 = 10,385
+um2, a square of 102 um. The outline is set from the measured area after the first synthesis.
+
+The top's first estimate is about 460 x 238 um:
+
+- width 4 x 102 + 3 x 10 + 2 x 11 = 460 um (four partitions, three channels, west and east
+  strips),
+- height 2 x 102 + 10 + 2 x 12 = 238 um (two rows, the central channel, north and south
+  strips).
+
+This leaves about 26,000 um2 outside the partitions for about 1,600 um2 of top cells, most of
+them I/O registers along the north and south strips.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Edge
+     - Pins
+     - Check
+   * - Partition north
+     - 209
+     - 2,125 M5 tracks at 48 nm along 102 um, ten per pin
+   * - Partition south
+     - 17
+     -
+   * - Partition west
+     - 92
+     - clock, reset, scan, configuration bus, ``init_done``
+   * - Top north
+     - 345
+     - eight admission buses of 41 pins, pool status and ready, along 460 um
+   * - Top south
+     - 136
+     - eight reclaim buses of 17 pins
+   * - Top west
+     - 157
+     - register port, clocks, resets and 68 scan pins along 238 um
+
+Each south-row partition's 209 north-edge signals cross the north-row partition above it on
+M7, which has about 1,590 tracks at 64 nm over 102 um.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static IR drop is limited to 2% per rail and divided between the levels, whose drops add:
+1.0% inside the partition and 1.0% at the top. Power assumes 2.0 mW per ledger macro and 1.0 mW
+per table macro, so 17 mW of macros per partition and 136 mW for the block. Standard-cell power
+comes from the sustained-workload activity.
+
+Threshold voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells are limited to 28% of cells and LVT is the main flavour. The base revision is held
+to 26.5%. The difference of 1.5% of 21,000 cells is 315 cells, which covers the late change's
+limit of 300 added or moved cells per partition even if all of them are SLVT.
+
+Late change
+-----------
+
+.. note::
+
+   The late change is not yet implemented. This section states it as planned.
+
+After the base revision is routed, a revised burst policy is added as an ECO, and both
+revisions are delivered and signed off, with the sign-off configurations
+``kale_partition_eco`` and ``kale_top_eco``.
+
+A queue whose loan reaches its effective cap may not borrow again until the loan falls below
+half that cap. The hold-off flag is charge-ledger bit 48 and is carried through the bypass
+with the rest of the entry. A charge decision, admitted or refused, sets the flag when the loan
+after its own draw is at or above Ceff, so a cap that falls below the loan, at the end of
+incast or by a register write, also holds the queue off. The first charge that sees the loan
+below Ceff / 2 clears the flag, unless its own draw sets it again. A charge that needs a loan
+(x > 0) is refused while the flag is set and the loan is at or above Ceff / 2, and charges
+within the reserve are admitted as before. A refused charge then writes
+back only the flag, which the base revision's write-back of every charge already allows. The
+flag reads back in bit 24 of the ``CHARGED`` and ``DRAWN`` debug registers.
+
+The change is about 70 gates and a few flops inside the loop. Macros, pins, power grid and
+clock tree stay frozen. New flops join existing clock leaves and scan chains, at most 300 cells
+per partition are added or moved, and the top is untouched. The frozen design's RTL and scripts
+stay as they are, and the change is applied as a patch and a script on the routed database.
