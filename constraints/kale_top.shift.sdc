@@ -1,0 +1,74 @@
+# clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the ledger and table macros have a typical view only, so they take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# shift mode: scan flops take SI and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set register_clock [at_mean_arrival clk_reg]
+
+# core chains and core ports, clk_core
+set core_inputs [get_ports {charge_* reclaim_* scan_en}]
+set core_outputs [get_ports {verdict_* pool_*}]
+for {set chain 0} {$chain < 33} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_clock -max 5000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 5000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# register chain and register port, clk_reg
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[33]}]
+set register_outputs [get_ports {reg_ack reg_rdata* reg_error scan_out[33]}]
+set_input_delay {*}$register_clock -max 5000 $register_inputs
+set_input_delay {*}$register_clock -min 0 $register_inputs
+set_output_delay {*}$register_clock -max 5000 $register_outputs
+set_output_delay {*}$register_clock -min 0 $register_outputs
+
+# resets
+# rst_core_n asserts asynchronously and is released by its synchronizers. its wire to them is bounded
+# to one core period of the functional mode, as the layout is the same in both modes.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n]
+# rst_core_n has no clock, so it has no hold check
+set_false_path -hold -from [get_ports rst_core_n]
+# rst_reg_n asserts asynchronously and is released by its synchronizer, bounded as rst_core_n
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_reg_n]
+# rst_reg_n has no clock, so it has no hold check
+set_false_path -hold -from [get_ports rst_reg_n]
+
+# crossings between clk_core and clk_reg
+# the clocks stay asynchronous in shift, and chains never cross between them. the functional crossing
+# paths keep the bound of the functional mode, one core period of logic and wire.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# the same bound from the core side
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# the clocks are asynchronous, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# the clocks are asynchronous, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
