@@ -1,9 +1,8 @@
-# A partition floorplan with one fault of each kind that the floorplan check must find: a turned
-# macro, a ledger pushed against the table, an admission pin on the south edge, a cell in a keep-out
-# and a broken scan chain.
 read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# a turned ledger, and a ledger pushed against the table's pins
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -21,6 +20,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# an admission pin on the south edge
 set pin [lindex [[$block findBTerm charge_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
@@ -30,6 +30,7 @@ set height [expr {[$box yMax] - [$box yMin]}]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer $x 0 [expr {$x + $width}] $height
 
+# a scan flop in a keep-out, cut out of its chain
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     $inst setLocation [expr {[$ledger_box xMax] + $dbu / 4}] [$ledger_box yMin]

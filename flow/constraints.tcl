@@ -1,0 +1,3 @@
+# the flow times scan_en as an input, so that shift paths get hold repair as well
+set ::scan_free 1
+read_sdc $::env(SDC)

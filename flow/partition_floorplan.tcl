@@ -1,0 +1,194 @@
+source $::env(FLOW_DIR)/technology.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+read_verilog $::env(NETLIST)
+link_design kale_partition
+source $::env(FLOW_DIR)/constraints.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc find_macro {master name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master in $name, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# measured area of the synthesized netlist
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match DFFHQN* [$master getName]]} {
+      incr flops
+    }
+  }
+}
+
+# outline at 52% with scan and tree
+# Each DFFHQN becomes an SDFH one row pitch wider. The clock tree, the scan enable tree and repair
+# are allowed 8% of the cell area on top of that.
+set utilization 0.52
+set tree_allowance 0.08
+set scan_growth [expr {[microns [[$db findMaster SDFHx1_ASAP7_75t_L] getWidth]] - [microns [[$db findMaster DFFHQNx1_ASAP7_75t_L] getWidth]]}]
+set scan_area [expr {$flops * $scan_growth * 0.27}]
+set final_cell_area [expr {($cell_area + $scan_area) * (1.0 + $tree_allowance)}]
+set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
+set grid 0.54
+set side [expr {ceil(sqrt($core_area) / $grid) * $grid}]
+set margin 1.08
+set die [expr {$side + 2 * $margin}]
+puts [format "outline: cells %.1f um2, %d flops, scan %.1f um2, with tree %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f um" \
+  $cell_area $flops $scan_area $final_cell_area $macro_area $side $side $die]
+
+initialize_floorplan -die_area "0 0 $die $die" -core_area "$margin $margin [expr {$margin + $side}] [expr {$margin + $side}]" -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# macros
+# Copy C ledgers and the table lie north of the middle, copy R ledgers south. Each pair stands back
+# to back, so every pin edge (west in R0, east in MY) faces a channel of 10 to 11 um. Strips of 9 um
+# at the north and south edges hold the port registers. The 8.36 um macros step by 155 sites, so
+# both of a pair stay on the site grid with 10 nm between them.
+set io_strip 9.0
+set ledger_height 33.6
+set table_height 42.0
+set macro_width 8.36
+set site_width 0.054
+set row_height 0.27
+set macro_step [expr {ceil($macro_width / $site_width) * $site_width}]
+set west_channel 10.0
+set pin_channel 11.0
+set north_y [expr {$margin + $side - $io_strip - $ledger_height}]
+set table_y [expr {$margin + $side - $io_strip - $table_height}]
+set south_y [expr {$margin + $io_strip}]
+set pair_1 [expr {$margin + $west_channel}]
+set pair_2 [expr {$pair_1 + 2 * $macro_step + $pin_channel}]
+set table_x [expr {$pair_2 + 2 * $macro_step + $pin_channel}]
+
+set macro_plan [list \
+  u_reclaim_ledger_c_0 $pair_1 $north_y R0 \
+  u_reclaim_ledger_c_1 [expr {$pair_1 + $macro_step}] $north_y MY \
+  u_charge_ledger_c_0 $pair_2 $north_y R0 \
+  u_charge_ledger_c_1 [expr {$pair_2 + $macro_step}] $north_y MY \
+  u_charge_ledger_r_0 $pair_1 $south_y R0 \
+  u_charge_ledger_r_1 [expr {$pair_1 + $macro_step}] $south_y MY \
+  u_reclaim_ledger_r_0 $pair_2 $south_y R0 \
+  u_reclaim_ledger_r_1 [expr {$pair_2 + $macro_step}] $south_y MY]
+# Rows fix y to 0.27 um steps, and the M4 pins must also land on M4 tracks, which repeat every 2.16 um.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+proc on_grid {inst x y} {
+  upvar margin margin site_width site_width row_height row_height track_origin track_origin track_step track_step
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [[lindex [$mterm getMPins] 0] getBBox]
+      set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      break
+    }
+  }
+  set x [expr {$margin + round(($x - $margin) / $site_width) * $site_width}]
+  set row [expr {round(($y - $margin) / $row_height)}]
+  for {set step 0} {$step < 16} {incr step} {
+    foreach candidate [list [expr {$row + $step}] [expr {$row - $step}]] {
+      set y [expr {$margin + $candidate * $row_height}]
+      set offset [expr {round([dbu [expr {$y + $pin_y}]] - $track_origin) % $track_step}]
+      if {$offset == 0} {
+        return [list $x $y]
+      }
+    }
+  }
+  error "no row puts [$inst getName] on M4 tracks"
+}
+
+foreach {name x y orient} $macro_plan {
+  set inst [find_macro fakeregfile_128x64 $name]
+  place_macro -macro_name [$inst getName] -location [on_grid $inst $x $y] -orientation $orient -exact
+  $inst setPlacementStatus LOCKED
+}
+set table [find_macro fakeram7_256x32 u_table]
+lassign [on_grid $table $table_x $table_y] table_x table_y
+place_macro -macro_name [$table getName] -location "$table_x $table_y" -orientation R0 -exact
+$table setPlacementStatus LOCKED
+
+# placement regions
+# The loop cluster (both decision stages and the allowance counter) is held at the centre of the
+# band between the macro rows, the estimators along the east edge. The placer keeps other cells out
+# of a region, so each is sized to its own cells at a density of 0.55.
+set loop_pattern {^u_loop[./]}
+set estimator_pattern {^u_estimators[./]}
+set region_density 0.55
+set core_low $margin
+set core_high [expr {$margin + $side}]
+set centre [expr {$margin + $side / 2.0}]
+set band_low [expr {$south_y + $ledger_height + 1.0}]
+set band_high [expr {$north_y - 1.0}]
+
+proc members {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+set loop_cells [members $loop_pattern]
+set loop_width [expr {max(10.0, [cell_area $loop_cells] / $region_density / ($band_high - $band_low))}]
+set estimator_cells [members $estimator_pattern]
+set estimator_width [expr {max(5.0, [cell_area $estimator_cells] / $region_density / $side)}]
+set regions [list \
+  loop $loop_cells [expr {$centre - $loop_width / 2.0}] $band_low [expr {$centre + $loop_width / 2.0}] $band_high \
+  estimators $estimator_cells [expr {$core_high - $estimator_width}] $core_low $core_high $core_high]
+foreach {name cells x1 y1 x2 y2} $regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d cells in %.1f to %.1f, %.1f to %.1f um" $name [llength $cells] $x1 $x2 $y1 $y2]
+}
+
+source $::env(FLOW_DIR)/partition_pins.tcl
+
+# taps and macro keep-outs
+tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 1.0 -halo_width_y 1.08
+
+source $::env(FLOW_DIR)/partition_grid.tcl
+
+source $::env(FLOW_DIR)/kale_partition.layers.tcl
+
+write_db $::env(OUT)/2_floorplan.odb
+write_def $::env(OUT)/2_floorplan.def

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# runs each CI step in turn, keeps going after a failure, and exits non-zero if any failed
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 40 "$log" | sed 's/^/    /'
+  fi
+}
+
+# a signoff verdict line must be present and not FAIL or ERROR
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log.out" 2>&1
+  local status=$?
+  cat "$log.out"
+  grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' "$log.out" && [ $status -eq 0 ]
+}
+
+for tool in signoff verilator openroad make tclsh python3; do
+  step "tool-$tool" command -v "$tool"
+done
+step tools-named make -s check-tools
+
+step lock signoff lock
+step function-partition signoff_step build/ci/function-partition signoff/kale_partition.toml --only lock,design,bench,mutants --out build/ci/signoff-kale_partition
+step function-top signoff_step build/ci/function-top signoff/kale_top.toml --only lock,design,bench,mutants --out build/ci/signoff-kale_top
+
+step flow-partition make -s ci-flow
+step equiv-partition make -s ci-equiv
+step early-partition signoff_step build/ci/early-partition signoff/kale_partition.toml --early build/kale_partition/5_stitch.def --out build/ci/early-kale_partition
+step early-top signoff_step build/ci/early-top signoff/kale_top.toml --early build/kale_top/1_synth.v --out build/ci/early-kale_top
+step floorplan-check make -s ci-floorplan-check
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
