@@ -47,3 +47,8 @@ synth-top: build/kale_top/1_synth.v
 equiv: $(EQUIV_NETLIST)
 	$(EQUIV_RUN) -top $(EQUIV_TOP) -netlist $(EQUIV_NETLIST) $(EQUIV_BLACKBOX) \
 	  -stages build/$(EQUIV_TOP)/1_synth_stages -out build/$(EQUIV_TOP)/equiv $(RTL_FILES)
+
+# only this folder may name the tools
+.PHONY: check-tools
+check-tools:
+	@! git grep -n -I -i -E '\b($(SYNTH)|$(PNR)|$(SIM)|$(EQUIV))\b' -- . ':!tools/' ':!.git'
