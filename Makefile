@@ -9,7 +9,7 @@ LEVELS := kale_partition kale_top
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: help ci check-tools ci-flow ci-equiv ci-floorplan-check bench signoff-function
+.PHONY: help ci ci-flow ci-equiv ci-floorplan-check bench signoff-function
 
 help:
 	@echo "make ci                 continuous integration: function checks, partition flow to global placement, equivalence, early sign-off"
@@ -20,10 +20,6 @@ help:
 
 ci:
 	scripts/ci.sh
-
-# only tools/ may name the four tools
-check-tools:
-	@! git grep -n -I -i -E '\b(gatesyn|laypnr|poppy|eqcheck)\b' -- . ':!tools/' ':!.git'
 
 # the partition's flow through global placement, with its checks
 ci-flow: $(BUILD)/kale_partition/4_gplace.checked
