@@ -1,0 +1,51 @@
+include = "signoff/kale_top.limits.toml"
+design = "designs/kale_top.json"
+
+[files]
+synth = "build/kale_top/1_synth.v"
+def = "build/kale_top/final.def"
+gds = "build/kale_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kale_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kale_top.shift.sdc"]
+
+[[macro]]
+name = "kale_partition"
+lef = "build/kale_partition/views/kale_partition.lef"
+gds = "build/kale_partition/final.gds"
+lib = { slow = "build/kale_partition/views/kale_partition_slow.lib", typical = "build/kale_partition/views/kale_partition_typical.lib", fast = "build/kale_partition/views/kale_partition_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_q", "u_reg_core.busy", "u_reg_core.done", "pool_ready_q"]
+reason = "request, busy, done and ready levels of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_*", "u_reg_core.result_*"]
+reason = "address, data and direction held while the request is high; results held while done is high"
