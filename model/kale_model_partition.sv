@@ -106,6 +106,7 @@ module kale_model_partition
 
   // estimators
   logic [15:0] epoch_counter;
+  int sweep_index;
   logic [COUNT_W-1:0] estimator_count [ESTIMATORS];
   logic [31:0] estimator_map [ESTIMATORS];
   logic [COUNT_W-1:0] estimator_average [ESTIMATORS];
@@ -148,6 +149,14 @@ module kale_model_partition
     return int'(underflow);
   endfunction
 
+  // the partition registers its reset pin like every other input, so it enters and leaves reset
+  // one edge after the pin
+  logic reset_n_q;
+
+  always_ff @(posedge clk_core) begin
+    reset_n_q <= rst_core_n;
+  end
+
   always_ff @(posedge clk_core) begin
     charge_t charge_issue;
     reclaim_t reclaim_issue;
@@ -157,6 +166,7 @@ module kale_model_partition
     logic insert;
     int waiting_age;
     logic epoch_end;
+    int closing;
     logic charge_hit;
     int charge_estimator;
     int charge_n;
@@ -165,7 +175,7 @@ module kale_model_partition
     int reclaim_n;
     int reclaim_y;
 
-    if (!rst_core_n) begin
+    if (!reset_n_q) begin
       charge_input <= '0;
       reclaim_input <= '0;
       access_input <= '0;
@@ -192,6 +202,7 @@ module kale_model_partition
       boost <= '0;
       underflow <= '0;
       epoch_counter <= '0;
+      sweep_index <= ESTIMATORS;
       init_count <= '0;
       init_done <= 1'b0;
       verdict_valid <= 1'b0;
@@ -264,13 +275,22 @@ module kale_model_partition
       access_result <= '0;
       timeout_due <= 1'b0;
 
-      // partition registers and refused accesses
+      // epoch counter
       epoch_end = epoch_length != 16'd0 && epoch_counter == epoch_length - 16'd1;
       if (epoch_end) begin
         epoch_counter <= '0;
       end else if (epoch_length != 16'd0) begin
         epoch_counter <= epoch_counter + 16'd1;
       end
+
+      // close sweep, one estimator per edge
+      // lengths below ESTIMATORS are refused, so a sweep ends before the next epoch end
+      closing = epoch_end ? 0 : sweep_index;
+      if (closing < ESTIMATORS) begin
+        sweep_index <= closing + 1;
+      end
+
+      // partition registers and refused accesses
       if (access_input.valid && !takes_slot(access_input)) begin
         logic error;
         logic [DATA_W-1:0] data;
@@ -297,7 +317,9 @@ module kale_model_partition
             case (access_input.addr[7:0])
               8'h00: begin
                 data = DATA_W'(epoch_length);
-                if (access_input.write) begin
+                if (access_input.write && access_input.wdata[15:0] != 16'd0 && access_input.wdata[15:0] < 16'(ESTIMATORS)) begin
+                  error = 1'b1;
+                end else if (access_input.write) begin
                   epoch_length <= access_input.wdata[15:0];
                   epoch_counter <= '0;
                 end
@@ -506,7 +528,7 @@ module kale_model_partition
       for (int e = 0; e < ESTIMATORS; e++) begin
         logic hit;
         hit = charge_hit && charge_estimator == e;
-        if (epoch_end) begin
+        if (e == closing) begin
           int difference;
           int average_next;
           int fanin_next;

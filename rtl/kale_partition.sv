@@ -160,9 +160,29 @@ module kale_partition
   assign scan_out = '0;
   assign unused_scan_in = ^scan_in;
 
+  // reset registers at the edge
+  // The reset pin feeds one flop per unit, so that it sees a flop at the edge like every other
+  // input and no pin drives the reset tree of 4,000 flops. Each unit leaves reset one cycle after
+  // the pin.
+  logic reset_input_n;
+  logic reset_config_n;
+  logic reset_charge_n;
+  logic reset_reclaim_n;
+  logic reset_loop_n;
+  logic reset_estimators_n;
+
+  always_ff @(posedge clk_core) begin
+    reset_input_n <= rst_core_n;
+    reset_config_n <= rst_core_n;
+    reset_charge_n <= rst_core_n;
+    reset_reclaim_n <= rst_core_n;
+    reset_loop_n <= rst_core_n;
+    reset_estimators_n <= rst_core_n;
+  end
+
   // input registers; charges and reclaims are ignored until the memories are cleared
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!reset_input_n) begin
       charge_valid_q <= 1'b0;
       reclaim_valid_q <= 1'b0;
       cfg_valid_q <= 1'b0;
@@ -191,7 +211,7 @@ module kale_partition
   // configuration, access slots and initialization
   kale_partition_config u_config (
     .clk_core             (clk_core),
-    .rst_n                (rst_core_n),
+    .rst_n                (reset_config_n),
     .scan_en              (scan_en),
     .charge_valid         (charge_valid_q),
     .charge_queue         (charge_queue_q),
@@ -247,7 +267,7 @@ module kale_partition
   // charge pipeline front: table and copy C reads, merge, limits
   kale_charge_pipeline u_charge (
     .clk_core                 (clk_core),
-    .rst_n                    (rst_core_n),
+    .rst_n                    (reset_charge_n),
     .scan_en                  (scan_en),
     .issue_valid              (charge_issue_valid),
     .issue_access             (charge_issue_access),
@@ -311,7 +331,7 @@ module kale_partition
   // reclaim pipeline front: copy R reads and merge
   kale_reclaim_pipeline u_reclaim (
     .clk_core              (clk_core),
-    .rst_n                 (rst_core_n),
+    .rst_n                 (reset_reclaim_n),
     .scan_en               (scan_en),
     .issue_valid           (reclaim_issue_valid),
     .issue_access          (reclaim_issue_access),
@@ -350,7 +370,7 @@ module kale_partition
   // decision stages and allowance, placed as one cluster
   kale_admission_loop u_loop (
     .clk_core                  (clk_core),
-    .rst_n                     (rst_core_n),
+    .rst_n                     (reset_loop_n),
     .scan_en                   (scan_en),
     .charge_valid              (charge_stage_valid),
     .charge_queue              (charge_stage_queue),
@@ -400,7 +420,7 @@ module kale_partition
   // rate estimators
   kale_rate_estimators u_estimators (
     .clk_core        (clk_core),
-    .rst_n           (rst_core_n),
+    .rst_n           (reset_estimators_n),
     .scan_en         (scan_en),
     .update_valid    (update_valid),
     .update_index    (update_index),

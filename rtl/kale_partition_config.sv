@@ -129,7 +129,8 @@ module kale_partition_config
     end else if (page == 4'hF) begin
       case (offset)
         8'h00: begin
-          register_error = 1'b0;
+          // lengths shorter than one close sweep are refused
+          register_error = cfg_write && cfg_wdata[15:0] != 16'd0 && cfg_wdata[15:0] < 16'(ESTIMATORS);
           register_data = DATA_W'(epoch_length);
         end
         8'h01: begin

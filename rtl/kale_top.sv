@@ -31,6 +31,7 @@ module kale_top (
 
   localparam int PARTITIONS = kale_pkg::PARTITIONS;
   localparam int CLASSES = kale_pkg::CLASSES;
+  localparam int TAG_W = kale_pkg::TAG_W;
 
   // reset synchronizers
   logic core_reset_n;
@@ -108,8 +109,15 @@ module kale_top (
     end
   end
 
+  // the tag reads zero in a cycle without a verdict, as admit and borrowed do
   always_ff @(posedge clk_core) begin
-    verdict_tag <= partition_verdict_tag;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!core_reset_n || !partition_verdict_valid[p]) begin
+        verdict_tag[p*TAG_W +: TAG_W] <= '0;
+      end else begin
+        verdict_tag[p*TAG_W +: TAG_W] <= partition_verdict_tag[p*TAG_W +: TAG_W];
+      end
+    end
   end
 
   // pool accountant
