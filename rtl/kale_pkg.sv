@@ -4,7 +4,7 @@ package kale_pkg;
   localparam int PARTITIONS = 8;
   localparam int PORTS_PER_PARTITION = 4;
   localparam int QUEUES = 256;
-  localparam int ESTIMATORS_PER_PORT = 8;
+  localparam int ESTIMATORS_PER_PORT = 12;
   localparam int ESTIMATORS = PORTS_PER_PARTITION * ESTIMATORS_PER_PORT;
   localparam int ESTIMATOR_W = $clog2(ESTIMATORS);
   localparam int CLASSES = 8;

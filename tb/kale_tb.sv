@@ -1244,7 +1244,7 @@ module kale_tb;
       else begin
         load_table(p, queue, 0, 700, 2, 5);
       end
-      part_write(p, LOCAL_EPOCH_LENGTH, 32);
+      part_write(p, LOCAL_EPOCH_LENGTH, ESTIMATORS);
       part_write(p, LOCAL_RATE_SHIFT, 1);
       part_write(p, LOCAL_FANIN_THRESHOLD, 6);
       part_write(p, LOCAL_RATE_THRESHOLD, 20);
@@ -1552,7 +1552,7 @@ module kale_tb;
     for (int p = 0; p < P; p++) begin
       load_table(p, 64 + p, 4095, 4095, 3, 2);
       load_table(p, 130 + p, 4095, 4095, 3, 15);
-      part_write(p, LOCAL_EPOCH_LENGTH, 32);
+      part_write(p, LOCAL_EPOCH_LENGTH, ESTIMATORS);
       part_write(p, LOCAL_RATE_SHIFT, 0);
       part_write(p, LOCAL_FANIN_THRESHOLD, 1);
       part_write(p, LOCAL_RATE_THRESHOLD, 1);
@@ -1791,7 +1791,7 @@ module kale_tb;
                         sequence_range(0, 7), sequence_range(0, 15));
       1: reg_write_ok(ADDRESS_ALPHA, sequence_random() & 24'hFFFFFF);
       2: part_write(p, LOCAL_BOOST, sequence_random() & 16'hFFFF);
-      3: reg_access(1'b1, partition_address(p, LOCAL_EPOCH_LENGTH), sequence_range(0, 64), word, error);
+      3: reg_access(1'b1, partition_address(p, LOCAL_EPOCH_LENGTH), sequence_range(0, ESTIMATORS + 16), word, error);
       4: part_write(p, LOCAL_FANIN_THRESHOLD, sequence_range(0, 12));
       5: part_write(p, LOCAL_RATE_THRESHOLD, sequence_range(0, 200));
       6: part_write(p, LOCAL_RATE_SHIFT, sequence_range(0, 7));
@@ -1852,7 +1852,7 @@ module kale_tb;
     load_mix(6);
     for (int p = 0; p < P; p++) begin
       random_traffic(p);
-      part_write(p, LOCAL_EPOCH_LENGTH, sequence_range(32, 96));
+      part_write(p, LOCAL_EPOCH_LENGTH, sequence_range(ESTIMATORS, ESTIMATORS + 64));
       part_write(p, LOCAL_FANIN_THRESHOLD, sequence_range(1, 8));
       part_write(p, LOCAL_RATE_THRESHOLD, sequence_range(4, 100));
       part_write(p, LOCAL_BOOST, sequence_random() & 16'hFFFF);
