@@ -26,6 +26,8 @@ read_liberty {*}$libraries
 # flops are LVT, as the clock tree will be.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
 lappend dont_use DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+# LVT is the main flavour, SLVT the fast one; RVT is not used
+lappend dont_use *_ASAP7_75t_R
 if {!$option(-async_flops)} {
   lappend dont_use DFFASRHQNx1*
 }
