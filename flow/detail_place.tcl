@@ -2,10 +2,17 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(OUT)/5_stitch.odb
 source $::env(FLOW_DIR)/constraints.tcl
 source $platform_dir/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 source $::env(FLOW_DIR)/$::env(LEVEL).layers.tcl
 
 # legal placement
+detailed_placement
+
+# repair at the slow corner
+# The margin keeps room for the wires of routing and for the late change inside the loop.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/constraints.tcl
 source $platform_dir/setRC.tcl
 
 # the kit's narrow and weak cells stay out of repairs
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 source $::env(FLOW_DIR)/$::env(LEVEL).layers.tcl
 
 # timing-driven placement
