@@ -48,8 +48,9 @@ Start-up
 --------
 
 1. Release ``rst_core_n`` and ``rst_reg_n`` with both clocks running.
-2. Wait for ``pool_ready``. The partitions clear their tables and ledgers in 256 ``clk_core``
-   cycles first. Register accesses before then are answered with ``reg_error``.
+2. Wait for ``pool_ready``, which rises about 261 ``clk_core`` cycles after the release while
+   the partitions clear their tables and ledgers. Register accesses before then are answered
+   with ``reg_error``.
 3. Set the pool (``POOL_SIZE``, ``ALPHA``, ``REFILL_LOW``, ``REFILL_CHUNK``) and the partition
    registers (estimator settings and ``BOOST``).
 4. Load the reserve and cap table of every queue in use (``TABLE_q``).
@@ -71,8 +72,8 @@ Register port
 
 The port is a four-phase request and acknowledge in ``clk_reg`` with one access outstanding.
 An access that reports ``reg_error`` had no effect. The usual causes are an unmapped address, a
-write to a read-only register, a pool write that fails its check, an access while
-``pool_ready`` is low, and a table or ledger access that found no slot.
+write to a read-only register, a pool write that fails its check, an ``EPOCH_LENGTH`` of 1
+to 47, an access while ``pool_ready`` is low, and a table or ledger access that found no slot.
 
 A table write or ledger debug read uses a pipeline slot of its partition. The first such access
 is served at once under any traffic and adds one cycle to the verdict latency (7 cycles) until

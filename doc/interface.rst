@@ -222,7 +222,8 @@ All ports except the scan ports are timed against ``clk_core``.
      - in
      - 1
      - west
-     - the top's synchronized core reset, synchronous, active low
+     - the top's synchronized core reset, synchronous, active low, registered at the
+       partition edge
    * - ``scan_en``
      - in
      - 1
@@ -367,9 +368,9 @@ is taken only if ``pool_ready`` was high in the cycle in which it was presented,
 otherwise ignored without a verdict. Each charge taken receives exactly one verdict, with
 ``verdict_valid`` high for one cycle, sampled at edge c + 6, or c + 7 while its partition is in
 the delayed state (section Register access against traffic). Verdicts of a partition come in
-the order of their charges. ``verdict_tag``, ``verdict_admit`` and ``verdict_borrowed`` are
-meaningful only with ``verdict_valid``. At the partition ports the charge is sampled at edge
-c + 1 and the verdict at c + 5 (or c + 6).
+the order of their charges. ``verdict_tag``, ``verdict_admit`` and ``verdict_borrowed`` read 0
+in every cycle in which ``verdict_valid`` is 0. At the partition ports the charge is sampled at
+edge c + 1 and the verdict at c + 5 (or c + 6).
 
 Reclaims
 --------
@@ -388,9 +389,11 @@ grant made at edge g is therefore seen on ``pool_status`` after edge g + 1.
 
 ``pool_ready`` falls at the first ``clk_core`` edge after ``rst_core_n`` is asserted. After the
 reset is released, each partition initializes its table and ledgers in 256 cycles, and
-``pool_ready`` rises at the edge after the last partition's ``init_done`` rises. Verification
-should wait for ``pool_ready`` rather than count cycles, since the reset synchronizers add two
-or three cycles.
+``pool_ready`` rises at the edge after the last partition's ``init_done`` rises. That is the
+261st ``clk_core`` edge, counting as the first the edge that samples ``rst_core_n`` high (two
+edges in the top's reset synchronizer, one at the partition edge, 256 writes, ``init_done`` and
+``pool_ready``). Because the release is asynchronous, that first edge can move by one, so
+verification should wait for ``pool_ready``.
 
 Register port
 -------------
@@ -537,9 +540,9 @@ of it is served.
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-Addresses are local to the partition. q is a queue (0 to 255) and e an estimator (0 to
-``4 x ESTIMATORS_PER_PORT`` - 1). Table and ledger addresses take a pipeline slot, and all
-others are served at once. Table and ledgers read 0 after initialization.
+Addresses are local to the partition. q is a queue (0 to 255) and e an estimator (0 to 47).
+Table and ledger addresses take a pipeline slot, and all others are served at once. Table and
+ledgers read 0 after initialization.
 
 .. list-table::
    :header-rows: 1
@@ -552,8 +555,8 @@ others are served at once. Table and ledgers read 0 after initialization.
    * - 0x000 + q
      - ``TABLE_q``
      - RW
-     - [11:0] reserve, [23:12] cap, [26:24] class, [30:27] estimator, [31] spare. Slot of
-       the charge pipeline.
+     - [11:0] reserve, [23:12] cap, [26:24] class, [30:27] estimator, [31] spare. Estimator
+       values 12 to 15 select no estimator. Slot of the charge pipeline.
    * - 0x100 + q
      - ``CHARGED_C_q``
      - RO
@@ -585,7 +588,7 @@ others are served at once. Table and ledgers read 0 after initialization.
    * - 0xF00
      - ``EPOCH_LENGTH``
      - RW
-     - [15:0] epoch in cycles, 0 stops epochs. Reset 1024.
+     - [15:0] epoch in cycles, 0 stops epochs. A write of 1 to 47 is refused. Reset 1024.
    * - 0xF01
      - ``RATE_SHIFT``
      - RW
@@ -710,10 +713,12 @@ partition's edge w = t + 1.
    * - ``BOOST``
      - Charges decided at edge w + 2 or later.
    * - ``RATE_SHIFT``, ``FANIN_THRESHOLD``, ``RATE_THRESHOLD``
-     - Epoch ends at edge w + 1 or later.
+     - Estimators that close at edge w + 1 or later. In a sweep that spans the write, the
+       estimators closed up to edge w use the old value.
    * - ``EPOCH_LENGTH``
-     - The epoch counter is 0 after edge w. Whether edge w itself is an epoch end is decided
-       from the counter and the length held before it.
+     - The epoch counter is 0 after edge w, and a sweep already running completes. Whether
+       edge w itself is an epoch end is decided from the counter and the length held before
+       it. A write of 1 to 47 is refused with ``reg_error`` and no effect.
 
 Repayments and grants
 ~~~~~~~~~~~~~~~~~~~~~
@@ -738,8 +743,8 @@ Register access against each reset
    * - Access raised during ``rst_core_n`` or the initialization after it
      - Answered with ``reg_error`` and no effect.
    * - Access raised in the first ``clk_reg`` cycle after ``rst_core_n`` is released
-     - Answered with ``reg_error`` and no effect, because the initialization takes 256
-       ``clk_core`` cycles.
+     - Answered with ``reg_error`` and no effect, because ``pool_ready`` rises 261
+       ``clk_core`` edges after the release.
    * - Access whose ``reg_req`` is first sampled at the fourth ``clk_reg`` edge after
        ``pool_ready`` rises, or later
      - Served normally. One sampled earlier may still be answered with an error.

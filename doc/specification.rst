@@ -34,8 +34,8 @@ never stalls.
    * - Reclaim pipeline
      - Returns cells, repaying the queue's loan before it restores the reserve.
    * - Rate estimators
-     - 4 x ``ESTIMATORS_PER_PORT`` units that measure arrival rate and source fan-in. An
-       estimator's incast flag raises the loan cap of the queues that use it.
+     - 48 units (``ESTIMATORS_PER_PORT`` per port) that measure arrival rate and source
+       fan-in. An estimator's incast flag raises the loan cap of the queues that use it.
    * - Allowance counter
      - Holds the part of the shared pool handed to the partition. Borrows draw on it and the
        top refills it.
@@ -62,8 +62,11 @@ never stalls.
      - 256
      - per partition. Queue bits [7:6] give the port, bit 7 the ledger bank.
    * - ``ESTIMATORS_PER_PORT``
-     - 8
-     - any value from 4 to 12 is supported
+     - 12
+     - the RTL supports 4 to 12 (section Cells and area)
+   * - ``ESTIMATORS``
+     - 48
+     - per partition, 4 x ``ESTIMATORS_PER_PORT``
    * - ``CLASSES``
      - 8
      - threshold classes
@@ -251,7 +254,7 @@ A charge of n cells to queue q decided at edge D uses:
 - R = reserve, the cap, class k and estimator field e from the table word of q, as read in
   pipeline order (section Access slots),
 - incast = the incast flag after edge D - 2 of estimator ``q[7:6] * ESTIMATORS_PER_PORT + e``,
-  or 0 when e is ``ESTIMATORS_PER_PORT`` or more,
+  or 0 when e is 12 to 15, which select no estimator,
 - Ceff = cap << boost[k] when incast is set, else cap, with the ``BOOST`` register after edge
   D - 2 (boost is 0 to 3, so Ceff < 2^15),
 - T = the class k threshold held in the partition's threshold input register after edge
@@ -278,15 +281,19 @@ Rate estimators
 ---------------
 
 Each estimator holds a count (24 bits, saturating), a source map (32 bits, one per source
-port), a rate average (24 bits), a fan-in (6 bits) and an incast flag, all reset to 0. A
-16-bit epoch counter counts from 0 to ``EPOCH_LENGTH`` - 1. An edge at which it holds
-``EPOCH_LENGTH`` - 1 is an epoch end, and the counter returns to 0 there. ``EPOCH_LENGTH`` = 0
-stops the epochs. A write to ``EPOCH_LENGTH`` restarts the counter at 0. Whether the write edge
-is an epoch end is decided from the counter and length held before it.
+port), a rate average (24 bits), a fan-in (6 bits) and an incast flag, all reset to 0.
+Estimator k = port x ``ESTIMATORS_PER_PORT`` + field serves the queues of that port whose table
+word names it.
 
-A charge decided at edge D that is not an epoch end adds n to its estimator's count,
-saturating, and sets bit ``source`` of its map. At an epoch end, every estimator computes from
-its values before the edge:
+A 16-bit epoch counter counts from 0 to ``EPOCH_LENGTH`` - 1. An edge at which it holds
+``EPOCH_LENGTH`` - 1 is an epoch end, and the counter returns to 0 there. ``EPOCH_LENGTH`` = 0
+stops the epochs. An epoch end at edge s starts a close sweep, in which estimator k closes at
+edge s + k (k = 0 to ``ESTIMATORS`` - 1). Each estimator's epoch therefore runs from one of its
+close edges to the next.
+
+A charge decided at edge D that is not its estimator's close edge adds n to the count,
+saturating, and sets bit ``source`` of the map. At its close edge, an estimator computes from
+its own values and the registers held before that edge:
 
 - average <= average + ((count - average) >>> ``RATE_SHIFT``), with a 25-bit signed
   difference and an arithmetic shift, which rounds towards minus infinity,
@@ -295,7 +302,18 @@ its values before the edge:
 - count <= n and map <= the bit of its source, if a charge for this estimator is decided at the
   same edge, else count <= 0 and map <= 0.
 
-The reset values of the thresholds keep incast clear until software sets them.
+A charge decided exactly at its estimator's close edge is therefore the first of the new
+epoch. The reset values of the thresholds keep incast clear until software sets them.
+
+The estimators share one closing unit, which closes one estimator per edge, and one adder for
+the counts, because at most one charge per cycle updates an estimator. This replaces epoch
+arithmetic in every estimator, which at the first synthesis came to about 27,000 cells for 32
+estimators, against a partition estimate of 21,000 cells.
+
+A write to ``EPOCH_LENGTH`` restarts the counter at 0, and a sweep already running completes.
+Whether the write edge is an epoch end is decided from the counter and length held before it.
+A write of 1 to ``ESTIMATORS`` - 1 is refused with an error and no effect, so an epoch is never
+shorter than a sweep and sweeps never overlap.
 
 Allowance and pool accounting
 -----------------------------
@@ -443,7 +461,9 @@ Resets and initialization
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and released in their
 own domain by a ``kale_reset_sync``. Every other flop has a synchronous reset, because the
-ASAP7 scan flops have none. Each partition takes the top's synchronized core reset.
+ASAP7 scan flops have none. Each partition takes the top's synchronized core reset and
+registers it at its edge, one register per unit, like every other partition input. The
+partition therefore enters and leaves reset one edge after its reset pin.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -477,6 +497,26 @@ every ledger entry, address i in cycle i for 256 cycles (ledger address i[6:0] i
 AND of the eight ``init_done`` outputs, registered once more. The table must then be loaded
 before traffic, because until then every charge that needs cells is refused.
 
+``pool_ready`` rises at the 261st ``clk_core`` edge after ``rst_core_n`` is released, counted
+from the first edge that samples the pin high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edges
+     - Step
+   * - 2
+     - the top's reset synchronizer
+   * - 1
+     - the reset registers at the partition edge
+   * - 256
+     - initialization writes
+   * - 1
+     - ``init_done``
+   * - 1
+     - ``pool_ready``
+
 Scan and clock gating
 ---------------------
 
@@ -488,7 +528,7 @@ outputs tied to 0.
 
 Clock gates use the ``ICGx1_ASAP7_75t_R`` family behind the wrapper ``kale_clock_gate``, with
 the test enable driven by ``scan_en``. They gate the estimator state (enabled by a charge for
-that estimator or an epoch end), the pipeline stage registers (enabled by the stage's valid
+that estimator or by its close edge), the pipeline stage registers (enabled by the stage's valid
 bit) and the configuration registers (enabled by a write). Register files, clock gates and
 synchronizers each sit behind a wrapper.
 
@@ -546,7 +586,7 @@ Timing conditions
 Timing is closed at SS, 0.63 V, 100 C, with 5% OCV on cells and nets and 10% on the macros,
 which have a typical view only. Setup uncertainty is 30 ps and hold uncertainty 10 ps, and hold
 is also checked at FF. Figures that rest on the typical-only macro views are estimates. In
-``shift`` every port is timed at 5 ns against the 10 ns clock.
+``shift`` every port of the top is timed at 5 ns against the 10 ns clock.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -582,13 +622,32 @@ reclaim, verdict and pool status bit is registered beside its pin.
 Partition boundary
 ~~~~~~~~~~~~~~~~~~
 
-.. note::
+Every partition port has a register at both ends, one in the partition and one at the top,
+so a path through a port has one ``clk_core`` period of 1,250 ps. The budgets count from the
+mean clock arrival at the port registers on both levels. The top keeps 55% of the period for
+its long wires, and the partition keeps 45% from pin to register, or from register to pin.
 
-   Every partition port is registered at both ends, so each path between the top and a
-   partition has one full cycle. The partition's port budgets split that cycle between the
-   top's wiring and the partition's own input and output paths. The figures of that split are
-   set in the partition's constraints, and their derivation from the top's wiring is still to
-   be added here. The hold of these paths is fixed at FF.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Side
+     - Budget
+     - Need
+   * - Top
+     - 687.5 ps (55%)
+     - 200 to 300 ps of wire with repeaters, plus 70 ps clock-to-output and 30 ps of
+       uncertainty
+   * - Partition
+     - 562.5 ps (45%)
+     - about 50 ps from pin to register
+
+The longest wires of the top are the south row's admission and pool buses, which run over the
+north row on M7 to the north strip (about 130 um), and the configuration bus from the west
+strip to column 3 (about 400 um). The partition is therefore constrained with 687.5 ps of
+external delay on every port. Minimum delays are 0 on both sides, and hold across the boundary
+is fixed at the top at the fast corner. In ``shift`` the same split leaves 5,500 ps outside the
+partition.
 
 Widths
 ~~~~~~
@@ -611,8 +670,31 @@ Cells and area
 ~~~~~~~~~~~~~~
 
 Cell estimates are 21,000 per partition and 12,000 at the top, 180,000 in all. The sign-off
-ceilings are twice these (42,000 and 24,000). ``ESTIMATORS_PER_PORT`` is set within 4 to 12
-after the first synthesis, which changes area and not throughput.
+ceilings are twice these (42,000 and 24,000).
+
+``ESTIMATORS_PER_PORT`` changes area and not throughput. It is set to 12, the value that brings
+the partition nearest its estimate. The first synthesis gave these counts, at SS and before
+scan insertion and layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``ESTIMATORS_PER_PORT``
+     - Estimators
+     - Partition cells
+   * - 4
+     - 16
+     - 10,314
+   * - 8
+     - 32
+     - 13,368
+   * - 12
+     - 48
+     - 15,891
+
+Twelve is the largest value that the architecture accepts, so the partition stays about
+5,000 cells below its estimate of 21,000.
 
 The partition's first estimate is 102 x 102 um. Its nine macros take 2,598 um2 (eight
 register files of 8.36 x 33.6 um and a table of 8.36 x 42.0 um), and its standard cells about
