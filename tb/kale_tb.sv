@@ -103,29 +103,66 @@ module kale_tb;
   logic [31:0] model_reg_rdata;
   logic model_reg_error;
 
+  // pins of both design and model
+  // The bench drives at the rising edge and the pins follow at the falling edge, so that no flop
+  // samples an input in the time step in which it changes. At one shared edge the value taken
+  // depended on the simulator's order of events, which differed between the RTL and a netlist.
+  // The resets stay direct, since they are asynchronous and a sampled copy could lose a short
+  // pulse.
+  logic [P-1:0] charge_valid_pin = '0;
+  logic [8*P-1:0] charge_queue_pin = '0;
+  logic [8*P-1:0] charge_cells_pin = '0;
+  logic [5*P-1:0] charge_source_pin = '0;
+  logic [8*P-1:0] charge_tag_pin = '0;
+  logic [P-1:0] reclaim_valid_pin = '0;
+  logic [8*P-1:0] reclaim_queue_pin = '0;
+  logic [8*P-1:0] reclaim_cells_pin = '0;
+  logic reg_req_pin = 1'b0;
+  logic reg_write_pin = 1'b0;
+  logic [15:0] reg_addr_pin = '0;
+  logic [31:0] reg_wdata_pin = '0;
+
+  always @(negedge clk_core) begin
+    charge_valid_pin <= charge_valid;
+    charge_queue_pin <= charge_queue;
+    charge_cells_pin <= charge_cells;
+    charge_source_pin <= charge_source;
+    charge_tag_pin <= charge_tag;
+    reclaim_valid_pin <= reclaim_valid;
+    reclaim_queue_pin <= reclaim_queue;
+    reclaim_cells_pin <= reclaim_cells;
+  end
+
+  always @(negedge clk_reg) begin
+    reg_req_pin <= reg_req;
+    reg_write_pin <= reg_write;
+    reg_addr_pin <= reg_addr;
+    reg_wdata_pin <= reg_wdata;
+  end
+
   kale_top dut (
     .clk_core(clk_core),
     .clk_reg(clk_reg),
     .rst_core_n(rst_core_n),
     .rst_reg_n(rst_reg_n),
-    .charge_valid(charge_valid),
-    .charge_queue(charge_queue),
-    .charge_cells(charge_cells),
-    .charge_source(charge_source),
-    .charge_tag(charge_tag),
+    .charge_valid(charge_valid_pin),
+    .charge_queue(charge_queue_pin),
+    .charge_cells(charge_cells_pin),
+    .charge_source(charge_source_pin),
+    .charge_tag(charge_tag_pin),
     .verdict_valid(dut_verdict_valid),
     .verdict_tag(dut_verdict_tag),
     .verdict_admit(dut_verdict_admit),
     .verdict_borrowed(dut_verdict_borrowed),
-    .reclaim_valid(reclaim_valid),
-    .reclaim_queue(reclaim_queue),
-    .reclaim_cells(reclaim_cells),
+    .reclaim_valid(reclaim_valid_pin),
+    .reclaim_queue(reclaim_queue_pin),
+    .reclaim_cells(reclaim_cells_pin),
     .pool_status(dut_pool_status),
     .pool_ready(dut_pool_ready),
-    .reg_req(reg_req),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_req(reg_req_pin),
+    .reg_write(reg_write_pin),
+    .reg_addr(reg_addr_pin),
+    .reg_wdata(reg_wdata_pin),
     .reg_ack(dut_reg_ack),
     .reg_rdata(dut_reg_rdata),
     .reg_error(dut_reg_error),
@@ -139,24 +176,24 @@ module kale_tb;
     .clk_reg(clk_reg),
     .rst_core_n(rst_core_n),
     .rst_reg_n(rst_reg_n),
-    .charge_valid(charge_valid),
-    .charge_queue(charge_queue),
-    .charge_cells(charge_cells),
-    .charge_source(charge_source),
-    .charge_tag(charge_tag),
+    .charge_valid(charge_valid_pin),
+    .charge_queue(charge_queue_pin),
+    .charge_cells(charge_cells_pin),
+    .charge_source(charge_source_pin),
+    .charge_tag(charge_tag_pin),
     .verdict_valid(model_verdict_valid),
     .verdict_tag(model_verdict_tag),
     .verdict_admit(model_verdict_admit),
     .verdict_borrowed(model_verdict_borrowed),
-    .reclaim_valid(reclaim_valid),
-    .reclaim_queue(reclaim_queue),
-    .reclaim_cells(reclaim_cells),
+    .reclaim_valid(reclaim_valid_pin),
+    .reclaim_queue(reclaim_queue_pin),
+    .reclaim_cells(reclaim_cells_pin),
     .pool_status(model_pool_status),
     .pool_ready(model_pool_ready),
-    .reg_req(reg_req),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_req(reg_req_pin),
+    .reg_write(reg_write_pin),
+    .reg_addr(reg_addr_pin),
+    .reg_wdata(reg_wdata_pin),
     .reg_ack(model_reg_ack),
     .reg_rdata(model_reg_rdata),
     .reg_error(model_reg_error)
