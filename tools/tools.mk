@@ -1,6 +1,6 @@
 # tools
 SYNTH = gatesyn
-PNR = laypnr
+PNR = laypnr -threads $(PNR_THREADS)
 SIM = poppy
 EQUIV = eqcheck
 
@@ -19,7 +19,8 @@ EQUIV_RUN = tclsh tools/equiv.tcl -threads $(EQUIV_THREADS)
 # sources
 RTL_PACKAGE ?= rtl/kale_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
-PARTITION_LIB ?= $(wildcard build/kale_partition/views/kale_partition_slow.lib)
+BUILD ?= build
+PARTITION_LIB ?= $(BUILD)/kale_partition/views/kale_partition_slow.lib
 
 # synthesis
 build/kale_partition/1_synth.v: $(RTL_FILES) constraints/kale_partition.func.sdc tools/synth.tcl
@@ -29,10 +30,10 @@ build/kale_partition/1_synth.v: $(RTL_FILES) constraints/kale_partition.func.sdc
 	@cat $(@D)/1_synth_summary.txt
 
 # the partition stays a black box: its Liberty view once written, its ports from the RTL before that
-build/kale_top/1_synth.v: $(RTL_FILES) constraints/kale_top.func.sdc tools/synth.tcl $(PARTITION_LIB)
+build/kale_top/1_synth.v: $(RTL_FILES) constraints/kale_top.func.sdc tools/synth.tcl $(wildcard $(PARTITION_LIB))
 	@mkdir -p $(@D)
 	$(SYNTH_RUN) -top kale_top -sdc constraints/kale_top.func.sdc -out $(@D) -blackbox kale_partition \
-	  -async_flops 1 $(if $(PARTITION_LIB),-block_lib $(PARTITION_LIB)) \
+	  -async_flops 1 $(if $(wildcard $(PARTITION_LIB)),-block_lib $(PARTITION_LIB)) \
 	  $(RTL_FILES) > $(@D)/1_synth.log 2>&1 || (tail -30 $(@D)/1_synth.log; exit 1)
 	@cat $(@D)/1_synth_summary.txt
 
