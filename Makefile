@@ -9,7 +9,7 @@ LEVELS := kale_partition kale_top
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: help ci ci-flow ci-equiv ci-floorplan-check bench signoff-function
+.PHONY: help ci ci-flow ci-equiv ci-floorplan-check bench signoff-function check-gplace-bad
 
 help:
 	@echo "make ci                 continuous integration: function checks, partition flow to global placement, equivalence, early sign-off"
@@ -21,13 +21,26 @@ help:
 ci:
 	scripts/ci.sh
 
-# the partition's flow through global placement, with its checks
-ci-flow: $(BUILD)/kale_partition/4_gplace.checked
+# the partition's flow through global placement, with its checks, and the cases they must fail
+ci-flow: $(BUILD)/kale_partition/4_gplace.checked check-gplace-bad
 
 $(BUILD)/kale_partition/4_gplace.checked: $(BUILD)/kale_partition/5_stitch.odb flow/check_gplace.tcl
 	$(call stage_env,kale_partition) $(PNR) flow/check_gplace.tcl > $(BUILD)/kale_partition/check_gplace.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/kale_partition/check_gplace.log; exit 1; }
 	touch $@
+
+# constraints with an unknown port, and with an output left without a delay
+GPLACE_BAD_CASES := $(TEST_CASES)/sdc_unknown_port.sdc $(TEST_CASES)/sdc_unconstrained_output.sdc
+check-gplace-bad: $(BUILD)/kale_partition/5_stitch.odb flow/check_gplace.tcl $(GPLACE_BAD_CASES)
+	@for case in $(GPLACE_BAD_CASES); do \
+	  log=$(BUILD)/kale_partition/check_gplace.$$(basename $$case .sdc).log; \
+	  if $(call stage_env,kale_partition) SDC=$$case $(PNR) flow/check_gplace.tcl > $$log 2>&1; then \
+	    echo "the placed partition checks passed $$case"; exit 1; \
+	  fi; \
+	  echo "$$case:"; grep FAIL $$log || { echo "no failure named in $$log"; exit 1; }; \
+	done
+	@grep -q "FAIL: reading the constraints" $(BUILD)/kale_partition/check_gplace.sdc_unknown_port.log
+	@grep -q "FAIL: check_setup: 1 unconstrained endpoint" $(BUILD)/kale_partition/check_gplace.sdc_unconstrained_output.log
 
 # the last netlist of that flow against the RTL
 ci-equiv: $(BUILD)/kale_partition/4_gplace.checked

@@ -376,6 +376,33 @@ foreach inst $cells {
     incr scan_flops
   }
 }
+# Placement repair buffers scan nets like any other, so a chain is followed through buffers and
+# inverters to the next scan input or to the scan output.
+proc scan_loads {net} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $inst
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[scan_loads [$output getNet]]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
 set expected_chains [expr {$level eq "kale_partition" ? 4 : 2}]
 set first_chain [expr {$level eq "kale_partition" ? 0 : 32}]
 set chained 0
@@ -389,26 +416,25 @@ for {set chain $first_chain} {$chain < $first_chain + $expected_chains} {incr ch
   set net [$input getNet]
   set domains {}
   set length 0
-  set broken 0
-  while {1} {
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
+  set ended 0
+  while {$net ne "NULL" && $length <= [llength $cells]} {
+    set flops {}
+    foreach load [scan_loads $net] {
+      if {$load eq $output} {
+        set ended 1
+      } elseif {![string match *dbBTerm* $load]} {
+        lappend flops $load
       }
     }
-    if {$next eq "NULL"} {
+    if {[llength $flops] != 1} {
       break
     }
+    set next [lindex $flops 0]
     incr length
     dict set domains [clock_root $next] 1
     set net [[$next findITerm QN] getNet]
-    if {$net eq "NULL" || $length > 1000000} {
-      set broken 1
-      break
-    }
   }
-  if {$broken || $net ne [$output getNet]} {
+  if {!$ended} {
     fail "chain $chain is broken after $length flops"
   } elseif {[dict size $domains] != 1} {
     fail "chain $chain crosses the domains [dict keys $domains]"

@@ -11,7 +11,7 @@ SDC_kale_top ?= constraints/kale_top.func.sdc
 export PLATFORM_DIR FLOW_DIR
 
 # stage databases stay after a run, so that a later stage restarts from them
-.PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_scan.odb $(BUILD)/%/4_gplace.odb $(BUILD)/%/5_stitch.odb $(BUILD)/%/6_dplace.odb \
+.PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_scan.odb $(BUILD)/%/4_gplace.odb $(BUILD)/%/5_stitch.odb $(BUILD)/%/6_dplace.odb $(BUILD)/%/7_groute.odb \
   $(BUILD)/%/check_floorplan.ok $(BUILD)/%/placed.png
 
 FLOW_COMMON := $(FLOW_DIR)/technology.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl
@@ -21,13 +21,16 @@ TOP := $(BUILD)/kale_top
 
 # each stage reads the netlist or the previous database and writes its own
 stage_env = LEVEL=$(1) OUT=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC=$(SDC_$(1))
-block_views = $(if $(filter kale_top,$(1)),BLOCK_LEF=$(PARTITION)/kale_partition.lef BLOCK_LIB=$(PARTITION)/kale_partition.lib)
+# hardened partition views, one timing view a corner; synthesis of the top reads the same Liberty file
+PARTITION_LIB ?= $(PARTITION)/views/kale_partition_slow.lib
+PARTITION_LEF ?= $(PARTITION)/views/kale_partition.lef
+block_views = $(if $(filter kale_top,$(1)),BLOCK_LEF=$(PARTITION_LEF) BLOCK_LIB=$(PARTITION_LIB))
 
 $(PARTITION)/2_floorplan.odb: $(PARTITION)/1_synth.v $(SDC_kale_partition) $(FLOW_COMMON) \
     $(FLOW_DIR)/partition_floorplan.tcl $(FLOW_DIR)/partition_pins.tcl $(FLOW_DIR)/partition_grid.tcl
 	$(call stage_env,kale_partition) $(PNR) $(FLOW_DIR)/partition_floorplan.tcl > $(PARTITION)/2_floorplan.log 2>&1
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SDC_kale_top) $(FLOW_COMMON) $(PARTITION)/kale_partition.lef $(PARTITION)/kale_partition.lib \
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SDC_kale_top) $(FLOW_COMMON) $(PARTITION_LEF) $(PARTITION_LIB) \
     $(FLOW_DIR)/top_floorplan.tcl $(FLOW_DIR)/top_pins.tcl $(FLOW_DIR)/top_grid.tcl
 	$(call stage_env,kale_top) $(call block_views,kale_top) $(PNR) $(FLOW_DIR)/top_floorplan.tcl > $(TOP)/2_floorplan.log 2>&1
 
@@ -43,8 +46,11 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_gplace.odb $(FLOW_COMMON) $(FLOW_DIR)/scan
 $(BUILD)/%/6_dplace.odb: $(BUILD)/%/5_stitch.odb $(FLOW_COMMON) $(FLOW_DIR)/detail_place.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR) $(FLOW_DIR)/detail_place.tcl > $(BUILD)/$*/6_dplace.log 2>&1
 
+$(BUILD)/%/7_groute.odb: $(BUILD)/%/6_dplace.odb $(FLOW_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/%.layers.tcl
+	$(call stage_env,$*) $(call block_views,$*) $(PNR) $(FLOW_DIR)/global_route.tcl > $(BUILD)/$*/7_groute.log 2>&1
+
 # hardened partition views for the top
-$(PARTITION)/kale_partition.lef $(PARTITION)/kale_partition.lib &: $(PARTITION)/6_dplace.odb $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl
+$(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION)/6_dplace.odb $(SDC_kale_partition) $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl
 	$(call stage_env,kale_partition) $(PNR) $(FLOW_DIR)/abstract.tcl > $(PARTITION)/abstract.log 2>&1
 
 # floorplan and scan check
@@ -72,13 +78,14 @@ $(PARTITION)/check_floorplan_bad.ok: $(PARTITION)/6_dplace.odb $(FLOW_DIR)/check
 $(BUILD)/%/placed.png: $(BUILD)/%/6_dplace.odb $(FLOW_DIR)/picture.tcl
 	$(call stage_env,$*) $(call block_views,$*) DEF=$(BUILD)/$*/6_dplace.def IMAGE=$@ RESOLUTION=$(if $(filter kale_top,$*),0.25,0.08) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
-.PHONY: floorplan-% scan-% gplace-% stitch-% dplace-% check-floorplan-% picture-% abstract check-floorplan-bad
+.PHONY: floorplan-% scan-% gplace-% stitch-% dplace-% groute-% check-floorplan-% picture-% abstract check-floorplan-bad
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 scan-%: $(BUILD)/%/3_scan.odb ;
 gplace-%: $(BUILD)/%/4_gplace.odb ;
 stitch-%: $(BUILD)/%/5_stitch.odb ;
 dplace-%: $(BUILD)/%/6_dplace.odb ;
+groute-%: $(BUILD)/%/7_groute.odb ;
 check-floorplan-%: $(BUILD)/%/check_floorplan.ok ;
 picture-%: $(BUILD)/%/placed.png ;
-abstract: $(PARTITION)/kale_partition.lef ;
+abstract: $(PARTITION_LEF) $(PARTITION_LIB) ;
 check-floorplan-bad: $(PARTITION)/check_floorplan_bad.ok ;

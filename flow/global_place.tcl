@@ -8,9 +8,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 source $::env(FLOW_DIR)/$::env(LEVEL).layers.tcl
 
 # timing-driven placement
-# A density of 0.60 leaves the cells room for the tree and repairs inside the loop band and the
-# channels beside the macro pins.
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# A density of 0.55 leaves the cells room for the tree and repairs, and spreads the logic between
+# the loop cluster and the estimators, whose nets pass below the table.
+global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -133,11 +133,9 @@ $table setPlacementStatus LOCKED
 
 # placement regions
 # The loop cluster (both decision stages and the allowance counter) is held at the centre of the
-# band between the macro rows, the estimators along the east edge. The placer keeps other cells out
-# of a region, so each is sized to its own cells at a density of 0.55.
+# band between the macro rows, the estimators along the east edge.
 set loop_pattern {^u_loop[./]}
 set estimator_pattern {^u_estimators[./]}
-set region_density 0.55
 set core_low $margin
 set core_high [expr {$margin + $side}]
 set centre [expr {$margin + $side / 2.0}]
@@ -154,22 +152,83 @@ proc members {pattern} {
   return $found
 }
 
-proc cell_area {insts} {
+# Synthesis flattens the logic, so only registers keep their module's name. A gate joins a region
+# when every load of its outputs is already in it, which takes in the whole fan-in cone that feeds
+# the region's registers alone.
+proc with_fanin_logic {cells} {
+  foreach inst $cells {
+    set member($inst) 1
+  }
+  set pending $cells
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach source [$net getITerms] {
+        set driver [$source getInst]
+        set master [$driver getMaster]
+        if {![$source isOutputSignal] || [info exists member($driver)] || [$master isBlock] || [$master isSequential]} {
+          continue
+        }
+        set inside 1
+        foreach output [$driver getITerms] {
+          set load_net [$output getNet]
+          if {![$output isOutputSignal] || $load_net eq "NULL"} {
+            continue
+          }
+          if {[llength [$load_net getBTerms]] > 0} {
+            set inside 0
+          }
+          foreach load [$load_net getITerms] {
+            if {[$load isInputSignal] && ![info exists member([$load getInst])]} {
+              set inside 0
+            }
+          }
+        }
+        if {$inside} {
+          set member($driver) 1
+          lappend cells $driver
+          lappend pending $driver
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# area after scan swap, with the placer's padding of one site on each side
+proc placed_area {insts} {
+  upvar scan_growth scan_growth site_width site_width
   set area 0.0
   foreach inst $insts {
     set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set width [expr {[microns [$master getWidth]] + 2 * $site_width}]
+    if {[string match DFFHQN* [$master getName]]} {
+      set width [expr {$width + $scan_growth}]
+    }
+    set area [expr {$area + $width * [microns [$master getHeight]]}]
   }
   return $area
 }
 
-set loop_cells [members $loop_pattern]
-set loop_width [expr {max(10.0, [cell_area $loop_cells] / $region_density / ($band_high - $band_low))}]
-set estimator_cells [members $estimator_pattern]
-set estimator_width [expr {max(5.0, [cell_area $estimator_cells] / $region_density / $side)}]
+# Each region holds its logic as well as its registers. Sized to their registers alone, the
+# estimators' gates lay outside their region and every D and Q crossed its west edge, which
+# overflowed global routing there by 14,000 tracks.
+# The loop cluster ends at the table's keep-out and the estimators start at it, so that neither
+# region runs into the table.
+set region_density 0.60
+set loop_cells [with_fanin_logic [members $loop_pattern]]
+set loop_width [expr {max(10.0, [placed_area $loop_cells] / $region_density / ($band_high - $band_low))}]
+set loop_east [expr {min($centre + $loop_width / 2.0, $table_x - 1.0)}]
+set estimator_cells [with_fanin_logic [members $estimator_pattern]]
+set estimator_west [expr {$table_x + $macro_width + 1.0}]
 set regions [list \
-  loop $loop_cells [expr {$centre - $loop_width / 2.0}] $band_low [expr {$centre + $loop_width / 2.0}] $band_high \
-  estimators $estimator_cells [expr {$core_high - $estimator_width}] $core_low $core_high $core_high]
+  loop $loop_cells [expr {$loop_east - $loop_width}] $band_low $loop_east $band_high \
+  estimators $estimator_cells $estimator_west $core_low $core_high $core_high]
 foreach {name cells x1 y1 x2 y2} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -178,7 +237,8 @@ foreach {name cells x1 y1 x2 y2} $regions {
   foreach inst $cells {
     $group addInst $inst
   }
-  puts [format "region %s: %d cells in %.1f to %.1f, %.1f to %.1f um" $name [llength $cells] $x1 $x2 $y1 $y2]
+  puts [format "region %s: %d cells, %.0f um2 placed, in %.1f to %.1f, %.1f to %.1f um, density %.2f" $name [llength $cells] \
+    [placed_area $cells] $x1 $x2 $y1 $y2 [expr {[placed_area $cells] / ($x2 - $x1) / ($y2 - $y1)}]]
 }
 
 source $::env(FLOW_DIR)/partition_pins.tcl

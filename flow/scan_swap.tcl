@@ -53,4 +53,8 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops"
 
+# the new flops join the supply nets by the floorplan's rules
+global_connect
+
+
 write_db $::env(OUT)/3_scan.odb
