@@ -27,3 +27,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# partition port budgets: the top keeps 55% of the one-cycle path through each port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6875]
+output_ns = [0.0, 0.6875]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0

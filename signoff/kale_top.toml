@@ -34,6 +34,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
 
+# scan ports in func mode: the top's wiring to the partitions' west edge keeps 60%
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
