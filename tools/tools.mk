@@ -12,7 +12,7 @@ EQUIV_THREADS ?= 4
 
 # command lines
 SYNTH_RUN = $(SYNTH) tools/synth.tcl -threads $(SYNTH_THREADS)
-PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+PNR_RUN = $(PNR) -no_splash -exit
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
 EQUIV_RUN = tclsh tools/equiv.tcl -threads $(EQUIV_THREADS)
 
