@@ -1,0 +1,101 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup slack at SS (0.63 V, 100 C) in
+``func`` with ideal clocks and placement parasitics, as the router's timer gives it, until a
+clock tree exists. Hold is not analysed before the clock tree. Cells count standard cells
+without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 9 14 9 9 8 10 7 14 8
+
+   * - Run
+     - Level and change
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - P1
+     - partition, first synthesis
+     - aeb4d70
+     - synthesis
+     - -42
+     - -708
+     - not run
+     - not run
+     - not run
+     - 33,332 cells, 6,979 um2
+     - `Estimator area`_
+   * - P2
+     - partition, estimator sweep, 12 per port
+     - f1fda56
+     - synthesis
+     - -68
+     - -61,912
+     - not run
+     - not run
+     - not run
+     - 15,891 cells, 5,445 um2
+     - `Estimator area`_
+   * - P3
+     - partition, RVT logic, no repair
+     - f1fda56
+     - detailed placement
+     - -31.0
+     - -41.8
+     - not run
+     - not run
+     - not run
+     - 17,052 cells
+     - `Partition placement`_
+   * - P4
+     - partition, LVT and SLVT, repair with 40 ps margin
+     - 9dc6a7f
+     - detailed placement
+     - +111.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,130 cells
+     - `Partition placement`_
+   * - P5
+     - partition, regions hold their own logic
+     - a9051fc
+     - global route
+     - +117.8
+     - 0
+     - not run
+     - 63 tracks
+     - not run
+     - 17,056 cells, die 111.24 x 111.24 um
+     - `Partition congestion`_
+   * - T1
+     - top, partitions as hardened blocks
+     - a9051fc
+     - detailed placement
+     - +120.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,657 cells, die 491.78 x 254.61 um
+     - `Top placement`_
+
+Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
+figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
+
+.. _Estimator area: estimator_area.rst
+.. _Partition placement: partition_placement.rst
+.. _Partition congestion: partition_congestion.rst
+.. _Top placement: top_placement.rst
+
+Bench and mutant runs are recorded in `Bench races`_.
+
+.. _Bench races: bench_races.rst

@@ -1,0 +1,67 @@
+# Kale-BRE
+
+Kale-BRE is the buffer reservation engine of a 12.8 Tb/s shared-buffer switch. For every packet
+it admits or refuses a charge of buffer cells against the queue's reserve, lends from a shared
+pool up to the queue's loan cap, and takes reclaims back, one charge and one reclaim per cycle
+in each of eight hardened partitions (four 400G ports, 256 queues each). The design is
+SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
+
+![Placed partition](runs/kale_partition_placed.png)
+
+The design is **not signed off**. Both levels are placed at full size; clock trees, routing,
+GDS and the full sign-off run are still to come, and every known miss stands in
+`signoff/pending`.
+
+## Targets and results
+
+Figures come from the runs named in the last column (see `runs/runs.rst`). Slack is setup
+slack at SS with ideal clocks and placement parasitics until a clock tree exists.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 800 MHz (1.25 ns) | partition +128.0 ps, top +120.2 ps worst setup slack | P5, T1 at a9051fc |
+| Admission loop in one cycle | at least 40 ps after routing (late-change room) | +128.0 ps at placement | P5 |
+| Charge rate | 1.0 verdict per cycle per partition | 1.000 | bench `test=workload`, dc7ef08 |
+| Verdict latency | at most 7 cycles | 6 (7 while an access holds the skid) | bench `test=workload`, dc7ef08 |
+| Admission port budgets | 810 ps in and out | constrained; charge inputs +153 ps, verdict outputs +143 ps at the top | T1 |
+| Reclaim, pool status, register port | 560 ps, 500 ps, 5 ns | constrained, not yet timed with a clock tree | |
+| SLVT share | at most 28% (26.5% in the base revision) | partition 4.8%, top 6.2% after placement | P5, T1 |
+| Partition utilization | 52%, near-square | 51.9%, die 111.24 x 111.24 um | P5 |
+| Top outline | two rows of four, gaps at most 12 um | 491.78 x 254.61 um, widest gap 11.88 um | T1 |
+| Routing layers | M1-M6 partition, M1-M7 top | partition global route on M2-M6, 63 tracks of overflow | P5 |
+| Static IR drop | 2% per rail (1% each level) | not run | |
+| Cells | 21,000 partition, 12,000 top | 17,056 and 12,657 after placement (15,860 and 7,421 at synthesis) | P5, T1 |
+
+## Building
+
+The project needs the machine's EDA tools (synthesis, the router, the simulator and the
+equivalence checker are named in `tools/README.rst`), OpenROAD for pictures, Verilator, and the
+`signoff` command, which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
+The ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
+
+    make ci                  the test command: what continuous integration runs
+    make synth-partition     synthesis of kale_partition (synth-top for kale_top)
+    make dplace-kale_partition   layout through detailed placement (then make abstract, dplace-kale_top)
+    make groute-kale_partition   global route of the placed partition
+    make picture-kale_partition  picture of a placed level
+
+`make ci` runs `signoff run --only lock,design,bench,mutants` on both levels, the partition's
+flow through global placement and scan stitching with its checks (constraints that match
+nothing, unconstrained endpoints, macros, supplies) and the cases they must fail, the
+equivalence check of that netlist against the RTL, `signoff run --early` on both levels, and
+the floorplan and scan check with its bad case. It ends with a line of passed and failed steps.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | the RTL, one module per file; `kale_pkg.sv` holds sizes and `ESTIMATORS_PER_PORT` |
+| `model/` | reference model, and simulation models of the register file, the table SRAM and the clock gate |
+| `tb/` | the self-checking top-level testbench and `tb/pending` |
+| `tests/` | the reference model's own bench; `tests/cases/` holds the project's test inputs |
+| `constraints/` | func and shift constraints for each level |
+| `flow/` | layout stages, one script each, and `flow.mk` |
+| `tools/` | tool-specific make rules, synthesis and equivalence scripts |
+| `signoff/`, `designs/` | sign-off configurations, the specification's locked limits, design descriptions, `signoff/pending` |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | the runs table and a record of each run that decided something |
