@@ -4,8 +4,10 @@ Kale-BRE design review
 The architecture was reviewed before design work, against the requirements alone, by reviewers
 who had no part in it. Each finding below was shown with a failing case, and the architecture
 was fixed before the RTL was written. Findings DR-1 to DR-10 come from the first review and
-SR-1 to SR-3 from a second reading of the architecture. The fixes are part of the Kale-BRE
-specification.
+SR-1 to SR-3 from a second reading of the architecture. CR-1 to CR-3 come from the review of the
+changes made after the first synthesis (the estimator sweep with 12 estimators a port, the
+registered partition reset, and verdict fields that read 0 without a verdict). The fixes are
+part of the Kale-BRE specification.
 
 The table reflects the tests as written. Whether each test passes is recorded in the run
 records, and a row's status is updated from them.
@@ -122,6 +124,57 @@ records, and a row's status is updated from them.
        integration notes require that those packets be drained or discarded before charges
        resume, and that their reclaims not be presented once ``pool_ready`` is high.
      - None. The rule concerns the traffic outside the block.
+   * - CR-1
+     - Verdict fields without a verdict, a change made after the first synthesis. The interface
+       says that the tag, admit and borrowed read 0 whenever ``verdict_valid`` is 0, without
+       naming the level, and goes on to the partition ports. The top zeroes the tag, but the
+       partition does not. Partition 0 decides a charge with tag 0x5A at edge D and none at
+       D + 1, so after D + 1 ``u_partition_0`` drives ``verdict_valid`` 0 with
+       ``verdict_tag`` 0x5A, while the reference model's partition drives 0. A partition check
+       written from the interface fails there. The bench compares only the top pins, which
+       read 0.
+     - low
+     - The interface states the rule for the pins of ``kale_top``. At the ports of
+       ``kale_partition``, admit and borrowed are 0 without a verdict and the tag keeps the
+       last verdict's value. The RTL is unchanged.
+     - None yet at the partition ports. Every run compares the top pins in every cycle.
+   * - CR-2
+     - Close sweep, shared closing unit and adder, and 48 estimators, a change made after the
+       first synthesis. No fault was found in these cases. Charges to estimator k at edges
+       s + k - 1 and s + k are counted in the closing epoch and as the first charge of the
+       next one. With a length of 48, estimator 47 is read at s + 45 and closed at s + 47, and
+       the next sweep reads estimator 0 at s + 46 and closes it at s + 48. An
+       ``EPOCH_LENGTH`` write at s - 1 cancels the end and leaves one read unused. A write at s
+       still starts the sweep, and a write during it sets the next end at w + 48 or later.
+       Same-queue charges decided at s + k + 1 and s + k + 2 read the flag after s + k - 1 and
+       s + k, so they apply the old and the new cap, as the fix of DR-1 requires. The
+       staggered close only delays estimator k's flag by k edges, and every epoch keeps its
+       length. Charges never wait for a sweep and the flag is read from flops, so the rate and the
+       latency of 6 do not depend on the estimator count. The count sets only the shortest
+       epoch and the area.
+     - none
+     - None needed. A simulation with lengths of 48 to 50 rewritten at many points of the
+       sweep, and refused writes of 1 to 40, matched the reference model's estimator state
+       in every cycle.
+     - ``+test=same_queue`` (length 48, incast on and off), ``+test=random`` (lengths of 48
+       to 112 and writes of 0 to 64 under traffic) and ``+test=workload`` (rate and latency).
+       No bench run compares the estimator state at each close edge. It is seen only through
+       verdicts and ``RATE`` and ``FANIN`` reads.
+   * - CR-3
+     - Reset registered at the partition edge, a change made after the first synthesis. No
+       fault was found in these cases. A ``rst_core_n`` pulse of 0.5 ns between two edges
+       holds the synchronized reset low for two edges, and the partition repeats them one edge
+       later. The verdict and repayment that a partition still decides at the first reset edge
+       reach top registers that are still in reset, so neither reaches the pins or the free
+       space. At the edge where the top leaves reset and the partitions do not, charges are
+       held off by ``pool_ready`` and accesses are refused. The refill can grant there, but
+       the grant reaches the partition's refill register one edge later, after its reset.
+       ``pool_ready`` rises at the 261st edge.
+     - none
+     - None needed. A simulation of the 0.5 ns pulse in mid-traffic showed two reset edges at
+       each level, outputs equal to the reference model and the pool conserved.
+     - ``+test=resets`` (a core reset of about three cycles in mid-traffic, and an access in
+       the first cycle after it). No bench run has a pulse shorter than one cycle yet.
 
 Two further runs are not tied to one finding. The sustained line-rate workload
 (``+test=workload``) measures the charge rate and the verdict latency and gives the activity

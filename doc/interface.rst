@@ -368,9 +368,11 @@ is taken only if ``pool_ready`` was high in the cycle in which it was presented,
 otherwise ignored without a verdict. Each charge taken receives exactly one verdict, with
 ``verdict_valid`` high for one cycle, sampled at edge c + 6, or c + 7 while its partition is in
 the delayed state (section Register access against traffic). Verdicts of a partition come in
-the order of their charges. ``verdict_tag``, ``verdict_admit`` and ``verdict_borrowed`` read 0
-in every cycle in which ``verdict_valid`` is 0. At the partition ports the charge is sampled at
-edge c + 1 and the verdict at c + 5 (or c + 6).
+the order of their charges. At the pins of ``kale_top``, ``verdict_tag``, ``verdict_admit`` and
+``verdict_borrowed`` read 0 in every cycle in which ``verdict_valid`` is 0. At the partition ports
+the charge is sampled at edge c + 1 and the verdict at c + 5 (or c + 6); there ``verdict_admit``
+and ``verdict_borrowed`` read 0 without a verdict, and ``verdict_tag`` keeps the last tag, which
+the top's output register masks.
 
 Reclaims
 --------

@@ -307,7 +307,7 @@ epoch. The reset values of the thresholds keep incast clear until software sets 
 
 The estimators share one closing unit, which closes one estimator per edge, and one adder for
 the counts, because at most one charge per cycle updates an estimator. This replaces epoch
-arithmetic in every estimator, which at the first synthesis came to about 27,000 cells for 32
+arithmetic in every estimator, which at the first synthesis came to 26,222 cells for 32
 estimators, against a partition estimate of 21,000 cells.
 
 A write to ``EPOCH_LENGTH`` restarts the counter at 0, and a sweep already running completes.
@@ -673,8 +673,8 @@ Cell estimates are 21,000 per partition and 12,000 at the top, 180,000 in all. T
 ceilings are twice these (42,000 and 24,000).
 
 ``ESTIMATORS_PER_PORT`` changes area and not throughput. It is set to 12, the value that brings
-the partition nearest its estimate. The first synthesis gave these counts, at SS and before
-scan insertion and layout:
+the partition nearest its estimate. Synthesis of the shared-unit estimators gave these counts,
+at SS and before scan insertion and layout:
 
 .. list-table::
    :header-rows: 1
