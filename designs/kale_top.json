@@ -63,6 +63,7 @@
       "+test=exhaustion",
       "+test=limits",
       "+test=resets",
+      "+test=estimators",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

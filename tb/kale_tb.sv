@@ -13,6 +13,7 @@ module kale_tb;
   // charge kinds
   localparam int CHARGE_MIX = 0;
   localparam int CHARGE_SINGLE = 1;
+  localparam int CHARGE_SWEEP = 2;
 
   // source kinds
   localparam int SOURCE_RANDOM = 0;
@@ -294,12 +295,18 @@ module kale_tb;
   int source_kind [P];
   int source_fixed [P];
   int source_spread [P];
+  int source_low [P];
   int reclaim_kind [P];
   int echo_lag [P];
   int reclaim_small [P];
   int reclaim_target [P];
   int idle_cycles [P];
   bit sustained = 1'b0;
+
+  // queues visited in turn by sweep charges
+  int sweep_queue [P][QUEUES];
+  int sweep_count [P];
+  int sweep_next [P];
 
   // table shadow and loaded queues
   logic [31:0] table_shadow [P][QUEUES];
@@ -354,6 +361,7 @@ module kale_tb;
   int latency_max = 0;
   int latency_last [P];
   bit core_reset_window = 1'b0;
+  longint release_cycle = 0;
   bit track_pool = 1'b0;
   longint free_least = 0;
   int low_most = 0;
@@ -377,6 +385,8 @@ module kale_tb;
         ever_loaded[p][q] = 1'b0;
       end
       loaded_count[p] = 0;
+      sweep_count[p] = 0;
+      sweep_next[p] = 0;
     end
   endtask
 
@@ -393,6 +403,7 @@ module kale_tb;
       source_kind[p] = SOURCE_RANDOM;
       source_fixed[p] = 0;
       source_spread[p] = 32;
+      source_low[p] = 0;
       reclaim_kind[p] = RECLAIM_FIFO;
       echo_lag[p] = 1;
       reclaim_small[p] = 1;
@@ -579,6 +590,12 @@ module kale_tb;
 
   function automatic int pick_queue(input int p);
     int roll;
+    int queue;
+    if (charge_kind[p] == CHARGE_SWEEP && sweep_count[p] > 0) begin
+      queue = sweep_queue[p][sweep_next[p]];
+      sweep_next[p] = (sweep_next[p] + 1) % sweep_count[p];
+      return queue;
+    end
     if (charge_kind[p] == CHARGE_SINGLE || loaded_count[p] == 0) begin
       return single_queue[p];
     end
@@ -606,7 +623,7 @@ module kale_tb;
   function automatic int pick_source(input int p);
     case (source_kind[p])
       SOURCE_FIXED: return source_fixed[p];
-      SOURCE_SPREAD: return traffic_range(0, source_spread[p] - 1);
+      SOURCE_SPREAD: return source_low[p] + traffic_range(0, source_spread[p] - 1);
       default: return traffic_range(0, 31);
     endcase
   endfunction
@@ -889,6 +906,7 @@ module kale_tb;
     compare_reg = 1'b1;
     #(1.7);
     rst_core_n = 1'b1;
+    release_cycle = cycle;
     wait_reg(1);
     #(2.3);
     rst_reg_n = 1'b1;
@@ -1089,12 +1107,33 @@ module kale_tb;
     end
   endtask
 
+  // returned counts of the queues that took reclaims of unknown size, which may have been clamped
+  task automatic check_clamped_returns();
+    logic [31:0] word;
+    int checked;
+    for (int p = 0; p < P; p++) begin
+      checked = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (!returned_exact[p][q] && checked < (p == 0 ? 8 : 2)) begin
+          for (int copy = 0; copy < 2; copy++) begin
+            part_read(p, (copy == 0 ? LOCAL_RETURNED_C : LOCAL_RETURNED_R) + 12'(q), word);
+            if (longint'(word[23:0]) != model_returned(p, q)) begin
+              fail($sformatf("partition %0d queue %0d: returned reads %0d after clamped reclaims, model %0d", p, q, word[23:0], model_returned(p, q)));
+            end
+          end
+          checked = checked + 1;
+        end
+      end
+    end
+  endtask
+
   task automatic final_checks();
     bit all_exact;
     quiesce();
     check_conservation("at rest");
     check_status_registers();
     check_ledger_sample();
+    check_clamped_returns();
     drain_packets();
     quiesce();
     check_conservation("after drain");
@@ -1480,6 +1519,8 @@ module kale_tb;
     logic [31:0] word;
     logic [31:0] pool_size;
     logic [31:0] free_space;
+    longint borrows;
+    longint refusals;
     watchdog_cycles = 60000;
 
     // refused writes leave the registers as they were
@@ -1569,6 +1610,38 @@ module kale_tb;
     for (int p = 0; p < 5; p++) begin
       require(refuse_count[p] > 0, $sformatf("partition %0d: never refused near pool exhaustion", p));
     end
+
+    // reserve filled first and the rest borrowed, against an allowance held below 256
+    // Partition 0 alone charges, so it takes every grant of 32 cells while its allowance is below 255.
+    drain_packets();
+    quiesce();
+    reg_write_ok(ADDRESS_REFILL_CHUNK, 32);
+    reg_write_ok(ADDRESS_REFILL_LOW, 255);
+    // free space between 2^18 and 2^18 + 2^16, classes 0 to 3 at alpha 0, so that their thresholds saturate on bit 18 alone
+    reg_read_ok(ADDRESS_POOL_SIZE, pool_size);
+    reg_read_ok(ADDRESS_POOL_FREE, free_space);
+    reg_write_ok(ADDRESS_POOL_SIZE, pool_size - free_space + 300000);
+    reg_write_ok(ADDRESS_ALPHA, 24'h249000);
+    for (int i = 0; i < 4; i++) begin
+      load_table(0, i * 64 + 8, 60 + 40 * i, 4095, i, 15);
+      sweep_queue[0][i] = i * 64 + 8;
+    end
+    sweep_count[0] = 4;
+    charge_kind[0] = CHARGE_SWEEP;
+    charge_percent[0] = 60;
+    cells_low[0] = 100;
+    cells_high[0] = 255;
+    borrows = borrow_count[0];
+    refusals = refuse_count[0];
+    traffic_on = 1'b1;
+    wait_core(1500);
+    require(model_allowance(0) < 256, $sformatf("partition 0: allowance %0d not held below 256", model_allowance(0)));
+    require(model_free() >= 262144 && model_free() < 327680, $sformatf("free space %0d left the range of the threshold check", model_free()));
+    for (int k = 0; k < 4; k++) begin
+      reg_read_expect(ADDRESS_THRESHOLD + 16'(k), 65535);
+    end
+    report_counts();
+    require(borrow_count[0] - borrows > 100 && refuse_count[0] - refusals > 100, "partition 0: too few borrowed or refused charges against the small allowance");
   endtask
 
   // limits lowered below use
@@ -1660,6 +1733,7 @@ module kale_tb;
     end
     drain_packets();
     quiesce();
+
     for (int p = 0; p < P; p++) begin
       reclaim_kind[p] = RECLAIM_OVER;
       reclaim_percent[p] = 100;
@@ -1673,6 +1747,42 @@ module kale_tb;
       part_read(p, LOCAL_UNDERFLOW, word);
       require(word >= 1, $sformatf("partition %0d: underflow count %0d after reclaims above occupancy", p, word));
       reclaim_kind[p] = RECLAIM_FIFO;
+    end
+
+    // a few charges of 15 cells wholly borrowed, then one reclaim of 255 cells, which repays a loan equal to the occupancy
+    // With one to four such charges the occupancy has bit 2 set. No other reclaim reaches the queue afterwards.
+    for (int p = 0; p < P; p++) begin
+      load_table(p, 130 + p, 0, 4095, 3, 15);
+      charge_kind[p] = CHARGE_SINGLE;
+      single_queue[p] = 130 + p;
+      cells_low[p] = 15;
+      cells_high[p] = 15;
+      large_percent[p] = 0;
+      charge_percent[p] = 100;
+      reclaim_percent[p] = 0;
+      reclaim_kind[p] = RECLAIM_ECHO;
+    end
+    traffic_on = 1'b1;
+    wait_core(2);
+    traffic_on = 1'b0;
+    quiesce();
+    for (int p = 0; p < P; p++) begin
+      require(model_loan(p, 130 + p) == model_occupancy(p, 130 + p) && model_occupancy(p, 130 + p) % 8 >= 4,
+              $sformatf("partition %0d: queue %0d holds loan %0d and occupancy %0d before the clamped reclaim", p, 130 + p, model_loan(p, 130 + p), model_occupancy(p, 130 + p)));
+      push_packet(p, 130 + p, 255);
+      returned_exact[p][130 + p] = 1'b0;
+      charge_percent[p] = 0;
+      reclaim_percent[p] = 100;
+      reclaim_kind[p] = RECLAIM_FIFO;
+      reclaim_target[p] = 0;
+    end
+    traffic_on = 1'b1;
+    wait_core(4);
+    traffic_on = 1'b0;
+    quiesce();
+    for (int p = 0; p < P; p++) begin
+      require(packet_count[p] == 0 && model_occupancy(p, 130 + p) == 0 && model_loan(p, 130 + p) == 0,
+              $sformatf("partition %0d: the reclaim of 255 cells did not empty queue %0d", p, 130 + p));
     end
   endtask
 
@@ -1813,6 +1923,126 @@ module kale_tb;
     report_counts();
   endtask
 
+  // RATE and FANIN of every estimator of a partition, each average within the given range
+  task automatic check_estimators(input int p, input longint average_low, input longint average_high, input int fanin_least);
+    logic [31:0] word;
+    for (int e = 0; e < ESTIMATORS; e++) begin
+      part_read(p, LOCAL_RATE + 12'(e), word);
+      if (longint'(word) < average_low || longint'(word) > average_high) begin
+        fail($sformatf("partition %0d: RATE_%0d reads %0d, the traffic gives %0d to %0d", p, e, word, average_low, average_high));
+      end
+      part_read(p, LOCAL_FANIN + 12'(e), word);
+      if (int'(word[5:0]) < fanin_least) begin
+        fail($sformatf("partition %0d: FANIN_%0d reads %0d sources, at least %0d expected", p, e, word[5:0], fanin_least));
+      end
+    end
+  endtask
+
+  // every estimator of a partition in turn, then one estimator through a long epoch
+  task automatic test_estimators();
+    logic [31:0] word;
+    int queue;
+    int epoch;
+    watchdog_cycles = 100000;
+
+    // one queue per estimator and one without, visited in turn
+    for (int e = 0; e <= ESTIMATORS; e++) begin
+      queue = e < ESTIMATORS ? (e / ESTIMATORS_PER_PORT) * 64 + 16 + e % ESTIMATORS_PER_PORT : 3 * 64 + 60;
+      for (int p = 0; p < P; p++) begin
+        sweep_queue[p][e] = queue;
+      end
+    end
+
+    // first close after the reset: no table is loaded, so only field 0 of each port has had charges, none from source 1
+    for (int p = 0; p < P; p++) begin
+      sweep_count[p] = ESTIMATORS + 1;
+      charge_kind[p] = CHARGE_SWEEP;
+      charge_percent[p] = 50;
+      large_percent[p] = 0;
+      source_kind[p] = SOURCE_SPREAD;
+      source_low[p] = 2;
+      source_spread[p] = 30;
+    end
+    traffic_on = 1'b1;
+    wait_core(int'(release_cycle + EPOCH_LENGTH_RESET + ESTIMATORS + 8 - cycle));
+    for (int p = 0; p < P; p++) begin
+      part_read(p, LOCAL_FANIN + 12'(p % 2 == 0 ? ESTIMATORS_PER_PORT * (p / 2) : ESTIMATORS - p), word);
+    end
+    part_read(0, LOCAL_FANIN + 12'(ESTIMATORS_PER_PORT), word);
+    part_read(0, LOCAL_RATE + 12'(ESTIMATORS_PER_PORT), word);
+    require(word > 0, "partition 0: no charge reached estimator 12 before the first close");
+    traffic_on = 1'b0;
+    wait_core(20);
+
+    // large charges to every estimator
+    // Partition 0 holds the tables; the others send the same charges to unloaded queues, which are refused.
+    epoch = (ESTIMATORS + 1) * 72;
+    for (int e = 0; e <= ESTIMATORS; e++) begin
+      load_table(0, sweep_queue[0][e], 4095, 4095, e % CLASSES, e < ESTIMATORS ? e % ESTIMATORS_PER_PORT : 15);
+    end
+    part_write(0, LOCAL_RATE_SHIFT, 0);
+    part_write(0, LOCAL_FANIN_THRESHOLD, 29);
+    part_write(0, LOCAL_RATE_THRESHOLD, 17000);
+    for (int p = 0; p < P; p++) begin
+      part_write(p, LOCAL_EPOCH_LENGTH, p == 0 ? epoch : ESTIMATORS + 7 * p);
+      charge_percent[p] = 100;
+      reclaim_percent[p] = 100;
+      cells_low[p] = 228;
+      cells_high[p] = 255;
+      large_percent[p] = 0;
+      reclaim_kind[p] = RECLAIM_FIFO;
+      reclaim_target[p] = 0;
+    end
+    traffic_on = 1'b1;
+
+    // two whole epochs, then every estimator read while the traffic goes on
+    wait_core(2 * epoch + 100);
+    check_estimators(0, 72 * 228, 72 * 255, 20);
+    for (int p = 1; p < P; p++) begin
+      part_read(p, LOCAL_RATE + 12'(ESTIMATORS_PER_PORT * (p % 4)), word);
+      part_read(p, LOCAL_FANIN + 12'(ESTIMATORS_PER_PORT * (p % 4)), word);
+    end
+
+    // estimator 9 alone, charged every cycle, so that each of its closes meets a charge
+    for (int p = 1; p < P; p++) begin
+      charge_percent[p] = 0;
+    end
+    load_table(0, 9, 4095, 4095, 1, 9);
+    single_queue[0] = 9;
+    charge_kind[0] = CHARGE_SINGLE;
+    cells_low[0] = 255;
+    part_write(0, LOCAL_EPOCH_LENGTH, ESTIMATORS + 16);
+    wait_core(4 * (ESTIMATORS + 16));
+    part_read(0, LOCAL_FANIN + 12'd9, word);
+    require(word[5:0] >= 20, $sformatf("FANIN_9 reads %0d under charges from 30 sources", word[5:0]));
+    part_read(0, LOCAL_RATE + 12'd9, word);
+
+    // one epoch long enough for the count to pass 2^23 and the charged counter 2^22
+    part_write(0, LOCAL_EPOCH_LENGTH, 33000);
+    wait_core(33000 + 100);
+    part_read(0, LOCAL_RATE + 12'd9, word);
+    require(word >= 32'h80_0000, $sformatf("RATE_9 reads %0d after an epoch of 33000 charges of 255 cells", word));
+    part_read(0, LOCAL_FANIN + 12'd9, word);
+
+    // short epochs again with a shift, so that the next closes start from the large average
+    part_write(0, LOCAL_RATE_SHIFT, 1);
+    part_write(0, LOCAL_EPOCH_LENGTH, ESTIMATORS + 16);
+    wait_core(2 * (ESTIMATORS + 16));
+    part_read(0, LOCAL_RATE + 12'd9, word);
+    require(model_charged(0, 9) >= 64'h40_0000, $sformatf("charged of queue 9 only %0d", model_charged(0, 9)));
+
+    // each slot access leaves the skid held, so one idle cycle frees the slot for the next
+    for (int copy = 0; copy < 2; copy++) begin
+      idle_cycles[0] = 1;
+      wait_core(4);
+      part_read(0, (copy == 0 ? LOCAL_CHARGED_C : LOCAL_CHARGED_R) + 12'd9, word);
+    end
+    traffic_on = 1'b0;
+    quiesce();
+    check_ledgers(0, 9, 1'b1, 1'b1);
+    report_counts();
+  endtask
+
   // random mix
   task automatic random_access();
     int p;
@@ -1942,6 +2172,7 @@ module kale_tb;
       "exhaustion": test_exhaustion();
       "limits": test_limits();
       "resets": test_resets();
+      "estimators": test_estimators();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
