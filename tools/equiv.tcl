@@ -1,4 +1,4 @@
-array set option {-threads 4 -stages {} -wall 3600 -blackbox {}}
+array set option {-threads 4 -stages {} -wall 3600 -blackbox {} -reset {}}
 while {[string match -* [lindex $argv 0]]} {
   set argv [lassign $argv name value]
   set option($name) $value
@@ -69,7 +69,7 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: \[[join [lmap clock [lsort -unique $clocks] { format '%s' $clock }] {, }]\]
-constants: {scan_en: 0}[expr {[llength [lsort -unique $clocks]] > 1 ? "\ncontrol_rule: off" : ""}]$hints
+constants: {scan_en: 0}[expr {$option(-reset) eq "" ? "" : "\nreset: {[join [lmap name $option(-reset) { format {%s: 0} $name }] {, }]}\nreset_cycles: 4"}][expr {[llength [lsort -unique $clocks]] > 1 ? "\ncontrol_rule: off" : ""}]$hints
 threads: $option(-threads)
 budget_wall_s: $option(-wall)
 report_json: report.json

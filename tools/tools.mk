@@ -1,6 +1,6 @@
 # tools
 SYNTH = gatesyn
-PNR = laypnr -threads $(PNR_THREADS)
+PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 SIM = poppy
 EQUIV = eqcheck
 
@@ -12,7 +12,7 @@ EQUIV_THREADS ?= 4
 
 # command lines
 SYNTH_RUN = $(SYNTH) tools/synth.tcl -threads $(SYNTH_THREADS)
-PNR_RUN = $(PNR) -no_splash -exit
+PNR_RUN = $(PNR)
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
 EQUIV_RUN = tclsh tools/equiv.tcl -threads $(EQUIV_THREADS)
 
@@ -41,13 +41,83 @@ build/kale_top/1_synth.v: $(RTL_FILES) constraints/kale_top.func.sdc tools/synth
 EQUIV_NETLIST ?= build/kale_partition/1_synth.v
 EQUIV_TOP ?= kale_partition
 EQUIV_BLACKBOX = $(if $(filter kale_top,$(EQUIV_TOP)),-blackbox kale_partition)
+EQUIV_RESET = $(if $(filter kale_top,$(EQUIV_TOP)),-reset {rst_core_n rst_reg_n},-reset rst_core_n)
 
 .PHONY: synth-partition synth-top equiv
 synth-partition: build/kale_partition/1_synth.v
 synth-top: build/kale_top/1_synth.v
 equiv: $(EQUIV_NETLIST)
-	$(EQUIV_RUN) -top $(EQUIV_TOP) -netlist $(EQUIV_NETLIST) $(EQUIV_BLACKBOX) \
+	$(EQUIV_RUN) -top $(EQUIV_TOP) -netlist $(EQUIV_NETLIST) $(EQUIV_BLACKBOX) $(EQUIV_RESET) \
 	  -stages build/$(EQUIV_TOP)/1_synth_stages -out build/$(EQUIV_TOP)/equiv $(RTL_FILES)
+
+# gate-level and four-state checks
+# The stitched netlists are checked unless GATE_NETLIST_LEVEL names another, such as the final one.
+GATE_NETLIST_kale_partition ?= $(BUILD)/kale_partition/5_stitch.v
+GATE_NETLIST_kale_top ?= $(BUILD)/kale_top/5_stitch.v
+SCAN_CHAINS_kale_partition ?= $(BUILD)/kale_partition/scan_chains.txt
+SCAN_CHAINS_kale_top ?= $(BUILD)/kale_top/scan_chains.txt
+CLOCKS_kale_partition = --clock clk_core=1.25
+CLOCKS_kale_top = --clock clk_core=1.25 --clock clk_reg=10
+CONTROL_OUTPUTS_kale_partition = verdict_valid,cfg_done,cfg_error,init_done,pool_repaid
+CONTROL_OUTPUTS_kale_top = verdict_valid,pool_ready,reg_ack,reg_error
+SIM_CHECK = $(SIM_RUN) --build-threads $(SIM_THREADS)
+TEST_CASES ?= tests/cases
+CHECKS ?= $(BUILD)
+
+# the top's netlist holds the partitions as instances of the partition netlist
+block_netlist = $(if $(filter kale_top,$(1)),$(GATE_NETLIST_kale_partition))
+block_scan = $(if $(filter kale_top,$(1)),--block-netlist $(GATE_NETLIST_kale_partition) --block-chains $(SCAN_CHAINS_kale_partition))
+
+GATE_LEVELS := kale_partition kale_top
+.PHONY: $(addprefix scan-shift-,$(GATE_LEVELS)) $(addprefix reset-check-,$(GATE_LEVELS)) $(addprefix reset-check-rtl-,$(GATE_LEVELS))
+.PHONY: scan-shift-bad reset-check-bad
+
+# scan shift: a marker and 0011 flushed through every chain
+$(addprefix scan-shift-,$(GATE_LEVELS)): scan-shift-%: tools/scan_shift.py tools/gate_sim.py
+	python3 tools/scan_shift.py --sim "$(SIM_CHECK)" --top $* --netlist $(GATE_NETLIST_$*) \
+	  --chains $(SCAN_CHAINS_$*) $(call block_scan,$*) --out $(CHECKS)/$*/scan_shift
+
+# a chain cut short by one flop and a chain cut from its scan input must both fail
+scan-shift-bad: tools/scan_shift.py tools/gate_sim.py $(TEST_CASES)/scan_chain_break.py
+	@mkdir -p $(CHECKS)/kale_partition/scan_shift_bad
+	@for case in "2 bypass" "1 cut"; do \
+	  set -- $$case; \
+	  out=$(CHECKS)/kale_partition/scan_shift_bad/$$2; \
+	  python3 $(TEST_CASES)/scan_chain_break.py $(GATE_NETLIST_kale_partition) $(SCAN_CHAINS_kale_partition) $$1 $$2 $$out.v || exit 1; \
+	  if python3 tools/scan_shift.py --sim "$(SIM_CHECK)" --top kale_partition --netlist $$out.v \
+	    --chains $(SCAN_CHAINS_kale_partition) --out $$out > $$out.log 2>&1; then \
+	    echo "the scan shift passed a netlist with chain $$1 broken"; exit 1; \
+	  fi; \
+	  grep "^chain $$1: " $$out.log; \
+	  grep -q "^chain $$1: length .* FAIL" $$out.log || { echo "chain $$1 not named in $$out.log"; exit 1; }; \
+	  if grep -v "^chain $$1: " $$out.log | grep -q "FAIL"; then echo "another chain failed in $$out.log"; exit 1; fi; \
+	done
+	@grep -q "^chain 2: the marker came out after [0-9]* shifts, inverting" $(CHECKS)/kale_partition/scan_shift_bad/bypass.log
+	@grep -q "^chain 1: the marker never came out" $(CHECKS)/kale_partition/scan_shift_bad/cut.log
+
+# no control output unknown once the resets have acted, from an all-unknown start
+$(addprefix reset-check-,$(GATE_LEVELS)): reset-check-%: tools/reset_check.py tools/gate_sim.py
+	python3 tools/reset_check.py --sim "$(SIM_CHECK)" --top $* --outputs $(CONTROL_OUTPUTS_$*) $(CLOCKS_$*) \
+	  --netlist $(GATE_NETLIST_$*) $(call block_netlist,$*) --out $(CHECKS)/$*/reset_check
+
+$(addprefix reset-check-rtl-,$(GATE_LEVELS)): reset-check-rtl-%: tools/reset_check.py tools/gate_sim.py $(RTL_FILES)
+	python3 tools/reset_check.py --sim "$(SIM_CHECK)" --top $* --outputs $(CONTROL_OUTPUTS_$*) $(CLOCKS_$*) \
+	  --rtl $(RTL_FILES) --out $(CHECKS)/$*/reset_check_rtl
+
+# the RTL with one response flag left out of reset must fail
+RESET_BAD = $(CHECKS)/kale_partition/reset_check_bad
+reset-check-bad: tools/reset_check.py tools/gate_sim.py $(TEST_CASES)/reset_cfg_error.patch $(RTL_FILES)
+	@rm -rf $(RESET_BAD)
+	@mkdir -p $(RESET_BAD)
+	@cp -r rtl $(RESET_BAD)/rtl
+	@patch -s -d $(RESET_BAD) -p1 < $(TEST_CASES)/reset_cfg_error.patch
+	@if python3 tools/reset_check.py --sim "$(SIM_CHECK)" --top kale_partition --outputs $(CONTROL_OUTPUTS_kale_partition) \
+	  $(CLOCKS_kale_partition) --rtl $(addprefix $(RESET_BAD)/,$(RTL_FILES)) --out $(RESET_BAD) > $(RESET_BAD).log 2>&1; then \
+	  echo "the reset check passed an RTL with cfg_error out of reset"; exit 1; \
+	fi
+	@grep "FAIL" $(RESET_BAD).log
+	@grep -q "^FAIL: cfg_error is x" $(RESET_BAD).log
+	@! grep "^FAIL: " $(RESET_BAD).log | grep -v -q "^FAIL: cfg_error "
 
 # only this folder may name the tools
 .PHONY: check-tools
