@@ -1,17 +1,25 @@
+# The session loads its own corner alone: with several corners loaded, the fast view would take the
+# slow corner's clock to output and hide hold misses at the top.
+set corner $::env(CORNER)
+set corners [list $corner]
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(OUT)/6_dplace.odb
+read_db $::env(OUT)/final.odb
 source $platform_dir/setRC.tcl
 
-# The timing view is written in a session of its own corner, here the slow one that the libraries
-# hold, and from the constraints' view variant, which leaves the driving cell off the clock port so
-# that it does not count into every arc. Until the routed partition exists, the view rests on
-# placement estimates and ideal clocks.
-set corner slow
+# The view is written from the constraints' view variant, which leaves the driving cell off the clock
+# port so that it does not count into every arc, and with the routed tree's latency in its arcs.
 set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "extraction failed: $message"
+  puts "the view rests on global-route estimates"
+  estimate_parasitics -global_routing
+}
 
 set views $::env(OUT)/views
 file mkdir $views
-write_abstract_lef -bloat_occupied_layers $views/kale_partition.lef
-write_timing_model -library_name kale_partition $views/kale_partition_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/kale_partition.lef
+}
+write_timing_model -library_name kale_partition_$corner $views/kale_partition_$corner.lib

@@ -1,4 +1,4 @@
-# layout stages, from the synthesized netlist to detailed placement
+# layout stages, from the synthesized netlist to the routed database, its GDS and its views
 # The router is called as $(PNR), which tools/tools.mk defines.
 
 BUILD ?= build
@@ -11,8 +11,10 @@ SDC_kale_top ?= constraints/kale_top.func.sdc
 export PLATFORM_DIR FLOW_DIR
 
 # stage databases stay after a run, so that a later stage restarts from them
-.PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_scan.odb $(BUILD)/%/4_gplace.odb $(BUILD)/%/5_stitch.odb $(BUILD)/%/6_dplace.odb $(BUILD)/%/7_groute.odb \
-  $(BUILD)/%/check_floorplan.ok $(BUILD)/%/placed.png
+.PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_scan.odb $(BUILD)/%/4_gplace.odb $(BUILD)/%/5_stitch.odb $(BUILD)/%/6_dplace.odb \
+  $(BUILD)/%/7_cts.odb $(BUILD)/%/8_groute.odb $(BUILD)/%/9_route.odb $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v \
+  $(BUILD)/%/final.gds \
+  $(BUILD)/%/check_floorplan.ok $(BUILD)/%/placed.png $(BUILD)/%/routed.png
 
 FLOW_COMMON := $(FLOW_DIR)/technology.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl
 
@@ -20,6 +22,7 @@ PARTITION := $(BUILD)/kale_partition
 TOP := $(BUILD)/kale_top
 
 # each stage reads the netlist or the previous database and writes its own
+# The stages from the clock tree on stop make on a script error.
 stage_env = LEVEL=$(1) OUT=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC=$(SDC_$(1))
 # hardened partition views, one timing view a corner; synthesis of the top reads the same Liberty file
 PARTITION_LIB ?= $(PARTITION)/views/kale_partition_slow.lib
@@ -46,12 +49,41 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_gplace.odb $(FLOW_COMMON) $(FLOW_DIR)/scan
 $(BUILD)/%/6_dplace.odb: $(BUILD)/%/5_stitch.odb $(FLOW_COMMON) $(FLOW_DIR)/detail_place.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR) $(FLOW_DIR)/detail_place.tcl > $(BUILD)/$*/6_dplace.log 2>&1
 
-$(BUILD)/%/7_groute.odb: $(BUILD)/%/6_dplace.odb $(FLOW_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/%.layers.tcl
-	$(call stage_env,$*) $(call block_views,$*) $(PNR) $(FLOW_DIR)/global_route.tcl > $(BUILD)/$*/7_groute.log 2>&1
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_dplace.odb $(FLOW_COMMON) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/%.layers.tcl
+	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/clock_tree.tcl > $(BUILD)/$*/7_cts.log 2>&1
 
-# hardened partition views for the top
-$(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION)/6_dplace.odb $(SDC_kale_partition) $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl
-	$(call stage_env,kale_partition) $(PNR) $(FLOW_DIR)/abstract.tcl > $(PARTITION)/abstract.log 2>&1
+$(BUILD)/%/8_groute.odb: $(BUILD)/%/7_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/%.layers.tcl
+	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/global_route.tcl > $(BUILD)/$*/8_groute.log 2>&1
+
+$(BUILD)/%/9_route.odb: $(BUILD)/%/8_groute.odb $(FLOW_COMMON) $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/%.layers.tcl
+	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/detail_route.tcl > $(BUILD)/$*/9_route.log 2>&1
+
+# final database, its DEF and netlist
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/9_route.odb $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl
+	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/finish.tcl > $(BUILD)/$*/final.log 2>&1
+
+# GDS: the final DEF with the cells' layouts, streamed by KLayout
+# The ledger and table macros have no layout in the kit and stay empty cells.
+KLAYOUT ?= klayout
+LAYOUT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+LAYOUT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+block_layouts = $(if $(filter kale_top,$(1)),$(PARTITION_LEF),)
+block_gds = $(if $(filter kale_top,$(1)),$(PARTITION)/final.gds,)
+$(TOP)/final.gds: $(PARTITION)/final.gds $(PARTITION_LEF)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def $(FLOW_DIR)/stream_gds.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream_gds.py -rd design=$* -rd def_file=$< -rd out=$@ \
+	  -rd lefs="$(LAYOUT_LEF) $(call block_layouts,$*)" -rd cells="$(LAYOUT_GDS) $(call block_gds,$*)" -rd allow_empty='fake.*' \
+	  > $(BUILD)/$*/final_gds.log 2>&1 || { tail -n 20 $(BUILD)/$*/final_gds.log; exit 1; }
+
+# hardened partition views for the top, from the routed partition
+# Each timing view is written in a session that loads its own corner alone.
+PARTITION_VIEWS := $(PARTITION_LEF) $(foreach corner,slow typical fast,$(PARTITION)/views/kale_partition_$(corner).lib)
+$(PARTITION_VIEWS) &: $(PARTITION)/final.odb $(SDC_kale_partition) $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl
+	for corner in slow typical fast; do \
+	  $(call stage_env,kale_partition) CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/abstract.tcl > $(PARTITION)/abstract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PARTITION)/abstract_$$corner.log; exit 1; }; \
+	done
 
 # floorplan and scan check
 $(BUILD)/%/check_floorplan.ok: $(BUILD)/%/6_dplace.odb $(FLOW_COMMON) $(FLOW_DIR)/check_floorplan.tcl
@@ -78,14 +110,51 @@ $(PARTITION)/check_floorplan_bad.ok: $(PARTITION)/6_dplace.odb $(FLOW_DIR)/check
 $(BUILD)/%/placed.png: $(BUILD)/%/6_dplace.odb $(FLOW_DIR)/picture.tcl
 	$(call stage_env,$*) $(call block_views,$*) DEF=$(BUILD)/$*/6_dplace.def IMAGE=$@ RESOLUTION=$(if $(filter kale_top,$*),0.25,0.08) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
-.PHONY: floorplan-% scan-% gplace-% stitch-% dplace-% groute-% check-floorplan-% picture-% abstract check-floorplan-bad
+# picture of the routed level
+$(BUILD)/%/routed.png: $(BUILD)/%/final.def $(FLOW_DIR)/picture.tcl
+	$(call stage_env,$*) $(call block_views,$*) DEF=$< IMAGE=$@ RESOLUTION=$(if $(filter kale_top,$*),0.5,0.2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
+
+.PHONY: floorplan-% scan-% gplace-% stitch-% dplace-% cts-% groute-% route-% final-% gds-% check-floorplan-% picture-% routed-picture-% abstract check-floorplan-bad
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 scan-%: $(BUILD)/%/3_scan.odb ;
 gplace-%: $(BUILD)/%/4_gplace.odb ;
 stitch-%: $(BUILD)/%/5_stitch.odb ;
 dplace-%: $(BUILD)/%/6_dplace.odb ;
-groute-%: $(BUILD)/%/7_groute.odb ;
+cts-%: $(BUILD)/%/7_cts.odb ;
+groute-%: $(BUILD)/%/8_groute.odb ;
+route-%: $(BUILD)/%/9_route.odb ;
+final-%: $(BUILD)/%/final.odb ;
+gds-%: $(BUILD)/%/final.gds ;
 check-floorplan-%: $(BUILD)/%/check_floorplan.ok ;
 picture-%: $(BUILD)/%/placed.png ;
-abstract: $(PARTITION_LEF) $(PARTITION_LIB) ;
+routed-picture-%: $(BUILD)/%/routed.png ;
+abstract: $(PARTITION_VIEWS) ;
 check-floorplan-bad: $(PARTITION)/check_floorplan_bad.ok ;
+
+# threshold flavours and utilization of a level's database
+# The SLVT limit is 26.5% for the base revision, which leaves room for the ECO, and 28% otherwise.
+SLVT_LIMIT ?= 26.5
+CELLS_DB_kale_partition ?= $(PARTITION)/6_dplace.odb
+CELLS_DB_kale_top ?= $(TOP)/6_dplace.odb
+CHECKS ?= $(BUILD)
+
+.PHONY: check-cells-kale_partition check-cells-kale_top check-cells-bad
+check-cells-kale_partition check-cells-kale_top: check-cells-%: $(FLOW_DIR)/check_cells.tcl
+	@mkdir -p $(CHECKS)/$*
+	DB=$(CELLS_DB_$*) SLVT_LIMIT=$(SLVT_LIMIT) $(PNR) $(FLOW_DIR)/check_cells.tcl > $(CHECKS)/$*/check_cells.log 2>&1 \
+	  || { tail -n 12 $(CHECKS)/$*/check_cells.log; exit 1; }
+	@sed -n '/^flavour/,$$p' $(CHECKS)/$*/check_cells.log
+
+# a partition with LVT cells turned SLVT up to 27% must fail the base limit and pass 28%
+CELLS_BAD = $(CHECKS)/kale_partition/slvt_over
+check-cells-bad: $(FLOW_DIR)/check_cells.tcl $(TEST_CASES)/slvt_over.tcl
+	@mkdir -p $(CHECKS)/kale_partition
+	DB=$(CELLS_DB_kale_partition) BAD_DB=$(CELLS_BAD).odb $(PNR) $(TEST_CASES)/slvt_over.tcl > $(CELLS_BAD).log 2>&1
+	@if DB=$(CELLS_BAD).odb SLVT_LIMIT=26.5 $(PNR) $(FLOW_DIR)/check_cells.tcl > $(CELLS_BAD).base.log 2>&1; then \
+	  echo "the cell check passed 27% SLVT against 26.5%"; exit 1; \
+	fi
+	@grep FAIL $(CELLS_BAD).base.log
+	@grep -q "^FAIL: SLVT share 27.0[0-9]% is above the limit of 26.5%" $(CELLS_BAD).base.log
+	DB=$(CELLS_BAD).odb SLVT_LIMIT=28 $(PNR) $(FLOW_DIR)/check_cells.tcl > $(CELLS_BAD).eco.log 2>&1
+	@grep "^ok: SLVT" $(CELLS_BAD).eco.log
+	@rm -f $(CELLS_BAD).odb

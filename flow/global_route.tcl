@@ -1,20 +1,57 @@
+set corners {slow fast}
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(OUT)/6_dplace.odb
+read_db $::env(OUT)/7_cts.odb
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 source $::env(FLOW_DIR)/$::env(LEVEL).layers.tcl
 
 # a quarter of every layer is kept for detailed routing
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # A route that still overflows is written with its report, so that the crowded places can be seen.
-global_route -guide_file $::env(OUT)/7_groute.guide -congestion_report_file $::env(OUT)/7_groute_congestion.rpt \
+global_route -guide_file $::env(OUT)/8_groute.guide -congestion_report_file $::env(OUT)/8_groute_congestion.rpt \
   -congestion_iterations 50 -allow_congestion -verbose
 
-# setup at the slow corner on the routes
+# repair on the routes
+# Setup keeps the 40 ps margin of the earlier stages. Hold takes the delay cells as in the clock tree
+# stage, since the routed clock branches behind the clock gates spread wider than their estimates,
+# and keeps 10 ps, because extraction found input paths 2 ps short of a 5 ps margin. A delay cell
+# that drives several loads can break the slew limit, so the slew repair follows it, and hold is
+# repaired once more behind the cells that it resized.
 estimate_parasitics -global_routing
 report_worst_slack -max
-report_tns
-report_checks -path_delay max -format full -digits 1
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -setup -setup_margin 40
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_dont_use $delay_cells
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $::env(OUT)/8_groute_congestion_repaired.rpt
+write_guides $::env(OUT)/8_groute.guide
 
-write_db $::env(OUT)/7_groute.odb
+# antennas
+# The kit's technology LEF has no antenna rules, so the check finds nothing to repair.
+check_antennas
+
+# timing on the routes, setup at the slow corner and hold at the fast one
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner $corners {
+  report_clock_skew -setup -corner $corner
+  report_clock_skew -hold -corner $corner
+}
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+
+write_db $::env(OUT)/8_groute.odb
+write_def $::env(OUT)/8_groute.def

@@ -1,21 +1,40 @@
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 
-# slow corner, every threshold flavour
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+# corners
+# A stage reads the slow corner unless it sets corners first. With more than one corner each gets
+# its own views. RVT is read for the clock gates and the ports' driving cell, and stays out of repairs.
+if {![info exists corners]} {
+  set corners slow
+}
+set corner_codes {slow SS typical TT fast FF}
+set corner_scope {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
 
-# memories, typical view only
-foreach macro {fakeregfile_128x64 fakeram7_256x32} {
-  read_liberty $lib_dir/$macro.lib
-}
+foreach corner $corners {
+  set code [dict get $corner_codes $corner]
+  if {[llength $corners] > 1} {
+    set corner_scope [list -corner $corner]
+  }
 
-# hardened partition at the top
-if {[info exists ::env(BLOCK_LIB)] && $::env(BLOCK_LIB) ne ""} {
-  read_liberty $::env(BLOCK_LIB)
+  # cells, every threshold flavour
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$corner_scope $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$corner_scope $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+    read_liberty {*}$corner_scope $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$corner_scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    read_liberty {*}$corner_scope $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+  }
+
+  # memories, typical view only
+  foreach macro {fakeregfile_128x64 fakeram7_256x32} {
+    read_liberty {*}$corner_scope $lib_dir/$macro.lib
+  }
+
+  # hardened partition at the top
+  if {[info exists ::env(BLOCK_LIB)] && $::env(BLOCK_LIB) ne ""} {
+    read_liberty {*}$corner_scope $::env(BLOCK_LIB)
+  }
 }
