@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slack is setup slack at SS (0.63 V, 100 C) in
 ``func`` with ideal clocks and placement parasitics, as the router's timer gives it, until a
-clock tree exists. Hold is not analysed before the clock tree. Cells count standard cells
+clock tree exists. Hold is not analysed before the clock tree. For routed runs, slack and hold are
+sign-off's, on its own extraction (hold at FF), and DRC counts the router checker's markers. Cells count standard cells
 without taps and fill.
 
 .. list-table::
@@ -76,6 +77,39 @@ without taps and fill.
      - not run
      - 17,056 cells, die 111.24 x 111.24 um
      - `Partition congestion`_
+   * - P6
+     - partition, clock tree with the memories on leaf nets
+     - not committed
+     - clock tree
+     - +33.6
+     - 0
+     - -166.9 ps before repair
+     - not run
+     - not run
+     - 26,328 cells
+     - `Partition routing`_
+   * - P7
+     - partition, memory clock buffers, delay cells for hold, routed
+     - not committed
+     - final database and GDS
+     - +121.4
+     - 0
+     - -2.5 ps at FF
+     - 560 tracks
+     - 895 markers
+     - 24,315 cells, 56.2%
+     - `Partition routing`_
+   * - P8
+     - partition, input buffers, hold margin 10 ps and slew repair
+     - not committed
+     - final database, GDS and views
+     - +116.7
+     - 0
+     - -3.8 ps at FF
+     - 567 tracks
+     - 896 markers
+     - 25,115 cells, 56.5%
+     - `Partition routing`_
    * - T1
      - top, partitions as hardened blocks
      - a9051fc
@@ -95,6 +129,7 @@ figure is dominated by the estimators' shared write value, which drives 48 regis
 .. _Partition placement: partition_placement.rst
 .. _Partition congestion: partition_congestion.rst
 .. _Top placement: top_placement.rst
+.. _Partition routing: partition_routing.rst
 
 Bench and mutant runs are recorded in `Bench races`_.
 
