@@ -22,7 +22,7 @@ ci:
 	scripts/ci.sh
 
 # the partition's flow through global placement, with its checks, and the cases they must fail
-ci-flow: $(BUILD)/kale_partition/4_gplace.checked check-gplace-bad
+ci-flow: $(BUILD)/kale_partition/4_gplace.checked check-gplace-bad $(BUILD)/kale_partition/6_dplace.odb
 
 $(BUILD)/kale_partition/4_gplace.checked: $(BUILD)/kale_partition/5_stitch.odb flow/check_gplace.tcl
 	$(call stage_env,kale_partition) $(PNR) flow/check_gplace.tcl > $(BUILD)/kale_partition/check_gplace.log 2>&1 \
@@ -43,11 +43,9 @@ check-gplace-bad: $(BUILD)/kale_partition/5_stitch.odb flow/check_gplace.tcl $(G
 	@grep -q "FAIL: check_setup: 1 unconstrained endpoint" $(BUILD)/kale_partition/check_gplace.sdc_unconstrained_output.log
 
 # the last netlist of that flow against the RTL
-ci-equiv: $(BUILD)/kale_partition/4_gplace.checked
-	$(MAKE) equiv EQUIV_TOP=kale_partition EQUIV_NETLIST=$(BUILD)/kale_partition/5_stitch.v
+ci-equiv: $(BUILD)/kale_partition/4_gplace.checked $(BUILD)/kale_partition/6_dplace.odb
+	$(MAKE) equiv EQUIV_TOP=kale_partition EQUIV_NETLIST=$(BUILD)/kale_partition/6_dplace.v
 
 # the floorplan and scan targets on the placed partition, and the bad case that must fail
-ci-floorplan-check: $(BUILD)/kale_partition/4_gplace.checked
-	$(call stage_env,kale_partition) DB=$(BUILD)/kale_partition/5_stitch.odb $(PNR) $(FLOW_DIR)/check_floorplan.tcl \
-	  > $(BUILD)/kale_partition/check_floorplan_gplace.log 2>&1 || { tail -n 30 $(BUILD)/kale_partition/check_floorplan_gplace.log; exit 1; }
+ci-floorplan-check: $(BUILD)/kale_partition/check_floorplan.ok
 	$(MAKE) check-floorplan-bad

@@ -40,3 +40,4 @@ if {$::env(LEVEL) eq "kale_partition"} {
 
 write_db $::env(OUT)/6_dplace.odb
 write_def $::env(OUT)/6_dplace.def
+write_verilog $::env(OUT)/6_dplace.v
