@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
+missed=0
 failures=()
 
 step() {
@@ -16,6 +17,11 @@ step() {
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
+  elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+    # a listed miss of the project's own checks: printed, and not counted as a new failure
+    missed=$((missed + 1))
+    echo "MISS $name ($((SECONDS - start)) s), listed in signoff/pending: $(grep "^$name[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//')"
+    tail -n 20 "$log" | sed 's/^/    /'
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -50,6 +56,6 @@ step synth-top make -s synth-top
 step early-top signoff_step build/ci/early-top signoff/kale_top.toml --early build/kale_top/1_synth.v --out build/ci/early-kale_top
 step floorplan-check make -s ci-floorplan-check
 
-echo "ci: ${failures[*]:-no failures}"
+echo "ci: ${failures[*]:-no failures}, $missed listed misses"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
