@@ -101,7 +101,7 @@ without taps and fill.
      - `Partition routing`_
    * - P8
      - partition, input buffers, hold margin 10 ps and slew repair
-     - not committed
+     - 980b40e
      - final database, GDS and views
      - +116.7
      - 0
