@@ -131,6 +131,10 @@ figure is dominated by the estimators' shared write value, which drives 48 regis
 .. _Top placement: top_placement.rst
 .. _Partition routing: partition_routing.rst
 
+The first sign-off run of the routed partition (P8) is recorded in `Partition sign-off, first run`_.
+
+.. _Partition sign-off, first run: partition_signoff_1.rst
+
 Bench and mutant runs are recorded in `Bench races`_.
 
 .. _Bench races: bench_races.rst
