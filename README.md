@@ -8,29 +8,33 @@ SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 
 ![Placed partition](runs/kale_partition_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock trees, routing,
-GDS and the full sign-off run are still to come, and every known miss stands in
+The design is **not signed off**. Both levels are placed at full size, and the partition is
+routed with a GDS and hand-off views; it still has router markers and shorts at one macro pair,
+one hold end and a clock slew miss. The top is not routed yet. Every known miss stands in
 `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/runs.rst`). Slack is setup
-slack at SS with ideal clocks and placement parasitics until a clock tree exists.
+Figures come from the runs named in the last column (see `runs/runs.rst`). Partition slack is
+sign-off's on the routed partition (run P8, extracted parasitics, propagated clocks); top slack
+is setup slack at SS with ideal clocks and placement parasitics (run T1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz (1.25 ns) | partition +128.0 ps, top +120.2 ps worst setup slack | P5, T1 at a9051fc |
-| Admission loop in one cycle | at least 40 ps after routing (late-change room) | +128.0 ps at placement | P5 |
+| Core clock | 800 MHz (1.25 ns) | partition setup +116.7 ps at SS, hold -3.8 ps at FF (one end); top +120.2 ps setup before its clock tree | P8 at 980b40e, T1 at a9051fc |
+| Admission loop in one cycle | at least 40 ps after routing (late-change room) | +117.5 ps at SS on the routed partition (sign-off timing, `u_loop.charge_decided_entry[47]`) | P8 |
 | Charge rate | 1.0 verdict per cycle per partition | 1.000 | bench `test=workload`, dc7ef08 |
 | Verdict latency | at most 7 cycles | 6 (7 while an access holds the skid) | bench `test=workload`, dc7ef08 |
 | Admission port budgets | 810 ps in and out | constrained; charge inputs +153 ps, verdict outputs +143 ps at the top | T1 |
 | Reclaim, pool status, register port | 560 ps, 500 ps, 5 ns | constrained, not yet timed with a clock tree | |
-| SLVT share | at most 28% (26.5% in the base revision) | partition 4.8%, top 6.2% after placement | P5, T1 |
+| SLVT share | at most 28% (26.5% in the base revision) | partition 4.7%, top 6.2% after placement | P5, T1 |
 | Partition utilization | 52%, near-square | 51.9%, die 111.24 x 111.24 um | P5 |
 | Top outline | two rows of four, gaps at most 12 um | 491.78 x 254.61 um, widest gap 11.88 um | T1 |
-| Routing layers | M1-M6 partition, M1-M7 top | partition global route on M2-M6, 63 tracks of overflow | P5 |
-| Static IR drop | 2% per rail (1% each level) | not run | |
-| Cells | 21,000 partition, 12,000 top | 17,056 and 12,657 after placement (15,860 and 7,421 at synthesis) | P5, T1 |
+| Routing layers | M1-M6 partition, M1-M7 top | partition routed on M1-M6 with 896 router markers and 6 shorts at one mirrored ledger pair | P8 |
+| Static IR drop | 2% per rail (1% each level) | partition within its 1% (sign-off's ir check passed); top not run | P8 |
+| Cells | 21,000 partition, 12,000 top | partition 25,115 routed (15,851 at synthesis), top 12,657 placed (7,421 at synthesis) | P8, T1 |
+| Clock | slew at most 60 ps at TT | partition 63.1 ps on 13 of 5,774 clock pins, skew 66 ps, port skew 33 ps | P8 |
+| Power | | partition 56.5 mW on the workload | P8 |
 
 ## Building
 
