@@ -24,6 +24,7 @@ module kale_tb;
   localparam int RECLAIM_FIFO = 0;
   localparam int RECLAIM_ECHO = 1;
   localparam int RECLAIM_OVER = 2;
+  localparam int RECLAIM_CLAMP = 3;
 
   // top register addresses
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
@@ -678,7 +679,7 @@ module kale_tb;
       flight_queue[p][slot] = queue;
       flight_cells[p][slot] = cells;
       flight_cycle[p][slot] = cycle;
-      flight_echo[p][slot] = reclaim_kind[p] == RECLAIM_ECHO;
+      flight_echo[p][slot] = reclaim_kind[p] == RECLAIM_ECHO || reclaim_kind[p] == RECLAIM_CLAMP;
       flight_sustained[p][slot] = sustained;
       flight_count[p] = flight_count[p] + 1;
       history_valid[p][0] = reclaim_kind[p] == RECLAIM_ECHO;
@@ -711,6 +712,11 @@ module kale_tb;
         RECLAIM_OVER: begin
           queue = loaded_count[p] > 0 ? loaded_queue[p][traffic_range(0, loaded_count[p] - 1)] : traffic_range(0, QUEUES - 1);
           amount = traffic_range(128, 255);
+          returned_exact[p][queue] = 1'b0;
+        end
+        RECLAIM_CLAMP: begin
+          queue = single_queue[p];
+          amount = 255;
           returned_exact[p][queue] = 1'b0;
         end
         default: begin
@@ -1784,6 +1790,27 @@ module kale_tb;
       require(packet_count[p] == 0 && model_occupancy(p, 130 + p) == 0 && model_loan(p, 130 + p) == 0,
               $sformatf("partition %0d: the reclaim of 255 cells did not empty queue %0d", p, 130 + p));
     end
+
+    // a clamped reclaim every cycle, each followed at the next edge by a charge to the same queue
+    // Charges of 10 cells give returned counts with bit 2 clear, charges of 13 cells with bit 2 set.
+    // The charges fill the reserve of 15 cells and borrow the rest, so the loan check reads the occupancy.
+    for (int p = 0; p < P; p++) begin
+      load_table(p, 140 + p, 15, 40, 3, 15);
+      single_queue[p] = 140 + p;
+      cells_low[p] = p % 2 == 0 ? 10 : 13;
+      cells_high[p] = cells_low[p];
+      charge_percent[p] = 100;
+      reclaim_percent[p] = 100;
+      reclaim_kind[p] = RECLAIM_CLAMP;
+    end
+    traffic_on = 1'b1;
+    wait_core(40);
+    traffic_on = 1'b0;
+    quiesce();
+    for (int p = 0; p < P; p++) begin
+      require(model_loan(p, 140 + p) <= model_occupancy(p, 140 + p), $sformatf("partition %0d: loan above occupancy after clamped reclaims", p));
+      reclaim_kind[p] = RECLAIM_FIFO;
+    end
   endtask
 
   // each reset alone in mid-traffic
@@ -1943,7 +1970,9 @@ module kale_tb;
     logic [31:0] word;
     int queue;
     int epoch;
-    watchdog_cycles = 100000;
+    int estimator;
+    longint long_start;
+    watchdog_cycles = 170000;
 
     // one queue per estimator and one without, visited in turn
     for (int e = 0; e <= ESTIMATORS; e++) begin
@@ -1974,17 +2003,32 @@ module kale_tb;
     traffic_on = 1'b0;
     wait_core(20);
 
-    // large charges to every estimator
-    // Partition 0 holds the tables; the others send the same charges to unloaded queues, which are refused.
+    // large charges to every estimator of every partition
+    // The sweep visits the estimators with a stride of 2 or -1, so that in each close sweep the close edge
+    // of one estimator meets a charge for it. In partitions 1 to 7 that estimator moves from epoch to epoch.
     epoch = (ESTIMATORS + 1) * 72;
-    for (int e = 0; e <= ESTIMATORS; e++) begin
-      load_table(0, sweep_queue[0][e], 4095, 4095, e % CLASSES, e < ESTIMATORS ? e % ESTIMATORS_PER_PORT : 15);
+    for (int p = 0; p < P; p++) begin
+      for (int e = 0; e <= ESTIMATORS; e++) begin
+        load_table(p, sweep_queue[p][e], 4095, 4095, e % CLASSES, e < ESTIMATORS ? e % ESTIMATORS_PER_PORT : 15);
+      end
+    end
+    for (int p = 0; p < P; p++) begin
+      for (int i = 0; i <= ESTIMATORS; i++) begin
+        estimator = ((p % 2 == 0 ? 2 : ESTIMATORS) * i) % (ESTIMATORS + 1);
+        sweep_queue[p][i] = estimator < ESTIMATORS ? (estimator / ESTIMATORS_PER_PORT) * 64 + 16 + estimator % ESTIMATORS_PER_PORT : 3 * 64 + 60;
+      end
+      sweep_next[p] = 0;
     end
     part_write(0, LOCAL_RATE_SHIFT, 0);
     part_write(0, LOCAL_FANIN_THRESHOLD, 29);
     part_write(0, LOCAL_RATE_THRESHOLD, 17000);
+    for (int p = 1; p < P; p++) begin
+      part_write(p, LOCAL_RATE_SHIFT, p % 4);
+      part_write(p, LOCAL_FANIN_THRESHOLD, 17);
+      part_write(p, LOCAL_RATE_THRESHOLD, 3000);
+    end
     for (int p = 0; p < P; p++) begin
-      part_write(p, LOCAL_EPOCH_LENGTH, p == 0 ? epoch : ESTIMATORS + 7 * p);
+      part_write(p, LOCAL_EPOCH_LENGTH, p == 0 ? epoch : (ESTIMATORS + 1) * 30 + 5 * p + 1);
       charge_percent[p] = 100;
       reclaim_percent[p] = 100;
       cells_low[p] = 228;
@@ -1995,18 +2039,11 @@ module kale_tb;
     end
     traffic_on = 1'b1;
 
-    // two whole epochs, then every estimator read while the traffic goes on
+    // two whole epochs, then every estimator of partition 0 read while the traffic goes on
     wait_core(2 * epoch + 100);
     check_estimators(0, 72 * 228, 72 * 255, 20);
-    for (int p = 1; p < P; p++) begin
-      part_read(p, LOCAL_RATE + 12'(ESTIMATORS_PER_PORT * (p % 4)), word);
-      part_read(p, LOCAL_FANIN + 12'(ESTIMATORS_PER_PORT * (p % 4)), word);
-    end
 
-    // estimator 9 alone, charged every cycle, so that each of its closes meets a charge
-    for (int p = 1; p < P; p++) begin
-      charge_percent[p] = 0;
-    end
+    // estimator 9 alone in partition 0, charged every cycle, so that each of its closes meets a charge
     load_table(0, 9, 4095, 4095, 1, 9);
     single_queue[0] = 9;
     charge_kind[0] = CHARGE_SINGLE;
@@ -2018,8 +2055,16 @@ module kale_tb;
     part_read(0, LOCAL_RATE + 12'd9, word);
 
     // one epoch long enough for the count to pass 2^23 and the charged counter 2^22
+    // The estimators of the other partitions are read meanwhile.
     part_write(0, LOCAL_EPOCH_LENGTH, 33000);
-    wait_core(33000 + 100);
+    long_start = cycle;
+    for (int p = 1; p < P; p++) begin
+      check_estimators(p, 1, 31 * 255, 12);
+    end
+    if (cycle < long_start + 33000 + 100) begin
+      wait_core(int'(long_start + 33000 + 100 - cycle));
+    end
+    require(cycle < long_start + 2 * 33000, "the reads outlasted the second long epoch");
     part_read(0, LOCAL_RATE + 12'd9, word);
     require(word >= 32'h80_0000, $sformatf("RATE_9 reads %0d after an epoch of 33000 charges of 255 cells", word));
     part_read(0, LOCAL_FANIN + 12'd9, word);
@@ -2040,6 +2085,41 @@ module kale_tb;
     traffic_on = 1'b0;
     quiesce();
     check_ledgers(0, 9, 1'b1, 1'b1);
+
+    // one more epoch of every partition, then a core reset in mid-traffic
+    charge_kind[0] = CHARGE_SWEEP;
+    cells_low[0] = 228;
+    traffic_on = 1'b1;
+    wait_core((ESTIMATORS + 1) * 31 + 40);
+    core_reset_window = 1'b1;
+    #(0.3);
+    rst_core_n = 1'b0;
+    wait_core(20);
+    #(0.45);
+    rst_core_n = 1'b1;
+    release_cycle = cycle;
+    wait_core(60);
+    traffic_on = 1'b0;
+    wait_core(20);
+    clear_scoreboard();
+    core_reset_window = 1'b0;
+    wait_pool_ready();
+
+    // estimators and the epoch counter start again; the tables are clear, so the charges reach field 0 of each port
+    for (int p = 0; p < P; p++) begin
+      sweep_count[p] = ESTIMATORS + 1;
+    end
+    traffic_on = 1'b1;
+    wait_core(int'(release_cycle + EPOCH_LENGTH_RESET + ESTIMATORS + 8 - cycle));
+    for (int p = 0; p < P; p++) begin
+      for (int e = 0; e < ESTIMATORS; e++) begin
+        part_read(p, LOCAL_RATE + 12'(e), word);
+        if (e % ESTIMATORS_PER_PORT == 0) begin
+          require(word > 0, $sformatf("partition %0d: RATE_%0d reads 0 after the first close since the core reset", p, e));
+          part_read(p, LOCAL_FANIN + 12'(e), word);
+        end
+      end
+    end
     report_counts();
   endtask
 
