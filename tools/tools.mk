@@ -41,14 +41,19 @@ build/kale_top/1_synth.v: $(RTL_FILES) constraints/kale_top.func.sdc tools/synth
 EQUIV_NETLIST ?= build/kale_partition/1_synth.v
 EQUIV_TOP ?= kale_partition
 EQUIV_BLACKBOX = $(if $(filter kale_top,$(EQUIV_TOP)),-blackbox kale_partition)
-EQUIV_RESET = $(if $(filter kale_top,$(EQUIV_TOP)),-reset {rst_core_n rst_reg_n},-reset rst_core_n)
+EQUIV_SYNTH = build/$(EQUIV_TOP)/1_synth.v
+EQUIV_LATER = $(filter-out $(EQUIV_SYNTH),$(EQUIV_NETLIST))
 
-.PHONY: synth-partition synth-top equiv
+# A netlist of the layout is proved in two steps: the synthesized netlist against the RTL with the
+# synthesis hints, then the layout's netlist against the synthesized one, register by register.
+.PHONY: synth-partition synth-top equiv equiv-bad
 synth-partition: build/kale_partition/1_synth.v
 synth-top: build/kale_top/1_synth.v
-equiv: $(EQUIV_NETLIST)
-	$(EQUIV_RUN) -top $(EQUIV_TOP) -netlist $(EQUIV_NETLIST) $(EQUIV_BLACKBOX) $(EQUIV_RESET) \
-	  -stages build/$(EQUIV_TOP)/1_synth_stages -out build/$(EQUIV_TOP)/equiv $(RTL_FILES)
+equiv: $(EQUIV_SYNTH) $(EQUIV_NETLIST)
+	$(EQUIV_RUN) -top $(EQUIV_TOP) -netlist $(EQUIV_SYNTH) $(EQUIV_BLACKBOX) \
+	  -stages build/$(EQUIV_TOP)/1_synth_stages -out build/$(EQUIV_TOP)/equiv_1_synth $(RTL_FILES)
+	$(if $(EQUIV_LATER),$(EQUIV_RUN) -top $(EQUIV_TOP) -golden $(EQUIV_SYNTH) -netlist $(EQUIV_LATER) $(EQUIV_BLACKBOX) \
+	  -out build/$(EQUIV_TOP)/equiv_$(basename $(notdir $(EQUIV_LATER))) $(RTL_FILES))
 
 # gate-level and four-state checks
 # The stitched netlists are checked unless GATE_NETLIST_LEVEL names another, such as the final one.
@@ -118,6 +123,17 @@ reset-check-bad: tools/reset_check.py tools/gate_sim.py $(TEST_CASES)/reset_cfg_
 	@grep "FAIL" $(RESET_BAD).log
 	@grep -q "^FAIL: cfg_error is x" $(RESET_BAD).log
 	@! grep "^FAIL: " $(RESET_BAD).log | grep -v -q "^FAIL: cfg_error "
+
+# the placed partition with one gate changed must end in a difference, exit 1
+EQUIV_BAD = build/kale_partition/equiv_bad
+equiv-bad: build/kale_partition/1_synth.v build/kale_partition/6_dplace.v $(TEST_CASES)/equiv_gate_change.py tools/equiv.tcl
+	@mkdir -p $(EQUIV_BAD)
+	python3 $(TEST_CASES)/equiv_gate_change.py build/kale_partition/6_dplace.v $(EQUIV_BAD)/6_dplace_bad.v
+	@$(EQUIV_RUN) -top kale_partition -golden build/kale_partition/1_synth.v -netlist $(EQUIV_BAD)/6_dplace_bad.v \
+	  -out $(EQUIV_BAD) $(RTL_FILES) > $(EQUIV_BAD)/run.log 2>&1; \
+	  status=$$?; \
+	  grep -h "Verdict" $(EQUIV_BAD)/eqcheck.log || tail -n 20 $(EQUIV_BAD)/run.log; \
+	  if [ $$status -ne 1 ]; then echo "the check of a netlist with one gate changed ended with exit $$status, not 1"; exit 1; fi
 
 # only this folder may name the tools
 .PHONY: check-tools
