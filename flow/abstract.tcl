@@ -11,14 +11,14 @@ source $platform_dir/setRC.tcl
 set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-  puts "extraction failed: $message"
-  puts "the view rests on global-route estimates"
-  estimate_parasitics -global_routing
-}
 
+# extracted wires, which the timer reads from a SPEF file
 set views $::env(OUT)/views
 file mkdir $views
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/kale_partition_$corner.spef
+read_spef $views/kale_partition_$corner.spef
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/kale_partition.lef
 }

@@ -30,9 +30,51 @@ foreach iterm $memory_clock_pins {
 puts "memory clock pins taken off the tree: [llength $memory_clock_pins]"
 
 # register tree
-# The skew bound keeps the port registers inside the sign-off window around their mean.
+# The skew bound keeps the port registers inside the sign-off window around their mean. The slew
+# limit at the clock pins is 60 ps at TT, and an aim of 50 ps at SS gave up to 63 after routing.
 clock_tree_synthesis -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -max_skew 60 -max_slew 50 -no_inverters
+  -root_buf BUFx12f_ASAP7_75t_L -max_skew 60 -max_slew 40 -no_inverters
+
+# leaf buffers beside their registers
+# Behind a clock gate the tree builder leaves the leaf buffer beside the gate. An estimator's source
+# map lies in a column of 40 um along the east edge, up to 35 um from that buffer, and its clock pins
+# saw 63 ps at TT. Each leaf buffer more than 10 um from the middle of its loads is moved there.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+      if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+        set leaf 0
+      }
+    }
+  }
+  if {!$leaf || [llength $loads] == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    set box [$load getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  lassign [$inst getLocation] x y
+  if {abs($centre_x - $x) + abs($centre_y - $y) > 10 * [$block getDbUnitsPerMicron]} {
+    $inst setLocation $centre_x $centre_y
+    incr moved_leaves
+  }
+}
+puts "leaf buffers moved to their loads: $moved_leaves"
+detailed_placement
 
 # nets of the ungated tree, with their drivers' places
 proc ungated_tree_nets {root} {

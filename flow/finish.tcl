@@ -1,6 +1,6 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(OUT)/9_route.odb
+read_db $::env(OUT)/10_hold.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 source $platform_dir/setRC.tcl
@@ -18,13 +18,14 @@ write_def $::env(OUT)/final.def
 write_verilog $::env(OUT)/final.v
 
 # timing on extracted wires, setup at the slow corner and hold at the fast one
-# Extraction refuses a layout with shorts left by the router; the reports then rest on the global
-# routes and say so.
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-  puts "extraction failed: $message"
-  puts "timing below rests on global-route estimates"
-  estimate_parasitics -global_routing
+# The timer sees the extraction only through a SPEF file, which each corner reads. The constraints
+# are read again on it, so that the port budgets count from the register that sign-off chooses.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(OUT)/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(OUT)/final.spef
 }
+source $::env(FLOW_DIR)/constraints.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns

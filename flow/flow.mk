@@ -12,7 +12,7 @@ export PLATFORM_DIR FLOW_DIR
 
 # stage databases stay after a run, so that a later stage restarts from them
 .PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_scan.odb $(BUILD)/%/4_gplace.odb $(BUILD)/%/5_stitch.odb $(BUILD)/%/6_dplace.odb \
-  $(BUILD)/%/7_cts.odb $(BUILD)/%/8_groute.odb $(BUILD)/%/9_route.odb $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v \
+  $(BUILD)/%/7_cts.odb $(BUILD)/%/8_groute.odb $(BUILD)/%/9_route.odb $(BUILD)/%/10_hold.odb $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v \
   $(BUILD)/%/final.gds \
   $(BUILD)/%/check_floorplan.ok $(BUILD)/%/placed.png $(BUILD)/%/routed.png
 
@@ -58,8 +58,14 @@ $(BUILD)/%/8_groute.odb: $(BUILD)/%/7_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/global_
 $(BUILD)/%/9_route.odb: $(BUILD)/%/8_groute.odb $(FLOW_COMMON) $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/%.layers.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/detail_route.tcl > $(BUILD)/$*/9_route.log 2>&1
 
+# hold repair on the extracted routes, as an ECO on the routed database
+# Extraction runs in a session of its own, since it drops the router's patches from the database.
+$(BUILD)/%/10_hold.odb: $(BUILD)/%/9_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/%.layers.tcl
+	$(call stage_env,$*) $(call block_views,$*) DB=$< SPEF=$(BUILD)/$*/9_route.spef $(PNR_RUN) $(FLOW_DIR)/extract.tcl > $(BUILD)/$*/9_route_extract.log 2>&1
+	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/route_hold.tcl > $(BUILD)/$*/10_hold.log 2>&1
+
 # final database, its DEF and netlist
-$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/9_route.odb $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/10_hold.odb $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/finish.tcl > $(BUILD)/$*/final.log 2>&1
 
 # GDS: the final DEF with the cells' layouts, streamed by KLayout
@@ -114,7 +120,7 @@ $(BUILD)/%/placed.png: $(BUILD)/%/6_dplace.odb $(FLOW_DIR)/picture.tcl
 $(BUILD)/%/routed.png: $(BUILD)/%/final.def $(FLOW_DIR)/picture.tcl
 	$(call stage_env,$*) $(call block_views,$*) DEF=$< IMAGE=$@ RESOLUTION=$(if $(filter kale_top,$*),0.5,0.2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
 
-.PHONY: floorplan-% scan-% gplace-% stitch-% dplace-% cts-% groute-% route-% final-% gds-% check-floorplan-% picture-% routed-picture-% abstract check-floorplan-bad
+.PHONY: floorplan-% scan-% gplace-% stitch-% dplace-% cts-% groute-% route-% hold-% final-% gds-% check-floorplan-% picture-% routed-picture-% abstract check-floorplan-bad
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 scan-%: $(BUILD)/%/3_scan.odb ;
 gplace-%: $(BUILD)/%/4_gplace.odb ;
@@ -123,6 +129,7 @@ dplace-%: $(BUILD)/%/6_dplace.odb ;
 cts-%: $(BUILD)/%/7_cts.odb ;
 groute-%: $(BUILD)/%/8_groute.odb ;
 route-%: $(BUILD)/%/9_route.odb ;
+hold-%: $(BUILD)/%/10_hold.odb ;
 final-%: $(BUILD)/%/final.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 check-floorplan-%: $(BUILD)/%/check_floorplan.ok ;

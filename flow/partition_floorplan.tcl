@@ -121,14 +121,60 @@ proc on_grid {inst x y} {
   error "no row puts [$inst getName] on M4 tracks"
 }
 
+# M5 tracks against the pins
+# The register file's 24 nm pins end 24 nm from its own M4 supply bars. Where an M5 track crosses a
+# pin, the router's via there reaches the bar ends, and P8 left 896 markers and six shorts along the
+# pin edge of the middle pair. The west pair, whose pins began 18 and 20 nm past an M5 track, routed
+# clean, so every macro is moved by whole sites until its pins begin that far past a track.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set pin_track_offset [dbu 0.018]
+proc pin_span {inst} {
+  global m5_origin m5_step
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      return [list [expr {([$box xMin] - $m5_origin) % $m5_step}] [$box getDX]]
+    }
+  }
+}
+
+# A site moves the pins by 6 nm against the 48 nm track pitch, so eight sites reach every offset.
+proc place_clear_of_tracks {inst x y orient} {
+  global site_width m5_step pin_track_offset
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  lassign [pin_span $inst] offset pin_width
+  set drift [expr {[dbu $site_width] % $m5_step}]
+  set reach [expr {($m5_step / $drift + 1) / 2}]
+  set best ""
+  for {set step -$reach} {$step <= $reach} {incr step} {
+    set moved [expr {($offset + $step * $drift) % $m5_step}]
+    if {$moved == 0 || $moved + $pin_width >= $m5_step} {
+      continue
+    }
+    set cost [expr {abs($moved - $pin_track_offset) * 100 + abs($step)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $step]
+    }
+  }
+  if {$best eq ""} {
+    error "no place keeps the M5 tracks off the pins of [$inst getName]"
+  }
+  set x [expr {$x + [lindex $best 1] * $site_width}]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  puts [format "%s at %.3f %.3f %s, pins %.3f um past an M5 track" [$inst getName] $x $y $orient [microns [lindex [pin_span $inst] 0]]]
+}
+
 foreach {name x y orient} $macro_plan {
   set inst [find_macro fakeregfile_128x64 $name]
-  place_macro -macro_name [$inst getName] -location [on_grid $inst $x $y] -orientation $orient -exact
+  place_clear_of_tracks $inst {*}[on_grid $inst $x $y] $orient
   $inst setPlacementStatus LOCKED
 }
 set table [find_macro fakeram7_256x32 u_table]
 lassign [on_grid $table $table_x $table_y] table_x table_y
-place_macro -macro_name [$table getName] -location "$table_x $table_y" -orientation R0 -exact
+place_clear_of_tracks $table $table_x $table_y R0
+set table_x [microns [lindex [$table getLocation] 0]]
 $table setPlacementStatus LOCKED
 
 # placement regions

@@ -110,6 +110,28 @@ without taps and fill.
      - 896 markers
      - 25,115 cells, 56.5%
      - `Partition routing`_
+   * - P9a
+     - partition, clock leaves held to 20 um
+     - not committed
+     - global route
+     - -4.5 (flow)
+     - not measured
+     - -73 ps after repair (flow)
+     - 1,947 tracks
+     - not run
+     - 1,120 clock buffers
+     - `Partition routing repair`_
+   * - P9
+     - partition, macros clear of M5 tracks, leaf buffers at their loads, hold on extracted routes
+     - not committed
+     - final database, GDS and views
+     - +115.3
+     - 0
+     - +7.3 ps at FF
+     - 779 tracks
+     - 0 markers
+     - 25,396 cells, 56.7%
+     - `Partition routing repair`_
    * - T1
      - top, partitions as hardened blocks
      - a9051fc
@@ -130,6 +152,7 @@ figure is dominated by the estimators' shared write value, which drives 48 regis
 .. _Partition congestion: partition_congestion.rst
 .. _Top placement: top_placement.rst
 .. _Partition routing: partition_routing.rst
+.. _Partition routing repair: partition_route_repair.rst
 
 The first sign-off run of the routed partition (P8) is recorded in `Partition sign-off, first run`_.
 

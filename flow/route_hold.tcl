@@ -1,0 +1,79 @@
+set corners {slow fast}
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(OUT)/9_route.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constraints.tcl
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+source $::env(FLOW_DIR)/$::env(LEVEL).layers.tcl
+
+set block [ord::get_db_block]
+
+# extracted wires at both corners
+# Port budgets count from the register whose clock arrives nearest the mean, and that register is
+# chosen when the constraints are read. Chosen before any wire was known, it arrived 8 ps later than
+# sign-off's choice at FF, and an input path into a scan flop that the flow had at +4.5 ps missed hold
+# by 3.8 ps. The constraints are read again on the extracted wires, which pick sign-off's register.
+foreach corner $corners {
+  read_spef -corner $corner $::env(OUT)/9_route.spef
+}
+source $::env(FLOW_DIR)/constraints.tcl
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+
+# hold repair with the kit's delay cells
+# Only the new cells are placed, and no cell changes its size: every other cell is locked, so that
+# no routed wire but those of the touched nets needs to change. Ends that meet the margin get no
+# padding. The margin of 8 ps covers the 1.4 ps by which sign-off's extraction read below the
+# flow's on the same path, and the 4 to 6 ps that flat timing at the top costs inside a block.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getPlacementStatus]
+}
+global_route -start_incremental
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 8 -hold_missed_only -match_cell_footprint -max_buffer_percent 5
+set_dont_use $delay_cells
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  } elseif {![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "hold cells added on the routed database: [llength $added]"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus [dict get $before [$inst getName]]
+  }
+}
+check_placement
+global_connect
+
+# wires of the touched nets are routed anew
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets routed anew: [dict size $touched]"
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT)/10_hold_drc.rpt -verbose 1 -droute_time_limit 2400
+
+write_db $::env(OUT)/10_hold.odb
+write_def $::env(OUT)/10_hold.def
