@@ -9,8 +9,8 @@ SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 ![Placed partition](runs/kale_partition_placed.png)
 
 The design is **not signed off**. Both levels are placed at full size, and the partition is
-routed with a GDS and hand-off views; it still has router markers and shorts at one macro pair,
-one hold end and a clock slew miss. The top is not routed yet. Every known miss stands in
+routed with a GDS and hand-off views: no router marker, setup and hold met and clock slew within
+its limit (run P9), with two scan outputs still unbuffered. The top is not routed yet. Every known miss stands in
 `signoff/pending`.
 
 ## Targets and results
@@ -21,7 +21,7 @@ is setup slack at SS with ideal clocks and placement parasitics (run T1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz (1.25 ns) | partition setup +116.7 ps at SS, hold -3.8 ps at FF (one end); top +120.2 ps setup before its clock tree | P8 at 980b40e, T1 at a9051fc |
+| Core clock | 800 MHz (1.25 ns) | partition setup +115.3 ps at SS, hold +7.3 ps at FF; top +120.2 ps setup before its clock tree | P9 at bb51722, T1 at a9051fc |
 | Admission loop in one cycle | at least 40 ps after routing (late-change room) | +117.5 ps at SS on the routed partition (sign-off timing, `u_loop.charge_decided_entry[47]`) | P8 |
 | Charge rate | 1.0 verdict per cycle per partition | 1.000 | bench `test=workload`, dc7ef08 |
 | Verdict latency | at most 7 cycles | 6 (7 while an access holds the skid) | bench `test=workload`, dc7ef08 |
@@ -30,11 +30,12 @@ is setup slack at SS with ideal clocks and placement parasitics (run T1).
 | SLVT share | at most 28% (26.5% in the base revision) | partition 4.7%, top 6.2% after placement | P5, T1 |
 | Partition utilization | 52%, near-square | 51.9%, die 111.24 x 111.24 um | P5 |
 | Top outline | two rows of four, gaps at most 12 um | 491.78 x 254.61 um, widest gap 11.88 um | T1 |
-| Routing layers | M1-M6 partition, M1-M7 top | partition routed on M1-M6 with 896 router markers and 6 shorts at one mirrored ledger pair | P8 |
+| Routing layers | M1-M6 partition, M1-M7 top | partition routed on M1-M6, no marker or short | P9 |
 | Static IR drop | 2% per rail (1% each level) | partition within its 1% (sign-off's ir check passed); top not run | P8 |
-| Cells | 21,000 partition, 12,000 top | partition 25,115 routed (15,851 at synthesis), top 12,657 placed (7,421 at synthesis) | P8, T1 |
-| Clock | slew at most 60 ps at TT | partition 63.1 ps on 13 of 5,774 clock pins, skew 66 ps, port skew 33 ps | P8 |
+| Cells | 21,000 partition, 12,000 top | partition 25,396 routed (15,851 at synthesis), top 12,657 placed (7,421 at synthesis) | P8, T1 |
+| Clock | slew at most 60 ps at TT | partition 55.9 ps, skew 78 ps, port skew 42.6 ps | P9 |
 | Power | | partition 56.5 mW on the workload | P8 |
+| Bench | mutants 85% and 70% caught; coverage 90% | top draw 28 of 30 and 17 of 20; 99.4% of lines, 98.2% of branches | bench at 760d367 |
 
 ## Building
 
