@@ -123,7 +123,7 @@ without taps and fill.
      - `Partition routing repair`_
    * - P9
      - partition, macros clear of M5 tracks, leaf buffers at their loads, hold on extracted routes
-     - not committed
+     - bb51722
      - final database, GDS and views
      - +115.3
      - 0

@@ -22,19 +22,19 @@ is setup slack at SS with ideal clocks and placement parasitics (run T1).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 800 MHz (1.25 ns) | partition setup +115.3 ps at SS, hold +7.3 ps at FF; top +120.2 ps setup before its clock tree | P9 at bb51722, T1 at a9051fc |
-| Admission loop in one cycle | at least 40 ps after routing (late-change room) | +117.5 ps at SS on the routed partition (sign-off timing, `u_loop.charge_decided_entry[47]`) | P8 |
+| Admission loop in one cycle | at least 40 ps after routing (late-change room) | +117.5 ps at SS on the routed partition (sign-off timing, `u_loop.charge_decided_entry[47]`) | P8 at 980b40e |
 | Charge rate | 1.0 verdict per cycle per partition | 1.000 | bench `test=workload`, dc7ef08 |
 | Verdict latency | at most 7 cycles | 6 (7 while an access holds the skid) | bench `test=workload`, dc7ef08 |
-| Admission port budgets | 810 ps in and out | constrained; charge inputs +153 ps, verdict outputs +143 ps at the top | T1 |
-| Reclaim, pool status, register port | 560 ps, 500 ps, 5 ns | constrained, not yet timed with a clock tree | |
-| SLVT share | at most 28% (26.5% in the base revision) | partition 4.7%, top 6.2% after placement | P5, T1 |
-| Partition utilization | 52%, near-square | 51.9%, die 111.24 x 111.24 um | P5 |
-| Top outline | two rows of four, gaps at most 12 um | 491.78 x 254.61 um, widest gap 11.88 um | T1 |
-| Routing layers | M1-M6 partition, M1-M7 top | partition routed on M1-M6, no marker or short | P9 |
-| Static IR drop | 2% per rail (1% each level) | partition within its 1% (sign-off's ir check passed); top not run | P8 |
-| Cells | 21,000 partition, 12,000 top | partition 25,396 routed (15,851 at synthesis), top 12,657 placed (7,421 at synthesis) | P8, T1 |
-| Clock | slew at most 60 ps at TT | partition 55.9 ps, skew 78 ps, port skew 42.6 ps | P9 |
-| Power | | partition 56.5 mW on the workload | P8 |
+| Admission port budgets | 810 ps in and out | constrained; charge inputs +153 ps, verdict outputs +143 ps at the top | T1 at a9051fc |
+| Reclaim, pool status, register port | 560 ps, 500 ps, 5 ns | constrained; open: not timed at the top, which has no clock tree yet | |
+| SLVT share | at most 28% (26.5% in the base revision) | partition 4.7%, top 6.2% after placement | P5 and T1 at a9051fc |
+| Partition utilization | 52%, near-square | 51.9%, die 111.24 x 111.24 um | P5 at a9051fc |
+| Top outline | two rows of four, gaps at most 12 um | 491.78 x 254.61 um, widest gap 11.88 um | T1 at a9051fc |
+| Routing layers | M1-M6 partition, M1-M7 top | partition routed on M1-M6, no marker or short | P9 at bb51722 |
+| Static IR drop | 2% per rail (1% each level) | partition within its 1% (sign-off's ir check passed); open at the top, not run | P8 at 980b40e |
+| Cells | 21,000 partition, 12,000 top | partition 25,396 routed (15,851 at synthesis), top 12,657 placed (7,421 at synthesis) | P9 at bb51722, T1 at a9051fc |
+| Clock | slew at most 60 ps at TT | partition 55.9 ps, skew 78 ps, port skew 42.6 ps | P9 at bb51722 |
+| Power | 2.0 mW a ledger macro, 1.0 mW the table | partition 56.5 mW on the workload; top open | P8 at 980b40e |
 | Bench | mutants 85% and 70% caught; coverage 90% | top draw 28 of 30 and 17 of 20; 99.4% of lines, 98.2% of branches | bench at 760d367 |
 
 ## Building
