@@ -156,6 +156,7 @@ proc port_y {name} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set report [open $::env(OUT)/scan_chains.txt w]
 puts $report "chain domain length inverting first last"
 set index [expr {$::env(LEVEL) eq "kale_partition" ? 0 : 32}]
@@ -177,7 +178,19 @@ foreach {domain bands} $chain_list {
     set out [$block findBTerm "scan_out\[$chain\]"]
     set old [$out getNet]
     $out disconnect
-    $out connect $previous
+
+    # output buffer beside the pin, since the last flop's output also drives logic
+    set box [$out getBBox]
+    set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block scan_out_net_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $out connect $port_net
     if {$old ne "NULL"} {
       lappend dead_nets [$old getName]
     }
