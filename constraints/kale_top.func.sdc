@@ -64,6 +64,10 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 set core_scan_in {}
 if {[info exists ::scan_free] && $::scan_free} {
   lappend core_scan_in [get_ports scan_en]
+  # The layout flow alone: scan_en is held in this mode and switches on the 10 ns clocks of the
+  # shift mode, whose timing judges its setup. Timed at 800 MHz it drove 2,349 loads across the
+  # die, into both clocks' registers, and set the tree's repair chasing it.
+  set_false_path -setup -from [get_ports scan_en]
 }
 set core_scan_out {}
 for {set chain 0} {$chain < 33} {incr chain} {

@@ -18,16 +18,22 @@ set clock_net [$block findNet clk_core]
 # The tree builder would give the ledgers and the table a tree of their own, clocked well ahead of
 # the registers around them, and hold repair would then pad every macro input. Their clock pins are
 # taken off the clock here and joined to the register tree once it is built.
+# At the top, the partitions' clock pins leave it too and get a trunk of their own.
 set memory_clock_pins {}
+set partition_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "kale_partition"} {
+    lappend partition_clock_pins $iterm
+  } elseif {[$master isBlock]} {
     lappend memory_clock_pins $iterm
   }
 }
-foreach iterm $memory_clock_pins {
+foreach iterm [concat $memory_clock_pins $partition_clock_pins] {
   $iterm disconnect
 }
 puts "memory clock pins taken off the tree: [llength $memory_clock_pins]"
+puts "partition clock pins taken off the tree: [llength $partition_clock_pins]"
 
 # register tree
 # The skew bound keeps the port registers inside the sign-off window around their mean. The slew
@@ -167,12 +173,16 @@ foreach macro [lsort -unique [lmap iterm $memory_clock_pins {$iterm getInst}]] {
     [$buffer getName] [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
   incr memory_count
 }
-global_connect
 
 # constraints with the tree
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 estimate_parasitics -placement
+
+if {[llength $partition_clock_pins] > 0} {
+  source $::env(FLOW_DIR)/top_clock_trunk.tcl
+}
+global_connect
 
 puts "tree as built"
 report_clock_skew -setup

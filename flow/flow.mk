@@ -165,3 +165,6 @@ check-cells-bad: $(FLOW_DIR)/check_cells.tcl $(TEST_CASES)/slvt_over.tcl
 	DB=$(CELLS_BAD).odb SLVT_LIMIT=28 $(PNR) $(FLOW_DIR)/check_cells.tcl > $(CELLS_BAD).eco.log 2>&1
 	@grep "^ok: SLVT" $(CELLS_BAD).eco.log
 	@rm -f $(CELLS_BAD).odb
+
+# the top's clock tree also builds the partitions' trunk
+$(TOP)/7_cts.odb: $(FLOW_DIR)/top_clock_trunk.tcl
