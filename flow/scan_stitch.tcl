@@ -237,6 +237,9 @@ while {[info exists dead_nets] && [llength $dead_nets] > 0} {
   }
 }
 
+# supplies of the output buffers
+global_connect
+
 puts "scan chains:"
 puts [exec cat $::env(OUT)/scan_chains.txt]
 write_db $::env(OUT)/5_stitch.odb
