@@ -143,6 +143,39 @@ without taps and fill.
      - not run
      - 12,657 cells, die 491.78 x 254.61 um
      - `Top placement`_
+   * - P10
+     - partition, scan outputs buffered after stitching
+     - 91fbfa0
+     - GDS, views, whole sign-off run (SIGNOFF PASS)
+     - +104.2
+     - 0
+     - +6.9
+     - 0
+     - 12 (macro pairs, passed by sign-off)
+     - 4,088 um2 cell area
+     - `Top clock tree and routing`_
+   * - T2
+     - top, clock tree with the partition trunk
+     - e605233
+     - detailed routing (failed)
+     - +106.6 after the tree
+     - 0
+     - +5.2 after the tree
+     - 41,226
+     - 69,329
+     - 25,962 cells after global-route repair
+     - `Top clock tree and routing`_
+   * - T3
+     - top, soft blockage over the central channel
+     - 7571df0
+     - global routing
+     - +106.6 after the tree
+     - 0
+     - +5.5 after the tree
+     - 28,188
+     - not run
+     - not counted
+     - `Top clock tree and routing`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -151,6 +184,7 @@ figure is dominated by the estimators' shared write value, which drives 48 regis
 .. _Partition placement: partition_placement.rst
 .. _Partition congestion: partition_congestion.rst
 .. _Top placement: top_placement.rst
+.. _Top clock tree and routing: top_routing.rst
 .. _Partition routing: partition_routing.rst
 .. _Partition routing repair: partition_route_repair.rst
 
