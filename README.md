@@ -8,10 +8,10 @@ SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 
 ![Placed partition](runs/kale_partition_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size, and the partition is
-routed with a GDS and hand-off views: no router marker, setup and hold met and clock slew within
-its limit (run P9), with two scan outputs still unbuffered. The top is not routed yet. Every known miss stands in
-`signoff/pending`.
+The design is **not signed off**. The partition is routed with a GDS and hand-off views, and its
+whole sign-off run gives SIGNOFF PASS (run P10). The top has its clock tree, but its global
+routing overflows in the central channel (runs T2 and T3), so it has no routed database, GDS or
+sign-off run yet. Every known miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ is setup slack at SS with ideal clocks and placement parasitics (run T1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz (1.25 ns) | partition setup +115.3 ps at SS, hold +7.3 ps at FF; top +120.2 ps setup before its clock tree | P9 at bb51722, T1 at a9051fc |
+| Core clock | 800 MHz (1.25 ns) | partition setup +104.2 ps at SS, hold +6.9 ps at FF (sign-off); top +106.6 ps setup, +5.5 ps hold after its clock tree, not routed | P10 at 91fbfa0, T3 at 7571df0 |
 | Admission loop in one cycle | at least 40 ps after routing (late-change room) | +117.5 ps at SS on the routed partition (sign-off timing, `u_loop.charge_decided_entry[47]`) | P8 at 980b40e |
 | Charge rate | 1.0 verdict per cycle per partition | 1.000 | bench `test=workload`, dc7ef08 |
 | Verdict latency | at most 7 cycles | 6 (7 while an access holds the skid) | bench `test=workload`, dc7ef08 |
