@@ -49,3 +49,17 @@ Open
 - The top's cell count after repair is above its limit while routing overflows.
 - Not run: the top's detailed route, GDS and sign-off, flat timing across the hierarchy, and the
   IR split between the levels.
+
+P10 sign-off, last lines of the report:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 187 s
+    PASS  coverage     3 of 3 items passed, 189 s
+    PASS  slack        36 of 36 items passed, 190 s
+    PASS  lvs          7 of 7 items passed, 205 s
+    PASS  drc          3 of 3 items passed, 478 s
+    PASS  clocks       10 of 10 items passed, 628 s
+    PASS  gatesim      20 of 20 items passed, 645 s
+    PASS  ir           2 of 2 items passed, 726 s
+    SIGNOFF PASS kale_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
