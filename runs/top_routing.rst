@@ -63,3 +63,8 @@ P10 sign-off, last lines of the report:
     PASS  gatesim      20 of 20 items passed, 645 s
     PASS  ir           2 of 2 items passed, 726 s
     SIGNOFF PASS kale_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Picture of the top after its clock tree (run T2, ``7_cts.def``); the cells are too small to see at
+this size, and the partitions, strips and channels are shown.
+
+.. image:: kale_top_clock_tree.png

@@ -26,7 +26,7 @@ is setup slack at SS with ideal clocks and placement parasitics (run T1).
 | Charge rate | 1.0 verdict per cycle per partition | 1.000 | bench `test=workload`, dc7ef08 |
 | Verdict latency | at most 7 cycles | 6 (7 while an access holds the skid) | bench `test=workload`, dc7ef08 |
 | Admission port budgets | 810 ps in and out | constrained; charge inputs +153 ps, verdict outputs +143 ps at the top | T1 at a9051fc |
-| Reclaim, pool status, register port | 560 ps, 500 ps, 5 ns | constrained; open: not timed at the top, which has no clock tree yet | |
+| Reclaim, pool status, register port | 560 ps, 500 ps, 5 ns | constrained; open: not timed at the top on routed wires, since the top does not route yet (T3 after its clock tree: +106.6 ps setup over all paths on placement parasitics) | T3 at 7571df0 |
 | SLVT share | at most 28% (26.5% in the base revision) | partition 4.7%, top 6.2% after placement | P5 and T1 at a9051fc |
 | Partition utilization | 52%, near-square | 51.9%, die 111.24 x 111.24 um | P5 at a9051fc |
 | Top outline | two rows of four, gaps at most 12 um | 491.78 x 254.61 um, widest gap 11.88 um | T1 at a9051fc |
