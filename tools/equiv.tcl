@@ -69,15 +69,19 @@ if {$stages ne "" && $golden eq ""} {
 }
 
 # the claim, scan held off
-# Against the RTL the registers are free and the synthesis hints pair them. Against a golden
-# netlist the registers are paired by their instance names from the first cycle, and nothing may be
+# Against the RTL the registers are free and the synthesis hints pair them, and a value that the
+# RTL leaves unknown (x) is a don't-care that the netlist may fill either way, as synthesis does:
+# the estimators' 48-entry arrays are read with 6-bit indices, and a read past the end is x in
+# the reference. With x taken as a free input instead, the partition's proof stayed undecided
+# after 8 minutes; the RTL link's bad case (equiv-bad) shows that a changed gate still fails.
+# Against a golden netlist the registers are paired by their instance names from the first cycle, and nothing may be
 # guessed or dropped. The control rule is then off, because the stitched scan input reaches each
 # flop's data pin from another flop, which the rule takes for a pulse that the golden lacks. Pulses
 # on clocks and resets are checked against the RTL in the first proof.
 set clocks [lsort -unique [regexp -all -inline {clk_\w+} [lsearch -all -inline -regexp [split $text \n] {^\s*input\s+clk_}]]]
 if {$golden eq ""} {
   set designs "  - \['in/reference.v', 'in/reference.v.boxes'\]\n  - \['in/netlist.v', 'in/reference.v.boxes'\]"
-  set claim "mode: replace\ngolden_x: free\ncoarse_cells: true"
+  set claim "mode: replace\ngolden_x: dont_care\ncoarse_cells: true"
   if {$option(-reset) ne ""} {
     append claim "\nreset: {[join [lmap name $option(-reset) { format {%s: 0} $name }] {, }]}\nreset_cycles: 4"
   }

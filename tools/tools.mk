@@ -124,16 +124,24 @@ reset-check-bad: tools/reset_check.py tools/gate_sim.py $(TEST_CASES)/reset_cfg_
 	@grep -q "^FAIL: cfg_error is x" $(RESET_BAD).log
 	@! grep "^FAIL: " $(RESET_BAD).log | grep -v -q "^FAIL: cfg_error "
 
-# the placed partition with one gate changed must end in a difference, exit 1
+# the placed partition with one gate changed must end in a difference, exit 1, against the
+# synthesized netlist; and so must the synthesized netlist with one gate changed against the RTL
 EQUIV_BAD = build/kale_partition/equiv_bad
+EQUIV_BAD_RTL = build/kale_partition/equiv_bad_rtl
 equiv-bad: build/kale_partition/1_synth.v build/kale_partition/6_dplace.v $(TEST_CASES)/equiv_gate_change.py tools/equiv.tcl
-	@mkdir -p $(EQUIV_BAD)
+	@mkdir -p $(EQUIV_BAD) $(EQUIV_BAD_RTL)
 	python3 $(TEST_CASES)/equiv_gate_change.py build/kale_partition/6_dplace.v $(EQUIV_BAD)/6_dplace_bad.v
 	@$(EQUIV_RUN) -top kale_partition -golden build/kale_partition/1_synth.v -netlist $(EQUIV_BAD)/6_dplace_bad.v \
 	  -out $(EQUIV_BAD) $(RTL_FILES) > $(EQUIV_BAD)/run.log 2>&1; \
 	  status=$$?; \
 	  grep -h "Verdict" $(EQUIV_BAD)/eqcheck.log || tail -n 20 $(EQUIV_BAD)/run.log; \
 	  if [ $$status -ne 1 ]; then echo "the check of a netlist with one gate changed ended with exit $$status, not 1"; exit 1; fi
+	python3 $(TEST_CASES)/equiv_gate_change.py build/kale_partition/1_synth.v $(EQUIV_BAD_RTL)/1_synth_bad.v
+	@$(EQUIV_RUN) -top kale_partition -netlist $(EQUIV_BAD_RTL)/1_synth_bad.v -stages build/kale_partition/1_synth_stages \
+	  -out $(EQUIV_BAD_RTL) $(RTL_FILES) > $(EQUIV_BAD_RTL)/run.log 2>&1; \
+	  status=$$?; \
+	  grep -h "Verdict" $(EQUIV_BAD_RTL)/eqcheck.log || tail -n 20 $(EQUIV_BAD_RTL)/run.log; \
+	  if [ $$status -ne 1 ]; then echo "the check of the synthesized netlist with one gate changed against the RTL ended with exit $$status, not 1"; exit 1; fi
 
 # only this folder may name the tools
 .PHONY: check-tools
