@@ -51,6 +51,7 @@ step function-top signoff_step build/ci/function-top signoff/kale_top.toml --onl
 
 step flow-partition make -s ci-flow
 step equiv-partition make -s ci-equiv
+step equiv-bad make -s equiv-bad
 step early-partition signoff_step build/ci/early-partition signoff/kale_partition.toml --early build/kale_partition/6_dplace.def --out build/ci/early-kale_partition
 step synth-top make -s synth-top
 step early-top signoff_step build/ci/early-top signoff/kale_top.toml --early build/kale_top/1_synth.v --out build/ci/early-kale_top

@@ -14,18 +14,18 @@ gates = []
 data_pins = {}
 for match in instance.finditer(text):
     pins = {name: net.strip() for name, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
-    if match.group(1).startswith("SDF") and "D" in pins:
+    if match.group(1).startswith(("SDF", "DFF")) and "D" in pins:
         data_pins.setdefault(pins["D"], match.group(2))
     if match.group(1).startswith("AND2x2_") and pins.get("A") != pins.get("B"):
         gates.append((match, pins))
 
-# the first two-input AND that drives a scan flop's data pin becomes an OR
+# the first two-input AND that drives a flop's data pin (scan flop after the swap) becomes an OR
 for match, pins in gates:
     register = data_pins.get(pins.get("Y"))
     if register is not None:
         break
 else:
-    sys.exit(f"no AND2x2 drives the data pin of a scan flop in {netlist}")
+    sys.exit(f"no AND2x2 drives the data pin of a flop in {netlist}")
 
 cell = match.group(1)
 changed = cell.replace("AND2x2_", "OR2x2_", 1)
