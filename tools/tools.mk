@@ -1,6 +1,6 @@
 # tools
 SYNTH = gatesyn
-PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR = ROUTER_SETTINGS=tools/router_settings.tcl laypnr -threads $(PNR_THREADS) -no_splash -exit
 SIM = poppy
 EQUIV = eqcheck
 
