@@ -39,17 +39,20 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
 report_check_types -violators
 
-# the admission loop: paths into the decision registers
-set loop_ends [get_pins -quiet {u_loop.*/D}]
-if {[llength $loop_ends] == 0} {
-  error "no decision registers match u_loop.*"
+# the admission loop: paths into the decision registers of the partition
+# At the top the partitions are timing views, and the loop is timed by the flat timing script.
+if {$::env(LEVEL) eq "kale_partition"} {
+  set loop_ends [get_pins -quiet {u_loop.*/D}]
+  if {[llength $loop_ends] == 0} {
+    error "no decision registers match u_loop.*"
+  }
+  report_checks -path_delay max -corner slow -to $loop_ends -format full -digits 1
+  set loop_slack 1e9
+  foreach pin $loop_ends {
+    set loop_slack [expr {min($loop_slack, [get_property $pin slack_max])}]
+  }
+  puts [format "loop slack: %.1f ps over %d registers" $loop_slack [llength $loop_ends]]
 }
-report_checks -path_delay max -corner slow -to $loop_ends -format full -digits 1
-set loop_slack 1e9
-foreach pin $loop_ends {
-  set loop_slack [expr {min($loop_slack, [get_property $pin slack_max])}]
-}
-puts [format "loop slack: %.1f ps over %d registers" $loop_slack [llength $loop_ends]]
 
 # area and threshold flavours
 report_design_area

@@ -63,18 +63,6 @@ puts [format "top: die %.2f x %.2f um, partitions at x %s, rows at y %.2f and %.
 
 source $::env(FLOW_DIR)/top_pins.tcl
 
-# central channel kept for routing
-# Every east-west wire between the rows runs in the central channel on M2, M4 and M6, since the
-# partitions block those layers. With cells placed there, 6,633 of them, global routing overflowed
-# there by half its capacity. A soft blockage keeps the placer's cells in the strips and the
-# column channels, while the clock trunk and repair buffers may still be legalized into it.
-set units [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set central_bottom [expr {round(($south_row_y + $partition_height) * $units)}]
-set central_top [expr {round($north_row_y * $units)}]
-set central_blockage [odb::dbBlockage_create $block [$core xMin] $central_bottom [$core xMax] $central_top]
-$central_blockage setSoft
-
 # taps and keep-outs around the partitions
 tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 1.0 -halo_width_y 1.08
 
