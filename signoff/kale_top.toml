@@ -49,10 +49,10 @@ reason = "asynchronous reset pins, each released through its own domain's reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.req_q", "u_reg_core.busy", "u_reg_core.done", "pool_ready_q"]
+from = ["u_register_port.request", "u_register_core.busy", "u_register_core.done", "pool_ready"]
 reason = "request, busy, done and ready levels of the register handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.held_*", "u_reg_core.result_*"]
+from = ["u_register_port.request_write", "u_register_port.request_addr", "u_register_port.request_wdata", "u_register_core.result_rdata", "u_register_core.result_error"]
 reason = "address, data and direction held while the request is high; results held while done is high"
