@@ -28,7 +28,11 @@ if {!([info exists ::scan_free] && $::scan_free)} {
 }
 
 # port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the hand-off timing views are written with timing_view set to 1, because a driving cell on the
+# clock ports would be counted into every arc of the view
+if {!([info exists ::timing_view] && $::timing_view)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # budgets count from the mean clock arrival at the port registers

@@ -23,7 +23,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 set_case_analysis 1 [get_ports scan_en]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the hand-off timing views are written with timing_view set to 1, because a driving cell on the
+# clock ports would be counted into every arc of the view
+if {!([info exists ::timing_view] && $::timing_view)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # budgets count from the mean clock arrival at the port registers

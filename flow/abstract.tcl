@@ -16,10 +16,10 @@ read_sdc $::env(SDC)
 set views $::env(OUT)/views
 file mkdir $views
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/kale_partition_$corner.spef
-read_spef $views/kale_partition_$corner.spef
+write_spef $views/$::env(LEVEL)_$corner.spef
+read_spef $views/$::env(LEVEL)_$corner.spef
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/kale_partition.lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(LEVEL).lef
 }
-write_timing_model -library_name kale_partition_$corner $views/kale_partition_$corner.lib
+write_timing_model -library_name $::env(LEVEL)_$corner $views/$::env(LEVEL)_$corner.lib

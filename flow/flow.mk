@@ -204,3 +204,25 @@ flat-timing-bad: $(FLAT_INPUTS) $(FLOW_DIR)/flat_timing.tcl $(TEST_CASES)/flat_t
 	@grep "^FAIL" $(FLAT_BAD).log
 	@grep -q "^FAIL: func slow setup_registers_ps -[0-9.]* is negative" $(FLAT_BAD).log
 	@grep -q "^FAIL: func slow loop_setup_ps -\{0,1\}[0-9.]* is below 40" $(FLAT_BAD).log
+
+# the top's views for chip integration, each corner in a session of its own with the partition's
+# view of the same corner
+TOP_VIEWS := $(TOP)/views/kale_top.lef $(foreach corner,slow typical fast,$(TOP)/views/kale_top_$(corner).lib)
+$(TOP_VIEWS) &: $(TOP)/final.odb $(SDC_kale_top) $(PARTITION_VIEWS) $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl
+	for corner in slow typical fast; do \
+	  $(call stage_env,kale_top) CORNER=$$corner BLOCK_LEF=$(PARTITION_LEF) BLOCK_LIB=$(PARTITION)/views/kale_partition_$$corner.lib \
+	    $(PNR_RUN) $(FLOW_DIR)/abstract.tcl > $(TOP)/abstract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(TOP)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(PARTITION_VIEWS) $(TOP_VIEWS) $(PARTITION)/final.gds $(TOP)/final.gds
+	@for level in kale_partition kale_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.def $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(BUILD)/$$level/views/$${level}_*.spef $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -l $(HANDOFF)/*
