@@ -49,3 +49,24 @@ ci-equiv: $(BUILD)/kale_partition/4_gplace.checked $(BUILD)/kale_partition/6_dpl
 # the floorplan and scan targets on the placed partition, and the bad case that must fail
 ci-floorplan-check: $(BUILD)/kale_partition/check_floorplan.ok
 	$(MAKE) check-floorplan-bad
+
+# static IR drop of both levels against the 2% budget, from their sign-off reports
+SIGNOFF_OUT ?= $(BUILD)/signoff
+.PHONY: ir-split ir-split-bad
+ir-split: scripts/ir_split.py
+	python3 scripts/ir_split.py --level kale_partition $(SIGNOFF_OUT)/kale_partition/report.json \
+	  --level kale_top $(SIGNOFF_OUT)/kale_top/report.json
+
+# a top at 1.2% must fail its own 1% and the sum
+ir-split-bad: scripts/ir_split.py $(TEST_CASES)/ir_split_over.json
+	@if python3 scripts/ir_split.py --level kale_partition $(SIGNOFF_OUT)/kale_partition/report.json \
+	  --level kale_top $(TEST_CASES)/ir_split_over.json > $(BUILD)/ir_split_bad.log 2>&1; then \
+	  echo "the IR split passed a top at 1.2%"; exit 1; \
+	fi
+	@cat $(BUILD)/ir_split_bad.log
+	@grep -q "^FAIL: kale_top 1.200% of the supply, limit 1.0%" $(BUILD)/ir_split_bad.log
+
+# every level from the checkout to GDS, the sign-off command on each, and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
