@@ -57,9 +57,10 @@ ir-split: scripts/ir_split.py
 	python3 scripts/ir_split.py --level kale_partition $(SIGNOFF_OUT)/kale_partition/report.json \
 	  --level kale_top $(SIGNOFF_OUT)/kale_top/report.json
 
-# a top at 1.2% must fail its own 1% and the sum
-ir-split-bad: scripts/ir_split.py $(TEST_CASES)/ir_split_over.json
-	@if python3 scripts/ir_split.py --level kale_partition $(SIGNOFF_OUT)/kale_partition/report.json \
+# a top at 1.2% beside a partition at 0.486% must fail the top's own 1%
+ir-split-bad: scripts/ir_split.py $(TEST_CASES)/ir_split_over.json $(TEST_CASES)/ir_split_partition.json
+	@mkdir -p $(BUILD)
+	@if python3 scripts/ir_split.py --level kale_partition $(TEST_CASES)/ir_split_partition.json \
 	  --level kale_top $(TEST_CASES)/ir_split_over.json > $(BUILD)/ir_split_bad.log 2>&1; then \
 	  echo "the IR split passed a top at 1.2%"; exit 1; \
 	fi

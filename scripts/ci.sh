@@ -56,6 +56,8 @@ step early-partition signoff_step build/ci/early-partition signoff/kale_partitio
 step synth-top make -s synth-top
 step early-top signoff_step build/ci/early-top signoff/kale_top.toml --early build/kale_top/1_synth.v --out build/ci/early-kale_top
 step floorplan-check make -s ci-floorplan-check
+step ir-split-bad make -s ir-split-bad
+step flat-timing-bad make -s flat-timing-bad
 
 echo "ci: ${failures[*]:-no failures}, $missed listed misses"
 echo "$passed passed, $failed failed"
