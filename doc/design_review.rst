@@ -85,14 +85,16 @@ records, and a row's status is updated from them.
        the 440 ps output budget and the port-register skew window.
      - medium
      - ``clk_core`` enters at the middle of the north edge, with spines along the I/O strips.
-     - Port budgets and port skew at the top in the full sign-off run, and the flat timing run.
-       The clock tree is not built yet.
+     - Port budgets and port skew at the top in the full sign-off run, and the flat timing run
+       (``make flat-timing``).
    * - DR-9
      - Nothing held the base revision below the 28% SLVT limit. At 27.95%, the late change's 74
        cells, placed as SLVT to fit the loop, would take the revision to 28.2%.
      - medium
      - The base revision keeps at most 26.5% SLVT.
-     - The SLVT share script on both revisions. Not built yet.
+     - The SLVT share script on both levels (``make check-cells-kale_partition`` and
+       ``check-cells-kale_top``), held to 26.5% in the base revision. The late change is not
+       built yet.
    * - DR-10
      - The first top estimate had a 32 um west strip and 18 um north and south strips, wider
        than the 12 um limit on gaps around the partitions.

@@ -134,8 +134,7 @@ Floorplan
    * - Item
      - Value
    * - Outline
-     - about 460 x 238 um, first estimate. The final outline follows the first synthesis and
-       is given by the LEF.
+     - 491.78 x 254.61 um, as given by the LEF
    * - Routing layers
      - M1 to M7 inside the block. M8 and above are free for the chip.
    * - North edge
@@ -146,7 +145,10 @@ Floorplan
    * - West edge
      - register port, ``clk_reg``, resets, ``scan_en`` and the 34 scan chains
    * - Supply
-     - M7 straps over the partitions. The supply pins are given by the LEF.
+     - ``VDD`` and ``VSS`` pins are the top's M7 straps, which run the full height of the
+       block, 0.544 um wide, one of each net every 3.2 um (153 of each). The chip feeds them
+       from M8 anywhere along their length. Inside, they reach the partitions' M6 supply pins
+       (0.288 um every 5.4 um) and the top's M6 and M5 straps in the channels and strips.
    * - Static IR drop
      - 2% per rail inside the block (1.0% in each partition and 1.0% at the top). The chip's
        own drop to the block's supply pins is outside this budget.
@@ -168,8 +170,9 @@ The block has 34 scan chains, each within one clock domain. Partition p has four
 Hand-off views
 --------------
 
-The hand-off views are not built yet. For each revision, the base and the late change, the
-block will be delivered as:
+``make handoff`` gathers the views of both levels in ``build/handoff/``, the top's for the chip
+and the partition's for a flat analysis. The late change is not built yet. For each revision
+the block is delivered as:
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +185,14 @@ block will be delivered as:
    * - LEF
      - abstract with outline, pins and blockages
    * - Liberty
-     - timing model at the slow and fast sign-off corners
+     - timing model at the slow, typical and fast corners, each written in a session that
+       loads its own corner alone
    * - Netlist
      - gate-level Verilog of the top and the partition
    * - SPEF
-     - extracted parasitics
+     - extracted parasitics of the routed layout
+   * - DEF
+     - routed layout
    * - SDC
      - constraints for ``func`` and ``shift``
 

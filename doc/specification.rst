@@ -565,8 +565,11 @@ edges at most 12 um, so no gap around or between partitions is wider than 12 um.
 A north strip holds the admission I/O registers and the pool accountant, a south strip the
 reclaim I/O registers, and a west strip the register port, clocks, resets and scan. The south
 row's admission and pool signals, about 210 per partition, reach its north edge through the
-vertical channels and over the north row on M7. The top grid adds M7 straps over the
-partitions onto their M6 supply pins.
+vertical channels and over the north row on M7. The channels carry most of the wires between
+the rows and between the columns, so they hold few cells: during global placement each column
+channel, and the central channel within each column, takes cells up to a fifth of its area.
+The top grid adds M7 straps over the partitions onto their M6 supply pins, one of each net
+every 3.2 um, so that a partition's current runs at most 1.6 um along its pins to a strap.
 
 Clocks
 ~~~~~~
@@ -711,6 +714,13 @@ The top's first estimate is about 460 x 238 um:
 This leaves about 26,000 um2 outside the partitions for about 1,600 um2 of top cells, most of
 them I/O registers along the north and south strips.
 
+The outlines were then set from the first synthesis (15,851 partition cells). The partition
+is 111.24 x 111.24 um (12,374 um2), at 51.9% after placement and 56.9% once routed, with the
+clock tree, scan and repairs. The top is 491.78 x 254.61 um (125,212 um2), with column
+channels of 9.72 to 10.15 um, an 11.88 um central channel, strips of 11.61 um (north), 8.64 um (south),
+10.80 um (west) and 5.99 um (east), and 2,181 um2 of its own cells once routed. These two die
+areas are the outline goals for later revisions.
+
 Pins
 ~~~~
 
@@ -757,6 +767,15 @@ Threshold voltage mix
 SLVT cells are limited to 28% of cells and LVT is the main flavour. The base revision is held
 to 26.5%. The difference of 1.5% of 21,000 cells is 315 cells, which covers the late change's
 limit of 300 added or moved cells per partition even if all of them are SLVT.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f1fda56, the last change to ``rtl/``, after both levels were routed
+and signed off with it (runs P11 and T5). The bench covers 99.4% of the lines and 98.2% of
+the branches of the whole RTL, with no exclusion. A later
+change to the RTL needs a reason from a report, a review or a failing test, and the late change
+below is made as an ECO on the routed database.
 
 Late change
 -----------

@@ -176,6 +176,39 @@ without taps and fill.
      - not run
      - not counted
      - `Top clock tree and routing`_
+   * - P11
+     - partition, rebuilt on a new machine, unchanged
+     - a793dbf
+     - GDS, views, whole sign-off run (SIGNOFF PASS)
+     - +104.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 25,665 cells, 4,088 um2
+     - `Top routing closure and sign-off`_
+   * - T4
+     - top, channels limited during global placement, no crosstalk cures
+     - a793dbf
+     - final database and GDS, whole sign-off run (ir failed)
+     - +95.9
+     - 0
+     - +8.3
+     - 795
+     - 0
+     - 17,615 cells
+     - `Top routing closure and sign-off`_
+   * - T5
+     - top, M7 supply straps every 3.2 um
+     - 65b6353
+     - final database, GDS and views, whole sign-off run (SIGNOFF PASS)
+     - +76.2
+     - 0
+     - +6.6
+     - 3,104
+     - 0
+     - 17,640 cells, 2,181 um2
+     - `Top routing closure and sign-off`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -187,11 +220,15 @@ figure is dominated by the estimators' shared write value, which drives 48 regis
 .. _Top clock tree and routing: top_routing.rst
 .. _Partition routing: partition_routing.rst
 .. _Partition routing repair: partition_route_repair.rst
+.. _Top routing closure and sign-off: top_signoff.rst
 
 The first sign-off run of the routed partition (P8) is recorded in `Partition sign-off, first run`_.
 
 .. _Partition sign-off, first run: partition_signoff_1.rst
 
 Bench and mutant runs are recorded in `Bench races`_.
+
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the
+figures of the last recorded whole run of each level, P11 and T5.
 
 .. _Bench races: bench_races.rst
