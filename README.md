@@ -24,8 +24,8 @@ partition by its Liberty view. Flat timing is the project's own run across both 
 |---|---|---|---|
 | Core clock | 800 MHz (1.25 ns) | partition setup +104.2 ps at SS, hold +6.9 ps at FF; top +76.2 ps, +6.6 ps; flat, between registers of both levels, +93.9 ps and +8.0 ps | P11 at a793dbf, T5 at 65b6353 |
 | Admission loop in one cycle | at least 40 ps after routing (late-change room) | +93.9 ps at SS in the flat run over the 3,176 decision-register pins of all partitions | T5 at 65b6353 |
-| Charge rate | 1.0 verdict per cycle per partition | 1.000 | bench `test=workload`, dc7ef08 |
-| Verdict latency | at most 7 cycles | 6 (7 while an access holds the skid) | bench `test=workload`, dc7ef08 |
+| Charge rate | 1.0 verdict per cycle per partition | 1.000 | bench `test=workload` in sign-off run T5 |
+| Verdict latency | at most 7 cycles | 6 (7 while an access holds the skid) | bench `test=workload` in sign-off run T5 |
 | Admission port budgets | 810 ps in and out | met at the top: inputs +76.2 ps setup (`charge_valid[1]`), outputs +181.3 ps (`verdict_tag[57]`) at SS | T5 at 65b6353 |
 | Reclaim, pool status, register port | 560 ps, 500 ps, 5 ns | met at the top: no path under +76.2 ps setup at SS; worst hold +6.6 ps at FF (`reclaim_queue[20]`), outputs +33.2 ps | T5 at 65b6353 |
 | SLVT share | at most 28% (26.5% in the base revision) | partition 2.67%, top 11.86% of routed cells | P11, T5 |
@@ -75,11 +75,12 @@ that failed.
 |---|---|
 | `rtl/` | the RTL, one module per file; `kale_pkg.sv` holds sizes and `ESTIMATORS_PER_PORT` |
 | `model/` | reference model, and simulation models of the register file, the table SRAM and the clock gate |
-| `tb/` | the self-checking top-level testbench and `tb/pending` |
+| `tb/` | the self-checking top-level testbench |
 | `tests/` | the reference model's own bench; `tests/cases/` holds the project's test inputs |
 | `constraints/` | func and shift constraints for each level |
 | `flow/` | layout stages, one script each, and `flow.mk` |
-| `tools/` | tool-specific make rules, synthesis and equivalence scripts |
+| `scripts/` | the CI and sign-off step runners and the IR split |
+| `tools/` | tool-specific make rules and settings, synthesis, equivalence and gate-level check scripts |
 | `signoff/`, `designs/` | sign-off configurations, the specification's locked limits, design descriptions, `signoff/pending` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the runs table and a record of each run that decided something |
