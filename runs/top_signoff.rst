@@ -87,6 +87,10 @@ Scan flush, routed netlists                 34 chains and 4,506 shifts (top), 4 
 Four-state reset check, routed netlists     4 control outputs known (top), 5 (partition)
 =========================================== ==================================================
 
+``make signoff`` on a clean clone at 550894f rebuilt both levels from the checkout and ran every
+step above in 37 minutes with no failure. Both sign-off runs gave SIGNOFF PASS, the top's with
+30 checks, since its ``record`` check then compared the figures with ``runs/signoff.csv``.
+
 The flat run times the ports against the register nearest the mean clock arrival of all
 registers, the partitions' included, which arrives about 30 ps later than the top's port
 registers alone. Sign-off times the ports at the top against the partitions' timing views, and

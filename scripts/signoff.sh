@@ -19,7 +19,7 @@ step() {
     failed+=("$name")
     echo "FAIL $name ($((SECONDS - start)) s)"
   fi
-  grep -h -E "^(SIGNOFF|FAIL|ok|IR SPLIT|SCAN SHIFT|RESET CHECK|flat timing|cell check)" "$log" | head -n 20 | sed 's/^/    /'
+  grep -h -E "^(SIGNOFF|FAIL|ok: SLVT|IR SPLIT|SCAN SHIFT|RESET CHECK|flat timing|cell check|floorplan check|func (slow|fast) (setup_registers|hold_registers|loop))" "$log" | head -n 20 | sed 's/^/    /'
 }
 
 # the verdict line must be SIGNOFF PASS
