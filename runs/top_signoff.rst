@@ -2,8 +2,8 @@ Top routing closure and sign-off
 ================================
 
 Runs T4 and T5, and P11. The machine was replaced before these runs, so both levels were rebuilt
-from the checkout. The partition came out as before, and its whole sign-off run (P11, a793dbf) gave SIGNOFF PASS again with setup +104.2 ps at SS, hold +6.9 ps at FF and
-56.5 mW.
+from the checkout. The partition came out as before, and its whole sign-off run (P11, a793dbf)
+gave SIGNOFF PASS again with setup +104.2 ps at SS, hold +6.9 ps at FF and 56.5 mW.
 
 Routing
 -------
@@ -12,8 +12,9 @@ Two causes kept the top from routing in T2 and T3. First, the placer gathered th
 serves the partitions' pins in the column channels and the central channel. These are the only
 ways for wires between the rows and between the columns, since the partitions block M1 to M6.
 Second, the router's repairs buffered every net into or over a partition against crosstalk,
-which no limit asks for: 6,391 buffers in 5,849 nets at global routing alone, so that the
-detoured routes grew further.
+which no limit asks for, so that the detoured routes grew further. In T2 the repair at global
+routing added 6,478 buffers in 5,605 nets, and in a trial with the channel limits below it still
+added 6,391 buffers in 5,849 nets.
 
 T4 (a793dbf) limits each column channel, and the central channel within each column, to a fifth
 of its area during global placement only. The limit is then removed, so that repeaters and
@@ -30,7 +31,9 @@ Setup at SS (flow's timer)    not reached  not reached  +95.9 ps
 Hold at FF (flow's timer)     not reached  not reached  +8.3 ps
 ============================= ============ ============ ============
 
-The whole sign-off run of T4 passed every check but ``ir`` and ``record``. The VDD drop at the
+The whole sign-off run of T4, with the crossing entries renamed to the registers' real names
+(a552870), passed every check but ``ir`` and ``record``, apart from the rows of
+``signoff/pending`` that no longer failed. The VDD drop at the
 top was 1.30% (9.1 mV) against its 1%, at the middle of every partition.
 
 Supply grid
@@ -103,6 +106,11 @@ Open
 - The late change (ECO) revision is not built.
 - The top's own figures count its registers only. The skew across both levels (94.5 ps at SS)
   comes from the flat run.
+- What sign-off left out, by its notes: DRC ran on 260 of the die's 1,300 windows, and 171,676
+  markers in 15 rules that stock blocks also break were not judged. LVS traced metal and vias
+  to the cells' and the partitions' pins, since the kit has no LVS deck. The RTL check compared
+  the functional mode only, without the scan outputs. Mutant survivors are listed in the
+  report (93.3% and 85.0% caught).
 
 Picture of the routed top (T5, ``final.def``), without the supply grid and the lower metals:
 
