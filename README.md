@@ -24,19 +24,19 @@ partition by its Liberty view. Flat timing is the project's own run across both 
 |---|---|---|---|
 | Core clock | 800 MHz (1.25 ns) | partition setup +104.2 ps at SS, hold +6.9 ps at FF; top +76.2 ps, +6.6 ps; flat, between registers of both levels, +93.9 ps and +8.0 ps | P11 at a793dbf, T5 at 65b6353 |
 | Admission loop in one cycle | at least 40 ps after routing (late-change room) | +93.9 ps at SS in the flat run over the 3,176 decision-register pins of all partitions | T5 at 65b6353 |
-| Charge rate | 1.0 verdict per cycle per partition | 1.000 | bench `test=workload` in sign-off run T5 |
-| Verdict latency | at most 7 cycles | 6 (7 while an access holds the skid) | bench `test=workload` in sign-off run T5 |
+| Charge rate | 1.0 verdict per cycle per partition | 1.000 | bench `test=workload` in sign-off run T5 at 65b6353 |
+| Verdict latency | at most 7 cycles | 6 (7 while an access holds the skid) | bench `test=workload` in sign-off run T5 at 65b6353 |
 | Admission port budgets | 810 ps in and out | met at the top: inputs +76.2 ps setup (`charge_valid[1]`), outputs +181.3 ps (`verdict_tag[57]`) at SS | T5 at 65b6353 |
 | Reclaim, pool status, register port | 560 ps, 500 ps, 5 ns | met at the top: no path under +76.2 ps setup at SS; worst hold +6.6 ps at FF (`reclaim_queue[20]`), outputs +33.2 ps | T5 at 65b6353 |
-| SLVT share | at most 28% (26.5% in the base revision) | partition 2.67%, top 11.86% of routed cells | P11, T5 |
-| Partition utilization | 52%, near-square | 51.9% placed, 56.9% routed, die 111.24 x 111.24 um | P5 at a9051fc, P11 |
+| SLVT share | at most 28% (26.5% in the base revision) | partition 2.67%, top 11.86% of routed cells | P11 at a793dbf, T5 at 65b6353 |
+| Partition utilization | 52%, near-square | 51.9% placed, 56.9% routed, die 111.24 x 111.24 um | P5 at a9051fc, P11 at a793dbf |
 | Top outline | two rows of four, gaps at most 12 um | 491.78 x 254.61 um, widest gap 11.88 um | T5 at 65b6353 |
-| Routing layers | M1-M6 partition, M1-M7 top | partition on M1-M6, top on M1-M7, no router violation, DRC and LVS passed | P11, T5 |
-| Static IR drop | 2% per rail (1% each level) | partition 0.49%, top 0.69% (VDD), 1.17% in all (`make ir-split`) | P11, T5 |
-| Cells | 21,000 partition, 12,000 top | partition 25,665 routed (15,851 at synthesis), top 17,640 routed (7,441 at synthesis), 134,197 in all at synthesis | P11, T5 |
-| Clock | slew at most 60 ps at TT | partition 53.4 ps, skew 78.6 ps; top 26.9 ps, port skew 13.6 ps; `clk_core` over both levels 542.6 to 637.1 ps at SS | P11, T5 |
-| Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition, 456.7 mW the block on the workload | P11, T5 |
-| Bench | mutants 85% and 70% caught; coverage 90% | top 93.3% and 85.0% of mutants; 99.4% of lines and 98.2% of branches, no exclusion | T5 |
+| Routing layers | M1-M6 partition, M1-M7 top | partition on M1-M6, top on M1-M7, no router violation, DRC and LVS passed | P11 at a793dbf, T5 at 65b6353 |
+| Static IR drop | 2% per rail (1% each level) | partition 0.49%, top 0.69% (VDD), 1.17% in all (`make ir-split`) | P11 at a793dbf, T5 at 65b6353 |
+| Cells | 21,000 partition, 12,000 top | partition 25,665 routed (15,851 at synthesis), top 17,640 routed (7,441 at synthesis), 134,197 in all at synthesis | P11 at a793dbf, T5 at 65b6353 |
+| Clock | slew at most 60 ps at TT | partition 53.4 ps, skew 78.6 ps; top 26.9 ps, port skew 13.6 ps; `clk_core` over both levels 542.6 to 637.1 ps at SS | P11 at a793dbf, T5 at 65b6353 |
+| Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition, 456.7 mW the block on the workload | P11 at a793dbf, T5 at 65b6353 |
+| Bench | mutants 85% and 70% caught; coverage 90% | top 93.3% and 85.0% of mutants; 99.4% of lines and 98.2% of branches, no exclusion | T5 at 65b6353 |
 
 ## Building
 
