@@ -127,3 +127,13 @@ T5 sign-off, last lines of the report:
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PASS kale_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+P11 sign-off, last lines of the report:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 583 s
+    PASS  power        3 of 3 items passed, 598 s
+    PASS  ir           2 of 2 items passed, 640 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS kale_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -37,6 +37,7 @@ partition by its Liberty view. Flat timing is the project's own run across both 
 | Clock | slew at most 60 ps at TT | partition 53.4 ps, skew 78.6 ps; top 26.9 ps, port skew 13.6 ps; `clk_core` over both levels 542.6 to 637.1 ps at SS | P11 at a793dbf, T5 at 65b6353 |
 | Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition, 456.7 mW the block on the workload | P11 at a793dbf, T5 at 65b6353 |
 | Bench | mutants 85% and 70% caught; coverage 90% | top 93.3% and 85.0% of mutants; 99.4% of lines and 98.2% of branches, no exclusion | T5 at 65b6353 |
+| Late change (ECO) | hold-off flag, both revisions signed off | open: not built | none yet |
 
 ## Building
 
