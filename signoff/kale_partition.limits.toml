@@ -32,3 +32,8 @@ min = 1.0
 [[goal]]
 figure = "bench_verdict_latency"
 max = 7
+
+# outline at RTL freeze: 111.24 x 111.24 um, 52% utilization of cells and macros after placement
+[[goal]]
+figure = "die_area_um2"
+max = 12374.4

@@ -71,3 +71,8 @@ min = 1.0
 [[goal]]
 figure = "bench_verdict_latency"
 max = 7
+
+# outline at RTL freeze: 491.78 x 254.61 um, two rows of four partitions, gaps at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 125212.2
