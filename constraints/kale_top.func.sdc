@@ -37,8 +37,15 @@ set_load 3 [all_outputs]
 
 # budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk_core]
-set register_clock [at_mean_arrival clk_reg]
+# flat timing sets port_reference to a command that keeps the partitions' registers out of the mean,
+# so that the reference is the top's own register, as when the partitions are timing views
+if {[info exists ::port_reference]} {
+  set core_clock [{*}$::port_reference clk_core]
+  set register_clock [{*}$::port_reference clk_reg]
+} else {
+  set core_clock [at_mean_arrival clk_core]
+  set register_clock [at_mean_arrival clk_reg]
+}
 
 # admission interface, clk_core
 set_input_delay {*}$core_clock -max 810 [get_ports charge_*]

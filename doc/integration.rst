@@ -124,6 +124,33 @@ every minimum delay is 0.
      - 5 ns
      - 5 ns
 
+Timing across both levels
+-------------------------
+
+``make flat-timing`` times the top with each partition as its routed netlist and extracted
+parasitics, in one session for each mode and corner. Setup is judged at the slow corner and hold
+at the fast one. The run fails on any of the following:
+
+- a path between registers, within a level or across the levels, with negative slack
+- the admission loop, the paths into the partitions' decision registers, with less than 40 ps of
+  setup slack, which the late change needs
+- a path from an input or to an output with negative slack
+
+It also reports the ``clk_core`` arrivals over the registers of both levels.
+
+The port budgets count from the top register whose clock arrival is nearest the mean over the
+top's own registers, chosen at each corner, as at the top's sign-off, where each partition is its
+timing view and holds no register. Flat, the partitions' registers would join that mean, and the
+reference would be a partition register about 30 ps later than the top's port registers. The flat
+run therefore sets the Tcl variable ``port_reference``, with which the top's constraints leave the
+partitions' registers out of the mean. The layout flow, the views and sign-off never set it. The
+run prints its reference registers with their arrivals. Sign-off may choose another register as
+near the mean, because it extracts its own parasitics.
+
+A port path that misses is listed in ``signoff/pending`` under the key ``flat_timing_ports``, with
+its slack and port. ``make flat-timing-bad`` shows that the run fails with ``clk_core`` at 1 GHz,
+and on the port paths alone with the charge inputs at 1,000 ps.
+
 Floorplan
 ---------
 
@@ -197,3 +224,42 @@ the block is delivered as:
      - constraints for ``func`` and ``shift``
 
 The slack of the admission loop is recorded with each revision.
+
+Minimum period of the partition view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition view gives ``clk_core`` a minimum period, which the top's sign-off compares with the
+clock's period at every partition. It is the least period at which the partition's register paths
+meet setup at that corner, with the partition's own uncertainty and derates. Port paths are not
+in it, since the view's setup and hold arcs on the ports carry them and the top times them at its
+own period.
+
+``write_timing_model`` does not give this figure at the slow corner. There it writes a value just
+under the period of the constraints (1,249.995 ps at 1,250 ps, and 1,199.995 ps with the clock set
+to 1,200 ps), and with a 2,000 ps clock it writes 1,298.59 ps, while the timer in the same session
+meets every register path down to 1,154.10 ps. At the typical and fast corners its value equals
+the timer's. The view step therefore writes the least period of ``report_clock_min_period`` in
+place of the generated value. From the routed partition (``make abstract``) the views carry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Corner
+     - Minimum period
+     - Generated value
+   * - slow
+     - 1,154.10 ps
+     - 1,249.995 ps
+   * - typical
+     - 905.52 ps
+     - 905.52 ps
+   * - fast
+     - 774.12 ps
+     - 774.12 ps
+
+The top's minimum-period check at a partition's clock pin then tells how much the partition's own
+register paths leave at the top's period: 95.90 ps at the slow corner, timed on the routed top
+with this view. Paths between the levels are judged by the top's setup and hold checks and by
+flat timing. The top's own views keep the generated value, which leaves out the partitions'
+register paths.

@@ -23,3 +23,39 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(LEVEL).lef
 }
 write_timing_model -library_name $::env(LEVEL)_$corner $views/$::env(LEVEL)_$corner.lib
+
+# least period of each clock port, from the timer
+# At the slow corner write_timing_model gives a minimum_period just under the clock's period
+# (1249.995 ps), while the register paths meet down to 1154.1 ps. The timer's least period of the
+# register paths is written instead. Port paths are left out, since the view's port arcs carry them.
+# At the top that figure leaves out the partitions' paths, so the top's view keeps its own value.
+if {![info exists ::env(BLOCK_LIB)] || $::env(BLOCK_LIB) eq ""} {
+  set liberty $views/$::env(LEVEL)_$corner.lib
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set value_pattern {_constraint\(scalar\) \{\s*values\("([0-9.]+)"}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set port [lindex [get_property $clock sources] 0]
+    with_output_to_variable report {report_clock_min_period -clocks $clock}
+    if {![regexp "$name period_min = (\[0-9.\]+)" $report -> least]} {
+      error "no least period of $name in: $report"
+    }
+    set start [string first "pin(\"[get_full_name $port]\") \{" $text]
+    set next [string first "    pin(" $text [expr {$start + 1}]]
+    set group [string first "timing_type : minimum_period;" $text $start]
+    if {$start < 0 || $group < 0 || ($next >= 0 && $group > $next)} {
+      error "the view has no minimum_period on $name's pin"
+    }
+    foreach edge {rise fall} {
+      regexp -start $group -indices "${edge}$value_pattern" $text -> value
+      set written [string range $text {*}$value]
+      set text [string replace $text {*}$value [format %.2f $least]]
+    }
+    puts "$name minimum_period $least ps in place of $written ps"
+  }
+  set channel [open $liberty w]
+  puts -nonewline $channel $text
+  close $channel
+}

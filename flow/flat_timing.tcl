@@ -1,4 +1,5 @@
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set failures 0
 
 proc fail {message} {
@@ -19,11 +20,18 @@ foreach name {PARTITION_NETLIST PARTITION_SPEF TOP_NETLIST TOP_SPEF SDC} {
     fail "$::env($name) is missing"
   }
 }
+if {$corner ni {slow fast}} {
+  fail "corner $corner is neither slow nor fast"
+}
 if {$failures > 0} {
   exit 1
 }
 
-set corners {slow fast}
+# one corner a session, as at sign-off, so that each corner has its own reference register
+# Setup is judged at the slow corner and hold at the fast one.
+set corners [list $corner]
+set check [dict get {slow setup fast hold} $corner]
+set path_delay [dict get {slow max fast min} $corner]
 source $::env(FLOW_DIR)/technology.tcl
 source $::env(FLOW_DIR)/libraries.tcl
 
@@ -40,14 +48,12 @@ if {[llength $partitions] != 8} {
   exit 1
 }
 
-# extracted wires of the top and of each partition, at both corners
-# They are read before the constraints, so that the port budgets count from the mean clock
-# arrival on extracted wires, as at sign-off.
-foreach corner $corners {
-  read_spef -corner $corner $::env(TOP_SPEF)
-  foreach partition $partitions {
-    read_spef -corner $corner -path $partition $::env(PARTITION_SPEF)
-  }
+# extracted wires of the top and of each partition
+# They are read before the constraints, so that the port budgets count from clock arrivals on
+# extracted wires, as at sign-off.
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path $partition $::env(PARTITION_SPEF)
 }
 
 # every driver with loads must have its wires, so that a SPEF of another netlist can't pass
@@ -68,47 +74,72 @@ if {[llength $bare] > 0} {
   fail "[llength $bare] drivers with loads have no parasitics, such as [lindex $bare 0]"
 }
 
+# port budgets against the top's own registers
+# Sign-off times the top with each partition as its timing view, so the register nearest the mean
+# clock arrival is one of the top's. Flat, the partitions' registers would join that mean and move
+# the reference into a partition, about 30 ps later. The constraints call this proc in place of
+# at_mean_arrival when port_reference names it. It ranks the arrivals that the sign-off helper
+# measures, with the partitions' registers left out.
+proc top_mean_arrival {clock} {
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    error "the sign-off helper has no ::clock_arrival::sinks to measure clock arrivals with"
+  }
+  set sinks [::clock_arrival::sinks $clock]
+  if {[dict size $sinks] != 1} {
+    error "$clock has arrivals at [dict size $sinks] corners, not one"
+  }
+  set top {}
+  dict for {pin arrival} [lindex $sinks 1] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] ni $::partitions} {
+      dict set top $name [list $pin $arrival]
+    }
+  }
+  if {[dict size $top] == 0} {
+    error "no register of the top has an arrival of $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap {name entry} $top {lindex $entry 1}]] / [dict size $top]}]
+  set ranked [lsort -real -index 0 [lsort -index 1 [lmap {name entry} $top {
+    list [expr {abs([lindex $entry 1] - $mean)}] $name {*}$entry
+  }]]]
+  lassign [lindex $ranked 0] gap name pin arrival
+  incr ::port_references
+  figure [format "%s %s port_reference %s %s arrival_ps %.1f top_mean_ps %.1f over %d registers" \
+    $::mode $::corner $clock $name $arrival $mean [dict size $top]]
+  return [list -clock $clock -reference_pin $pin]
+}
+
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+set ::port_reference top_mean_arrival
+if {[catch {read_sdc $::env(SDC)} message]} {
+  fail "reading $::env(SDC): $message"
+  exit 1
+}
+if {![info exists ::port_references]} {
+  fail "$::env(SDC) does not take its port reference from port_reference"
+  exit 1
+}
 
-# setup at the slow corner, hold at the fast one
-set setup_wns [worst_slack -max -scene slow]
-set setup_tns [total_negative_slack -max -scene slow]
-set hold_wns [worst_slack -min -scene fast]
-set hold_tns [total_negative_slack -min -scene fast]
-figure [format "%s slow setup_wns_ps %.1f" $mode $setup_wns]
-figure [format "%s slow setup_tns_ps %.1f" $mode $setup_tns]
-figure [format "%s fast hold_wns_ps %.1f" $mode $hold_wns]
-figure [format "%s fast hold_tns_ps %.1f" $mode $hold_tns]
-report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
-report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+set wns [worst_slack -$path_delay]
+set tns [total_negative_slack -$path_delay]
+figure [format "%s %s %s_wns_ps %.1f" $mode $corner $check $wns]
+figure [format "%s %s %s_tns_ps %.1f" $mode $corner $check $tns]
+report_checks -path_delay $path_delay -format full_clock_expanded -digits 1
 
-# register to register, ports aside
-# The port budgets count from the register nearest the mean clock arrival. Flat, that mean takes in
-# the partitions' own registers, which sit deeper in the tree than the top's port registers, so the
-# port paths are held to a later reference than at the top's sign-off, which judges them. Here the
-# paths between registers are judged, within and across the levels, and the port paths are only
-# reported.
+# register to register, within and across the levels
 set starts [all_registers -clock_pins]
 set ends [all_registers -data_pins]
-set setup_path [lindex [find_timing_paths -from $starts -to $ends -path_delay max -scenes slow -sort_by_slack] 0]
-set hold_path [lindex [find_timing_paths -from $starts -to $ends -path_delay min -scenes fast -sort_by_slack] 0]
-if {$setup_path eq "" || $hold_path eq ""} {
+set path [lindex [find_timing_paths -from $starts -to $ends -path_delay $path_delay -sort_by_slack] 0]
+if {$path eq ""} {
   fail "no timed path between registers"
   exit 1
 }
-set setup_registers [get_property $setup_path slack]
-set hold_registers [get_property $hold_path slack]
-figure [format "%s slow setup_registers_ps %.1f" $mode $setup_registers]
-figure [format "%s fast hold_registers_ps %.1f" $mode $hold_registers]
-if {$setup_registers < 0} {
-  fail [format "%s slow setup_registers_ps %.1f is negative" $mode $setup_registers]
+set slack [get_property $path slack]
+figure [format "%s %s %s_registers_ps %.1f" $mode $corner $check $slack]
+if {$slack < 0} {
+  fail [format "%s %s %s_registers_ps %.1f is negative" $mode $corner $check $slack]
 }
-if {$hold_registers < 0} {
-  fail [format "%s fast hold_registers_ps %.1f is negative" $mode $hold_registers]
-}
-report_checks -from $starts -to $ends -path_delay max -scenes slow -format full_clock_expanded -digits 1
-report_checks -from $starts -to $ends -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_checks -from $starts -to $ends -path_delay $path_delay -format full_clock_expanded -digits 1
 
 # the admission loop: paths into the partitions' decision registers
 if {$mode eq "func"} {
@@ -117,58 +148,75 @@ if {$mode eq "func"} {
     fail "no decision registers match u_partition_*/u_loop.*/D"
     exit 1
   }
-  set setup_path [lindex [find_timing_paths -to $loop_ends -path_delay max -scenes slow -sort_by_slack] 0]
-  set hold_path [lindex [find_timing_paths -to $loop_ends -path_delay min -scenes fast -sort_by_slack] 0]
-  if {$setup_path eq "" || $hold_path eq ""} {
+  set path [lindex [find_timing_paths -to $loop_ends -path_delay $path_delay -sort_by_slack] 0]
+  if {$path eq ""} {
     fail "the decision registers have no timed paths"
     exit 1
   }
-  set loop_setup [get_property $setup_path slack]
-  set loop_hold [get_property $hold_path slack]
-  set count [llength $loop_ends]
-  figure [format "%s slow loop_setup_ps %.1f over %d pins" $mode $loop_setup $count]
-  figure [format "%s fast loop_hold_ps %.1f over %d pins" $mode $loop_hold $count]
+  set slack [get_property $path slack]
+  figure [format "%s %s loop_%s_ps %.1f over %d pins" $mode $corner $check $slack [llength $loop_ends]]
 
   # the specification keeps 40 ps of the loop for the late change
-  if {$loop_setup < 40} {
-    fail [format "%s slow loop_setup_ps %.1f is below 40" $mode $loop_setup]
+  if {$check eq "setup" && $slack < 40} {
+    fail [format "%s %s loop_setup_ps %.1f is below 40" $mode $corner $slack]
   }
-  report_checks -to $loop_ends -path_delay max -scenes slow -format full_clock_expanded -digits 1
-  report_checks -to $loop_ends -path_delay min -scenes fast -format full_clock_expanded -digits 1
+  report_checks -to $loop_ends -path_delay $path_delay -format full_clock_expanded -digits 1
 }
 
-# clk_core across both levels
-foreach corner $corners {
-  puts "corner $corner"
-  report_clock_skew -setup -scenes $corner -clocks clk_core -digits 1
-  report_clock_skew -hold -scenes $corner -clocks clk_core -digits 1
-  report_clock_latency -scenes $corner -clocks clk_core -digits 1
+# port paths, against the top's reference registers
+# The clock ports start no data path and are left out.
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set worst ""
+foreach path [concat \
+  [lrange [find_timing_paths -from $inputs -path_delay $path_delay -sort_by_slack] 0 0] \
+  [lrange [find_timing_paths -to $outputs -path_delay $path_delay -sort_by_slack] 0 0]] {
+  if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+    set worst $path
+  }
 }
+if {$worst eq ""} {
+  fail "no timed path from an input or to an output"
+  exit 1
+}
+set slack [get_property $worst slack]
+set port [get_full_name [get_property $worst startpoint]]
+if {[llength [get_ports -quiet $port]] == 0} {
+  set port [get_full_name [get_property $worst endpoint]]
+}
+figure [format "%s %s %s_ports_ps %.1f at %s" $mode $corner $check $slack $port]
+if {$slack < 0} {
+  fail [format "%s %s %s_ports_ps %.1f is negative at %s" $mode $corner $check $slack $port]
+}
+report_checks -from $inputs -path_delay $path_delay -format full_clock_expanded -digits 1
+report_checks -to $outputs -path_delay $path_delay -format full_clock_expanded -digits 1
+
+# clk_core across both levels
+report_clock_skew -$check -clocks clk_core -digits 1
+report_clock_latency -clocks clk_core -digits 1
 
 # clock arrival at every register, the partitions' included
 # An arrival is taken midway between early and late, as the port budgets take it. Macros and clock
 # gates are left out.
+set arrivals {}
+set unclocked 0
 set clock_pins {}
 foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
   if {![get_property [get_property $pin instance] is_macro]} {
     lappend clock_pins $pin
   }
 }
-foreach corner $corners {
-  set arrivals {}
-  set unclocked 0
-  foreach pin $clock_pins {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      lappend arrivals [expr {($early + $late) / 2}]
-    } else {
-      incr unclocked
-    }
+foreach pin $clock_pins {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    lappend arrivals [expr {($early + $late) / 2}]
+  } else {
+    incr unclocked
   }
-  if {$unclocked > 0 || [llength $arrivals] == 0} {
-    fail "$unclocked of [llength $clock_pins] register clock pins have no rising arrival of clk_core at $corner"
-    continue
-  }
+}
+if {$unclocked > 0 || [llength $arrivals] == 0} {
+  fail "$unclocked of [llength $clock_pins] register clock pins have no rising arrival of clk_core at $corner"
+} else {
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set latest [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]

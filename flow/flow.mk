@@ -170,40 +170,56 @@ check-cells-bad: $(FLOW_DIR)/check_cells.tcl $(TEST_CASES)/slvt_over.tcl
 $(TOP)/7_cts.odb: $(FLOW_DIR)/top_clock_trunk.tcl
 
 # flat timing across the hierarchy: the top with each partition as its routed netlist and parasitics
+# Each mode and corner has a session of its own, as at sign-off. Setup is judged at the slow corner
+# and hold at the fast one.
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
 FLAT_SDC_func ?= constraints/kale_top.func.sdc
 FLAT_SDC_shift ?= constraints/kale_top.shift.sdc
 FLAT_INPUTS := $(PARTITION)/final.v $(PARTITION)/final.spef $(TOP)/final.v $(TOP)/final.spef
-flat_env = MODE=$(1) SDC=$(2) FIGURES=$(3) PARTITION_NETLIST=$(PARTITION)/final.v PARTITION_SPEF=$(PARTITION)/final.spef \
-  TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef
-flat_run = $(call flat_env,$(1),$(FLAT_SDC_$(1)),$(FLAT)/$(1).txt) $(PNR_RUN) $(FLOW_DIR)/flat_timing.tcl > $(FLAT)/$(1).log 2>&1
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode).$(corner)))
+flat_env = MODE=$(1) CORNER=$(2) SDC=$(3) FIGURES=$(4) PARTITION_NETLIST=$(PARTITION)/final.v \
+  PARTITION_SPEF=$(PARTITION)/final.spef TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef
+flat_run = $(call flat_env,$(1),$(2),$(FLAT_SDC_$(1)),$(FLAT)/$(1).$(2).txt) $(PNR_RUN) $(FLOW_DIR)/flat_timing.tcl \
+  > $(FLAT)/$(1).$(2).log 2>&1
 
-# Both modes run side by side, and the summary is written whether they pass or not.
+# The two modes run side by side, one corner after the other, and the summary is written whether
+# they pass or not.
 .PHONY: flat-timing flat-timing-bad
 flat-timing: $(FLAT_INPUTS) $(FLOW_DIR)/flat_timing.tcl $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode)))
 	@mkdir -p $(FLAT)
-	@rm -f $(FLAT)/summary.txt $(foreach mode,$(FLAT_MODES),$(FLAT)/$(mode).txt)
-	@pids=""; \
-	$(foreach mode,$(FLAT_MODES),$(call flat_run,$(mode)) & pids="$$pids $$!"; ) \
-	status=0; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	cat $(foreach mode,$(FLAT_MODES),$(FLAT)/$(mode).txt) > $(FLAT)/summary.txt || status=1; \
+	@rm -f $(FLAT)/summary.txt $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt)
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),pids=""; \
+	  $(foreach mode,$(FLAT_MODES),$(call flat_run,$(mode),$(corner)) & pids="$$pids $$!"; ) \
+	  for pid in $$pids; do wait $$pid || status=1; done; ) \
+	cat $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) > $(FLAT)/summary.txt || status=1; \
 	cat $(FLAT)/summary.txt; \
-	grep -h "^FAIL" $(foreach mode,$(FLAT_MODES),$(FLAT)/$(mode).log); \
+	grep -h "^FAIL" $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).log); \
 	exit $$status
 
-# clk_core at 1 GHz must fail setup and the loop's margin
+# clk_core at 1 GHz must fail setup and the loop's margin, and charge inputs at 1000 ps must fail
+# the port paths alone
 FLAT_BAD = $(FLAT)/fast_clock
-flat-timing-bad: $(FLAT_INPUTS) $(FLOW_DIR)/flat_timing.tcl $(TEST_CASES)/flat_timing_fast_clock.sdc
+FLAT_BAD_PORTS = $(FLAT)/late_charge
+flat-timing-bad: $(FLAT_INPUTS) $(FLOW_DIR)/flat_timing.tcl $(TEST_CASES)/flat_timing_fast_clock.sdc \
+    $(TEST_CASES)/flat_timing_late_charge.sdc
 	@mkdir -p $(FLAT)
-	@if $(call flat_env,func,$(TEST_CASES)/flat_timing_fast_clock.sdc,$(FLAT_BAD).txt) $(PNR_RUN) $(FLOW_DIR)/flat_timing.tcl \
-	  > $(FLAT_BAD).log 2>&1; then \
+	@if $(call flat_env,func,slow,$(TEST_CASES)/flat_timing_fast_clock.sdc,$(FLAT_BAD).txt) $(PNR_RUN) \
+	  $(FLOW_DIR)/flat_timing.tcl > $(FLAT_BAD).log 2>&1; then \
 	  echo "flat timing passed with clk_core at 1 GHz"; exit 1; \
 	fi
 	@grep "^FAIL" $(FLAT_BAD).log
 	@grep -q "^FAIL: func slow setup_registers_ps -[0-9.]* is negative" $(FLAT_BAD).log
 	@grep -q "^FAIL: func slow loop_setup_ps -\{0,1\}[0-9.]* is below 40" $(FLAT_BAD).log
+	@if $(call flat_env,func,slow,$(TEST_CASES)/flat_timing_late_charge.sdc,$(FLAT_BAD_PORTS).txt) $(PNR_RUN) \
+	  $(FLOW_DIR)/flat_timing.tcl > $(FLAT_BAD_PORTS).log 2>&1; then \
+	  echo "flat timing passed with charge inputs at 1000 ps"; exit 1; \
+	fi
+	@grep "^FAIL" $(FLAT_BAD_PORTS).log
+	@grep -q "^FAIL: func slow setup_ports_ps -[0-9.]* is negative at charge_" $(FLAT_BAD_PORTS).log
+	@! grep "^FAIL" $(FLAT_BAD_PORTS).log | grep -v -q "setup_ports_ps"
 
 # the top's views for chip integration, each corner in a session of its own with the partition's
 # view of the same corner
