@@ -242,3 +242,68 @@ handoff: $(PARTITION_VIEWS) $(TOP_VIEWS) $(PARTITION)/final.gds $(TOP)/final.gds
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
 	@ls -l $(HANDOFF)/*
+
+# late change: a patch on the routed partition
+# The changed RTL is synthesized on its own. The patch is the part of its netlist that the frozen
+# layout lacks, found by flow/eco_cones.py, and the stage puts it into the routed database with every
+# frozen cell locked. Hold repair and the final stage then run as for the base revision.
+ECO := $(BUILD)/kale_partition_eco
+ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+  $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+eco_env = LEVEL=kale_partition OUT=$(ECO) NETLIST=$(ECO)/1_synth.v SDC=$(SDC_kale_partition)
+
+.PRECIOUS: $(ECO)/eco_patch.tcl $(ECO)/9_route.odb $(ECO)/10_hold.odb $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds
+
+$(ECO)/eco_patch.json $(ECO)/eco_patch.tcl &: $(PARTITION)/final.v $(ECO)/1_synth.v $(FLOW_DIR)/eco_cones.py
+	python3 $(FLOW_DIR)/eco_cones.py --old $(PARTITION)/final.v --new $(ECO)/1_synth.v --liberty $(ECO_LIBERTY) \
+	  --out $(ECO)/eco_patch.json > $(ECO)/eco_cones.log 2>&1 || { tail -n 30 $(ECO)/eco_cones.log; exit 1; }
+	@grep -v "^  changed\|^  new" $(ECO)/eco_cones.log
+
+$(ECO)/9_route.odb: $(ECO)/eco_patch.tcl $(PARTITION)/final.odb $(PARTITION)/scan_chains.txt $(FLOW_COMMON) \
+    $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/kale_partition.layers.tcl
+	$(eco_env) BASE_DB=$(PARTITION)/final.odb BASE_CHAINS=$(PARTITION)/scan_chains.txt PATCH=$(ECO)/eco_patch.tcl \
+	  $(PNR_RUN) $(FLOW_DIR)/eco_patch.tcl > $(ECO)/9_route.log 2>&1 || { tail -n 30 $(ECO)/9_route.log; exit 1; }
+
+$(ECO)/10_hold.odb: $(ECO)/9_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/kale_partition.layers.tcl
+	$(eco_env) DB=$< SPEF=$(ECO)/9_route.spef $(PNR_RUN) $(FLOW_DIR)/extract.tcl > $(ECO)/9_route_extract.log 2>&1
+	$(eco_env) $(PNR_RUN) $(FLOW_DIR)/route_hold.tcl > $(ECO)/10_hold.log 2>&1
+
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/10_hold.odb $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl
+	$(eco_env) $(PNR_RUN) $(FLOW_DIR)/finish.tcl > $(ECO)/final.log 2>&1
+
+$(ECO)/final.gds: $(ECO)/final.def $(FLOW_DIR)/stream_gds.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream_gds.py -rd design=kale_partition -rd def_file=$< -rd out=$@ \
+	  -rd lefs="$(LAYOUT_LEF)" -rd cells="$(LAYOUT_GDS)" -rd allow_empty='fake.*' \
+	  > $(ECO)/final_gds.log 2>&1 || { tail -n 20 $(ECO)/final_gds.log; exit 1; }
+
+ECO_VIEWS := $(ECO)/views/kale_partition.lef $(foreach corner,slow typical fast,$(ECO)/views/kale_partition_$(corner).lib)
+$(ECO_VIEWS) &: $(ECO)/final.odb $(SDC_kale_partition) $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl
+	for corner in slow typical fast; do \
+	  $(eco_env) CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/abstract.tcl > $(ECO)/abstract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# The top of the late change is the frozen top's layout with the changed partition inside.
+TOP_ECO := $(BUILD)/kale_top_eco
+.PRECIOUS: $(TOP_ECO)/final.gds
+$(TOP_ECO)/final.gds: $(TOP)/final.def $(ECO)/final.gds $(ECO)/views/kale_partition.lef $(FLOW_DIR)/stream_gds.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream_gds.py -rd design=kale_top -rd def_file=$< -rd out=$@ \
+	  -rd lefs="$(LAYOUT_LEF) $(ECO)/views/kale_partition.lef" -rd cells="$(LAYOUT_GDS) $(ECO)/final.gds" -rd allow_empty='fake.*' \
+	  > $(TOP_ECO)/final_gds.log 2>&1 || { tail -n 20 $(TOP_ECO)/final_gds.log; exit 1; }
+
+TOP_ECO_VIEWS := $(TOP_ECO)/views/kale_top.lef $(foreach corner,slow typical fast,$(TOP_ECO)/views/kale_top_$(corner).lib)
+$(TOP_ECO_VIEWS) &: $(TOP)/final.odb $(SDC_kale_top) $(ECO_VIEWS) $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl
+	@mkdir -p $(TOP_ECO)
+	ln -sf $(abspath $(TOP)/final.odb) $(TOP_ECO)/final.odb
+	for corner in slow typical fast; do \
+	  $(call stage_env,kale_top) OUT=$(TOP_ECO) CORNER=$$corner BLOCK_LEF=$(ECO)/views/kale_partition.lef \
+	    BLOCK_LIB=$(ECO)/views/kale_partition_$$corner.lib \
+	    $(PNR_RUN) $(FLOW_DIR)/abstract.tcl > $(TOP_ECO)/abstract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(TOP_ECO)/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: eco eco-views
+eco: $(ECO)/final.gds $(TOP_ECO)/final.gds ;
+eco-views: $(ECO_VIEWS) $(TOP_ECO_VIEWS) ;

@@ -1,0 +1,473 @@
+set corners {slow fast}
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(BASE_DB)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constraints.tcl
+source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL).layers.tcl
+source $::env(PATCH)
+
+set block [ord::get_db_block]
+set database [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+
+# the frozen cells, with their placement status
+set frozen {}
+foreach inst [$block getInsts] {
+  dict set frozen [$inst getName] [$inst getPlacementStatus]
+}
+remove_fillers
+global_route -start_incremental
+
+proc find_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  error "no net $name in the frozen database"
+}
+
+# nets of the patch: old ones by name, new ones created once, constants from tie cells
+set tie_count 0
+proc patch_net {token} {
+  global tie_count
+  set block [ord::get_db_block]
+  set kind [lindex [split $token :] 0]
+  set name [string range $token [expr {[string length $kind] + 1}] end]
+  if {$kind eq "new"} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+    }
+    return $net
+  }
+  if {$name in {1'b0 1'b1}} {
+    set master [[ord::get_db] findMaster [expr {$name eq "1'b0" ? "TIELOx1_ASAP7_75t_L" : "TIEHIx1_ASAP7_75t_L"}]]
+    set tie [odb::dbInst_create $block $master eco_tie_$tie_count]
+    set net [odb::dbNet_create $block eco_tie_net_$tie_count]
+    [$tie findITerm [expr {$name eq "1'b0" ? "L" : "H"}]] connect $net
+    incr tie_count
+    return $net
+  }
+  return [find_net $name]
+}
+
+# the changed registers' cones
+set added {}
+foreach entry $eco_cells {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [$database findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "cannot create $name ($master)"
+  }
+  foreach {pin token} $pins {
+    [$inst findITerm $pin] connect [patch_net $token]
+  }
+  lappend added $inst
+}
+puts "cells of the patch: [llength $added]"
+
+# old nets whose loads take a driver of the patch
+# The patch's own cells keep reading the old net, since the new driver is built from it.
+set touched {}
+foreach entry $eco_substitutions {
+  lassign $entry name token
+  set old [find_net $name]
+  set source [patch_net $token]
+  set moved 0
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $added [$iterm getInst]] < 0} {
+      $iterm disconnect
+      $iterm connect $source
+      incr moved
+    }
+  }
+  foreach bterm [$old getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      error "$name drives port [$bterm getName]; the patch leaves ports alone"
+    }
+  }
+  dict set touched [$old getName] 1
+  dict set touched [$source getName] 1
+  puts "[$old getName]: $moved loads moved to [$source getName]"
+}
+
+proc find_register {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  foreach inst [$block getInsts] {
+    if {[regsub {\$_[A-Z0-9_]+_$} [$inst getName] {}] eq $name} {
+      return $inst
+    }
+  }
+  error "no register $name in the frozen database"
+}
+
+# endpoints that read a new cone
+foreach entry $eco_rewires {
+  lassign $entry name pin bit token
+  set inst [find_register $name]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm "$pin\[$bit\]"]
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [patch_net $token]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+  }
+}
+
+# loads of a net, through buffers and delay cells
+proc sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|HB)} [$master getName]] && ![string match clkbuf* [[$iterm getInst] getName]]} {
+      lappend found {*}[sinks [[[$iterm getInst] findITerm Y] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# new registers as scan flops
+# Each takes a leaf of the clock gate that the synthesized netlist gives it, the leaf whose buffer
+# lies nearest the register's cone, and joins the scan chain right after a flop of that leaf.
+set scan_flop [$database findMaster SDFHx1_ASAP7_75t_L]
+set new_registers {}
+foreach entry $eco_registers {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block $scan_flop $name]
+  set gate ""
+  foreach {pin token} $pins {
+    if {[string match clock:* $token]} {
+      set gate [string range $token 6 end]
+    } else {
+      [$inst findITerm $pin] connect [patch_net $token]
+    }
+  }
+  lappend added $inst
+  lappend new_registers [list $inst $gate]
+}
+
+# first places: each new cell at the middle of the frozen cells it connects to, then five rounds
+# of averaging with its new neighbours
+proc neighbours {inst} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend result [$other getInst]
+      }
+    }
+  }
+  return $result
+}
+set is_new {}
+foreach inst $added {
+  dict set is_new $inst 1
+}
+set all_x 0
+set all_y 0
+set all_count 0
+foreach inst $added {
+  foreach other [neighbours $inst] {
+    if {![dict exists $is_new $other]} {
+      lassign [centre $other] x y
+      incr all_x $x
+      incr all_y $y
+      incr all_count
+    }
+  }
+}
+if {$all_count == 0} {
+  error "the patch touches no frozen cell"
+}
+set place {}
+foreach inst $added {
+  dict set place $inst [list [expr {$all_x / $all_count}] [expr {$all_y / $all_count}]]
+}
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $added {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach other [neighbours $inst] {
+      if {[dict exists $is_new $other]} {
+        lassign [dict get $place $other] x y
+      } else {
+        lassign [centre $other] x y
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {$count > 0} {
+      dict set place $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach inst $added {
+  lassign [dict get $place $inst] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# leaves of a clock gate: the nets below its output that reach registers
+proc clock_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match *DF* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# the next scan input after a flop: an SI pin or a scan port's buffer, reached through buffers,
+# delay cells and the inverter pairs that timing repair may have built on the way
+proc chain_link {flop} {
+  set pending [list [[$flop findITerm QN] getNet]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_buffer_* [$inst getName]]} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# the chain of a flop, by the scan port at its end
+proc chain_end {flop} {
+  for {set step 0} {$step < 100000} {incr step} {
+    set link [chain_link $flop]
+    if {$link eq "NULL"} {
+      error "[$flop getName] is in no chain"
+    }
+    set inst [$link getInst]
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      return [string range [$inst getName] 16 end]
+    }
+    set flop $inst
+  }
+  error "chain from [$flop getName] does not end"
+}
+
+set chains {}
+set report [open $::env(BASE_CHAINS)]
+gets $report header
+while {[gets $report line] >= 0} {
+  dict set chains [lindex $line 0] $line
+}
+close $report
+
+foreach entry $new_registers {
+  lassign $entry inst gate
+  set gate_inst [$block findInst $gate]
+  if {$gate_inst eq "NULL"} {
+    error "no clock gate $gate for [$inst getName]"
+  }
+  lassign [centre $inst] x y
+  set nearest NULL
+  set distance 1e12
+  foreach leaf [clock_leaves [[$gate_inst findITerm GCLK] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set flop [$iterm getInst]
+      if {![string match SDF* [[$flop getMaster] getName]] || [dict exists $is_new $flop]} {
+        continue
+      }
+      lassign [centre $flop] flop_x flop_y
+      set length [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$length < $distance} {
+        set distance $length
+        set nearest $flop
+      }
+    }
+  }
+  if {$nearest eq "NULL"} {
+    error "no scan flop on the leaves of $gate"
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf
+  [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+
+  # splice after the neighbour: its output feeds the new flop, and the next scan input takes the
+  # new flop's output, so that the path between them keeps no inversion
+  set chain [chain_end $nearest]
+  set link [chain_link $nearest]
+  set link_net [$link getNet]
+  [$inst findITerm SI] connect [[$nearest findITerm QN] getNet]
+  $link disconnect
+  $link connect [[$inst findITerm QN] getNet]
+  dict set touched [$link_net getName] 1
+  lassign [dict get $chains $chain] number domain length inverting first last_name
+  incr length
+  set inverting [expr {$length % 2}]
+  if {$last_name eq [$nearest getName]} {
+    set last_name [$inst getName]
+  }
+  dict set chains $chain [list $number $domain $length $inverting $first $last_name]
+  puts [format "%s: leaf %s, chain %s after %s, %.1f um away" [$inst getName] [$leaf getName] $chain \
+    [$nearest getName] [expr {$distance / double($units)}]]
+}
+
+set report [open $::env(OUT)/scan_chains.txt w]
+puts $report $header
+foreach chain [lsort -integer [dict keys $chains]] {
+  puts $report [dict get $chains $chain]
+}
+close $report
+
+# logic that the patch left without loads
+set removed 0
+set pending [dict keys $touched]
+while {[llength $pending] > 0} {
+  set net [$block findNet [lindex $pending end]]
+  set pending [lrange $pending 0 end-1]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set master [$driver getMaster]
+  if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+    continue
+  }
+  set live 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      set live 1
+    }
+  }
+  if {$live} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend pending [[$iterm getNet] getName]
+    }
+  }
+  puts "removed without loads: [$driver getName] ([$master getName])"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "cells removed: $removed"
+
+# legal places for the new cells alone
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]]} {
+    $inst setPlacementStatus [dict get $frozen [$inst getName]]
+  }
+}
+check_placement
+global_connect
+
+# wires of every net that the patch touched are routed anew
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "cells added: [llength $added], nets routed anew: $rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT)/9_route_drc.rpt -verbose 1 -droute_time_limit 2400
+
+write_db $::env(OUT)/9_route.odb
+write_def $::env(OUT)/9_route.def
+write_verilog $::env(OUT)/9_route.v
