@@ -32,7 +32,7 @@ build/kale_partition/1_synth.v: $(RTL_FILES) constraints/kale_partition.func.sdc
 # the late change, from the patched copy of the sources
 ECO_SRC ?= $(BUILD)/eco/src
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-build/kale_partition_eco/1_synth.v: $(ECO_SRC)/.applied constraints/kale_partition.func.sdc tools/synth.tcl
+build/kale_partition_eco/1_synth.v: $(ECO_SRC)/checksum constraints/kale_partition.func.sdc tools/synth.tcl
 	@mkdir -p $(@D)
 	$(SYNTH_RUN) -top kale_partition -sdc constraints/kale_partition.func.sdc -out $(@D) \
 	  $(ECO_RTL_FILES) > $(@D)/1_synth.log 2>&1 || (tail -30 $(@D)/1_synth.log; exit 1)
@@ -151,6 +151,12 @@ equiv-bad: build/kale_partition/1_synth.v build/kale_partition/6_dplace.v $(TEST
 	  status=$$?; \
 	  grep -h "Verdict" $(EQUIV_BAD_RTL)/eqcheck.log || tail -n 20 $(EQUIV_BAD_RTL)/run.log; \
 	  if [ $$status -ne 1 ]; then echo "the check of the synthesized netlist with one gate changed against the RTL ended with exit $$status, not 1"; exit 1; fi
+
+# the patched layout of the late change against the synthesized netlist of its RTL, register by register
+.PHONY: equiv-eco
+equiv-eco: build/kale_partition_eco/1_synth.v build/kale_partition_eco/final.v
+	$(EQUIV_RUN) -top kale_partition -golden build/kale_partition_eco/1_synth.v -netlist build/kale_partition_eco/final.v \
+	  -out build/kale_partition_eco/equiv_final $(ECO_RTL_FILES)
 
 # only this folder may name the tools
 .PHONY: check-tools
