@@ -53,9 +53,11 @@ ci-floorplan-check: $(BUILD)/kale_partition/check_floorplan.ok
 # static IR drop of both levels against the 2% budget, from their sign-off reports
 SIGNOFF_OUT ?= $(BUILD)/signoff
 .PHONY: ir-split ir-split-bad
+IR_PARTITION ?= kale_partition
+IR_TOP ?= kale_top
 ir-split: scripts/ir_split.py
-	python3 scripts/ir_split.py --level kale_partition $(SIGNOFF_OUT)/kale_partition/report.json \
-	  --level kale_top $(SIGNOFF_OUT)/kale_top/report.json
+	python3 scripts/ir_split.py --level kale_partition $(SIGNOFF_OUT)/$(IR_PARTITION)/report.json \
+	  --level kale_top $(SIGNOFF_OUT)/$(IR_TOP)/report.json
 
 # a top at 1.2% beside a partition at 0.486% must fail the top's own 1%
 ir-split-bad: scripts/ir_split.py $(TEST_CASES)/ir_split_over.json $(TEST_CASES)/ir_split_partition.json

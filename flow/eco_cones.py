@@ -254,8 +254,88 @@ def register_key(name):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
 
+# Boundaries such as a loan exactly at its cap lie on one point of a wide compare, which uniform
+# words almost never hit, so a compare of >= would match one of >. Half the patterns are uniform.
+# In a quarter every bus holds a value from 0 to 3, and in the last quarter every bus holds one
+# shared value, one more, one less or zero, repeating every 24 bits as the ledger fields do.
+PATTERN_CLASSES = {}
+
+
+def pattern_classes(seed):
+    if seed not in PATTERN_CLASSES:
+        generator = random.Random("classes|%s" % seed)
+        uniform = small = shared = 0
+        for pattern in range(WIDTH):
+            choice = generator.random()
+            if choice < 0.5:
+                uniform |= 1 << pattern
+            elif choice < 0.75:
+                small |= 1 << pattern
+            else:
+                shared |= 1 << pattern
+        value_bits = [random.Random("shared|%s|%d" % (seed, bit)).getrandbits(WIDTH) for bit in range(24)]
+        PATTERN_CLASSES[seed] = (uniform, small, shared, value_bits)
+    return PATTERN_CLASSES[seed]
+
+
+BUS_CACHE = {}
+
+
+def bus_word(bus, index, seed):
+    """Word of one bit of a bus whose bits move together in the small and shared patterns."""
+    key = (bus, seed)
+    if key not in BUS_CACHE:
+        uniform, small, shared, value_bits = pattern_classes(seed)
+        generator = random.Random("bus|%s|%s" % (seed, bus))
+        offset = generator.getrandbits(WIDTH), generator.getrandbits(WIDTH)
+        small_bits = [generator.getrandbits(WIDTH) & small, generator.getrandbits(WIDTH) & small]
+        plus = offset[0] & ~offset[1] & shared
+        minus = ~offset[0] & offset[1] & shared
+        zero = offset[0] & offset[1] & shared
+        carry = plus
+        borrow = minus
+        shared_bits = []
+        for bit in range(64):
+            value = value_bits[bit % 24]
+            if bit % 24 == 0:
+                carry = plus
+                borrow = minus
+            result = value ^ carry ^ borrow
+            carry = value & carry
+            borrow = ~value & borrow
+            shared_bits.append(result & shared & ~zero & MASK)
+        BUS_CACHE[key] = (generator.random(), small_bits, shared_bits)
+    _, small_bits, shared_bits = BUS_CACHE[key]
+    uniform, small, shared, _ = pattern_classes(seed)
+    uniform_word = random.Random("%s|%s|%d" % (seed, bus, index)).getrandbits(WIDTH) & uniform
+    small_word = small_bits[index] if index < 2 else 0
+    return uniform_word | small_word | shared_bits[index % 64]
+
+
 def words(key, seed):
-    return random.Random("%s|%s" % (seed, key)).getrandbits(WIDTH)
+    """Word of a free value: a port bit, a register output or a macro output bit."""
+    owner, pin, bit = key if len(key) == 3 else (key[0], key[1], 0)
+    inverted = False
+    if owner == "port":
+        name = pin
+        pin = ""
+    else:
+        name = owner
+        if pin in ("QN", "IQN"):
+            inverted = True
+            pin = "Q"
+    match = re.match(r"^(.*)\[(\d+)\]$", name)
+    if match and owner != "port" and bit == 0:
+        bus, index = match.group(1) + "/" + pin, int(match.group(2))
+    elif match:
+        bus, index = match.group(1), int(match.group(2))
+    elif owner != "port" and pin != "Q":
+        bus, index = "%s/%s" % (name, pin), bit
+    else:
+        word = random.Random("%s|%s|%s" % (seed, name, pin)).getrandbits(WIDTH)
+        return MASK ^ word if inverted else word
+    word = bus_word(bus, index, seed)
+    return MASK ^ word if inverted else word
 
 
 CLOCK_PINS = ("CLK", "clk", "rclk", "wclk", "clk_in")
@@ -271,6 +351,7 @@ class Simulation:
         self.driver = {}
         self.endpoints = {}
         self.loads = {}
+        self.clock_net = {}
         substitutions = substitutions or {}
         rewires = rewires or {}
         combinational = []
@@ -280,7 +361,7 @@ class Simulation:
                 ["%s[%d]" % (name, bit) for bit in range(msb, lsb + (-1 if msb >= lsb else 1), -1 if msb >= lsb else 1)]
             for bit in bits:
                 if direction == "input":
-                    self.value[bit] = words(("port", bit), seed)
+                    self.value[bit] = words(("port", bit, 0), seed)
                 else:
                     self.endpoints[("port", bit)] = substitutions.get(bit, bit)
 
@@ -293,6 +374,8 @@ class Simulation:
                 raise SystemExit("no liberty view of %s (%s)" % (master, name))
             if cell["sequential"] or cell["buses"]:
                 key = register_key(name)
+                if "CLK" in pins:
+                    self.clock_net[key] = pins["CLK"][0]
                 for pin, bits in pins.items():
                     direction = cell["buses"].get(pin, "output" if pin in cell["outputs"] else "input")
                     for position, net in enumerate(bits):
@@ -340,11 +423,17 @@ class Simulation:
             for net in missing:
                 pending.setdefault(net, []).append(index)
         self.order = []
+        self.depth = {}
         while ready:
             index = ready.pop()
             self.order.append(index)
+            name, master, inputs, outputs = combinational[index]
+            level = max([self.depth.get(net, 0) for net in inputs.values()] + [0])
+            if not re.match(r"(BUF|HB)", master) and master != "assign":
+                level += 1
             for net, word in self.evaluate(combinational[index], self.value).items():
                 self.value[net] = word
+                self.depth[net] = level
                 self.driver[net] = (combinational[index][0], None)
                 for load in pending.pop(net, []):
                     waiting[load].discard(net)
@@ -396,6 +485,23 @@ class Simulation:
                             heapq.heappush(heap, (self.rank[load], load))
         return overlay
 
+    def clock_root(self, key):
+        """The clock gate or port at the root of a register's clock, through the tree's buffers."""
+        net = self.clock_net.get(key)
+        for _ in range(64):
+            driver = self.driver.get(net)
+            if driver is None:
+                return net
+            name = driver[0]
+            index = self.cell_of.get(name)
+            if index is None:
+                return name
+            entry = self.combinational[index]
+            if not re.match(r"(BUF|CKBUF|HB)", entry[1]) or len(entry[2]) != 1:
+                return name
+            net = list(entry[2].values())[0]
+        raise SystemExit("the clock of %s has no root within 64 cells" % key)
+
     def fan_in(self, nets):
         seen = set()
         stack = list(nets)
@@ -420,9 +526,12 @@ def main():
     parser.add_argument("--old", required=True, help="routed netlist of the frozen design")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="the patch, as JSON and as Tcl lists beside it")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--substitutions", type=int, default=4, help="most old nets given a new driver")
+    parser.add_argument("--check", help="check this patch against the new netlist, and compute none")
+    parser.add_argument("--depth-margin", type=int, default=3,
+                        help="most logic levels by which a cut may lie deeper than the net it stands for")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"], help="outputs that the layout drives")
     arguments = parser.parse_args()
 
@@ -446,6 +555,13 @@ def main():
     def inserted(key):
         return key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in arguments.inserted)
 
+    if not arguments.check and not arguments.out:
+        parser.error("give --out, or --check with a patch")
+    if arguments.check:
+        with open(arguments.check) as handle:
+            patch = json.load(handle)
+        sys.exit(check_patch(old, new, cells, patch, arguments.seed, inserted))
+
     added = sorted((key for key in new_run.endpoints if key not in old_run.endpoints), key=str)
     changed = differing({})
     print("endpoints: %d old, %d new, %d changed, %d only in the new netlist" %
@@ -455,6 +571,23 @@ def main():
     for key in added:
         print("  new: %s" % (key,))
 
+    # registers whose clock comes from another gate than in the frozen layout
+    reclocked = []
+    for key in sorted(new_run.clock_net):
+        if key in old_run.clock_net and old_run.clock_root(key) != new_run.clock_root(key):
+            reclocked.append({"register": key, "clock": new_run.clock_root(key)})
+            print("  clock of %s: %s in the layout, %s in the new netlist" %
+                  (key, old_run.clock_root(key), new_run.clock_root(key)))
+
+    # registers whose inferred type, and so whose name, changed with the logic before them
+    renamed = []
+    old_names = {register_key(name): name for name in old.instances}
+    for name in sorted(new.instances):
+        key = register_key(name)
+        if key != name and key in old_names and old_names[key] != name:
+            renamed.append({"old": old_names[key], "new": name})
+            print("  renamed: %s to %s" % (old_names[key], name))
+
     # registers that only the new netlist has
     old_keys = {key[0] for key in old_run.endpoints}
     new_registers = {}
@@ -463,10 +596,13 @@ def main():
         if cell["sequential"] and not cell["buses"] and register_key(name) not in old_keys:
             new_registers[name] = (master, pins)
 
+    # the old net of least logic depth for each word
     by_word = {}
     for net, word in old_run.value.items():
-        if not net.startswith("1'b"):
-            by_word.setdefault(word, net)
+        if net.startswith("1'b"):
+            continue
+        if word not in by_word or old_run.depth.get(net, 0) < old_run.depth.get(by_word[word], 0):
+            by_word[word] = net
     constants = {0: "1'b0", MASK: "1'b1"}
 
     patch_cells = {}
@@ -489,10 +625,15 @@ def main():
         if word in constants:
             net_map[net] = "old:" + constants[word]
             return net_map[net]
-        if informative(word) and word in by_word:
+        # A cut at an old net deeper than the new one would leave the patch slower than the new
+        # netlist, as where the only match is the sum of an adder whose carry chain the new logic
+        # does not need. The cell is copied instead.
+        if informative(word) and word in by_word and \
+                old_run.depth.get(by_word[word], 0) <= new_run.depth.get(net, 0) + arguments.depth_margin:
             net_map[net] = "old:" + by_word[word]
             return net_map[net]
-        if informative(word) and (MASK ^ word) in by_word:
+        if informative(word) and (MASK ^ word) in by_word and \
+                old_run.depth.get(by_word[MASK ^ word], 0) < new_run.depth.get(net, 0) + arguments.depth_margin:
             name = "eco_inverter_%d" % len([c for c in patch_cells if c.startswith("eco_inverter")])
             patch_cells[name] = ("INVx1_ASAP7_75t_L", {"A": "old:" + by_word[MASK ^ word], "Y": new_net(net)})
             net_map[net] = new_net(net)
@@ -642,8 +783,7 @@ def main():
             if pin in cells[master]["outputs"]:
                 connections[pin] = new_net(net)
             elif pin in CLOCK_PINS:
-                driver = new_run.driver.get(net)
-                connections[pin] = "clock:" + (driver[0] if driver else net)
+                connections[pin] = "clock:" + new_run.clock_root(register_key(name))
             else:
                 connections[pin] = visit(net)
         registers.append({"name": name, "master": master, "pins": connections})
@@ -653,22 +793,33 @@ def main():
         "registers": registers,
         "substitutions": substituted,
         "rewires": rewires,
+        "reclocked": reclocked,
+        "renamed": renamed,
     }
-    print("patch: %d cells, %d new registers, %d nets given a new driver, %d endpoints rewired" %
-          (len(patch["cells"]), len(registers), len(substitutions), len(rewires)))
+    print("patch: %d cells, %d new registers, %d nets given a new driver, %d endpoints rewired, %d registers reclocked" %
+          (len(patch["cells"]), len(registers), len(substitutions), len(rewires), len(reclocked)))
 
-    # the patched old netlist against the new one, with fresh words
+    status = check_patch(old, new, cells, patch, arguments.seed, inserted)
+    with open(arguments.out, "w") as handle:
+        json.dump(patch, handle, indent=1)
+    with open(re.sub(r"\.json$", "", arguments.out) + ".tcl", "w") as handle:
+        write_tcl(handle, patch)
+    sys.exit(status)
+
+
+def check_patch(old, new, cells, patch, seed, inserted):
+    """The patched old netlist against the new one, with fresh words: 0 when every endpoint matches."""
     def plain(token):
         return token.split(":", 1)[1]
 
     extra = [(cell["name"], cell["master"], {pin: plain(net) for pin, net in cell["pins"].items()})
              for cell in patch["cells"]]
-    for register in registers:
+    for register in patch["registers"]:
         extra.append((register["name"], register["master"],
                       {pin: plain(net) for pin, net in register["pins"].items() if not net.startswith("clock:")}))
-    seed = arguments.seed + "-check"
+    seed = seed + "-check"
     check = Simulation(old, seed, extra, {s["net"]: plain(s["source"]) for s in patch["substitutions"]},
-                       {(r["instance"], r["pin"], r["bit"]): plain(r["net"]) for r in rewires})
+                       {(r["instance"], r["pin"], r["bit"]): plain(r["net"]) for r in patch["rewires"]})
     reference = Simulation(new, seed)
     mismatches = [key for key, net in reference.endpoints.items()
                   if not inserted(key) and key in check.endpoints and check.value.get(check.endpoints[key]) != reference.value.get(net)]
@@ -676,12 +827,7 @@ def main():
     print("check with fresh words: %d endpoints differ, %d missing" % (len(mismatches), len(missing)))
     for key in (mismatches + missing)[:20]:
         print("  differs: %s" % (key,))
-    with open(arguments.out, "w") as handle:
-        json.dump(patch, handle, indent=1)
-    with open(re.sub(r"\.json$", "", arguments.out) + ".tcl", "w") as handle:
-        write_tcl(handle, patch)
-    if mismatches or missing:
-        sys.exit(1)
+    return 1 if mismatches or missing else 0
 
 
 def write_tcl(handle, patch):
@@ -704,6 +850,12 @@ def write_tcl(handle, patch):
     handle.write("}\nset eco_rewires {\n")
     for rewire in patch["rewires"]:
         handle.write("  {%s %s %d %s}\n" % (braced(rewire["instance"]), rewire["pin"], rewire["bit"], braced(rewire["net"])))
+    handle.write("}\nset eco_renamed {\n")
+    for entry in patch["renamed"]:
+        handle.write("  {%s %s}\n" % (braced(entry["old"]), braced(entry["new"])))
+    handle.write("}\nset eco_reclocked {\n")
+    for entry in patch["reclocked"]:
+        handle.write("  {%s %s}\n" % (braced(entry["register"]), braced(entry["clock"])))
     handle.write("}\n")
 
 

@@ -16,6 +16,7 @@ set frozen {}
 foreach inst [$block getInsts] {
   dict set frozen [$inst getName] [$inst getPlacementStatus]
 }
+# filler cells are placed again by the final stage, and sign-off does not count them as changes
 remove_fillers
 global_route -start_incremental
 
@@ -53,6 +54,23 @@ proc patch_net {token} {
     return $net
   }
   return [find_net $name]
+}
+
+# registers that the changed logic made another inferred type keep the new netlist's name, by
+# which the layout is compared with it register by register
+foreach entry $eco_renamed {
+  lassign $entry old_name new_name
+  set inst [$block findInst $old_name]
+  if {$inst eq "NULL"} {
+    error "no register $old_name"
+  }
+  set key [$inst getName]
+  if {![$inst rename $new_name]} {
+    error "cannot rename $old_name to $new_name"
+  }
+  dict set frozen [$inst getName] [dict get $frozen $key]
+  dict unset frozen $key
+  puts "renamed $old_name to $new_name"
 }
 
 # the changed registers' cones
@@ -234,6 +252,7 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
+
 # leaves of a clock gate: the nets below its output that reach registers
 proc clock_leaves {net} {
   set leaves {}
@@ -307,6 +326,40 @@ proc chain_end {flop} {
   error "chain from [$flop getName] does not end"
 }
 
+# registers that the new netlist clocks from another gate move to the nearest leaf of that gate
+proc gate_leaves {root} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $root]
+  if {$gate ne "NULL"} {
+    return [clock_leaves [[$gate findITerm GCLK] getNet]]
+  }
+  set port [$block findBTerm $root]
+  if {$port eq "NULL"} {
+    error "no clock gate or port $root"
+  }
+  return [clock_leaves [$port getNet]]
+}
+foreach entry $eco_reclocked {
+  lassign $entry name root
+  set inst [find_register $name]
+  lassign [centre $inst] x y
+  set nearest NULL
+  set distance 1e12
+  foreach leaf [gate_leaves $root] {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [centre $driver] leaf_x leaf_y
+    set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$length < $distance} {
+      set distance $length
+      set nearest $leaf
+    }
+  }
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $nearest
+  puts [format "%s moved to leaf %s of %s" $name [$nearest getName] $root]
+}
+
 set chains {}
 set report [open $::env(BASE_CHAINS)]
 gets $report header
@@ -317,14 +370,10 @@ close $report
 
 foreach entry $new_registers {
   lassign $entry inst gate
-  set gate_inst [$block findInst $gate]
-  if {$gate_inst eq "NULL"} {
-    error "no clock gate $gate for [$inst getName]"
-  }
   lassign [centre $inst] x y
   set nearest NULL
   set distance 1e12
-  foreach leaf [clock_leaves [[$gate_inst findITerm GCLK] getNet]] {
+  foreach leaf [gate_leaves $gate] {
     foreach iterm [$leaf getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
         continue
@@ -428,6 +477,11 @@ while {[llength $pending] > 0} {
 }
 puts "cells removed: $removed"
 
+# setup of the placed patch, before routing
+estimate_parasitics -placement
+report_worst_slack -max
+report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*]] -format end -group_path_count 5
+
 # legal places for the new cells alone
 foreach inst [$block getInsts] {
   if {[dict exists $frozen [$inst getName]] && ![[$inst getMaster] isBlock]} {
@@ -465,9 +519,13 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 puts "cells added: [llength $added], nets routed anew: $rerouted"
+set listing [open $::env(OUT)/eco_cells.txt w]
+foreach inst $added {
+  puts $listing [$inst getName]
+}
+close $listing
 global_route -end_incremental
 detailed_route -output_drc $::env(OUT)/9_route_drc.rpt -verbose 1 -droute_time_limit 2400
 
-write_db $::env(OUT)/9_route.odb
-write_def $::env(OUT)/9_route.def
-write_verilog $::env(OUT)/9_route.v
+write_db $::env(OUT)/9_patch.odb
+write_def $::env(OUT)/9_patch.def

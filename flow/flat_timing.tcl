@@ -156,9 +156,10 @@ if {$mode eq "func"} {
   set slack [get_property $path slack]
   figure [format "%s %s loop_%s_ps %.1f over %d pins" $mode $corner $check $slack [llength $loop_ends]]
 
-  # the specification keeps 40 ps of the loop for the late change
-  if {$check eq "setup" && $slack < 40} {
-    fail [format "%s %s loop_setup_ps %.1f is below 40" $mode $corner $slack]
+  # The base revision keeps 40 ps of the loop for the late change, which may then use it all.
+  set loop_margin [expr {[info exists ::env(LOOP_MARGIN)] ? $::env(LOOP_MARGIN) : 40}]
+  if {$check eq "setup" && $slack < $loop_margin} {
+    fail [format "%s %s loop_setup_ps %.1f is below %s" $mode $corner $slack $loop_margin]
   }
   report_checks -to $loop_ends -path_delay $path_delay -format full_clock_expanded -digits 1
 }

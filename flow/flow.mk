@@ -177,10 +177,12 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_SDC_func ?= constraints/kale_top.func.sdc
 FLAT_SDC_shift ?= constraints/kale_top.shift.sdc
-FLAT_INPUTS := $(PARTITION)/final.v $(PARTITION)/final.spef $(TOP)/final.v $(TOP)/final.spef
+FLAT_PARTITION ?= $(PARTITION)
+FLAT_LOOP_MARGIN ?= 40
+FLAT_INPUTS := $(FLAT_PARTITION)/final.v $(FLAT_PARTITION)/final.spef $(TOP)/final.v $(TOP)/final.spef
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode).$(corner)))
-flat_env = MODE=$(1) CORNER=$(2) SDC=$(3) FIGURES=$(4) PARTITION_NETLIST=$(PARTITION)/final.v \
-  PARTITION_SPEF=$(PARTITION)/final.spef TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef
+flat_env = MODE=$(1) CORNER=$(2) SDC=$(3) FIGURES=$(4) PARTITION_NETLIST=$(FLAT_PARTITION)/final.v \
+  PARTITION_SPEF=$(FLAT_PARTITION)/final.spef TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef LOOP_MARGIN=$(FLAT_LOOP_MARGIN)
 flat_run = $(call flat_env,$(1),$(2),$(FLAT_SDC_$(1)),$(FLAT)/$(1).$(2).txt) $(PNR_RUN) $(FLOW_DIR)/flat_timing.tcl \
   > $(FLAT)/$(1).$(2).log 2>&1
 
@@ -253,17 +255,22 @@ ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(wi
   $(foreach macro,fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 eco_env = LEVEL=kale_partition OUT=$(ECO) NETLIST=$(ECO)/1_synth.v SDC=$(SDC_kale_partition)
 
-.PRECIOUS: $(ECO)/eco_patch.tcl $(ECO)/9_route.odb $(ECO)/10_hold.odb $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds
+.PRECIOUS: $(ECO)/eco_patch.tcl $(ECO)/9_patch.odb $(ECO)/9_route.odb $(ECO)/10_hold.odb $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds
 
 $(ECO)/eco_patch.json $(ECO)/eco_patch.tcl &: $(PARTITION)/final.v $(ECO)/1_synth.v $(FLOW_DIR)/eco_cones.py
 	python3 $(FLOW_DIR)/eco_cones.py --old $(PARTITION)/final.v --new $(ECO)/1_synth.v --liberty $(ECO_LIBERTY) \
 	  --out $(ECO)/eco_patch.json > $(ECO)/eco_cones.log 2>&1 || { tail -n 30 $(ECO)/eco_cones.log; exit 1; }
-	@grep -v "^  changed\|^  new" $(ECO)/eco_cones.log
+	@grep -a -v "^  changed\|^  new" $(ECO)/eco_cones.log
 
-$(ECO)/9_route.odb: $(ECO)/eco_patch.tcl $(PARTITION)/final.odb $(PARTITION)/scan_chains.txt $(FLOW_COMMON) \
+$(ECO)/9_patch.odb: $(ECO)/eco_patch.tcl $(PARTITION)/final.odb $(PARTITION)/scan_chains.txt $(FLOW_COMMON) \
     $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/kale_partition.layers.tcl
 	$(eco_env) BASE_DB=$(PARTITION)/final.odb BASE_CHAINS=$(PARTITION)/scan_chains.txt PATCH=$(ECO)/eco_patch.tcl \
-	  $(PNR_RUN) $(FLOW_DIR)/eco_patch.tcl > $(ECO)/9_route.log 2>&1 || { tail -n 30 $(ECO)/9_route.log; exit 1; }
+	  $(PNR_RUN) $(FLOW_DIR)/eco_patch.tcl > $(ECO)/9_patch.log 2>&1 || { tail -n 30 $(ECO)/9_patch.log; exit 1; }
+
+# setup repair of the patch's cells on its extracted wires
+$(ECO)/9_route.odb: $(ECO)/9_patch.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_repair.tcl
+	$(eco_env) DB=$< SPEF=$(ECO)/9_patch.spef $(PNR_RUN) $(FLOW_DIR)/extract.tcl > $(ECO)/9_patch_extract.log 2>&1
+	$(eco_env) $(PNR_RUN) $(FLOW_DIR)/eco_repair.tcl > $(ECO)/9_route.log 2>&1 || { tail -n 30 $(ECO)/9_route.log; exit 1; }
 
 $(ECO)/10_hold.odb: $(ECO)/9_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/kale_partition.layers.tcl
 	$(eco_env) DB=$< SPEF=$(ECO)/9_route.spef $(PNR_RUN) $(FLOW_DIR)/extract.tcl > $(ECO)/9_route_extract.log 2>&1
@@ -304,6 +311,22 @@ $(TOP_ECO_VIEWS) &: $(TOP)/final.odb $(SDC_kale_top) $(ECO_VIEWS) $(FLOW_COMMON)
 	    || { tail -n 20 $(TOP_ECO)/abstract_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: eco eco-views
+# a patch with one gate changed must fail the check with fresh words
+ECO_BAD := $(ECO)/eco_patch_bad
+.PHONY: eco-cones-bad
+eco-cones-bad: $(ECO)/eco_patch.json $(TEST_CASES)/eco_patch_bad.py
+	python3 $(TEST_CASES)/eco_patch_bad.py $(ECO)/eco_patch.json $(ECO_BAD).json
+	@if python3 $(FLOW_DIR)/eco_cones.py --old $(PARTITION)/final.v --new $(ECO)/1_synth.v --liberty $(ECO_LIBERTY) \
+	  --check $(ECO_BAD).json > $(ECO_BAD).log 2>&1; then \
+	  echo "the check passed a patch with one gate changed"; exit 1; \
+	fi
+	@grep "^check with fresh words" $(ECO_BAD).log
+	@grep -q "^check with fresh words: [1-9][0-9]* endpoints differ" $(ECO_BAD).log
+
+.PHONY: eco eco-views flat-timing-eco
 eco: $(ECO)/final.gds $(TOP_ECO)/final.gds ;
 eco-views: $(ECO_VIEWS) $(TOP_ECO_VIEWS) ;
+
+# flat timing of the late change: the frozen top with the changed partition, the loop without margin
+flat-timing-eco: $(ECO)/final.v
+	$(MAKE) flat-timing FLAT=$(BUILD)/flat_eco FLAT_PARTITION=$(ECO) FLAT_LOOP_MARGIN=0

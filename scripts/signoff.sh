@@ -1,12 +1,19 @@
 #!/usr/bin/env bash
-# builds every level to GDS, runs the sign-off command on each and the project's own checks across
-# the levels, keeps going after a failure, and exits non-zero if any step failed
+# builds both revisions of every level to GDS, runs the sign-off command on each and the project's
+# own checks across the levels, keeps going after a failure, and exits non-zero if any step failed
 # Only the command's SIGNOFF PASS signs a level off; the own checks cover what it does not measure.
+# SIGNOFF_ARGS is passed to every sign-off run, for example --release or --record.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/signoff_steps
 failed=()
+signoff_args=${SIGNOFF_ARGS:-}
+
+summary() {
+  grep -h -E "^(SIGNOFF|FAIL|ok: SLVT|IR SPLIT|SCAN SHIFT|RESET CHECK|flat timing|cell check|floorplan check|equivalence|(func|shift) (slow|fast) (setup|hold)_(registers|ports)|func (slow|fast) loop)" "$1" \
+    | head -n 24 | sed 's/^/    /'
+}
 
 step() {
   local name=$1
@@ -19,21 +26,49 @@ step() {
     failed+=("$name")
     echo "FAIL $name ($((SECONDS - start)) s)"
   fi
-  grep -h -E "^(SIGNOFF|FAIL|ok: SLVT|IR SPLIT|SCAN SHIFT|RESET CHECK|flat timing|cell check|floorplan check|func (slow|fast) (setup_registers|hold_registers|loop))" "$log" | head -n 20 | sed 's/^/    /'
+  summary "$log"
 }
 
 # the verdict line must be SIGNOFF PASS
 signoff_level() {
   local out=build/signoff_steps/$(basename "$1" .toml).out
-  signoff run "$1" > "$out" 2>&1
+  # shellcheck disable=SC2086
+  signoff run "$1" $signoff_args > "$out" 2>&1
   cat "$out"
   grep -q "^SIGNOFF PASS" "$out"
 }
 
+# two sign-off runs side by side, each a step of its own
+signoff_pair() {
+  local start=$SECONDS
+  local names=("signoff-$(basename "$1" .toml)" "signoff-$(basename "$2" .toml)")
+  signoff_level "$1" > "build/signoff_steps/${names[0]}.log" 2>&1 &
+  local first=$!
+  signoff_level "$2" > "build/signoff_steps/${names[1]}.log" 2>&1 &
+  local second=$!
+  local index=0
+  for pid in $first $second; do
+    if wait "$pid"; then
+      echo "PASS ${names[$index]} ($((SECONDS - start)) s)"
+    else
+      failed+=("${names[$index]}")
+      echo "FAIL ${names[$index]} ($((SECONDS - start)) s)"
+    fi
+    summary "build/signoff_steps/${names[$index]}.log"
+    index=$((index + 1))
+  done
+}
+
+# base revision and late change, to GDS and views
 step build-partition make gds-kale_partition abstract
-step signoff-partition signoff_level signoff/kale_partition.toml
 step build-top make gds-kale_top
-step signoff-top signoff_level signoff/kale_top.toml
+step build-eco make eco eco-views
+
+# sign-off: the partitions first, since each top reads its partition's report
+signoff_pair signoff/kale_partition.toml signoff/kale_partition_eco.toml
+signoff_pair signoff/kale_top.toml signoff/kale_top_eco.toml
+
+# own checks, base revision
 step cells-partition make check-cells-kale_partition CELLS_DB_kale_partition=build/kale_partition/final.odb
 step cells-top make check-cells-kale_top CELLS_DB_kale_top=build/kale_top/final.odb
 step floorplan make check-floorplan-kale_partition check-floorplan-kale_top
@@ -43,6 +78,21 @@ step gates-partition make scan-shift-kale_partition reset-check-kale_partition \
   GATE_NETLIST_kale_partition=build/kale_partition/final.v
 step gates-top make scan-shift-kale_top reset-check-kale_top GATE_NETLIST_kale_top=build/kale_top/final.v \
   GATE_NETLIST_kale_partition=build/kale_partition/final.v
+
+# own checks, late change: the patched partition inside the frozen top
+eco_gates="GATE_NETLIST_kale_partition=build/kale_partition_eco/final.v SCAN_CHAINS_kale_partition=build/kale_partition_eco/scan_chains.txt CHECKS=build/checks_eco"
+step cells-partition-eco make check-cells-kale_partition CELLS_DB_kale_partition=build/kale_partition_eco/final.odb \
+  SLVT_LIMIT=28 CHECKS=build/checks_eco
+step equiv-eco make equiv-eco
+step flat-timing-eco make flat-timing-eco
+step ir-split-eco make ir-split IR_PARTITION=kale_partition_eco IR_TOP=kale_top_eco
+# shellcheck disable=SC2086
+step gates-partition-eco make scan-shift-kale_partition reset-check-kale_partition $eco_gates
+# shellcheck disable=SC2086
+step gates-top-eco make scan-shift-kale_top reset-check-kale_top GATE_NETLIST_kale_top=build/kale_top/final.v $eco_gates
+
+# hand-off views of both revisions
+step handoff make handoff
 
 echo "signoff: ${failed[*]:-no failures}"
 [ ${#failed[@]} -eq 0 ]
