@@ -233,17 +233,6 @@ $(TOP_VIEWS) &: $(TOP)/final.odb $(SDC_kale_top) $(PARTITION_VIEWS) $(FLOW_COMMO
 	    || { tail -n 20 $(TOP)/abstract_$$corner.log; exit 1; }; \
 	done
 
-# hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, parasitics and constraints
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(PARTITION_VIEWS) $(TOP_VIEWS) $(PARTITION)/final.gds $(TOP)/final.gds
-	@for level in kale_partition kale_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.def $(HANDOFF)/$$level/; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(BUILD)/$$level/views/$${level}_*.spef $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	done
-	@ls -l $(HANDOFF)/*
 
 # late change: a patch on the routed partition
 # The changed RTL is synthesized on its own. The patch is the part of its netlist that the frozen
@@ -330,3 +319,23 @@ eco-views: $(ECO_VIEWS) $(TOP_ECO_VIEWS) ;
 # flat timing of the late change: the frozen top with the changed partition, the loop without margin
 flat-timing-eco: $(ECO)/final.v
 	$(MAKE) flat-timing FLAT=$(BUILD)/flat_eco FLAT_PARTITION=$(ECO) FLAT_LOOP_MARGIN=0
+
+# hand-off views of both levels in both revisions: GDS, LEF, Liberty a corner, netlist, DEF,
+# parasitics and constraints
+# The late change's top is the frozen top's layout, netlist and parasitics with the changed
+# partition, whose GDS and views it reads.
+HANDOFF := $(BUILD)/handoff
+handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
+  cp $(3)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds && cp $(4)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v && \
+  cp $(4)/final.def $(HANDOFF)/$(1)/$(2)/$(2).def && \
+  cp $(3)/views/$(2).lef $(3)/views/$(2)_*.lib $(3)/views/$(2)_*.spef $(HANDOFF)/$(1)/$(2)/ && \
+  cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF)/$(1)/$(2)/
+.PHONY: handoff
+handoff: $(PARTITION_VIEWS) $(TOP_VIEWS) $(PARTITION)/final.gds $(TOP)/final.gds $(ECO_VIEWS) $(TOP_ECO_VIEWS) \
+    $(ECO)/final.gds $(TOP_ECO)/final.gds
+	@rm -rf $(HANDOFF)
+	@$(call handoff_level,base,kale_partition,$(PARTITION),$(PARTITION))
+	@$(call handoff_level,base,kale_top,$(TOP),$(TOP))
+	@$(call handoff_level,late_change,kale_partition,$(ECO),$(ECO))
+	@$(call handoff_level,late_change,kale_top,$(TOP_ECO),$(TOP))
+	@ls -l $(HANDOFF)/*/*
