@@ -159,9 +159,10 @@ records, and a row's status is updated from them.
        sweep, and refused writes of 1 to 40, matched the reference model's estimator state
        in every cycle.
      - ``+test=same_queue`` (length 48, incast on and off), ``+test=random`` (lengths of 48
-       to 112 and writes of 0 to 64 under traffic) and ``+test=workload`` (rate and latency).
-       No bench run compares the estimator state at each close edge. It is seen only through
-       verdicts and ``RATE`` and ``FANIN`` reads.
+       to 112 and writes of 0 to 64 under traffic), ``+test=estimators`` (in partition 1 a
+       write at s - 1 followed by epochs of 48, then ``RATE`` and ``FANIN`` reads) and
+       ``+test=workload`` (rate and latency). No bench run compares the estimator state at
+       each close edge. It is seen only through verdicts and ``RATE`` and ``FANIN`` reads.
    * - CR-3
      - Reset registered at the partition edge, a change made after the first synthesis. No
        fault was found in these cases. A ``rst_core_n`` pulse of 0.5 ns between two edges
@@ -180,4 +181,6 @@ records, and a row's status is updated from them.
 
 Two further runs are not tied to one finding. The sustained line-rate workload
 (``+test=workload``) measures the charge rate and the verdict latency and gives the activity
-for power, and ``+test=random`` runs random traffic.
+for power, and ``+test=random`` runs random traffic. ``+test=access`` also reads and writes the
+unmapped partition pages (0x9xx to 0xBxx and 0xExx) at the offsets of the control registers,
+under traffic, and expects an error and no effect.

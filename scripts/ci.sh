@@ -46,8 +46,8 @@ done
 step tools-named make -s check-tools
 
 step lock signoff lock
-step function-partition signoff_step build/ci/function-partition signoff/kale_partition.toml --only lock,design,bench,mutants --out build/ci/signoff-kale_partition
-step function-top signoff_step build/ci/function-top signoff/kale_top.toml --only lock,design,bench,mutants --out build/ci/signoff-kale_top
+step function-partition signoff_step build/ci/function-partition signoff/kale_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-kale_partition
+step function-top signoff_step build/ci/function-top signoff/kale_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-kale_top
 
 step flow-partition make -s ci-flow
 step equiv-partition make -s ci-equiv

@@ -477,6 +477,19 @@ module kale_tb;
     end
   end
 
+  // writes that restart partition 1's epoch at the edge before an epoch end, seen in the model
+  int cancelled_ends = 0;
+
+  always @(negedge clk_core) begin
+    if (model.gen_partition[1].u_partition.access_input.valid
+        && model.gen_partition[1].u_partition.access_input.write
+        && model.gen_partition[1].u_partition.access_input.addr == LOCAL_EPOCH_LENGTH
+        && model.gen_partition[1].u_partition.epoch_length != 16'd0
+        && model.gen_partition[1].u_partition.epoch_counter == model.gen_partition[1].u_partition.epoch_length - 16'd2) begin
+      cancelled_ends = cancelled_ends + 1;
+    end
+  end
+
   // verdict monitor and traffic generator
   always @(posedge clk_core) begin
     cycle = cycle + 1;
@@ -1517,6 +1530,18 @@ module kale_tb;
     $display("partition 4 underflow count after echoed reclaims: %0d", word);
     line_rate(4);
     wait_core(100);
+
+    // unmapped pages at the offsets of the control registers, under traffic
+    for (int p = 0; p < P; p++) begin
+      for (int page = 0; page < 4; page++) begin
+        field = page == 3 ? 12'hE00 : 12'h900 + 12'(page) * 12'h100;
+        reg_access(1'b0, partition_address(p, field + 12'((p + page) % 7)), 0, word, background_error);
+        require(background_error, $sformatf("partition %0d: read of unmapped address %h not refused", p, field + 12'((p + page) % 7)));
+      end
+      reg_access(1'b1, partition_address(p, 12'hA01 + 12'(p % 4)), 32'h2, word, background_error);
+      require(background_error, $sformatf("partition %0d: write to unmapped address %h not refused", p, 12'hA01 + 12'(p % 4)));
+      part_read(p, LOCAL_RATE_SHIFT + 12'(p % 4), word);
+    end
     report_counts();
   endtask
 
@@ -1971,6 +1996,7 @@ module kale_tb;
     int queue;
     int epoch;
     int estimator;
+    int spacing;
     longint long_start;
     watchdog_cycles = 170000;
 
@@ -2086,10 +2112,32 @@ module kale_tb;
     quiesce();
     check_ledgers(0, 9, 1'b1, 1'b1);
 
-    // one more epoch of every partition, then a core reset in mid-traffic
+    // every estimator charged again
     charge_kind[0] = CHARGE_SWEEP;
     cells_low[0] = 228;
     traffic_on = 1'b1;
+
+    // a restart at the edge before an epoch end cancels that end, and the shortest epoch follows
+    // The second write is raised a fixed number of register cycles after the first, and the first
+    // epoch is that many core cycles plus one long, so that the second write takes effect when
+    // the counter holds its length minus 2.
+    wait_core(100);
+    spacing = 15;
+    @(posedge clk_reg);
+    fork
+      part_write(1, LOCAL_EPOCH_LENGTH, int'(reg_period_ns / period_ns) * spacing + 1);
+      wait_reg(spacing);
+    join
+    part_write(1, LOCAL_EPOCH_LENGTH, ESTIMATORS);
+    require(cancelled_ends == 1, $sformatf("partition 1: %0d restarts at the edge before an epoch end, 1 intended", cancelled_ends));
+    wait_core(4 * ESTIMATORS);
+    for (int e = 0; e < ESTIMATORS; e = e + 5) begin
+      part_read(1, LOCAL_RATE + 12'(e), word);
+      part_read(1, LOCAL_FANIN + 12'(e), word);
+    end
+    part_write(1, LOCAL_EPOCH_LENGTH, (ESTIMATORS + 1) * 30 + 6);
+
+    // one more epoch of every partition, then a core reset in mid-traffic
     wait_core((ESTIMATORS + 1) * 31 + 40);
     core_reset_window = 1'b1;
     #(0.3);

@@ -1,0 +1,236 @@
+Bench mutants
+=============
+
+The last whole sign-off runs of both levels (``signoff run signoff/kale_partition.toml`` and
+``signoff run signoff/kale_top.toml``) passed the mutant check with nine survivors, four in the
+partition's draw and five in the top's. Top mutants 0 and 92 (access and same-queue runs) and
+98 and 100 (estimators run) were run again on a bench built from the old testbench and the
+mutated netlist of that sign-off run, with the plusargs of ``mutants/runs/NUMBER.log.cmd``, and
+passed. The partition's four passed all ten runs of the new testbench, and top 28 passed them in
+the mutant check after the change. Two of the nine change what the pins show, and the bench
+now catches them. The other seven can't be told from the design at the pins of ``kale_top``, which is where every run of
+this bench looks, for the reasons given below.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Draw
+     - Mutant
+     - Outcome
+   * - top 0
+     - ``kale_partition_config.sv:129``, ``page == 4'hF`` stuck at 1 (partition 0)
+     - caught by ``+test=access``
+   * - top 100
+     - ``kale_rate_estimators.sv:75``, constant 1 in ``prepare_index > 1`` inverted
+       (partition 1)
+     - caught by ``+test=estimators``
+   * - top 92, partition 4
+     - ``kale_admission_loop.sv:326``, charge decision clock gate always enabled (partition 3
+       at the top)
+     - reason: the only register that differs is the partition's tag between verdicts
+   * - top 98
+     - ``kale_rate_estimators.sv:41``, ``epoch_near`` without reset (partition 3)
+     - reason: the estimators always see at least two reset edges
+   * - top 28
+     - ``kale_admission_loop.sv:331``, ``charge_decided_entry[48]`` stuck at 0 (partition 5)
+     - reason: the hold-off flag is 0 in every state after a reset in the base revision
+   * - partition 98
+     - ``kale_reclaim_pipeline.sv:81``, ``read_valid`` without reset
+     - reason: the partition always sees at least two reset edges
+   * - partition 99
+     - ``kale_charge_pipeline.sv:244``, decision stage clock gate always enabled
+     - reason: power only
+   * - partition 101
+     - ``kale_charge_pipeline.sv:132``, copy C bank 0 read enable stuck at 1
+     - reason: reads that no output uses
+
+Unmapped partition pages
+------------------------
+
+The compare ``page == 4'hF`` drives both the data and the error of the register decode, so with
+it stuck at 1 the unmapped pages 0x9, 0xA, 0xB and 0xE answer like page 0xF. A read of 0x901
+returns ``RATE_SHIFT`` without an error and a write there changes it. The Kale-BRE interface says that
+unmapped addresses answer with an error and have no effect, but no run addressed those pages at
+the offsets 0 to 6, except by chance in the random runs.
+
+``+test=access`` now reads one address on each of these pages in every partition, writes one on
+page 0xA, and then reads the control register at the same offset, all under line-rate traffic.
+The mutant fails at the register comparison of the first read:
+
+::
+
+   ERROR: reg_rdata: design 00000400, model 00000000 (address 8900) (test access, core cycle 10743, time 13428000)
+   BENCH FAIL
+
+Cancelled epoch end
+-------------------
+
+A write to ``EPOCH_LENGTH`` at the edge before an epoch end cancels that end, and the closing
+unit's read index is left at 1. With the constant inverted, the index counts on to 47 instead of
+returning to 0. If the new length is 48, it reaches 47 in the cycle in which the next epoch end
+is announced, so the closing unit reads estimator 47 instead of 0, closes only estimator 47 at
+that end and stops the sweep. The other 47 estimators miss one close. The Kale-BRE design review (CR-2) names
+this write, but no run made it with the shortest length following.
+
+``+test=estimators`` now writes ``EPOCH_LENGTH`` = 121 to partition 1 and raises a second write
+of 48 exactly 15 register cycles (120 core cycles) after the first. The second write therefore
+takes effect when the counter holds 119, at the edge before the end. The bench counts the writes
+that land there in the reference model and fails unless there is exactly one, so that a change of
+the register side's latency can't leave the case untested. ``RATE`` and ``FANIN`` of every
+fifth estimator of partition 1 are then read:
+
+::
+
+   ERROR: reg_rdata: design 00000366, model 00000221 (address 9c00) (test estimators, core cycle 90631, time 113288000)
+   BENCH FAIL
+
+Survivors without a test
+------------------------
+
+**Charge decision clock gate always enabled** (top 92 and partition 4, the same change). The
+registers behind the gate (the tag, decided queue and entry, and the forwarded use, loan,
+occupancy, charged and drawn cells) then load in cycles without a charge. Every reader except
+the tag uses them only after a charge decided at the previous edge, when the gate is open in the
+design too: the same-queue bypass through ``stage_same``, the reclaim through
+``stage_charge_same``, the merges through ``read_charge_decided`` and ``read_charge_written``,
+the ledger write and ``charge_written_entry`` through ``charge_decided_valid``. The partition's
+``verdict_tag`` can change between verdicts after a slot access, where the Kale-BRE interface says it
+keeps the last tag. The top's output register writes 0 to the tag of a partition without a
+verdict, so no pin shows it, as design review CR-1 also notes. Only a bench of ``kale_partition``
+alone could catch this mutant.
+
+**epoch_near without reset** (top 98). The mutated netlist takes the mutant's select into the D
+input of ``epoch_near`` alone:
+
+::
+
+   assign _07663_ = _01592_ | _07721_[98];
+   assign _06227_ = _07663_ & _09460_;
+   _01672_ <= _06227_;
+
+``epoch_near`` feeds only ``epoch_end`` and the read index of the closing unit, and both are
+reset. Inside ``kale_top`` the partition's reset comes from the top's reset synchronizer and is
+registered at the partition edge, so every unit sees at least two reset edges, even for a pulse
+shorter than one cycle (design review CR-3). At the first one the mutant's ``epoch_near`` can
+load 1. At the second the counter already holds its reset value and ``EPOCH_LENGTH`` is 1024,
+so it loads 0 as in the design, while ``epoch_end`` and the read index are still held in reset.
+Only a reset of one edge would show the mutant. A scratch run under the build folder, on a copy
+of the RTL with the same change in every partition, applied a 0.5 ns core reset timed so that
+partition 3's ``epoch_near`` loaded 1 at the first reset edge. It did (once), and the pins,
+``RATE`` and ``FANIN`` of partition 3 after the first and second closes since the reset matched
+the reference model, and the run passed. The behaviour that the check was meant to cover,
+an epoch that restarts from zero after a core reset, is tested by ``+test=estimators``. It
+applies a core reset in mid-traffic and mid-epoch, then reads ``RATE`` and ``FANIN`` of every
+estimator of every partition after the first close since the reset, and compares them with the
+reference model. A copy of the RTL under the build folder with the reset of the whole epoch
+counter removed fails there:
+
+::
+
+   ERROR: reg_rdata: design 00001484, model 00001537 (address 8c00) (test estimators, core cycle 94631, time 118288000)
+   BENCH FAIL
+
+**Hold-off flag stuck at 0** (top 28). In the base revision the flag is carried through every
+bypass and written back as read. A 1 could come only from the ledger macros, which the
+initialization clears after every core reset before any charge is taken or access served, or
+from the power-up value of ``charge_decided_entry``, which no reader uses before a charge has
+been decided. The flag is therefore 0 in every state after a reset, and the bench judges nothing
+before the reset. It becomes live with the late change, whose runs test it.
+
+**Reclaim read stage without reset** (partition 98). Only ``read_valid`` loses its reset. At the
+first reset edge it can take a reclaim still in the input register. At the second the input
+registers, the skids and the delayed state are in reset, so it loads 0, and ``stage_valid`` is
+held in reset in between. The one extra load of the stage registers has no reader, because the
+next reclaim or access reloads them before use. The partition's reset lasts at least two edges
+inside ``kale_top``.
+
+**Decision stage clock gate always enabled** (partition 99). The stage registers then reload
+from the read stage in idle cycles. The admission loop, the estimator update and the reclaim
+pipeline use them only with ``stage_valid``, and the access result only with ``stage_access``,
+and the next charge or access reloads them in the design and in the mutant alike.
+
+**Copy C read enable stuck at 1** (partition 101). Bank 0 of copy C is then read in every cycle.
+Its data is used only in the cycle after an issue to bank 0, when the design reads it as well.
+This is the check's own case of reads that no output uses, but its analysis did not finish on
+this design.
+
+Results
+-------
+
+Before: the last whole sign-off runs above. After: ``signoff run signoff/kale_partition.toml
+--only design,bench,coverage,mutants --out build/signoff_fn/kale_partition`` and the same for
+``signoff/kale_top.toml``. The draw is the same at both levels. Simulation time is the
+``rtl_simulation_s`` figure of each run, and the machine was shared (load average about 8) during
+the later runs. Run one after another on the same machine, the ten runs took 27.8 s with the
+old bench and 28.1 s with the new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Partition before
+     - Partition after
+     - Top before
+     - Top after
+   * - Mutants caught, all
+     - 29 of 30
+     - 29 of 30
+     - 28 of 30
+     - 29 of 30
+   * - Mutants caught, control
+     - 17 of 20
+     - 17 of 20
+     - 17 of 20
+     - 18 of 20
+   * - Lines covered
+     - 99.29%
+     - 99.29%
+     - 99.38%
+     - 99.38%
+   * - Branches covered
+     - 98.78%
+     - 98.78%
+     - 98.25%
+     - 98.25%
+   * - Simulation, ten runs
+     - 27.9 s
+     - 33.7 s
+     - 28.5 s
+     - 34.1 s
+
+The access run grew from 22,999 to 26,079 cycles and the estimators run from 131,311 to 133,127.
+No run was added.
+
+Continuous integration
+----------------------
+
+The two function steps of ``scripts/ci.sh`` now run ``--only
+lock,design,bench,coverage,mutants``. The sign-off command runs coverage beside the mutants, so
+the added time is small. Each figure below is the wall time of one run of the sign-off command
+with the given ``--only`` list (without ``lock``, which has nothing to compare in a working
+copy), on the shared machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - design, bench, mutants
+     - with coverage
+   * - ``kale_partition``
+     - 241 s
+     - 256 s
+   * - ``kale_top``
+     - 397 s
+     - 435 s
+
+Coverage adds about 53 s, so a CI run of about 16 minutes takes about 17.
+
+Not checked
+-----------
+
+The seven reasons rest on the RTL and the mutated netlist, and no proof of them was run. The
+partition's ``verdict_tag`` between verdicts is still not checked by any run. The gate-level
+runs and the rest of CI (the flows, equivalence and early checks) were not run for this change.
