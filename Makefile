@@ -8,6 +8,7 @@ LEVELS := kale_partition kale_top
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: help ci ci-flow ci-equiv ci-floorplan-check bench signoff-function check-gplace-bad
 
