@@ -197,9 +197,11 @@ The block has 34 scan chains, each within one clock domain. Partition p has four
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels in ``build/handoff/``, the top's for the chip
-and the partition's for a flat analysis. The late change is not built yet. For each revision
-the block is delivered as:
+Both revisions are delivered: the base revision, and the late change (specification, section
+Late change), which is a patch on the routed base partition inside the frozen base top.
+``make handoff`` gathers the views of both levels of both revisions in ``build/handoff/base``
+and ``build/handoff/late_change``, the top's for the chip and the partition's for a flat
+analysis. Each level is delivered as:
 
 .. list-table::
    :header-rows: 1
@@ -208,14 +210,14 @@ the block is delivered as:
    * - View
      - Content
    * - GDS
-     - layout of ``kale_top`` with its partitions
+     - layout of the level, the top with its partitions
    * - LEF
      - abstract with outline, pins and blockages
    * - Liberty
      - timing model at the slow, typical and fast corners, each written in a session that
        loads its own corner alone
    * - Netlist
-     - gate-level Verilog of the top and the partition
+     - gate-level Verilog
    * - SPEF
      - extracted parasitics of the routed layout
    * - DEF
@@ -223,7 +225,31 @@ the block is delivered as:
    * - SDC
      - constraints for ``func`` and ``shift``
 
-The slack of the admission loop is recorded with each revision.
+The views are built as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Revision and level
+     - Source of the views
+   * - base, partition
+     - the routed partition, timed on its own extracted parasitics
+   * - base, top
+     - the routed top with the base partition's Liberty view of the same corner
+   * - late change, partition
+     - the patched partition, timed on its own extracted parasitics
+   * - late change, top
+     - the base top's layout, netlist, DEF and parasitics, with the patched partition's GDS and
+       its Liberty view of the same corner. The top's own cells are unchanged.
+
+Every timing view rests on the kit's models of the ledger and table macros, which have a typical
+view only. Their slow and fast figures are the typical ones with a derate of 10%, so the
+macros' part of each view is an estimate.
+
+The pins, outline, supply grid and clock tree are the same in both revisions, so a chip
+integrated with the base revision takes the late change by swapping the partition's GDS and
+Liberty views. The slack of the admission loop is recorded for each revision in the README.
 
 Minimum period of the partition view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
