@@ -45,7 +45,11 @@ clock_tree_synthesis -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP
 # Behind a clock gate the tree builder leaves the leaf buffer beside the gate. An estimator's source
 # map lies in a column of 40 um along the east edge, up to 35 um from that buffer, and its clock pins
 # saw 63 ps at TT. Each leaf buffer more than 10 um from the middle of its loads is moved there.
+# The estimators' registers stand in a placement region that admits its own cells alone, and the
+# legalizer took their leaf buffers back out of it, up to 55 um. A moved leaf buffer therefore joins
+# the group of its loads.
 set moved_leaves 0
+set grouped_leaves 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
     continue
@@ -66,10 +70,12 @@ foreach inst [$block getInsts] {
   }
   set sum_x 0
   set sum_y 0
+  set groups {}
   foreach load $loads {
     set box [$load getBBox]
     incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict incr groups [$load getGroup]
   }
   set centre_x [expr {$sum_x / [llength $loads]}]
   set centre_y [expr {$sum_y / [llength $loads]}]
@@ -77,9 +83,13 @@ foreach inst [$block getInsts] {
   if {abs($centre_x - $x) + abs($centre_y - $y) > 10 * [$block getDbUnitsPerMicron]} {
     $inst setLocation $centre_x $centre_y
     incr moved_leaves
+    if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne "NULL" && [$inst getGroup] eq "NULL"} {
+      [lindex [dict keys $groups] 0] addInst $inst
+      incr grouped_leaves
+    }
   }
 }
-puts "leaf buffers moved to their loads: $moved_leaves"
+puts "leaf buffers moved to their loads: $moved_leaves, $grouped_leaves of them into their loads' region"
 detailed_placement
 
 # nets of the ungated tree, with their drivers' places
@@ -174,6 +184,11 @@ foreach macro [lsort -unique [lmap iterm $memory_clock_pins {$iterm getInst}]] {
   incr memory_count
 }
 
+# scan chains in clock tree order
+# Stitched by location, neighbours in a chain sat on different leaves, and 3,842 of the 4,627 delay
+# cells that hold repair took here padded shift paths. The chains follow the tree before any repair.
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # constraints with the tree
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
@@ -202,12 +217,14 @@ buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_timing -setup -setup_margin 40
 
 # hold at both corners, the fast one binding
-# The scan chains join neighbours from QN to SI, so nearly every shift path needs a delay cell. The
-# kit's delay cells are freed for this repair alone, and hold keeps 5 ps for flat timing at the top.
+# A shift path from QN to SI needs a delay cell only where its chain passes from one clock leaf to
+# the next, since the chains follow the tree. The kit's delay cells are freed for this repair alone,
+# and hold keeps 5 ps for flat timing at the top.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use $delay_cells
+source $::env(FLOW_DIR)/hold_cells.tcl
 detailed_placement
 check_placement -verbose
 

@@ -49,7 +49,8 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_gplace.odb $(FLOW_COMMON) $(FLOW_DIR)/scan
 $(BUILD)/%/6_dplace.odb: $(BUILD)/%/5_stitch.odb $(FLOW_COMMON) $(FLOW_DIR)/detail_place.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR) $(FLOW_DIR)/detail_place.tcl > $(BUILD)/$*/6_dplace.log 2>&1
 
-$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_dplace.odb $(FLOW_COMMON) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/%.layers.tcl
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_dplace.odb $(FLOW_COMMON) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/scan_order.tcl \
+    $(FLOW_DIR)/hold_cells.tcl $(FLOW_DIR)/%.layers.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/clock_tree.tcl > $(BUILD)/$*/7_cts.log 2>&1
 
 $(BUILD)/%/8_groute.odb: $(BUILD)/%/7_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/%.layers.tcl
@@ -137,6 +138,16 @@ picture-%: $(BUILD)/%/placed.png ;
 routed-picture-%: $(BUILD)/%/routed.png ;
 abstract: $(PARTITION_VIEWS) ;
 check-floorplan-bad: $(PARTITION)/check_floorplan_bad.ok ;
+
+# hold cells of a level's database by the paths they pad, with its cells and leakage
+HOLD_CELLS_DB_kale_partition ?= $(PARTITION)/final.odb
+HOLD_CELLS_DB_kale_top ?= $(TOP)/final.odb
+.PHONY: hold-cells-kale_partition hold-cells-kale_top
+hold-cells-kale_partition hold-cells-kale_top: hold-cells-%: $(FLOW_DIR)/hold_cells.tcl
+	@mkdir -p $(CHECKS)/$*
+	LEVEL=$* DB=$(HOLD_CELLS_DB_$*) $(call block_views,$*) $(PNR) $(FLOW_DIR)/hold_cells.tcl > $(CHECKS)/$*/hold_cells.log 2>&1 \
+	  || { tail -n 12 $(CHECKS)/$*/hold_cells.log; exit 1; }
+	@sed -n '/^hold cells/,$$p' $(CHECKS)/$*/hold_cells.log
 
 # threshold flavours and utilization of a level's database
 # The SLVT limit is 26.5% for the base revision, which leaves room for the ECO, and 28% otherwise.
@@ -252,7 +263,7 @@ $(ECO)/eco_patch.json $(ECO)/eco_patch.tcl &: $(PARTITION)/final.v $(ECO)/1_synt
 	@grep -a -v "^  changed\|^  new" $(ECO)/eco_cones.log
 
 $(ECO)/9_patch.odb: $(ECO)/eco_patch.tcl $(PARTITION)/final.odb $(PARTITION)/scan_chains.txt $(FLOW_COMMON) \
-    $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/kale_partition.layers.tcl
+    $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/scan_join.tcl $(FLOW_DIR)/kale_partition.layers.tcl
 	$(eco_env) BASE_DB=$(PARTITION)/final.odb BASE_CHAINS=$(PARTITION)/scan_chains.txt PATCH=$(ECO)/eco_patch.tcl \
 	  $(PNR_RUN) $(FLOW_DIR)/eco_patch.tcl > $(ECO)/9_patch.log 2>&1 || { tail -n 30 $(ECO)/9_patch.log; exit 1; }
 

@@ -112,7 +112,8 @@ proc by_y {a b} {
 # chains by location
 # Each domain is cut into horizontal bands of equal length, one a chain. A chain runs east along the
 # upper half of its band and back west along the lower half, so both ends lie at the west edge
-# beside the scan ports.
+# beside the scan ports. This order serves placement only. After the clock tree is built, each chain
+# keeps its ports, its length and its first flop, and the rest is ordered along the tree.
 set chain_list {}
 foreach domain [lsort [dict keys $domains]] {
   if {$domain eq "unclocked"} {
