@@ -62,7 +62,8 @@ records, and a row's status is updated from them.
      - high
      - Every charge decision, admitted or refused, sets the hold-off flag when the loan after
        its own draw is at or above the effective cap, and every charge writes its entry back.
-     - Late-change testbench runs at the set and clear boundaries. Not built yet.
+     - ``+test=hold_off`` and ``+test=hold_resets`` of the late-change testbench, and its
+       ``+test=workload``, which counts flag sets and clears.
    * - DR-6
      - A debug read waiting under a burst to the same queue took the slot at which the last
        charge wrote copy C, and returned the unknown value of a read and write at one edge.
@@ -93,8 +94,8 @@ records, and a row's status is updated from them.
      - medium
      - The base revision keeps at most 26.5% SLVT.
      - The SLVT share script on both levels (``make check-cells-kale_partition`` and
-       ``check-cells-kale_top``), held to 26.5% in the base revision. The late change is not
-       built yet.
+       ``check-cells-kale_top``), held to 26.5% in the base revision. The late change's RTL
+       is built and simulated, and the script runs on its revision once that is laid out.
    * - DR-10
      - The first top estimate had a 32 um west strip and 18 um north and south strips, wider
        than the 12 um limit on gaps around the partitions.

@@ -780,10 +780,6 @@ below is made as an ECO on the routed database.
 Late change
 -----------
 
-.. note::
-
-   The late change is not yet implemented. This section states it as planned.
-
 After the base revision is routed, a revised burst policy is added as an ECO, and both
 revisions are delivered and signed off, with the sign-off configurations
 ``kale_partition_eco`` and ``kale_top_eco``.
@@ -795,11 +791,88 @@ after its own draw is at or above Ceff, so a cap that falls below the loan, at t
 incast or by a register write, also holds the queue off. The first charge that sees the loan
 below Ceff / 2 clears the flag, unless its own draw sets it again. A charge that needs a loan
 (x > 0) is refused while the flag is set and the loan is at or above Ceff / 2, and charges
-within the reserve are admitted as before. A refused charge then writes
-back only the flag, which the base revision's write-back of every charge already allows. The
-flag reads back in bit 24 of the ``CHARGED`` and ``DRAWN`` debug registers.
+within the reserve are admitted as before. A refused charge writes back only the flag, which
+the base revision's write-back of every charge already allows. The flag reads back in bit 24
+of the ``CHARGED`` and ``DRAWN`` debug registers, through either copy. A core reset clears it
+with the ledgers, and a register-side reset leaves it as it is.
 
 The change is about 70 gates and a few flops inside the loop. Macros, pins, power grid and
 clock tree stay frozen. New flops join existing clock leaves and scan chains, at most 300 cells
 per partition are added or moved, and the top is untouched. The frozen design's RTL and scripts
 stay as they are, and the change is applied as a patch and a script on the routed database.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The RTL and testbench changes are patches in ``eco/``, which ``make eco-src`` applies to a
+copy of the sources in ``build/eco/src``. The reference model holds the rule behind its
+parameter ``LATE_CHANGE``, which the patched testbench sets to 1. It follows this section as
+written: it clears the flag when 2 x loan < Ceff, which is the exact half for an odd cap,
+refuses only a charge with x > 0, and sets the flag from the loan after the charge's own draw,
+which is the loan itself for a refused charge. It therefore needed no change.
+
+The flag is decided in the decision stage (``kale_admission_loop``), from the same bypassed
+loan, occupancy and reclaim as the loan compares and beside them. The loop's path gains only
+the hold term in the admit and the flag select, which sits beside the new-loan select. The
+ECO revision's loop slack is not yet measured. The merge stage registers Ceff and whether Ceff is the loan limit
+(Ceff <= T) one stage early, as it does for the limits. These are the only new flops, 16 in
+all, on the existing clock gate of the decision-stage operands. The flag itself is bit 48 of
+the decided entry, which the base revision already registers, forwards and writes back. The
+decision stage adds four compares, each the sign of a 17-bit sum like the loan compares. In
+the table, loan and occupancy are those that the charge sees.
+
+.. list-table:: Hold-off compares in the decision stage
+   :header-rows: 1
+   :widths: 40 60
+
+   * - True when
+     - Used for
+   * - 2 x loan >= Ceff
+     - Keeps a set flag, which then refuses a charge that needs a loan
+   * - loan >= Ceff
+     - Sets the flag on a charge that does not borrow (refused, or within the reserve)
+   * - loan + n >= L, and Ceff <= T
+     - Sets the flag on a borrow of x = n, with the reserve already used up
+   * - occupancy + n - R >= L, and Ceff <= T
+     - Sets the flag on a borrow that takes the rest of the reserve first
+
+A borrow is admitted only up to L, so its loan reaches Ceff only where L = Ceff, and then it
+equals L. The two borrow compares therefore take the operands of the two loan compares with one
+less carry in. The held flag is the bypassed flag and the first compare. A charge is refused
+when the held flag is set, its cells do not fit the reserve and n > 0. The new flag is the held
+flag or the set compare of the charge's outcome, selected like the new loan.
+
+Verification
+~~~~~~~~~~~~
+
+The patched testbench has twelve runs, the base ten and two more, and compares the design
+with the model (``LATE_CHANGE`` = 1) cycle for cycle. In the two new
+runs every partition steps one queue through charges and reclaims cycle by cycle, with caps of
+40 to 47 (odd and even), and checks charged, drawn and the flag in bit 24 through debug reads
+against the testbench's own copy of the rule.
+
+.. list-table:: Late-change runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Cases
+   * - ``+test=hold_off``
+     - Loan one below the cap and at the cap, then borrows in the next two cycles through the
+       bypass. A reclaim to half the cap (half a cell above it for an odd cap) and to one below,
+       each followed at once by a borrow. A charge that clears the flag and sets it again with
+       its own draw. Charges within the reserve, and a charge of no cells, while the flag is
+       set, also with the reserve lowered under the use. Borrows that take the rest of the
+       reserve to one below the cap and to the cap. A cap written below the loan, then raised
+       so that the loan is at half of it and then below. Incast that doubles the cap, and its end
+       after three epochs without a charge, which leaves the loan above the cap. The flag then
+       holds a borrow that the doubled cap would allow, and, once reclaims have taken the loan
+       under the cap but not under half of it, a borrow that the cap would allow. A class
+       threshold below the cap, and a cap equal to it.
+   * - ``+test=hold_resets``
+     - A register-side reset alone and a core reset alone, each in mid-traffic over queues with
+       caps of 7 to 40 while every partition holds a queue off, and an access in the first
+       cycle after each. The flag survives the first and is cleared by the second.
+   * - ``+test=workload``
+     - Two queues a partition with caps of 12 to 40 join the sustained workload. The run prints
+       how many times flags were set and cleared and fails unless both occurred.

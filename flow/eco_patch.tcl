@@ -56,6 +56,11 @@ proc patch_net {token} {
   return [find_net $name]
 }
 
+# names of the database escape the brackets of a bus bit, as the frozen cells' names do
+proc database_name {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 # registers that the changed logic made another inferred type keep the new netlist's name, by
 # which the layout is compared with it register by register
 foreach entry $eco_renamed {
@@ -65,7 +70,7 @@ foreach entry $eco_renamed {
     error "no register $old_name"
   }
   set key [$inst getName]
-  if {![$inst rename $new_name]} {
+  if {![$inst rename [database_name $new_name]]} {
     error "cannot rename $old_name to $new_name"
   }
   dict set frozen [$inst getName] [dict get $frozen $key]
@@ -172,7 +177,7 @@ set scan_flop [$database findMaster SDFHx1_ASAP7_75t_L]
 set new_registers {}
 foreach entry $eco_registers {
   lassign $entry name master pins
-  set inst [odb::dbInst_create $block $scan_flop $name]
+  set inst [odb::dbInst_create $block $scan_flop [database_name $name]]
   set gate ""
   foreach {pin token} $pins {
     if {[string match clock:* $token]} {
@@ -279,53 +284,6 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# the next scan input after a flop: an SI pin or a scan port's buffer, reached through buffers,
-# delay cells and the inverter pairs that timing repair may have built on the way
-proc chain_link {flop} {
-  set pending [list [[$flop findITerm QN] getNet]]
-  set seen {}
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_buffer_* [$inst getName]]} {
-        return $iterm
-      }
-      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      }
-    }
-  }
-  return NULL
-}
-
-# the chain of a flop, by the scan port at its end
-proc chain_end {flop} {
-  for {set step 0} {$step < 100000} {incr step} {
-    set link [chain_link $flop]
-    if {$link eq "NULL"} {
-      error "[$flop getName] is in no chain"
-    }
-    set inst [$link getInst]
-    if {[string match scan_out_buffer_* [$inst getName]]} {
-      return [string range [$inst getName] 16 end]
-    }
-    set flop $inst
-  }
-  error "chain from [$flop getName] does not end"
-}
-
 # registers that the new netlist clocks from another gate move to the nearest leaf of that gate
 proc gate_leaves {root} {
   set block [ord::get_db_block]
@@ -360,13 +318,8 @@ foreach entry $eco_reclocked {
   puts [format "%s moved to leaf %s of %s" $name [$nearest getName] $root]
 }
 
-set chains {}
-set report [open $::env(BASE_CHAINS)]
-gets $report header
-while {[gets $report line] >= 0} {
-  dict set chains [lindex $line 0] $line
-}
-close $report
+source $::env(FLOW_DIR)/scan_join.tcl
+file copy -force $::env(BASE_CHAINS) $::env(OUT)/scan_chains.txt
 
 foreach entry $new_registers {
   lassign $entry inst gate
@@ -397,32 +350,12 @@ foreach entry $new_registers {
   [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
 
-  # splice after the neighbour: its output feeds the new flop, and the next scan input takes the
-  # new flop's output, so that the path between them keeps no inversion
-  set chain [chain_end $nearest]
-  set link [chain_link $nearest]
-  set link_net [$link getNet]
-  [$inst findITerm SI] connect [[$nearest findITerm QN] getNet]
-  $link disconnect
-  $link connect [[$inst findITerm QN] getNet]
-  dict set touched [$link_net getName] 1
-  lassign [dict get $chains $chain] number domain length inverting first last_name
-  incr length
-  set inverting [expr {$length % 2}]
-  if {$last_name eq [$nearest getName]} {
-    set last_name [$inst getName]
+  foreach name [scan_join $inst $::env(OUT)/scan_chains.txt] {
+    dict set touched $name 1
   }
-  dict set chains $chain [list $number $domain $length $inverting $first $last_name]
-  puts [format "%s: leaf %s, chain %s after %s, %.1f um away" [$inst getName] [$leaf getName] $chain \
-    [$nearest getName] [expr {$distance / double($units)}]]
+  puts [format "%s: leaf %s, beside %s, %.1f um away" [$inst getName] [$leaf getName] [$nearest getName] \
+    [expr {$distance / double($units)}]]
 }
-
-set report [open $::env(OUT)/scan_chains.txt w]
-puts $report $header
-foreach chain [lsort -integer [dict keys $chains]] {
-  puts $report [dict get $chains $chain]
-}
-close $report
 
 # logic that the patch left without loads
 set removed 0
