@@ -32,9 +32,9 @@ build/kale_partition/1_synth.v: $(RTL_FILES) constraints/kale_partition.func.sdc
 # the late change, from the patched copy of the sources
 ECO_SRC ?= $(BUILD)/eco/src
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-build/kale_partition_eco/1_synth.v: $(ECO_SRC)/checksum constraints/kale_partition.func.sdc tools/synth.tcl
+build/kale_partition_eco/1_synth.v: $(ECO_SRC)/checksum constraints/kale_partition.func.sdc constraints/kale_partition.eco_synth.sdc tools/synth.tcl
 	@mkdir -p $(@D)
-	$(SYNTH_RUN) -top kale_partition -sdc constraints/kale_partition.func.sdc -out $(@D) \
+	$(SYNTH_RUN) -top kale_partition -sdc constraints/kale_partition.eco_synth.sdc -out $(@D) \
 	  $(ECO_RTL_FILES) > $(@D)/1_synth.log 2>&1 || (tail -30 $(@D)/1_synth.log; exit 1)
 	@cat $(@D)/1_synth_summary.txt
 
