@@ -465,25 +465,48 @@ class Simulation:
 
     def forced(self, net, word):
         """Words that change when one net is forced, through its fan-out."""
-        overlay = {net: word}
+        return self.forced_many({net: word})
+
+    def forced_many(self, overrides):
+        """Words that change when some nets are forced at once, through their fan-out."""
+        overlay = dict(overrides)
         heap = []
         queued = set()
-        for load in self.loads.get(net, []):
-            if load not in queued:
-                queued.add(load)
-                heapq.heappush(heap, (self.rank[load], load))
+        for net in overrides:
+            for load in self.loads.get(net, []):
+                if load not in queued:
+                    queued.add(load)
+                    heapq.heappush(heap, (self.rank[load], load))
         while heap:
             _, index = heapq.heappop(heap)
             entry = self.combinational[index]
             view = ChainMap(overlay, self.value)
             for output, result in self.evaluate(entry, view).items():
-                if result != self.value.get(output) and output != net:
+                if output in overrides:
+                    continue
+                if result != self.value.get(output) or output in overlay:
                     overlay[output] = result
                     for load in self.loads.get(output, []):
                         if load not in queued:
                             queued.add(load)
                             heapq.heappush(heap, (self.rank[load], load))
         return overlay
+
+    def clock_nets(self):
+        """Nets of the clock trees: those at clock pins and before them through buffers."""
+        nets = set()
+        stack = list(self.clock_net.values())
+        while stack:
+            net = stack.pop()
+            if net in nets:
+                continue
+            nets.add(net)
+            driver = self.driver.get(net)
+            if driver and driver[0] in self.cell_of:
+                entry = self.combinational[self.cell_of[driver[0]]]
+                if re.match(r"(BUF|CKBUF|HB|INV)", entry[1]):
+                    stack.extend(entry[2].values())
+        return nets
 
     def clock_root(self, key):
         """The clock gate or port at the root of a register's clock, through the tree's buffers."""
@@ -530,7 +553,7 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--substitutions", type=int, default=4, help="most old nets given a new driver")
     parser.add_argument("--check", help="check this patch against the new netlist, and compute none")
-    parser.add_argument("--depth-margin", type=int, default=3,
+    parser.add_argument("--depth-margin", type=int, default=2,
                         help="most logic levels by which a cut may lie deeper than the net it stands for")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"], help="outputs that the layout drives")
     arguments = parser.parse_args()
@@ -658,19 +681,34 @@ def main():
     # An old net X that reaches changed endpoints can take a new driver W = X op Z, where Z is a net
     # of either netlist. For each pattern the endpoints behind X must all match the new netlist with
     # X at 0 or with X at 1, and W must give such a value wherever only one of them does. A point
-    # that mends a decision fanning out to a whole entry saves copying that entry's cone.
+    # that mends a decision fanning out to a whole entry saves copying that entry's cone. Timing
+    # repair may have cloned X or built it again behind an inverter, so every old net that carries
+    # X or its complement is forced with it. Where few patterns decide W, many nets Z fit by
+    # chance, so each choice must also hold on a second set of fresh words.
     endpoint_of = {}
     for key, net in old_run.endpoints.items():
         if key in new_run.endpoints:
             endpoint_of.setdefault(net, []).append(key)
     target = {key: new_run.value[net] for key, net in new_run.endpoints.items()}
+    old_clocks = old_run.clock_nets()
+    new_clocks = new_run.clock_nets()
     candidates_z = {}
     for net, word in new_run.value.items():
-        if informative(word):
+        if informative(word) and net not in new_clocks:
             candidates_z.setdefault(word, ("new", net))
     for net, word in old_run.value.items():
-        if informative(word):
+        if informative(word) and net not in old_clocks:
             candidates_z[word] = ("old", net)
+    old_groups = {}
+    for net, word in old_run.value.items():
+        if net not in old_clocks and not net.startswith("1'b") and net in old_run.loads:
+            old_groups.setdefault(word, []).append(net)
+
+    def members(run, net):
+        """The old nets forced with X, each with 0 where it carries X and 1 where its complement."""
+        word = old_run.value[net]
+        return [(member, 0) for member in old_groups.get(word, [net])] + \
+            [(member, 1) for member in old_groups.get(MASK ^ word, [])]
 
     def reached(overlay):
         keys = []
@@ -695,26 +733,45 @@ def main():
         ("or", lambda x, z: x | z), ("or_not", lambda x, z: x | (MASK ^ z)),
         ("buffer", lambda x, z: z), ("inverter", lambda x, z: MASK ^ z),
     ]
+
+    def overrides_for(run, group, word):
+        return {member: (MASK ^ word if polarity else word) for member, polarity in group}
+
+    validate_seed = arguments.seed + "-validate"
+    old_check = Simulation(old, validate_seed)
+    new_check = Simulation(new, validate_seed)
+    check_target = {key: new_check.value[net] for key, net in new_check.endpoints.items()}
+
+    def holds(group, net, form, kind, z_net):
+        x = old_check.value[net]
+        z = (old_check if kind == "old" else new_check).value[z_net]
+        overlay = old_check.forced_many(overrides_for(old_check, group, dict(forms)[form](x, z)))
+        return all(ChainMap(overlay, old_check.value)[old_check.endpoints[key]] == check_target[key]
+                   for key in reached(overlay) if key in check_target and not inserted(key))
+
     substitutions = {}
     remaining = set(changed)
     base_value = dict(old_run.value)
+    check_value = dict(old_check.value)
     while remaining and len(substitutions) < arguments.substitutions:
+        done = set(substitutions)
         cone = old_run.fan_in([old_run.endpoints[key] for key in remaining])
-        best = None
+        found = []
         for net in cone:
-            if net.startswith("1'b") or net not in old_run.loads or net in substitutions:
+            if net.startswith("1'b") or net not in old_run.loads or net in done or net in old_clocks:
                 continue
+            group = members(old_run, net)
+            done.update(member for member, _ in group)
             x = old_run.value[net]
-            flipped = old_run.forced(net, MASK ^ x)
+            flipped = old_run.forced_many(overrides_for(old_run, group, MASK ^ x))
             covered = [key for key in reached(flipped) if key in remaining]
-            if not covered or (best and len(covered) < best[0]):
+            if not covered:
                 continue
-            low = old_run.forced(net, 0)
-            high = old_run.forced(net, MASK)
-            keys = set(reached(flipped))
+            low = old_run.forced_many(overrides_for(old_run, group, 0))
+            high = old_run.forced_many(overrides_for(old_run, group, MASK))
             ok_low = MASK
             ok_high = MASK
-            for key in keys:
+            for key in set(reached(flipped)):
                 endpoint = old_run.endpoints[key]
                 ok_low &= MASK ^ (low.get(endpoint, old_run.value[endpoint]) ^ target[key])
                 ok_high &= MASK ^ (high.get(endpoint, old_run.value[endpoint]) ^ target[key])
@@ -727,29 +784,39 @@ def main():
                     w = function(x, word)
                     if w & must_one != must_one or w & must_zero:
                         continue
-                    price = cost(kind, z_net) + (0 if form in ("and", "or", "buffer") else 1) + 1
-                    if best is None or len(covered) > best[0] or (len(covered) == best[0] and price < best[1]):
-                        best = (len(covered), price, net, form, kind, z_net)
+                    found.append((len(covered), form, kind, z_net, net, group))
+        best = None
+        found.sort(key=lambda entry: -entry[0])
+        for count, form, kind, z_net, net, group in found:
+            if best is not None and count < best[0]:
+                break
+            price = cost(kind, z_net) + (0 if form in ("and", "or", "buffer") else 1) + 1
+            if best is not None and price >= best[1]:
+                continue
+            if holds(group, net, form, kind, z_net):
+                best = (count, price, net, form, kind, z_net, group)
         if best is None:
             break
-        count, price, net, form, kind, z_net = best
-        print("rectification: %s takes %s of itself and %s net %s, %d endpoints mended, %d cells" %
-              (net, form, kind, z_net, count, price))
-        substitutions[net] = (form, kind, z_net)
-        x = old_run.value[net]
-        word = dict(forms)[form](x, old_run.value[z_net] if kind == "old" else new_run.value[z_net])
-        overlay = old_run.forced(net, word)
-        for key, value in overlay.items():
-            old_run.value[key] = value
+        count, price, net, form, kind, z_net, group = best
+        print("rectification: %s (with %d nets of its word or its complement) takes %s of itself and %s net %s, "
+              "%d endpoints mended, %d cells" % (net, len(group) - 1, form, kind, z_net, count, price))
+        substitutions[net] = (form, kind, z_net, group)
+        for run, values in ((old_run, None), (old_check, None)):
+            x = run.value[net]
+            z = (run if kind == "old" else (new_run if run is old_run else new_check)).value[z_net]
+            overlay = run.forced_many(overrides_for(run, group, dict(forms)[form](x, z)))
+            for key, value in overlay.items():
+                run.value[key] = value
         remaining = {key for key in remaining
                      if old_run.value[old_run.endpoints[key]] != target[key]}
     old_run.value = base_value
+    old_check.value = check_value
 
     # the patch: cones of the substituted nets and of the endpoints still changed
     patch_cells.clear()
     net_map.clear()
     substituted = []
-    for position, (net, (form, kind, z_net)) in enumerate(sorted(substitutions.items())):
+    for position, (net, (form, kind, z_net, group)) in enumerate(sorted(substitutions.items())):
         z = "old:" + z_net if kind == "old" else visit(z_net)
         output = "new:eco_rectified_%d" % position
         if form in ("and_not", "or_not"):
@@ -761,9 +828,25 @@ def main():
         elif form == "inverter":
             patch_cells["eco_rectify_%d" % position] = ("INVx1_ASAP7_75t_L", {"A": z, "Y": output})
         else:
+            # the gate reads the group's root, ahead of every net that takes the new driver
+            root, polarity = min(group, key=lambda entry: old_run.depth.get(entry[0], 0))
+            source = "old:" + root
+            if polarity:
+                source = "new:eco_rectify_source_%d" % position
+                patch_cells["eco_rectify_source_%d" % position] = ("INVx1_ASAP7_75t_L", {"A": "old:" + root, "Y": source})
             master = "AND2x2_ASAP7_75t_L" if form.startswith("and") else "OR2x2_ASAP7_75t_L"
-            patch_cells["eco_rectify_%d" % position] = (master, {"A": "old:" + net, "B": z, "Y": output})
-        substituted.append({"net": net, "source": output})
+            patch_cells["eco_rectify_%d" % position] = (master, {"A": source, "B": z, "Y": output})
+        complement = None
+        for member, polarity in group:
+            if polarity:
+                if complement is None:
+                    complement = "new:eco_rectified_not_%d" % position
+                    patch_cells["eco_rectify_complement_%d" % position] = \
+                        ("INVx1_ASAP7_75t_L", {"A": output, "Y": complement})
+                substituted.append({"net": member, "source": complement})
+            else:
+                substituted.append({"net": member, "source": output})
+
     rewires = []
     for key in sorted(remaining, key=str):
         source = visit(new_run.endpoints[key])
