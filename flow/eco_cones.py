@@ -836,8 +836,28 @@ def main():
                 patch_cells["eco_rectify_source_%d" % position] = ("INVx1_ASAP7_75t_L", {"A": "old:" + root, "Y": source})
             master = "AND2x2_ASAP7_75t_L" if form.startswith("and") else "OR2x2_ASAP7_75t_L"
             patch_cells["eco_rectify_%d" % position] = (master, {"A": source, "B": z, "Y": output})
+        # Nets that the group's own buffers and inverters drive keep them, so the new value
+        # reaches their loads through the tree that repair built. Only the heads take a new driver.
+        names = {member for member, _ in group}
+
+        def behind_member(member):
+            net_name = member
+            for _ in range(32):
+                driver = old_run.driver.get(net_name)
+                if not driver or driver[0] not in old_run.cell_of:
+                    return False
+                entry = old_run.combinational[old_run.cell_of[driver[0]]]
+                if not re.match(r"(BUF|HB|INV)", entry[1]) or len(entry[2]) != 1:
+                    return False
+                net_name = list(entry[2].values())[0]
+                if net_name in names:
+                    return True
+            return False
+
         complement = None
         for member, polarity in group:
+            if behind_member(member):
+                continue
             if polarity:
                 if complement is None:
                     complement = "new:eco_rectified_not_%d" % position

@@ -18,8 +18,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # setup repair of the patch's own cells
-# The frozen cells are marked don't-touch, so that repair sizes and buffers the patch alone and no
-# frozen cell changes or moves.
+# The frozen cells are marked don't-touch and repair moves no cell, so that it sizes and buffers
+# the patch alone. It copies no gate. Sizing alone left the loop 21 to 58 ps short after routing,
+# since the hold-off term joins the admit late; the buffers take the patch past 300 cells (see
+# the run record of the late change).
 set patch {}
 set listing [open $::env(OUT)/eco_cells.txt]
 while {[gets $listing name] >= 0} {
@@ -34,7 +36,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 12
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_cell_moves
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }

@@ -258,7 +258,7 @@ eco_env = LEVEL=kale_partition OUT=$(ECO) NETLIST=$(ECO)/1_synth.v SDC=$(SDC_kal
 .PRECIOUS: $(ECO)/eco_patch.tcl $(ECO)/9_patch.odb $(ECO)/9_route.odb $(ECO)/10_hold.odb $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds
 
 $(ECO)/eco_patch.json $(ECO)/eco_patch.tcl &: $(PARTITION)/final.v $(ECO)/1_synth.v $(FLOW_DIR)/eco_cones.py
-	python3 $(FLOW_DIR)/eco_cones.py --old $(PARTITION)/final.v --new $(ECO)/1_synth.v --liberty $(ECO_LIBERTY) \
+	PYTHONHASHSEED=0 python3 $(FLOW_DIR)/eco_cones.py --old $(PARTITION)/final.v --new $(ECO)/1_synth.v --liberty $(ECO_LIBERTY) \
 	  --out $(ECO)/eco_patch.json > $(ECO)/eco_cones.log 2>&1 || { tail -n 30 $(ECO)/eco_cones.log; exit 1; }
 	@grep -a -v "^  changed\|^  new" $(ECO)/eco_cones.log
 
@@ -316,7 +316,7 @@ ECO_BAD := $(ECO)/eco_patch_bad
 .PHONY: eco-cones-bad
 eco-cones-bad: $(ECO)/eco_patch.json $(TEST_CASES)/eco_patch_bad.py
 	python3 $(TEST_CASES)/eco_patch_bad.py $(ECO)/eco_patch.json $(ECO_BAD).json
-	@if python3 $(FLOW_DIR)/eco_cones.py --old $(PARTITION)/final.v --new $(ECO)/1_synth.v --liberty $(ECO_LIBERTY) \
+	@if PYTHONHASHSEED=0 python3 $(FLOW_DIR)/eco_cones.py --old $(PARTITION)/final.v --new $(ECO)/1_synth.v --liberty $(ECO_LIBERTY) \
 	  --check $(ECO_BAD).json > $(ECO_BAD).log 2>&1; then \
 	  echo "the check passed a patch with one gate changed"; exit 1; \
 	fi
