@@ -49,6 +49,10 @@ step lock signoff lock
 step function-partition signoff_step build/ci/function-partition signoff/kale_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-kale_partition
 step function-top signoff_step build/ci/function-top signoff/kale_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-kale_top
 
+step eco-src make -s eco-src
+step eco-src-bad make -s eco-src-bad
+step function-partition-eco signoff_step build/ci/function-partition-eco signoff/kale_partition_eco.toml --only design,bench,coverage,mutants --out build/ci/signoff-kale_partition_eco
+
 step flow-partition make -s ci-flow
 step equiv-partition make -s ci-equiv
 step equiv-bad make -s equiv-bad
@@ -58,6 +62,7 @@ step early-top signoff_step build/ci/early-top signoff/kale_top.toml --early bui
 step floorplan-check make -s ci-floorplan-check
 step ir-split-bad make -s ir-split-bad
 step flat-timing-bad make -s flat-timing-bad
+step eco-cones-bad make -s eco-cones-bad
 
 echo "ci: ${failures[*]:-no failures}, $missed listed misses"
 echo "$passed passed, $failed failed"
