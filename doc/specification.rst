@@ -796,7 +796,7 @@ the base revision's write-back of every charge already allows. The flag reads ba
 of the ``CHARGED`` and ``DRAWN`` debug registers, through either copy. A core reset clears it
 with the ledgers, and a register-side reset leaves it as it is.
 
-The change is about 70 gates and a few flops inside the loop. Macros, pins, power grid and
+The change was planned as about 70 gates and a few flops inside the loop. Macros, pins, power grid and
 clock tree stay frozen. New flops join existing clock leaves and scan chains, at most 300 cells
 per partition are added or moved, and the top is untouched. The frozen design's RTL and scripts
 stay as they are, and the change is applied as a patch and a script on the routed database.
@@ -814,7 +814,7 @@ which is the loan itself for a refused charge. It therefore needed no change.
 The flag is decided in the decision stage (``kale_admission_loop``), from the same bypassed
 loan, occupancy and reclaim as the loan compares and beside them. The loop's path gains only
 the hold term in the admit and the flag select, which sits beside the new-loan select. The
-ECO revision's loop slack is not yet measured. The merge stage registers Ceff and whether Ceff is the loan limit
+loop's slack after the change is given in the README for both revisions. The merge stage registers Ceff and whether Ceff is the loan limit
 (Ceff <= T) one stage early, as it does for the limits. These are the only new flops, 16 in
 all, on the existing clock gate of the decision-stage operands. The flag itself is bit 48 of
 the decided entry, which the base revision already registers, forwards and writes back. The
@@ -841,6 +841,10 @@ equals L. The two borrow compares therefore take the operands of the two loan co
 less carry in. The held flag is the bypassed flag and the first compare. A charge is refused
 when the held flag is set, its cells do not fit the reserve and n > 0. The new flag is the held
 flag or the set compare of the charge's outcome, selected like the new loan.
+
+As built on the routed partition, the change takes 214 cells and the 16 flops, and setup repair
+of the patch adds 99 buffers. The 329 added cells miss the limit of 300 (see the run record of
+the late change), and the loop stays in one cycle.
 
 Verification
 ~~~~~~~~~~~~

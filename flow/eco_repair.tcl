@@ -18,10 +18,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # setup repair of the patch's own cells
-# The frozen cells are marked don't-touch and repair moves no cell, so that it sizes and buffers
-# the patch alone. It copies no gate. Sizing alone left the loop 21 to 58 ps short after routing,
-# since the hold-off term joins the admit late; the buffers take the patch past 300 cells (see
-# the run record of the late change).
+# The frozen cells are locked and marked don't-touch, so that repair sizes and buffers the patch
+# alone and moves no frozen cell. Unlocked, the neighbours of its new buffers moved by a site. It
+# copies no gate. Sizing alone left the loop 21 to 58 ps short after routing, since the hold-off
+# term joins the admit late, and the buffers take the patch past 300 cells (see the run record of
+# the late change).
 set patch {}
 set listing [open $::env(OUT)/eco_cells.txt]
 while {[gets $listing name] >= 0} {
@@ -33,6 +34,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
   if {![dict exists $patch [$inst getName]]} {
     $inst setDoNotTouch 1
+    if {![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
 }
 global_route -start_incremental
