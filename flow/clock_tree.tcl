@@ -212,6 +212,13 @@ report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
 # still met logic directly after placement.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# output ports of the top
+# The partitions' scan outputs reach the top's ports straight from a partition pin, and repair
+# left two of them without a buffer once the chains were ordered by clock leaf.
+if {$::env(LEVEL) eq "kale_top"} {
+  buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_L
+}
+
 # setup with the tree
 # The placement's 40 ps margin stays, for routing and for the late change inside the loop.
 repair_timing -setup -setup_margin 40

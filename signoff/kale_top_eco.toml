@@ -3,7 +3,7 @@ design = "designs/kale_top_eco.json"
 
 [files]
 synth = "build/kale_top/1_synth.v"
-def = "build/kale_top/final.def"
+def = "build/kale_top_eco/final.def"
 gds = "build/kale_top_eco/final.gds"
 
 [[mode]]
