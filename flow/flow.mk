@@ -293,17 +293,12 @@ $(ECO_VIEWS) &: $(ECO)/final.odb $(SDC_kale_partition) $(FLOW_COMMON) $(FLOW_DIR
 
 # The top of the late change is the frozen top's layout with the changed partition inside.
 TOP_ECO := $(BUILD)/kale_top_eco
-.PRECIOUS: $(TOP_ECO)/final.gds $(TOP_ECO)/final.def
+.PRECIOUS: $(TOP_ECO)/final.gds
 $(TOP_ECO)/final.gds: $(TOP)/final.def $(ECO)/final.gds $(ECO)/views/kale_partition.lef $(FLOW_DIR)/stream_gds.py
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream_gds.py -rd design=kale_top -rd def_file=$< -rd out=$@ \
 	  -rd lefs="$(LAYOUT_LEF) $(ECO)/views/kale_partition.lef" -rd cells="$(LAYOUT_GDS) $(ECO)/final.gds" -rd allow_empty='fake.*' \
 	  > $(TOP_ECO)/final_gds.log 2>&1 || { tail -n 20 $(TOP_ECO)/final_gds.log; exit 1; }
-
-# its DEF is the frozen top's, copied so that sign-off compares the two
-$(TOP_ECO)/final.def: $(TOP)/final.def
-	@mkdir -p $(@D)
-	cp $< $@
 
 TOP_ECO_VIEWS := $(TOP_ECO)/views/kale_top.lef $(foreach corner,slow typical fast,$(TOP_ECO)/views/kale_top_$(corner).lib)
 $(TOP_ECO_VIEWS) &: $(TOP)/final.odb $(SDC_kale_top) $(ECO_VIEWS) $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl
@@ -329,7 +324,7 @@ eco-cones-bad: $(ECO)/eco_patch.json $(TEST_CASES)/eco_patch_bad.py
 	@grep -q "^check with fresh words: [1-9][0-9]* endpoints differ" $(ECO_BAD).log
 
 .PHONY: eco eco-views flat-timing-eco
-eco: $(ECO)/final.gds $(TOP_ECO)/final.gds $(TOP_ECO)/final.def ;
+eco: $(ECO)/final.gds $(TOP_ECO)/final.gds ;
 eco-views: $(ECO_VIEWS) $(TOP_ECO_VIEWS) ;
 
 # flat timing of the late change: the frozen top with the changed partition, the loop without margin
