@@ -193,6 +193,9 @@ The block has 34 scan chains, each within one clock domain. Partition p has four
 ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``. The top's ``clk_core`` chain is on bit 32 and its
 ``clk_reg`` chain on bit 33. Shift runs with ``scan_en`` high and both clocks at 100 MHz.
 ``scan_en`` is also the test enable of every clock gate, and must be low in functional mode.
+Each chain follows the clock tree, leaf by leaf. In the late change the partition's 16 new flops
+join chain 3, each right behind a flop of its own clock leaf, so that chain is 16 flops longer
+there (``build/kale_partition_eco/scan_chains.txt``).
 
 Hand-off views
 --------------

@@ -234,3 +234,42 @@ Not checked
 The seven reasons rest on the RTL and the mutated netlist, and no proof of them was run. The
 partition's ``verdict_tag`` between verdicts is still not checked by any run. The gate-level
 runs and the rest of CI (the flows, equivalence and early checks) were not run for this change.
+
+Late change
+-----------
+
+The late change's bench (the base runs with the reference model's ``LATE_CHANGE`` on, and
+``+test=hold_off`` and ``+test=hold_resets``) was drawn on by the partition's sign-off run of
+the late change (``signoff run signoff/kale_partition_eco.toml --record``, whole run). It
+caught 28 of 30 mutants and 17 of 20 control mutants, and covered 99.3% of lines and 98.8% of
+branches. Every mutant of the new logic that the draw hit was caught: ``cap_is_limit`` stuck at
+0, the flag-set select, the flag bypass select and the sign bit of a reused compare (function
+runs of the late change during its development). The five survivors lie in logic that the late
+change leaves as it was.
+
+.. list-table:: Survivors of the late change's draw
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Draw
+     - Mutant
+     - Outcome
+   * - 4
+     - ``kale_admission_loop.sv``, charge decision clock gate enable without ``!rst_n``
+     - reason: as partition 4 of the base draw
+   * - 5
+     - ``kale_table_ram.sv:10``, table enable stuck at 1
+     - reason: power only. The extra reads of the table are taken by no register whose value
+       reaches an output, since every reader is qualified by a valid
+   * - 100
+     - ``kale_reclaim_pipeline.sv:81``, ``read_valid`` without reset
+     - reason: as partition 98 of the base draw
+   * - 101
+     - ``kale_charge_pipeline.sv``, decision stage clock gate always enabled
+     - reason: as partition 99 of the base draw
+   * - 104
+     - ``kale_charge_pipeline.sv``, copy C bank 0 read enable stuck at 1
+     - reason: as partition 101 of the base draw
+
+The reason for draw 5 rests on reading the RTL. No test was written for it, and no proof was
+run.

@@ -209,6 +209,50 @@ without taps and fill.
      - 0
      - 17,640 cells, 2,181 um2
      - `Top routing closure and sign-off`_
+   * - P12
+     - partition, scan chains by clock leaf
+     - 029bab5
+     - final database, GDS and views, whole sign-off run (SIGNOFF PASS)
+     - +94.3
+     - 0
+     - +9.1
+     - 269
+     - 0
+     - 20,453 cells, 3,736 um2
+     - `Scan order`_
+   * - E1
+     - partition, late change on P12's database
+     - 029bab5
+     - final database, GDS and views, whole sign-off run (SIGNOFF OPEN, 330 cells added)
+     - +55.1
+     - 0
+     - +8.8
+     - not run
+     - 0
+     - 20,779 cells, 3,772 um2
+     - `Late change`_
+   * - T6
+     - top, with P12's views
+     - 1765271
+     - final database, GDS and views, whole sign-off run (28 passed, levels failed on a restreamed partition GDS)
+     - +87.2
+     - 0
+     - +6.8
+     - 1,841
+     - 0
+     - 17,216 cells
+     - `Scan order`_
+   * - E2
+     - top of the late change: T6's layout with E1
+     - 029bab5
+     - GDS and views, whole sign-off run (not finished in this session)
+     - not finished
+     - 0
+     - not finished
+     - as T6
+     - 0
+     - as T6
+     - `Late change`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -221,14 +265,17 @@ figure is dominated by the estimators' shared write value, which drives 48 regis
 .. _Partition routing: partition_routing.rst
 .. _Partition routing repair: partition_route_repair.rst
 .. _Top routing closure and sign-off: top_signoff.rst
+.. _Scan order: scan_order.rst
+.. _Late change: late_change.rst
 
 The first sign-off run of the routed partition (P8) is recorded in `Partition sign-off, first run`_.
 
 .. _Partition sign-off, first run: partition_signoff_1.rst
 
-Bench and mutant runs are recorded in `Bench races`_.
+Bench and mutant runs are recorded in `Bench races`_ and `Bench mutants`_.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the
-figures of the last recorded whole run of each level, P11 and T5.
+figures of the last recorded whole run of each configuration: P12, T6, E1 and E2.
 
 .. _Bench races: bench_races.rst
+.. _Bench mutants: bench_mutants.rst

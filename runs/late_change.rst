@@ -1,0 +1,122 @@
+Late change on the routed partition
+===================================
+
+The late change (specification, section Late change) is made on the routed base partition
+(``build/kale_partition/final.odb``) by ``make eco``. The patched RTL is synthesized on its own
+(``build/kale_partition_eco/1_synth.v``), ``flow/eco_cones.py`` finds the part of that netlist
+that the routed netlist lacks, ``flow/eco_patch.tcl`` puts it into the database with every
+frozen cell locked, ``flow/eco_repair.tcl`` sizes and buffers the patch on its extracted wires,
+and hold repair and the final stage run as in the base revision. The top of the late change is
+the base top's layout with the patched partition's GDS and views.
+
+Finding the patch
+-----------------
+
+No tool writes the patch. Both netlists are simulated with the same random words at their ports,
+register outputs and macro outputs, and a net of the new netlist whose word an old net carries
+is taken from the layout. The first patches matched on uniform words only, and the equivalence
+check of the patched layout against the new netlist failed on the flag register
+(``eqcheck``'s verdict NOT-EQUIVALENT at ``u_loop.charge_decided_entry[48]``): a compare of
+``>=`` had matched one of ``>``, whose words differ only where two 16-bit values are equal. A
+quarter of the patterns now hold small values in every bus and a quarter one shared value, one
+more, one less or zero, after which the proof passed.
+
+The hold-off term gates the admit decision, which reaches 109 registers of the decided entry,
+the verdict and the allowance. Copying those cones took 360 to 450 cells. Instead the old admit
+net takes a new driver, the old net OR or AND the hold-off term (a rectification point). On the
+scan-ordered base the router's repair had cloned the admit net and rebuilt it behind inverters,
+so every old net of its word or its complement is forced with it, and only the heads of that
+group take the new driver. Each choice must also hold on a second set of fresh words, after a
+first version picked a clock net that fitted the few deciding patterns by chance.
+
+The new flops (the effective cap and its compare with the class threshold, 16 in all) join
+the leaves of the decision-stage clock gate and the scan chain right behind a flop of their own
+leaf. The flag register's inferred type changed, so it takes the new netlist's name
+(``..._DFF_P_`` for ``..._DFFE_PP_``).
+
+Timing against the cell limit
+-----------------------------
+
+The hold-off compares sit beside the loop's loan compares, and the term joins the admit late.
+The patch synthesized at 1.25 ns built them as carry chains, and a cut at an old adder's sum
+left the flag register 347 ps short. The patch is now synthesized for 1 ns and cut no more than
+two logic levels deeper than the new netlist. Trials on the scan-ordered base (scratch runs of the
+stages, same inputs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Setup repair of the patch
+     - Cells added
+     - Loop slack
+     - Note
+   * - none (placement estimate +57.9 ps)
+     - 230
+     - -158.9 ps
+     - extracted, before repair
+   * - sizing only
+     - 230
+     - -57.7 ps
+     -
+   * - sizing, buffers, margin 0 (chosen)
+     - 329
+     - +49.0 ps
+     - 99 buffers, frozen neighbours shifted a site
+   * - the same with frozen cells locked
+     - 329
+     - +21.6 ps
+     - 99 buffers, no frozen cell moved
+   * - sizing, buffers, margin 12
+     - 346
+     - +18.2 ps
+     - 116 buffers
+
+Sizing alone leaves the loop short, and the buffers take the patch past 300 cells. The loop in
+one cycle is kept, and the cell limit is missed by 29 cells. The miss stands in
+``signoff/pending``.
+
+Figures
+-------
+
+Sign-off of the late change's partition (run E1, ``signoff run signoff/kale_partition_eco.toml
+--record`` on a clean checkout), against the base partition (P12):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base (P12)
+     - Late change (E1)
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF OPEN, 28 checks passed, open: goals (cells added)
+   * - Setup at SS, hold at FF
+     - +94.3 ps, +9.1 ps
+     - +55.1 ps, +8.8 ps
+   * - Loop, flat run across both levels
+     - +108.3 ps
+     - +21.6 ps
+   * - Cells added, removed, moved
+     - -
+     - 330, 4, 0
+   * - Placed cells, SLVT share
+     - 20,453, 3.97%
+     - 20,779, 4.67%
+   * - Power on the workload, IR drop
+     - 56.5 mW, 0.48%
+     - 56.5 mW, 0.48%
+   * - Mutants, coverage
+     - 96.7% and 85.0%, 99.3% and 98.8%
+     - 93.3% and 85.0%, 99.3% and 98.8%
+
+The sign-off run's frozen table passed: ports, pins, pin order, outline, placement (no frozen
+cell moved; the removed gates and the renamed register are listed) and clock tree (16 sinks
+added). ``make equiv-eco`` proved the patched layout equal to the changed RTL's netlist, and
+sign-off's equiv and rtl checks passed. The scan flush passed through the lengthened chain 3
+(2,926 shifts), and the four-state reset check passed on the patched netlist. Cells added count
+the renamed flag register once more than the stage's log (329).
+
+Unchecked: no run with ``--release``. The figures rest on the typical-only macro views where
+paths touch the ledgers and the table, and are estimates there.

@@ -8,36 +8,55 @@ SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 
 ![Routed top](runs/kale_top_routed.png)
 
-Both levels of the base revision are routed and signed off: the partition's whole sign-off run
-gives SIGNOFF PASS (run P11) and so does the top's (run T5), and the RTL is frozen (see the
-specification, section RTL freeze). The late change (ECO) revision is not built yet.
-`signoff/pending` lists no miss.
+Two revisions are delivered. The base revision is routed at both levels and its partition is
+signed off (SIGNOFF PASS, run P12). The base top's whole run passed 28 checks and failed
+`levels` alone, because the partition's GDS had been streamed again from the same layout after
+the partition's run, and sign-off pairs the two by the file; the partition runs were started again on the new GDS and had not finished when the session ended, so `levels` is not yet passed and the base top is not signed off. The late change (the
+revised burst policy with its hold-off flag, specification, section Late change) is a patch on
+the routed base partition inside the unchanged base top. Its loop stays in one cycle, but the
+patch adds 330 cells to the partition against a limit of 300, so **the late change is not signed
+off**: its partition run ends SIGNOFF OPEN on that one goal, which stands in `signoff/pending`,
+and its top takes the open item (its whole run had not finished when the session ended). **Release 1.0 is not made**: no run with
+`--release` was made. The figures come from sign-off runs with `--record` on a clean checkout at
+029bab5 (`runs/signoff.csv`), with the own checks of `scripts/signoff.sh` run there too.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/runs.rst`). Slack is sign-off's
-on each routed level, with extracted parasitics and propagated clocks, the top timing each
-partition by its Liberty view. Flat timing is the project's own run across both levels
-(`make flat-timing`).
+Slack is sign-off's on each routed level, with its own extraction, propagated clocks and 5% OCV,
+the top timing each partition by its Liberty view. Flat timing is the project's own run across
+both levels (`make flat-timing`, `make flat-timing-eco`). Runs P12, T6, E1 and E2 are described
+in `runs/runs.rst`. Figures on paths through the ledger and table macros rest on their typical
+views and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base revision (P12, T6) | Late change (E1, E2) |
 |---|---|---|---|
-| Core clock | 800 MHz (1.25 ns) | partition setup +104.2 ps at SS, hold +6.9 ps at FF; top +76.2 ps, +6.6 ps; flat, between registers of both levels, +93.9 ps and +8.0 ps | P11 at a793dbf, T5 at 65b6353 |
-| Admission loop in one cycle | at least 40 ps after routing (late-change room) | +93.9 ps at SS in the flat run over the 3,176 decision-register pins of all partitions | T5 at 65b6353 |
-| Charge rate | 1.0 verdict per cycle per partition | 1.000 | bench `test=workload` in sign-off run T5 at 65b6353 |
-| Verdict latency | at most 7 cycles | 6 (7 while an access holds the skid) | bench `test=workload` in sign-off run T5 at 65b6353 |
-| Admission port budgets | 810 ps in and out | met at the top: inputs +76.2 ps setup (`charge_valid[1]`), outputs +181.3 ps (`verdict_tag[57]`) at SS | T5 at 65b6353 |
-| Reclaim, pool status, register port | 560 ps, 500 ps, 5 ns | met at the top: no path under +76.2 ps setup at SS; worst hold +6.6 ps at FF (`reclaim_queue[20]`), outputs +33.2 ps | T5 at 65b6353 |
-| SLVT share | at most 28% (26.5% in the base revision) | partition 2.67%, top 11.86% of routed cells | P11 at a793dbf, T5 at 65b6353 |
-| Partition utilization | 52%, near-square | 51.9% placed, 56.9% routed, die 111.24 x 111.24 um | P5 at a9051fc, P11 at a793dbf |
-| Top outline | two rows of four, gaps at most 12 um | 491.78 x 254.61 um, widest gap 11.88 um | T5 at 65b6353 |
-| Routing layers | M1-M6 partition, M1-M7 top | partition on M1-M6, top on M1-M7, no router violation, DRC and LVS passed | P11 at a793dbf, T5 at 65b6353 |
-| Static IR drop | 2% per rail (1% each level) | partition 0.49%, top 0.69% (VDD), 1.17% in all (`make ir-split`) | P11 at a793dbf, T5 at 65b6353 |
-| Cells | 21,000 partition, 12,000 top | partition 25,665 routed (15,851 at synthesis), top 17,640 routed (7,441 at synthesis), 134,197 in all at synthesis | P11 at a793dbf, T5 at 65b6353 |
-| Clock | slew at most 60 ps at TT | partition 53.4 ps, skew 78.6 ps; top 26.9 ps, port skew 13.6 ps; `clk_core` over both levels 542.6 to 637.1 ps at SS | P11 at a793dbf, T5 at 65b6353 |
-| Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition, 456.7 mW the block on the workload | P11 at a793dbf, T5 at 65b6353 |
-| Bench | mutants 85% and 70% caught; coverage 90% | top 93.3% and 85.0% of mutants; 99.4% of lines and 98.2% of branches, no exclusion | T5 at 65b6353 |
-| Late change (ECO) | hold-off flag, both revisions signed off | open: not built | none yet |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS, top 28 checks passed, levels failed (see below) | partition OPEN (cells added), top see below |
+| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +94.3 / +9.1 ps; top +87.2 / +6.8 ps | partition +55.1 / +8.8 ps; top not finished |
+| Admission loop in one cycle | base at least 40 ps for the late change | flat +108.3 ps over 3,176 decision-register pins | flat +21.6 ps; partition flow +21.6 ps |
+| Late change size | at most 300 cells added or moved a partition, top untouched | - | 330 added (214 patch cells, 16 flops, 99 repair buffers, 1 renamed register), 0 moved, 4 removed; top unchanged |
+| Charge rate, verdict latency | 1.0 per cycle, at most 7 cycles | 1.000, 6 | 1.000, 6 (flag set and cleared in the workload) |
+| Port budgets | 810 ps admission, 560 ps reclaim, 500 ps pool status, 5 ns register port | top met, port skew 22.6 ps; flat ports +76.0 ps setup, +8.0 ps hold | same top layout; flat ports +74.1 / +8.0 ps |
+| SLVT share | at most 28% (26.5% in the base revision) | partition 3.97%, top 13.67% | partition 4.69% |
+| Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.9% after routing, 20,453 cells | 54.2%, 20,779 cells |
+| Top | two rows of four, gaps at most 12 um, M1-M7 | 491.78 x 254.61 um, 17,216 cells | the base top's layout |
+| Static IR drop | 2% per rail, 1% each level | partition 0.48%, top 0.24% (T6, see below) | partition 0.48%, top not finished |
+| Clock | slew at most 60 ps at TT | partition skew 66.1 ps, slew 32.5 ps; top skew 42.8 ps, slew 26.5 ps | partition skew 66.1 ps |
+| Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition on the workload, 4.2 mW the top's own cells (T6, see below) | 56.5 mW a partition |
+| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 90.0%; lines 99.4%, branches 98.2% | partition 93.3% and 85.0%; lines 99.3%, branches 98.8% |
+| Scan | full scan, chains by clock leaf | 34 chains flushed at the top; scan-shift hold cells in the partition 215 (6,041 before the leaf order) | 16 new flops in chain 3, flushed |
+| DRC, LVS | no class beyond a stock block's | passed at both levels | passed at both levels |
+
+## What is open
+
+- The late change adds 330 cells to the partition against 300. Sizing alone left the loop 21 to
+  58 ps short after routing, because the hold-off term joins the admit decision late, and the
+  99 repair buffers take it past the limit (`runs/late_change.rst`).
+- No `signoff run --release` was made, so release 1.0 is not declared.
+- The base top's whole run (T6) failed `levels` on a partition GDS streamed again after the
+  partition's run. Streaming stamps the file, so a rebuilt GDS of the same layout differs from
+  the one judged. `make signoff` should stream each GDS once, before any sign-off run.
+- Five mutants of logic shared by both revisions survive with written reasons, one of them
+  (the table enable) without a test or proof (`runs/bench_mutants.rst`).
 
 ## Building
 
@@ -47,28 +66,30 @@ equivalence checker are named in `tools/README.rst`), OpenROAD for pictures, Ver
 The ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
     make ci                  the test command: what continuous integration runs
-    make signoff             both levels to GDS, the sign-off command on each, and the own checks
+    make signoff             both revisions of both levels to GDS, the sign-off command on each, and the own checks
     make gds-kale_partition  the routed partition and its GDS (then make abstract for its views)
     make gds-kale_top        the routed top and its GDS, after the partition's views
-    make handoff             GDS, DEF, netlist, LEF, Liberty, SPEF and SDC of both levels
+    make eco                 the late change: the patched partition and the top with it, to GDS
+    make handoff             GDS, DEF, netlist, LEF, Liberty, SPEF and SDC of both levels of both revisions
     make flat-timing         timing across both levels, each from its routed netlist and parasitics
     make ir-split            static IR drop of both levels against the 2% budget
     make routed-picture-kale_top  picture of the routed top
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` on both levels, the partition's
-flow through global placement and scan stitching with its checks (constraints that match
-nothing, unconstrained endpoints, macros, supplies) and the cases they must fail, the
-equivalence check of that netlist against the RTL and its bad cases, `signoff run --early` on
-both levels, the floorplan and scan check with its bad case, and the bad cases of the IR split
-and of flat timing, which builds both levels to their routed netlists. It ends with a line of
-passed and failed steps.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and the
+function checks of the late change's partition, the partition's flow through global placement
+and scan stitching with its checks (constraints that match nothing, unconstrained endpoints,
+macros, supplies) and the cases they must fail, the equivalence check of that netlist against the
+RTL and its bad cases, `signoff run --early` on both levels, the floorplan and scan check with
+its bad case, the bad cases of the IR split, of flat timing, of the late change's patch sources
+and of its patch check. It ends with a line of passed and failed steps.
 
-`make signoff` (`scripts/signoff.sh`) runs the whole sign-off command on each level and then the
-project's checks of what the command does not measure across the levels: cells, SLVT share and
-utilization of each level, the floorplan's gaps and pin edges, flat timing with the admission
-loop and the clock arrival over both levels, the IR split, and the scan flush and four-state
-reset check on both routed netlists. It keeps going after a failure and ends with the steps
-that failed.
+`make signoff` (`scripts/signoff.sh`, with `SIGNOFF_ARGS` passed to every run) builds both
+revisions, runs the whole sign-off command on the four configurations and then the project's
+checks of what the command does not measure: cells, SLVT share and utilization, the floorplan's
+gaps and pin edges, flat timing with the admission loop and the ports, the IR split, the scan
+flush and four-state reset check on every routed netlist, the proof of the patched layout
+against its synthesized netlist, and the hand-off views. It keeps going after a failure and ends
+with the steps that failed.
 
 ## Layout of the repository
 
@@ -82,6 +103,7 @@ that failed.
 | `flow/` | layout stages, one script each, and `flow.mk` |
 | `scripts/` | the CI and sign-off step runners and the IR split |
 | `tools/` | tool-specific make rules and settings, synthesis, equivalence and gate-level check scripts |
+| `eco/` | the late change as patches to the RTL and the bench, and the make rules that apply them |
 | `signoff/`, `designs/` | sign-off configurations, the specification's locked limits, design descriptions, `signoff/pending` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the runs table and a record of each run that decided something |
