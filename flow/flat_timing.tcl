@@ -78,11 +78,11 @@ if {[llength $bare] > 0} {
 # Sign-off times the top with each partition as its timing view, so the register nearest the mean
 # clock arrival is one of the top's. Flat, the partitions' registers would join that mean and move
 # the reference into a partition, about 30 ps later. The constraints call this proc in place of
-# at_mean_arrival when port_reference names it. It ranks the arrivals that the sign-off helper
+# at_mean_arrival when port_reference names it. It ranks the arrivals that the sign-off command's SDC procedures
 # measures, with the partitions' registers left out.
 proc top_mean_arrival {clock} {
   if {[info commands ::clock_arrival::sinks] eq ""} {
-    error "the sign-off helper has no ::clock_arrival::sinks to measure clock arrivals with"
+    error "the sign-off command's SDC procedures has no ::clock_arrival::sinks to measure clock arrivals with"
   }
   set sinks [::clock_arrival::sinks $clock]
   if {[dict size $sinks] != 1} {
