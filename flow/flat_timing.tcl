@@ -82,7 +82,7 @@ if {[llength $bare] > 0} {
 # measures, with the partitions' registers left out.
 proc top_mean_arrival {clock} {
   if {[info commands ::clock_arrival::sinks] eq ""} {
-    error "the sign-off command's SDC procedures has no ::clock_arrival::sinks to measure clock arrivals with"
+    error "the sign-off command's SDC procedures have no ::clock_arrival::sinks to measure clock arrivals with"
   }
   set sinks [::clock_arrival::sinks $clock]
   if {[dict size $sinks] != 1} {
