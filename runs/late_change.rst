@@ -120,3 +120,18 @@ the renamed flag register once more than the stage's log (329).
 
 Unchecked: no run with ``--release``. The figures rest on the typical-only macro views where
 paths touch the ledgers and the table, and are estimates there.
+
+Sign-off report excerpts
+------------------------
+
+Verdict lines of the whole runs on the clean checkout (P12 and E1 at 77dc5e1, T6 at 1765271;
+the partition layouts are the same at 029bab5):
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN kale_partition_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   fail cells_added: 330 (at most 300)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail kale_partition: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL kale_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record

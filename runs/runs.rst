@@ -211,7 +211,7 @@ without taps and fill.
      - `Top routing closure and sign-off`_
    * - P12
      - partition, scan chains by clock leaf
-     - 029bab5
+     - 77dc5e1
      - final database, GDS and views, whole sign-off run (SIGNOFF PASS)
      - +94.3
      - 0
@@ -222,7 +222,7 @@ without taps and fill.
      - `Scan order`_
    * - E1
      - partition, late change on P12's database
-     - 029bab5
+     - 77dc5e1
      - final database, GDS and views, whole sign-off run (SIGNOFF OPEN, 330 cells added)
      - +55.1
      - 0

@@ -17,8 +17,7 @@ the routed base partition inside the unchanged base top. Its loop stays in one c
 patch adds 330 cells to the partition against a limit of 300, so **the late change is not signed
 off**: its partition run ends SIGNOFF OPEN on that one goal, which stands in `signoff/pending`,
 and its top takes the open item (its whole run had not finished when the session ended). **Release 1.0 is not made**: no run with
-`--release` was made. The figures come from sign-off runs with `--record` on a clean checkout at
-029bab5 (`runs/signoff.csv`), with the own checks of `scripts/signoff.sh` run there too.
+`--release` was made. The figures come from sign-off runs with `--record` on a clean checkout (commits in the table header) (`runs/signoff.csv`), with the own checks of `scripts/signoff.sh` run there too.
 
 ## Targets and results
 
@@ -28,7 +27,7 @@ both levels (`make flat-timing`, `make flat-timing-eco`). Runs P12, T6, E1 and E
 in `runs/runs.rst`. Figures on paths through the ledger and table macros rest on their typical
 views and are estimates.
 
-| Target | Specification | Base revision (P12, T6) | Late change (E1, E2) |
+| Target | Specification | Base revision (P12 at 77dc5e1, T6 at 1765271) | Late change (E1 at 77dc5e1; E2 not finished) |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS at every level | partition PASS, top 28 checks passed, levels failed (see below) | partition OPEN (cells added), top see below |
 | Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +94.3 / +9.1 ps; top +87.2 / +6.8 ps | partition +55.1 / +8.8 ps; top not finished |
