@@ -16,7 +16,7 @@ No tool writes the patch. Both netlists are simulated with the same random words
 register outputs and macro outputs, and a net of the new netlist whose word an old net carries
 is taken from the layout. The first patches matched on uniform words only, and the equivalence
 check of the patched layout against the new netlist failed on the flag register
-(``eqcheck``'s verdict NOT-EQUIVALENT at ``u_loop.charge_decided_entry[48]``): a compare of
+(verdict NOT-EQUIVALENT at ``u_loop.charge_decided_entry[48]``): a compare of
 ``>=`` had matched one of ``>``, whose words differ only where two 16-bit values are equal. A
 quarter of the patterns now hold small values in every bus and a quarter one shared value, one
 more, one less or zero, after which the proof passed.
