@@ -245,10 +245,10 @@ without taps and fill.
    * - E2
      - top of the late change: T6's layout with E1
      - 029bab5
-     - GDS and views, whole sign-off run (not finished in this session)
-     - not finished
+     - GDS and views, whole sign-off run (29 passed, levels failed: E1's run on the partition GDS had not ended)
+     - +87.2
      - 0
-     - not finished
+     - +6.8
      - as T6
      - 0
      - as T6

@@ -54,3 +54,22 @@ kale_top,setup_slack_ns,0.087215
 kale_top,synth_cells,7649
 kale_top,timed_endpoints,13594
 kale_top,wire_length_um,480641
+kale_top_eco,bench_charge_rate,1
+kale_top_eco,bench_cycles,25071
+kale_top_eco,bench_reclaim_rate,1
+kale_top_eco,bench_sustained_end_ns,16318.1
+kale_top_eco,bench_sustained_start_ns,12600.6
+kale_top_eco,bench_verdict_latency,6
+kale_top_eco,cell_area_um2,2145.48
+kale_top_eco,core_area_um2,123604
+kale_top_eco,die_area_um2,125212
+kale_top_eco,excepted_endpoints,360
+kale_top_eco,exceptions,18
+kale_top_eco,hold_slack_ns,0.006774
+kale_top_eco,max_delays_ns,1.25
+kale_top_eco,period_ns,1.25
+kale_top_eco,power_mw,4.15996
+kale_top_eco,setup_slack_ns,0.087215
+kale_top_eco,synth_cells,7649
+kale_top_eco,timed_endpoints,13594
+kale_top_eco,wire_length_um,480641
