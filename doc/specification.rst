@@ -818,8 +818,10 @@ loop's slack after the change is given in the README for both revisions. The mer
 (Ceff <= T) one stage early, as it does for the limits. These are the only new flops, 16 in
 all, on the existing clock gate of the decision-stage operands. The flag itself is bit 48 of
 the decided entry, which the base revision already registers, forwards and writes back. The
-decision stage adds four compares, each the sign of a 17-bit sum like the loan compares. In
-the table, loan and occupancy are those that the charge sees.
+decision stage adds four compares. The clear compare gates the admit, so it is the sign of a
+17-bit sum like the loan compares and sits beside them. The set compare of a charge that does not
+borrow reads the loan after the reclaim, which the entry takes in that case, and adds no adder of
+its own. In the table, loan and occupancy are those that the charge sees.
 
 .. list-table:: Hold-off compares in the decision stage
    :header-rows: 1
@@ -842,9 +844,11 @@ less carry in. The held flag is the bypassed flag and the first compare. A charg
 when the held flag is set, its cells do not fit the reserve and n > 0. The new flag is the held
 flag or the set compare of the charge's outcome, selected like the new loan.
 
-As built on the routed partition, the change takes 214 cells and the 16 flops, and setup repair
-of the patch adds 99 buffers. The 329 added cells miss the limit of 300 (see the run record of
-the late change), and the loop stays in one cycle.
+As built on the routed partition, the change takes 181 cells and the 16 flops, and setup repair
+of the patch sizes 8 of them and adds none: 197 cells are added against the limit of 300 (see the
+run record of the late change), and the loop stays in one cycle. A first version read the set
+compare of a charge that does not borrow as the sign of its own sum too, which took 214 cells,
+and 99 repair buffers after them, 329 in all.
 
 Verification
 ~~~~~~~~~~~~

@@ -10,13 +10,12 @@ diff -ruN a/rtl/kale_admission_loop.sv b/rtl/kale_admission_loop.sv
    input  logic [LEVEL_W-1:0]        charge_use,
    input  logic [LEVEL_W-1:0]        charge_loan,
    input  logic [LEVEL_W-1:0]        charge_occupancy,
-@@ -100,6 +102,19 @@
+@@ -100,6 +102,18 @@
    logic                      admit;
    logic                      borrow;
  
 +  // hold-off compares and flag
 +  logic [23:0]               half_cap_sum;
-+  logic [23:0]               cap_sum;
 +  logic [23:0]               cap_cells_sum;
 +  logic [23:0]               cap_rest_sum;
 +  logic                      at_half_cap;
@@ -30,19 +29,21 @@ diff -ruN a/rtl/kale_admission_loop.sv b/rtl/kale_admission_loop.sv
    // charge results, both branches
    logic [LEVEL_W-1:0]        use_now;
    logic [LEVEL_W-1:0]        use_added;
-@@ -188,10 +203,27 @@
+@@ -188,10 +202,29 @@
      allowance_rest_fits = allowance_large || !allowance_rest_sum[CELLS_W];
    end
  
-+  // hold-off compares on the same bypassed loan, beside the loan compares
-+  // The borrow cases reuse the loan rooms with one less carry in, so they read loan after >= L,
-+  // which sets the flag only where L is Ceff.
++  // hold-off compares on the same bypassed loan
++  // The clear compare gates the admit, so it sits beside the loan compares as the sign of a room.
++  // The set compare of a charge that does not borrow reads the loan after the reclaim, which the
++  // entry takes in that case, and so adds no adder of its own. The borrow cases reuse the loan
++  // rooms with one less carry in, so they read loan after >= L, which sets the flag only where L
++  // is Ceff.
 +  always_comb begin
 +    half_cap_sum = sum_of_three(24'(charge_effective_cap[EFFECTIVE_CAP_W-1:1]), 24'(repayment), ~24'(base_loan),
 +                                {1'b0, charge_effective_cap[0]});
 +    at_half_cap = half_cap_sum[ROOM_W-1];
-+    cap_sum = sum_of_three(24'(charge_effective_cap), 24'(repayment), ~24'(base_loan), 2'd0);
-+    at_cap = cap_sum[ROOM_W-1];
++    at_cap = {1'b0, loan_now} >= ROOM_W'(charge_effective_cap);
 +    cap_cells_sum = sum_of_three(24'(charge_limit_less_cells), 24'(repayment), ~24'(base_loan), 2'd0);
 +    at_cap_cells = charge_cap_is_limit && cap_cells_sum[ROOM_W-1];
 +    cap_rest_sum = sum_of_three(24'(charge_total_less_cells), 24'(returned), ~24'(base_occupancy), 2'd0);
@@ -60,7 +61,7 @@ diff -ruN a/rtl/kale_admission_loop.sv b/rtl/kale_admission_loop.sv
      borrow = admit && !fits_reserve;
    end
  
-@@ -237,8 +269,15 @@
+@@ -237,8 +270,15 @@
      else
        drawn_cells_next = draw_rest;
  

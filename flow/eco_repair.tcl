@@ -20,9 +20,10 @@ report_worst_slack -min
 # setup repair of the patch's own cells
 # The frozen cells are locked and marked don't-touch, so that repair sizes and buffers the patch
 # alone and moves no frozen cell. Unlocked, the neighbours of its new buffers moved by a site. It
-# copies no gate. Sizing alone left the loop 21 to 58 ps short after routing, since the hold-off
-# term joins the admit late, and the buffers take the patch past 300 cells (see the run record of
-# the late change).
+# copies no gate. The weak gates of the rectification point drive the admit's loads, and sizing
+# them is most of the repair. A margin of 30 ps keeps what sizing can give: in trials on the
+# extracted routes, 0, 10, 20 and 30 ps left the worst slack at +5.1, +9.4, +21.0 and +22.5 ps, and
+# 40 ps no more than 30, with no buffer added (see the run record of the late change).
 set patch {}
 set listing [open $::env(OUT)/eco_cells.txt]
 while {[gets $listing name] >= 0} {
@@ -40,7 +41,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_cell_moves
+repair_timing -setup -setup_margin 30 -skip_gate_cloning -skip_cell_moves
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
