@@ -37,11 +37,14 @@ leaf. The flag register's inferred type changed, so it takes the new netlist's n
 Timing against the cell limit
 -----------------------------
 
-The hold-off compares sit beside the loop's loan compares, and the term joins the admit late.
-The patch synthesized at 1.25 ns built them as carry chains, and a cut at an old adder's sum
-left the flag register 347 ps short. The patch is now synthesized for 1 ns and cut no more than
-two logic levels deeper than the new netlist. Trials on the scan-ordered base (scratch runs of the
-stages, same inputs):
+First version: four sums
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first version all four hold-off compares were signs of sums beside the loop's loan
+compares, and the term joins the admit late. The patch synthesized at 1.25 ns built them as
+carry chains, and a cut at an old adder's sum left the flag register 347 ps short. The patch is
+now synthesized for 1 ns and cut no more than two logic levels deeper than the new netlist.
+Trials of the first version on the scan-ordered base (scratch runs of the stages, same inputs):
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +75,64 @@ stages, same inputs):
      - +18.2 ps
      - 116 buffers
 
-Sizing alone leaves the loop short, and the buffers take the patch past 300 cells. The loop in
-one cycle is kept, and the cell limit is missed by 29 cells. The miss stands in
-``signoff/pending``.
+With that first version the buffers took the patch past 300 cells (329).
+
+Second version: a leaner compare set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch's cells were read by kind: 22 full adders and 45 inverters, most of them in the two
+new carry-save sums on Ceff. The set compare of a charge that does not borrow (loan >= Ceff) is
+not on the admit's path; it reaches only the flag register. It now reads the loan after the
+reclaim, which the base revision already computes for the entry, so it needs a carry chain and
+no sum of its own. Moving the clear compare (2 x loan >= Ceff) onto the same loan as well took
+the patch to 147 cells, but that compare gates the admit, and the loop then missed by 107 ps
+after repair; it stays the sign of a sum beside the loan compares. Both versions passed the late
+change's bench, coverage and mutants (``signoff run signoff/kale_partition_eco.toml --only
+design,bench,coverage,mutants``, 15 of 15 bench items, mutants 93.3% and 85.0%) before layout.
+
+The critical path of the first version, read on the extracted patch before repair, ran from the
+reserve compare through the new term into the rectification point (an AND2x2 that drives 24
+loads, and an INVx1 that drives the admit's complement) and on into the decided entry. Sizing
+those gates is most of the repair. Trials on the scan-ordered base (scratch runs of the stages,
+same inputs, two threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Patch and setup repair
+     - Cells added
+     - Worst slack after hold repair
+     - Note
+   * - clear compare on the loan too, margin 0
+     - 163
+     - -106.9 ps
+     - 6 cells sized
+   * - set compare on the loan, margin 0
+     - 197
+     - +5.1 ps
+     - 5 cells sized, no buffer
+   * - the same, margin 10
+     - 197
+     - +9.4 ps
+     - 6 cells sized
+   * - the same, margin 20
+     - 197
+     - +21.0 ps
+     - 8 cells sized
+   * - the same, margin 30 (chosen)
+     - 197
+     - +22.5 ps
+     - 8 cells sized, no buffer
+   * - the same, margin 40
+     - 197
+     - +22.5 ps
+     - as margin 30
+
+The make stage at four threads gave the same figures as the chosen trial: 181 patch cells and 16
+flops, 8 of them sized by repair, 2 gates removed, no hold cell, worst slack +22.5 ps (setup) and
++9.4 ps (hold) in the flow's own timing. The limit of 300 cells is met with 103 to spare, and no
+frozen cell moves.
 
 Figures
 -------

@@ -23,18 +23,18 @@ kale_partition_eco,bench_reclaim_rate,1
 kale_partition_eco,bench_sustained_end_ns,16318.1
 kale_partition_eco,bench_sustained_start_ns,12600.6
 kale_partition_eco,bench_verdict_latency,6
-kale_partition_eco,cell_area_um2,3771.82
+kale_partition_eco,cell_area_um2,3760.95
 kale_partition_eco,core_area_um2,11898.4
 kale_partition_eco,die_area_um2,12374.3
 kale_partition_eco,excepted_endpoints,0
 kale_partition_eco,exceptions,2
-kale_partition_eco,hold_slack_ns,0.008825
+kale_partition_eco,hold_slack_ns,0.009118
 kale_partition_eco,period_ns,1.25
-kale_partition_eco,power_mw,56.5147
-kale_partition_eco,setup_slack_ns,0.055123
-kale_partition_eco,synth_cells,16355
+kale_partition_eco,power_mw,56.5057
+kale_partition_eco,setup_slack_ns,0.043726
+kale_partition_eco,synth_cells,16268
 kale_partition_eco,timed_endpoints,24818
-kale_partition_eco,wire_length_um,237670
+kale_partition_eco,wire_length_um,235607
 kale_top,bench_charge_rate,1
 kale_top,bench_cycles,23919
 kale_top,bench_reclaim_rate,1
@@ -49,7 +49,7 @@ kale_top,exceptions,18
 kale_top,hold_slack_ns,0.006774
 kale_top,max_delays_ns,1.25
 kale_top,period_ns,1.25
-kale_top,power_mw,4.16229
+kale_top,power_mw,456.256
 kale_top,setup_slack_ns,0.087215
 kale_top,synth_cells,7649
 kale_top,timed_endpoints,13594
@@ -68,7 +68,7 @@ kale_top_eco,exceptions,18
 kale_top_eco,hold_slack_ns,0.006774
 kale_top_eco,max_delays_ns,1.25
 kale_top_eco,period_ns,1.25
-kale_top_eco,power_mw,4.15996
+kale_top_eco,power_mw,456.205
 kale_top_eco,setup_slack_ns,0.087215
 kale_top_eco,synth_cells,7649
 kale_top_eco,timed_endpoints,13594
