@@ -252,7 +252,11 @@ macros' part of each view is an estimate.
 
 The pins, outline, supply grid and clock tree are the same in both revisions, so a chip
 integrated with the base revision takes the late change by swapping the partition's GDS and
-Liberty views. The slack of the admission loop is recorded for each revision in the README.
+Liberty views. The slack of the admission loop, the paths into the partitions' decision
+registers, in the flat run across both levels (``make flat-timing``, ``make flat-timing-eco``, in
+the clean-checkout run at f2d06ff) is +108.3 ps in the base revision and +22.5 ps in the late
+change, at the slow corner; the partition's worst setup path at sign-off is the loop in the late
+change (+43.7 ps, run E3), and +94.3 ps in the base (run P13). The README records them too.
 
 Minimum period of the partition view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,28 +267,34 @@ meet setup at that corner, with the partition's own uncertainty and derates. Por
 in it, since the view's setup and hold arcs on the ports carry them and the top times them at its
 own period.
 
-``write_timing_model`` does not give this figure at the slow corner. There it writes a value just
-under the period of the constraints (1,249.995 ps at 1,250 ps, and 1,199.995 ps with the clock set
-to 1,200 ps), and with a 2,000 ps clock it writes 1,298.59 ps, while the timer in the same session
-meets every register path down to 1,154.10 ps. At the typical and fast corners its value equals
-the timer's. The view step therefore writes the least period of ``report_clock_min_period`` in
-place of the generated value. From the routed partition (``make abstract``) the views carry:
+For P12's views ``write_timing_model`` did not give this figure at the slow corner. There it
+wrote a value just under the period of the constraints (1,249.995 ps at 1,250 ps, and 1,199.995
+ps with the clock set to 1,200 ps), and with a 2,000 ps clock 1,298.59 ps, while the timer in the
+same session met every register path down to 1,154.10 ps. At the typical and fast corners its
+value equalled the timer's. The view step therefore writes the least period of ``report_clock_min_period`` in
+place of the generated value. In the views of the clean-checkout run at f2d06ff (runs P13 and E3)
+the generated value equalled the timer's at every corner, the slow one too; which input changed
+that was not found, and the step still writes the timer's figure. The views carry:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 25 25 25 25
 
    * - Corner
-     - Minimum period
-     - Generated value
+     - Base partition (P13)
+     - Late change's partition (E3)
+     - Generated value at P12
    * - slow
-     - 1,154.10 ps
+     - 1,165.50 ps
+     - 1,227.50 ps
      - 1,249.995 ps
    * - typical
-     - 905.52 ps
+     - 909.06 ps
+     - 928.38 ps
      - 905.52 ps
    * - fast
-     - 774.12 ps
+     - 773.67 ps
+     - 787.52 ps
      - 774.12 ps
 
 The top's minimum-period check at a partition's clock pin then tells how much the partition's own

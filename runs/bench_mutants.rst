@@ -240,7 +240,8 @@ Late change
 
 The late change's bench (the base runs with the reference model's ``LATE_CHANGE`` on, and
 ``+test=hold_off`` and ``+test=hold_resets``) was drawn on by the partition's sign-off run of
-the late change (``signoff run signoff/kale_partition_eco.toml --record``, whole run). It
+the late change (``signoff run signoff/kale_partition_eco.toml --record``, whole run E1 on the
+first version, and again E3 at f2d06ff on the second, with the same draw and outcome). It
 caught 28 of 30 mutants and 17 of 20 control mutants, and covered 99.3% of lines and 98.8% of
 branches. Every mutant of the new logic that the draw hit was caught: ``cap_is_limit`` stuck at
 0, the flag-set select, the flag bypass select and the sign bit of a reused compare (function

@@ -137,59 +137,86 @@ frozen cell moves.
 Figures
 -------
 
-Sign-off of the late change's partition (run E1, ``signoff run signoff/kale_partition_eco.toml
---record`` on a clean checkout), against the base partition (P12):
+Sign-off of both revisions in one ``SIGNOFF_ARGS=--record make signoff`` on a clean checkout at
+f2d06ff (runs P13, T7, E3 and E4), the late change's partition (E3) against the base partition
+(P13, the layout of P12). The first version's figures (run E1 at 77dc5e1) are kept for comparison:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
-     - Base (P12)
-     - Late change (E1)
+     - Base (P13)
+     - Late change (E3)
+     - First version (E1)
    * - Verdict
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF OPEN, 28 checks passed, open: goals (cells added)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF OPEN, open: goals (cells added)
    * - Setup at SS, hold at FF
      - +94.3 ps, +9.1 ps
+     - +43.7 ps, +9.1 ps
      - +55.1 ps, +8.8 ps
    * - Loop, flat run across both levels
      - +108.3 ps
+     - +22.5 ps
      - +21.6 ps
    * - Cells added, removed, moved
      - -
+     - 198, 2, 0
      - 330, 4, 0
    * - Placed cells, SLVT share
      - 20,453, 3.97%
+     - 20,648, 4.21%
      - 20,779, 4.67%
    * - Power on the workload, IR drop
+     - 56.5 mW, 0.48%
      - 56.5 mW, 0.48%
      - 56.5 mW, 0.48%
    * - Mutants, coverage
      - 96.7% and 85.0%, 99.3% and 98.8%
      - 93.3% and 85.0%, 99.3% and 98.8%
+     - 93.3% and 85.0%, 99.3% and 98.8%
 
-The sign-off run's frozen table passed: ports, pins, pin order, outline, placement (no frozen
-cell moved; the removed gates and the renamed register are listed) and clock tree (16 sinks
-added). ``make equiv-eco`` proved the patched layout equal to the changed RTL's netlist, and
-sign-off's equiv and rtl checks passed. The scan flush passed through the lengthened chain 3
-(2,926 shifts), and the four-state reset check passed on the patched netlist. Cells added count
-the renamed flag register once more than the stage's log (329).
+The worst setup path of E3 runs from the decision stage's same-queue flag to bit 39 of the
+decided entry, through the admit, so the loop is the partition's worst path; it stays in one
+cycle. The sign-off run's frozen table passed: ports, pins, pin order, outline, placement and
+clock tree with 0 changes outside the listed names, and every listed name matched a change.
+Sign-off's equiv check proved all 5,790 registers and 70 outputs of the patched layout equal to
+the changed RTL's netlist, and ``make equiv-eco`` proved it too. The scan flush passed through the
+lengthened chain 3 (2,926 shifts), and the four-state reset check passed on the patched netlist.
+Cells added count the renamed flag register once more than the stage's log (197).
 
-Unchecked: no run with ``--release``. The figures rest on the typical-only macro views where
-paths touch the ledgers and the table, and are estimates there.
+The late change's top (E4) is the base top's layout with E3's views and GDS; its frozen table
+(ports, netlist, clock tree, logic, placement, pins, pin order, outline) found 0 changes and its
+goals 0 cells added, removed or moved. Its setup and hold (+87.2 ps, +6.8 ps) equal the base
+top's (T7), and its levels check found E3's run PASS on the GDS that it merges.
+
+The figures rest on the typical-only macro views where paths touch the ledgers and the table,
+and are estimates there.
 
 Sign-off report excerpts
 ------------------------
 
-Verdict lines of the whole runs on the clean checkout (P12 and E1 at 77dc5e1, T6 at 1765271;
-the partition layouts are the same at 029bab5):
+Verdict lines and items of the whole runs with ``--record`` on the clean checkout at f2d06ff
+(``build/signoff_steps/*.out`` and ``build/signoff/*/report.json`` of that run):
 
 .. code-block:: text
 
    SIGNOFF PASS kale_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kale_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kale_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   kale_partition_eco goals cells_added: 198 (at most 300)
+   kale_partition_eco goals cells_moved: 0 (at most 0)
+   kale_partition_eco slack setup/func/SS: 0.043726 ns (at least 0), u_charge.stage_same$_DFF_P_/QN to u_loop.charge_decided_entry[39]$_DFF_P_/D
+   kale_partition_eco frozen listed: 0 frozen.except names that match no change
+   kale_top_eco levels kale_partition: build/signoff/kale_partition_eco/report.json says PASS
+   kale_top_eco goals cells_added 0, cells_removed 0, cells_moved 0 (at most 0 each)
+
+The first version's verdicts (E1 at 77dc5e1, T6 at 1765271):
+
+.. code-block:: text
+
    SIGNOFF OPEN kale_partition_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
    fail cells_added: 330 (at most 300)
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail kale_partition: no run of its own has judged this GDS; see 'signoff help levels'
-   SIGNOFF FAIL kale_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record

@@ -253,6 +253,50 @@ without taps and fill.
      - 0
      - as T6
      - `Late change`_
+   * - P13
+     - partition, P12's layout rebuilt from a clean checkout
+     - f2d06ff
+     - final database, GDS and views, whole sign-off run in make signoff (SIGNOFF PASS)
+     - +94.3
+     - 0
+     - +9.1
+     - 269
+     - 0
+     - 20,453 cells, 3,736 um2
+     - `Scan order`_
+   * - E3
+     - partition, late change (second version) on P13's database
+     - f2d06ff
+     - final database, GDS and views, whole sign-off run in make signoff (SIGNOFF PASS)
+     - +43.7
+     - 0
+     - +9.1
+     - not run
+     - 0
+     - 20,648 cells, 3,761 um2, 198 added
+     - `Late change`_
+   * - T7
+     - top, T6's layout with P13's views
+     - f2d06ff
+     - final database, GDS and views, whole sign-off run in make signoff (SIGNOFF PASS)
+     - +87.2
+     - 0
+     - +6.8
+     - as T6
+     - 0
+     - 17,216 cells
+     - `Scan order`_
+   * - E4
+     - top of the late change: T7's layout with E3
+     - f2d06ff
+     - GDS and views, whole sign-off run in make signoff (SIGNOFF PASS)
+     - +87.2
+     - 0
+     - +6.8
+     - as T6
+     - 0
+     - as T7
+     - `Late change`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -275,7 +319,8 @@ The first sign-off run of the routed partition (P8) is recorded in `Partition si
 Bench and mutant runs are recorded in `Bench races`_ and `Bench mutants`_.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the
-figures of the last recorded whole run of each configuration: P12, T6, E1 and E2.
+figures of the last recorded whole run of each configuration: P13, T7, E3 and E4, all four in one
+``SIGNOFF_ARGS=--record make signoff`` on a clean checkout at f2d06ff.
 
 .. _Bench races: bench_races.rst
 .. _Bench mutants: bench_mutants.rst
