@@ -772,8 +772,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit f1fda56, the last change to ``rtl/``, after both levels were routed
-and signed off with it (runs P11 and T5). The bench covers 99.4% of the lines and 98.2% of
-the branches of the whole RTL, with no exclusion. A later
+and signed off with it (runs P11 and T5), and signed off again from a clean checkout with the
+scan chains ordered by clock leaf (runs P13 and T7 at f2d06ff). The bench covers 99.4% of the
+lines and 98.2% of the branches of the whole RTL, with no exclusion. A later
 change to the RTL needs a reason from a report, a review or a failing test, and the late change
 below is made as an ECO on the routed database.
 

@@ -322,5 +322,18 @@ Bench and mutant runs are recorded in `Bench races`_ and `Bench mutants`_.
 figures of the last recorded whole run of each configuration: P13, T7, E3 and E4, all four in one
 ``SIGNOFF_ARGS=--record make signoff`` on a clean checkout at f2d06ff.
 
+Release run R1: ``SIGNOFF_ARGS=--release make signoff`` on a clean checkout at 7d2eb6a, whose
+layouts and figures are those of f2d06ff (the commits between change runs/ only). Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kale_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check passed in all four (every main figure within 2% of ``signoff.csv``), and the
+run ended "signoff: no failures" after every own check of both revisions (70 minutes).
+
 .. _Bench races: bench_races.rst
 .. _Bench mutants: bench_mutants.rst

@@ -8,54 +8,52 @@ SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 
 ![Routed top](runs/kale_top_routed.png)
 
-Two revisions are delivered. The base revision is routed at both levels and its partition is
-signed off (SIGNOFF PASS, run P12). The base top's whole run passed 28 checks and failed
-`levels` alone, because the partition's GDS had been streamed again from the same layout after
-the partition's run, and sign-off pairs the two by the file; the partition runs were started again on the new GDS and had not finished when the session ended, so `levels` is not yet passed and the base top is not signed off. The late change (the
-revised burst policy with its hold-off flag, specification, section Late change) is a patch on
-the routed base partition inside the unchanged base top. Its loop stays in one cycle, but the
-patch adds 330 cells to the partition against a limit of 300, so **the late change is not signed
-off**: its partition run ends SIGNOFF OPEN on that one goal, which stands in `signoff/pending`,
-and its top takes the open item (its whole run had not finished when the session ended). **Release 1.0 is not made**: no run with
-`--release` was made. The figures come from sign-off runs with `--record` on a clean checkout (commits in the table header) (`runs/signoff.csv`), with the own checks of `scripts/signoff.sh` run there too.
+Two revisions are delivered: the base revision, and the late change (the revised burst policy
+with its hold-off flag, specification, section Late change), a patch of 197 cells on the routed
+base partition inside the unchanged base top. **All four configurations give SIGNOFF PASS** in
+one `SIGNOFF_ARGS=--record make signoff` on a clean checkout at f2d06ff (runs P13, T7, E3, E4),
+with every own check of `scripts/signoff.sh` passed there too. **Release 1.0 is commit 7d2eb6a**: one
+`SIGNOFF_ARGS=--release make signoff` on a clean checkout of it gave SIGNOFF PASS on all four
+configurations with the release bars (nothing open, every figure within 2% of the record), and
+every own check passed (run R1 in `runs/runs.rst`).
+The figures below come from that run (`runs/signoff.csv`, `runs/runs.rst`).
 
 ## Targets and results
 
 Slack is sign-off's on each routed level, with its own extraction, propagated clocks and 5% OCV,
 the top timing each partition by its Liberty view. Flat timing is the project's own run across
-both levels (`make flat-timing`, `make flat-timing-eco`). Runs P12, T6, E1 and E2 are described
-in `runs/runs.rst`. Figures on paths through the ledger and table macros rest on their typical
-views and are estimates.
+both levels (`make flat-timing`, `make flat-timing-eco`). Figures on paths through the ledger and
+table macros rest on their typical views and are estimates.
 
-| Target | Specification | Base revision (P12 at 77dc5e1, T6 at 1765271) | Late change (E1 at 77dc5e1; E2 not finished) |
+| Target | Specification | Base revision (P13, T7 at f2d06ff) | Late change (E3, E4 at f2d06ff) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS, top 28 checks passed, levels failed (see below) | partition OPEN (cells added), top see below |
-| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +94.3 / +9.1 ps; top +87.2 / +6.8 ps | partition +55.1 / +8.8 ps; top not finished |
-| Admission loop in one cycle | base at least 40 ps for the late change | flat +108.3 ps over 3,176 decision-register pins | flat +21.6 ps; partition flow +21.6 ps |
-| Late change size | at most 300 cells added or moved a partition, top untouched | - | 330 added (214 patch cells, 16 flops, 99 repair buffers, 1 renamed register), 0 moved, 4 removed; top unchanged |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) |
+| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +94.3 / +9.1 ps; top +87.2 / +6.8 ps | partition +43.7 / +9.1 ps; top +87.2 / +6.8 ps |
+| Admission loop in one cycle | base at least 40 ps for the late change | flat +108.3 ps over 3,176 decision-register pins | flat +22.5 ps; the partition's worst path at sign-off, +43.7 ps |
+| Late change size | at most 300 cells added or moved a partition, top untouched | - | 198 added (181 patch cells, 16 flops, 1 renamed register; repair sized 8 and added none), 0 moved, 2 removed; top: 0 added, removed or moved |
 | Charge rate, verdict latency | 1.0 per cycle, at most 7 cycles | 1.000, 6 | 1.000, 6 (flag set and cleared in the workload) |
-| Port budgets | 810 ps admission, 560 ps reclaim, 500 ps pool status, 5 ns register port | top met, port skew 22.6 ps; flat ports +76.0 ps setup, +8.0 ps hold | same top layout; flat ports +74.1 / +8.0 ps |
-| SLVT share | at most 28% (26.5% in the base revision) | partition 3.97%, top 13.67% | partition 4.69% |
-| Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.9% after routing, 20,453 cells | 54.2%, 20,779 cells |
+| Port budgets | 810 ps admission, 560 ps reclaim, 500 ps pool status, 5 ns register port | top met, port skew 22.6 ps; flat ports +76.0 ps setup, +8.0 ps hold | same top layout; flat ports +75.4 / +8.0 ps |
+| SLVT share | at most 28% (26.5% in the base revision) | partition 3.97%, top 14.14% | partition 4.21% |
+| Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.9% after routing, 20,453 cells | 54.1%, 20,648 cells |
 | Top | two rows of four, gaps at most 12 um, M1-M7 | 491.78 x 254.61 um, 17,216 cells | the base top's layout |
-| Static IR drop | 2% per rail, 1% each level | partition 0.48%, top 0.24% (T6, see below) | partition 0.48%, top not finished |
-| Clock | slew at most 60 ps at TT | partition skew 66.1 ps, slew 32.5 ps; top skew 42.8 ps, slew 26.5 ps | partition skew 66.1 ps |
-| Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition on the workload, 4.2 mW the top's own cells (T6, see below) | 56.5 mW a partition |
-| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 90.0%; lines 99.4%, branches 98.2% | partition 93.3% and 85.0%; lines 99.3%, branches 98.8% |
+| Static IR drop | 2% per rail, 1% each level | partition 0.48%, top 0.69% (VDD) | partition 0.48%, top 0.69% |
+| Clock | slew at most 60 ps at TT | partition port skew 33.5 ps, slew 32.5 ps; top port skew 22.6 ps, slew 26.5 ps | partition port skew 33.9 ps, slew 32.9 ps |
+| Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition on the workload; 456.3 mW the top with its eight partitions | 56.5 mW a partition; 456.2 mW the top |
+| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 90.0%; lines 99.4%, branches 98.2% | partition 93.3% and 85.0%; top 100% and 90.0%; lines 99.3%, branches 98.8% |
 | Scan | full scan, chains by clock leaf | 34 chains flushed at the top; scan-shift hold cells in the partition 215 (6,041 before the leaf order) | 16 new flops in chain 3, flushed |
 | DRC, LVS | no class beyond a stock block's | passed at both levels | passed at both levels |
 
 ## What is open
 
-- The late change adds 330 cells to the partition against 300. Sizing alone left the loop 21 to
-  58 ps short after routing, because the hold-off term joins the admit decision late, and the
-  99 repair buffers take it past the limit (`runs/late_change.rst`).
-- No `signoff run --release` was made, so release 1.0 is not declared.
-- The base top's whole run (T6) failed `levels` on a partition GDS streamed again after the
-  partition's run. Streaming stamps the file, so a rebuilt GDS of the same layout differs from
-  the one judged. `make signoff` should stream each GDS once, before any sign-off run.
+Nothing stands in `signoff/pending`. Noticed and left as they are:
+
+- The late change's loop keeps +22.5 ps flat and +43.7 ps at the partition's sign-off, against
+  +108.3 ps in the base: the hold-off term joins the admit decision late, at a rectification
+  point whose gates repair sized (`runs/late_change.rst`).
 - Five mutants of logic shared by both revisions survive with written reasons, one of them
   (the table enable) without a test or proof (`runs/bench_mutants.rst`).
+- The partition view's minimum period at the slow corner was 1,154.10 ps for P12 and is
+  1,165.50 ps for P13, from the same layout; the cause was not found (`doc/integration.rst`).
 
 ## Building
 
