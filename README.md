@@ -16,7 +16,7 @@ with every own check of `scripts/signoff.sh` passed there too. **Release 1.0 is 
 `SIGNOFF_ARGS=--release make signoff` on a clean checkout of it gave SIGNOFF PASS on all four
 configurations with the release bars (nothing open, every figure within 2% of the record), and
 every own check passed (run R1 in `runs/runs.rst`).
-The figures below come from that run (`runs/signoff.csv`, `runs/runs.rst`).
+The figures below come from the recorded run at f2d06ff (`runs/signoff.csv`, `runs/runs.rst`).
 
 ## Targets and results
 
