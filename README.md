@@ -40,7 +40,7 @@ table macros rest on their typical views and are estimates.
 | Clock | slew at most 60 ps at TT | partition port skew 33.5 ps, slew 32.5 ps; top port skew 22.6 ps, slew 26.5 ps | partition port skew 33.9 ps, slew 32.9 ps |
 | Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition on the workload; 456.3 mW the top with its eight partitions | 56.5 mW a partition; 456.2 mW the top |
 | Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 90.0%; lines 99.4%, branches 98.2% | partition 93.3% and 85.0%; top 100% and 90.0%; lines 99.3%, branches 98.8% |
-| Scan | full scan, chains by clock leaf | 34 chains flushed at the top; scan-shift hold cells in the partition 215 (6,041 before the leaf order) | 16 new flops in chain 3, flushed |
+| Scan | full scan, chains by clock leaf | 34 chains flushed at the top; scan-shift hold cells in the partition 215 (6,041 before the leaf order; P12 at 77dc5e1, same layout as P13, `runs/scan_order.rst`) | 16 new flops in chain 3, flushed |
 | DRC, LVS | no class beyond a stock block's | passed at both levels | passed at both levels |
 
 ## What is open
