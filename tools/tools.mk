@@ -16,14 +16,23 @@ PNR_RUN = $(PNR)
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
 EQUIV_RUN = tclsh tools/equiv.tcl -threads $(EQUIV_THREADS)
 
+# grade and build folders, when this file runs alone
+CORE_PERIOD ?= 1250
+CORE_PERIOD_NS ?= 1.25
+export CORE_PERIOD
+BUILD ?= build
+PARTITION ?= $(BUILD)/kale_partition
+TOP ?= $(BUILD)/kale_top
+ECO ?= $(PARTITION)_eco
+GRADE_SUFFIX ?=
+
 # sources
 RTL_PACKAGE ?= rtl/kale_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
-BUILD ?= build
-PARTITION_LIB ?= $(BUILD)/kale_partition/views/kale_partition_slow.lib
+PARTITION_LIB ?= $(PARTITION)/views/kale_partition_slow.lib
 
 # synthesis
-build/kale_partition/1_synth.v: $(RTL_FILES) constraints/kale_partition.func.sdc tools/synth.tcl
+$(PARTITION)/1_synth.v: $(RTL_FILES) constraints/kale_partition.func.sdc tools/synth.tcl
 	@mkdir -p $(@D)
 	$(SYNTH_RUN) -top kale_partition -sdc constraints/kale_partition.func.sdc -out $(@D) \
 	  $(RTL_FILES) > $(@D)/1_synth.log 2>&1 || (tail -30 $(@D)/1_synth.log; exit 1)
@@ -32,14 +41,14 @@ build/kale_partition/1_synth.v: $(RTL_FILES) constraints/kale_partition.func.sdc
 # the late change, from the patched copy of the sources
 ECO_SRC ?= $(BUILD)/eco/src
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-build/kale_partition_eco/1_synth.v: $(ECO_SRC)/checksum constraints/kale_partition.func.sdc constraints/kale_partition.eco_synth.sdc tools/synth.tcl
+$(ECO)/1_synth.v: $(ECO_SRC)/checksum constraints/kale_partition.func.sdc constraints/kale_partition.eco_synth.sdc tools/synth.tcl
 	@mkdir -p $(@D)
 	$(SYNTH_RUN) -top kale_partition -sdc constraints/kale_partition.eco_synth.sdc -out $(@D) \
 	  $(ECO_RTL_FILES) > $(@D)/1_synth.log 2>&1 || (tail -30 $(@D)/1_synth.log; exit 1)
 	@cat $(@D)/1_synth_summary.txt
 
 # the partition stays a black box: its Liberty view once written, its ports from the RTL before that
-build/kale_top/1_synth.v: $(RTL_FILES) constraints/kale_top.func.sdc tools/synth.tcl $(wildcard $(PARTITION_LIB))
+$(TOP)/1_synth.v: $(RTL_FILES) constraints/kale_top.func.sdc tools/synth.tcl $(wildcard $(PARTITION_LIB))
 	@mkdir -p $(@D)
 	$(SYNTH_RUN) -top kale_top -sdc constraints/kale_top.func.sdc -out $(@D) -blackbox kale_partition \
 	  -async_flops 1 $(if $(wildcard $(PARTITION_LIB)),-block_lib $(PARTITION_LIB)) \
@@ -47,31 +56,32 @@ build/kale_top/1_synth.v: $(RTL_FILES) constraints/kale_top.func.sdc tools/synth
 	@cat $(@D)/1_synth_summary.txt
 
 # equivalence of a netlist with the RTL, scan held off
-EQUIV_NETLIST ?= build/kale_partition/1_synth.v
+EQUIV_NETLIST ?= $(PARTITION)/1_synth.v
 EQUIV_TOP ?= kale_partition
 EQUIV_BLACKBOX = $(if $(filter kale_top,$(EQUIV_TOP)),-blackbox kale_partition)
-EQUIV_SYNTH = build/$(EQUIV_TOP)/1_synth.v
+EQUIV_DIR = $(BUILD)/$(EQUIV_TOP)$(GRADE_SUFFIX)
+EQUIV_SYNTH = $(EQUIV_DIR)/1_synth.v
 EQUIV_LATER = $(filter-out $(EQUIV_SYNTH),$(EQUIV_NETLIST))
 
 # A netlist of the layout is proved in two steps: the synthesized netlist against the RTL with the
 # synthesis hints, then the layout's netlist against the synthesized one, register by register.
 .PHONY: synth-partition synth-top equiv equiv-bad
-synth-partition: build/kale_partition/1_synth.v
-synth-top: build/kale_top/1_synth.v
+synth-partition: $(PARTITION)/1_synth.v
+synth-top: $(TOP)/1_synth.v
 equiv: $(EQUIV_SYNTH) $(EQUIV_NETLIST)
 	$(EQUIV_RUN) -top $(EQUIV_TOP) -netlist $(EQUIV_SYNTH) $(EQUIV_BLACKBOX) \
-	  -stages build/$(EQUIV_TOP)/1_synth_stages -out build/$(EQUIV_TOP)/equiv_1_synth $(RTL_FILES)
+	  -stages $(EQUIV_DIR)/1_synth_stages -out $(EQUIV_DIR)/equiv_1_synth $(RTL_FILES)
 	$(if $(EQUIV_LATER),$(EQUIV_RUN) -top $(EQUIV_TOP) -golden $(EQUIV_SYNTH) -netlist $(EQUIV_LATER) $(EQUIV_BLACKBOX) \
-	  -out build/$(EQUIV_TOP)/equiv_$(basename $(notdir $(EQUIV_LATER))) $(RTL_FILES))
+	  -out $(EQUIV_DIR)/equiv_$(basename $(notdir $(EQUIV_LATER))) $(RTL_FILES))
 
 # gate-level and four-state checks
 # The stitched netlists are checked unless GATE_NETLIST_LEVEL names another, such as the final one.
-GATE_NETLIST_kale_partition ?= $(BUILD)/kale_partition/5_stitch.v
-GATE_NETLIST_kale_top ?= $(BUILD)/kale_top/5_stitch.v
-SCAN_CHAINS_kale_partition ?= $(BUILD)/kale_partition/scan_chains.txt
-SCAN_CHAINS_kale_top ?= $(BUILD)/kale_top/scan_chains.txt
-CLOCKS_kale_partition = --clock clk_core=1.25
-CLOCKS_kale_top = --clock clk_core=1.25 --clock clk_reg=10
+GATE_NETLIST_kale_partition ?= $(PARTITION)/5_stitch.v
+GATE_NETLIST_kale_top ?= $(TOP)/5_stitch.v
+SCAN_CHAINS_kale_partition ?= $(PARTITION)/scan_chains.txt
+SCAN_CHAINS_kale_top ?= $(TOP)/scan_chains.txt
+CLOCKS_kale_partition = --clock clk_core=$(CORE_PERIOD_NS)
+CLOCKS_kale_top = --clock clk_core=$(CORE_PERIOD_NS) --clock clk_reg=10
 CONTROL_OUTPUTS_kale_partition = verdict_valid,cfg_done,cfg_error,init_done,pool_repaid
 CONTROL_OUTPUTS_kale_top = verdict_valid,pool_ready,reg_ack,reg_error
 SIM_CHECK = $(SIM_RUN) --build-threads $(SIM_THREADS)
@@ -135,18 +145,18 @@ reset-check-bad: tools/reset_check.py tools/gate_sim.py $(TEST_CASES)/reset_cfg_
 
 # the placed partition with one gate changed must end in a difference, exit 1, against the
 # synthesized netlist; and so must the synthesized netlist with one gate changed against the RTL
-EQUIV_BAD = build/kale_partition/equiv_bad
-EQUIV_BAD_RTL = build/kale_partition/equiv_bad_rtl
-equiv-bad: build/kale_partition/1_synth.v build/kale_partition/6_dplace.v $(TEST_CASES)/equiv_gate_change.py tools/equiv.tcl
+EQUIV_BAD = $(PARTITION)/equiv_bad
+EQUIV_BAD_RTL = $(PARTITION)/equiv_bad_rtl
+equiv-bad: $(PARTITION)/1_synth.v $(PARTITION)/6_dplace.v $(TEST_CASES)/equiv_gate_change.py tools/equiv.tcl
 	@mkdir -p $(EQUIV_BAD) $(EQUIV_BAD_RTL)
-	python3 $(TEST_CASES)/equiv_gate_change.py build/kale_partition/6_dplace.v $(EQUIV_BAD)/6_dplace_bad.v
-	@$(EQUIV_RUN) -top kale_partition -golden build/kale_partition/1_synth.v -netlist $(EQUIV_BAD)/6_dplace_bad.v \
+	python3 $(TEST_CASES)/equiv_gate_change.py $(PARTITION)/6_dplace.v $(EQUIV_BAD)/6_dplace_bad.v
+	@$(EQUIV_RUN) -top kale_partition -golden $(PARTITION)/1_synth.v -netlist $(EQUIV_BAD)/6_dplace_bad.v \
 	  -out $(EQUIV_BAD) $(RTL_FILES) > $(EQUIV_BAD)/run.log 2>&1; \
 	  status=$$?; \
 	  grep -h "Verdict" $(EQUIV_BAD)/eqcheck.log || tail -n 20 $(EQUIV_BAD)/run.log; \
 	  if [ $$status -ne 1 ]; then echo "the check of a netlist with one gate changed ended with exit $$status, not 1"; exit 1; fi
-	python3 $(TEST_CASES)/equiv_gate_change.py build/kale_partition/1_synth.v $(EQUIV_BAD_RTL)/1_synth_bad.v
-	@$(EQUIV_RUN) -top kale_partition -netlist $(EQUIV_BAD_RTL)/1_synth_bad.v -stages build/kale_partition/1_synth_stages \
+	python3 $(TEST_CASES)/equiv_gate_change.py $(PARTITION)/1_synth.v $(EQUIV_BAD_RTL)/1_synth_bad.v
+	@$(EQUIV_RUN) -top kale_partition -netlist $(EQUIV_BAD_RTL)/1_synth_bad.v -stages $(PARTITION)/1_synth_stages \
 	  -out $(EQUIV_BAD_RTL) $(RTL_FILES) > $(EQUIV_BAD_RTL)/run.log 2>&1; \
 	  status=$$?; \
 	  grep -h "Verdict" $(EQUIV_BAD_RTL)/eqcheck.log || tail -n 20 $(EQUIV_BAD_RTL)/run.log; \
@@ -154,9 +164,9 @@ equiv-bad: build/kale_partition/1_synth.v build/kale_partition/6_dplace.v $(TEST
 
 # the patched layout of the late change against the synthesized netlist of its RTL, register by register
 .PHONY: equiv-eco
-equiv-eco: build/kale_partition_eco/1_synth.v build/kale_partition_eco/final.v
-	$(EQUIV_RUN) -top kale_partition -golden build/kale_partition_eco/1_synth.v -netlist build/kale_partition_eco/final.v \
-	  -out build/kale_partition_eco/equiv_final $(ECO_RTL_FILES)
+equiv-eco: $(ECO)/1_synth.v $(ECO)/final.v
+	$(EQUIV_RUN) -top kale_partition -golden $(ECO)/1_synth.v -netlist $(ECO)/final.v \
+	  -out $(ECO)/equiv_final $(ECO_RTL_FILES)
 
 # only this folder may name the tools
 .PHONY: check-tools
