@@ -4,6 +4,25 @@
 BUILD := build
 LEVELS := kale_partition kale_top
 
+# speed grade: 800 MHz (release 1.0) or 900 MHz
+# The constraints read the core period from CORE_PERIOD. The 900 MHz grade builds into folders whose
+# names end in _900, so that both grades' databases stand side by side.
+GRADE ?= 800
+CORE_PERIOD_800 := 1250
+CORE_PERIOD_900 := 1111
+CORE_PERIOD := $(CORE_PERIOD_$(GRADE))
+ifeq ($(CORE_PERIOD),)
+$(error GRADE is 800 or 900, not $(GRADE))
+endif
+CORE_PERIOD_NS := $(if $(filter 900,$(GRADE)),1.111,1.25)
+export CORE_PERIOD
+GRADE_SUFFIX := $(if $(filter 900,$(GRADE)),_900)
+PARTITION := $(BUILD)/kale_partition$(GRADE_SUFFIX)
+TOP := $(BUILD)/kale_top$(GRADE_SUFFIX)
+ECO := $(PARTITION)_eco
+TOP_ECO := $(TOP)_eco
+CHECKS := $(BUILD)$(if $(GRADE_SUFFIX),/checks$(GRADE_SUFFIX))
+
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
@@ -23,39 +42,39 @@ ci:
 	scripts/ci.sh
 
 # the partition's flow through global placement, with its checks, and the cases they must fail
-ci-flow: $(BUILD)/kale_partition/4_gplace.checked check-gplace-bad $(BUILD)/kale_partition/6_dplace.odb
+ci-flow: $(PARTITION)/4_gplace.checked check-gplace-bad $(PARTITION)/6_dplace.odb
 
-$(BUILD)/kale_partition/4_gplace.checked: $(BUILD)/kale_partition/5_stitch.odb flow/check_gplace.tcl
-	$(call stage_env,kale_partition) $(PNR) flow/check_gplace.tcl > $(BUILD)/kale_partition/check_gplace.log 2>&1 \
-	  || { tail -n 40 $(BUILD)/kale_partition/check_gplace.log; exit 1; }
+$(PARTITION)/4_gplace.checked: $(PARTITION)/5_stitch.odb flow/check_gplace.tcl
+	$(call stage_env,kale_partition) $(PNR) flow/check_gplace.tcl > $(PARTITION)/check_gplace.log 2>&1 \
+	  || { tail -n 40 $(PARTITION)/check_gplace.log; exit 1; }
 	touch $@
 
 # constraints with an unknown port, and with an output left without a delay
 GPLACE_BAD_CASES := $(TEST_CASES)/sdc_unknown_port.sdc $(TEST_CASES)/sdc_unconstrained_output.sdc
-check-gplace-bad: $(BUILD)/kale_partition/5_stitch.odb flow/check_gplace.tcl $(GPLACE_BAD_CASES)
+check-gplace-bad: $(PARTITION)/5_stitch.odb flow/check_gplace.tcl $(GPLACE_BAD_CASES)
 	@for case in $(GPLACE_BAD_CASES); do \
-	  log=$(BUILD)/kale_partition/check_gplace.$$(basename $$case .sdc).log; \
+	  log=$(PARTITION)/check_gplace.$$(basename $$case .sdc).log; \
 	  if $(call stage_env,kale_partition) SDC=$$case $(PNR) flow/check_gplace.tcl > $$log 2>&1; then \
 	    echo "the placed partition checks passed $$case"; exit 1; \
 	  fi; \
 	  echo "$$case:"; grep FAIL $$log || { echo "no failure named in $$log"; exit 1; }; \
 	done
-	@grep -q "FAIL: reading the constraints" $(BUILD)/kale_partition/check_gplace.sdc_unknown_port.log
-	@grep -q "FAIL: check_setup: 1 unconstrained endpoint" $(BUILD)/kale_partition/check_gplace.sdc_unconstrained_output.log
+	@grep -q "FAIL: reading the constraints" $(PARTITION)/check_gplace.sdc_unknown_port.log
+	@grep -q "FAIL: check_setup: 1 unconstrained endpoint" $(PARTITION)/check_gplace.sdc_unconstrained_output.log
 
 # the last netlist of that flow against the RTL
-ci-equiv: $(BUILD)/kale_partition/4_gplace.checked $(BUILD)/kale_partition/6_dplace.odb
-	$(MAKE) equiv EQUIV_TOP=kale_partition EQUIV_NETLIST=$(BUILD)/kale_partition/6_dplace.v
+ci-equiv: $(PARTITION)/4_gplace.checked $(PARTITION)/6_dplace.odb
+	$(MAKE) equiv EQUIV_TOP=kale_partition EQUIV_NETLIST=$(PARTITION)/6_dplace.v
 
 # the floorplan and scan targets on the placed partition, and the bad case that must fail
-ci-floorplan-check: $(BUILD)/kale_partition/check_floorplan.ok
+ci-floorplan-check: $(PARTITION)/check_floorplan.ok
 	$(MAKE) check-floorplan-bad
 
 # static IR drop of both levels against the 2% budget, from their sign-off reports
 SIGNOFF_OUT ?= $(BUILD)/signoff
 .PHONY: ir-split ir-split-bad
-IR_PARTITION ?= kale_partition
-IR_TOP ?= kale_top
+IR_PARTITION ?= $(notdir $(PARTITION))
+IR_TOP ?= $(notdir $(TOP))
 ir-split: scripts/ir_split.py
 	python3 scripts/ir_split.py --level kale_partition $(SIGNOFF_OUT)/$(IR_PARTITION)/report.json \
 	  --level kale_top $(SIGNOFF_OUT)/$(IR_TOP)/report.json

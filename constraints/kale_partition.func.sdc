@@ -1,5 +1,7 @@
 # clock
-create_clock -name clk_core -period 1250 [get_ports clk_core]
+# the period in ps comes from the speed grade: 1250 at 800 MHz, 1111 at 900 MHz
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -41,7 +43,7 @@ set core_clock [at_mean_arrival clk_core]
 # every port has a register at both ends, one in the partition and one at the top, so a path through
 # a port has one period. the top takes 55% of it, for the south row's buses that run over the north
 # row to the north strip, and the partition keeps 45% from pin to register.
-set outside [expr {0.55 * 1250}]
+set outside [expr {0.55 * $core_period}]
 
 # admission and pool interface, north edge
 set north_inputs [get_ports {charge_* pool_threshold* pool_refill*}]
@@ -60,6 +62,9 @@ set_input_delay {*}$core_clock -min 0 [get_ports reclaim_*]
 set west_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* rst_core_n scan_in*}]
 if {[info exists ::scan_free] && $::scan_free} {
   lappend west_inputs [get_ports scan_en]
+  # The layout flow alone: scan_en is held in this mode and switches on the 10 ns clock of the shift
+  # mode, whose timing judges its setup. Its hold stays timed here.
+  set_false_path -setup -from [get_ports scan_en]
 }
 set west_outputs [get_ports {cfg_done cfg_rdata* cfg_error init_done scan_out*}]
 set_input_delay {*}$core_clock -max $outside $west_inputs

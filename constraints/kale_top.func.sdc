@@ -1,5 +1,7 @@
 # clocks
-create_clock -name clk_core -period 1250 [get_ports clk_core]
+# the core period in ps comes from the speed grade: 1250 at 800 MHz, 1111 at 900 MHz
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -85,9 +87,10 @@ for {set chain 0} {$chain < 33} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_clock -max 500 $core_scan_in
+set scan_outside [expr {0.40 * $core_period}]
+set_input_delay {*}$core_clock -max $scan_outside $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
-set_output_delay {*}$core_clock -max 500 $core_scan_out
+set_output_delay {*}$core_clock -max $scan_outside $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 set_input_delay {*}$register_clock -max 4000 [get_ports {scan_in[33]}]
 set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[33]}]
@@ -97,11 +100,11 @@ set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[33]}]
 # resets
 # rst_core_n asserts asynchronously and is released by its synchronizers. its wire to them is bounded
 # to one core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # rst_core_n has no clock, so it has no hold check
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_reg_n asserts asynchronously and is released by its synchronizer, bounded as rst_core_n
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_reg_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_reg_n]
 # rst_reg_n has no clock, so it has no hold check
 set_false_path -hold -from [get_ports rst_reg_n]
 
@@ -109,9 +112,9 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # the register port crosses by synchronized request, busy and done levels, and the address, data and
 # results that they qualify are held while those levels are seen. each crossing path is bounded to one
 # core period of logic and wire, well inside the two synchronizer stages.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # the same bound from the core side, for busy, done, pool_ready and the held results
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # the clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # the clocks are asynchronous, so a crossing has no hold relation

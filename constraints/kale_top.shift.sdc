@@ -63,22 +63,24 @@ set_output_delay {*}$register_clock -max 5000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
 # resets
+# the functional core period in ps comes from the speed grade: 1250 at 800 MHz, 1111 at 900 MHz
+set core_period $::env(CORE_PERIOD)
 # rst_core_n asserts asynchronously and is released by its synchronizers. its wire to them is bounded
 # to one core period of the functional mode, as the layout is the same in both modes.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # rst_core_n has no clock, so it has no hold check
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_reg_n asserts asynchronously and is released by its synchronizer, bounded as rst_core_n
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_reg_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_reg_n]
 # rst_reg_n has no clock, so it has no hold check
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # crossings between clk_core and clk_reg
 # the clocks stay asynchronous in shift, and chains never cross between them. the functional crossing
 # paths keep the bound of the functional mode, one core period of logic and wire.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # the same bound from the core side
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # the clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # the clocks are asynchronous, so a crossing has no hold relation

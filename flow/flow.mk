@@ -10,6 +10,9 @@ SDC_kale_top ?= constraints/kale_top.func.sdc
 
 export PLATFORM_DIR FLOW_DIR
 
+# a level's layer settings are named by the level, not by its folder
+.SECONDEXPANSION:
+
 # stage databases stay after a run, so that a later stage restarts from them
 .PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_scan.odb $(BUILD)/%/4_gplace.odb $(BUILD)/%/5_stitch.odb $(BUILD)/%/6_dplace.odb \
   $(BUILD)/%/7_cts.odb $(BUILD)/%/8_groute.odb $(BUILD)/%/9_route.odb $(BUILD)/%/10_hold.odb $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v \
@@ -18,16 +21,20 @@ export PLATFORM_DIR FLOW_DIR
 
 FLOW_COMMON := $(FLOW_DIR)/technology.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl
 
-PARTITION := $(BUILD)/kale_partition
-TOP := $(BUILD)/kale_top
+PARTITION ?= $(BUILD)/kale_partition
+TOP ?= $(BUILD)/kale_top
 
 # each stage reads the netlist or the previous database and writes its own
-# The stages from the clock tree on stop make on a script error.
-stage_env = LEVEL=$(1) OUT=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC=$(SDC_$(1))
+# The stages from the clock tree on stop make on a script error. A stage takes the level's name or
+# its folder's, which carries the grade's suffix.
+level_of = $(patsubst %$(GRADE_SUFFIX),%,$(1))
+folder_of = $(call level_of,$(1))$(GRADE_SUFFIX)
+stage_env = LEVEL=$(call level_of,$(1)) OUT=$(BUILD)/$(call folder_of,$(1)) NETLIST=$(BUILD)/$(call folder_of,$(1))/1_synth.v \
+  SDC=$(SDC_$(call level_of,$(1)))
 # hardened partition views, one timing view a corner; synthesis of the top reads the same Liberty file
 PARTITION_LIB ?= $(PARTITION)/views/kale_partition_slow.lib
 PARTITION_LEF ?= $(PARTITION)/views/kale_partition.lef
-block_views = $(if $(filter kale_top,$(1)),BLOCK_LEF=$(PARTITION_LEF) BLOCK_LIB=$(PARTITION_LIB))
+block_views = $(if $(filter kale_top,$(call level_of,$(1))),BLOCK_LEF=$(PARTITION_LEF) BLOCK_LIB=$(PARTITION_LIB))
 
 $(PARTITION)/2_floorplan.odb: $(PARTITION)/1_synth.v $(SDC_kale_partition) $(FLOW_COMMON) \
     $(FLOW_DIR)/partition_floorplan.tcl $(FLOW_DIR)/partition_pins.tcl $(FLOW_DIR)/partition_grid.tcl
@@ -40,7 +47,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SDC_kale_top) $(FLOW_COMMON) $(PARTIT
 $(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR) $(FLOW_DIR)/scan_swap.tcl > $(BUILD)/$*/3_scan.log 2>&1
 
-$(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/%.layers.tcl
+$(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_scan.odb $(FLOW_COMMON) $(FLOW_DIR)/global_place.tcl $$(FLOW_DIR)/$$(call level_of,$$*).layers.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR) $(FLOW_DIR)/global_place.tcl > $(BUILD)/$*/4_gplace.log 2>&1
 
 $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_gplace.odb $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.tcl
@@ -50,18 +57,18 @@ $(BUILD)/%/6_dplace.odb: $(BUILD)/%/5_stitch.odb $(FLOW_COMMON) $(FLOW_DIR)/deta
 	$(call stage_env,$*) $(call block_views,$*) $(PNR) $(FLOW_DIR)/detail_place.tcl > $(BUILD)/$*/6_dplace.log 2>&1
 
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/6_dplace.odb $(FLOW_COMMON) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/scan_order.tcl \
-    $(FLOW_DIR)/hold_cells.tcl $(FLOW_DIR)/%.layers.tcl
+    $(FLOW_DIR)/hold_cells.tcl $$(FLOW_DIR)/$$(call level_of,$$*).layers.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/clock_tree.tcl > $(BUILD)/$*/7_cts.log 2>&1
 
-$(BUILD)/%/8_groute.odb: $(BUILD)/%/7_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/%.layers.tcl
+$(BUILD)/%/8_groute.odb: $(BUILD)/%/7_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/global_route.tcl $$(FLOW_DIR)/$$(call level_of,$$*).layers.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/global_route.tcl > $(BUILD)/$*/8_groute.log 2>&1
 
-$(BUILD)/%/9_route.odb: $(BUILD)/%/8_groute.odb $(FLOW_COMMON) $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/%.layers.tcl
+$(BUILD)/%/9_route.odb: $(BUILD)/%/8_groute.odb $(FLOW_COMMON) $(FLOW_DIR)/detail_route.tcl $$(FLOW_DIR)/$$(call level_of,$$*).layers.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/detail_route.tcl > $(BUILD)/$*/9_route.log 2>&1
 
 # hold repair on the extracted routes, as an ECO on the routed database
 # Extraction runs in a session of its own, since it drops the router's patches from the database.
-$(BUILD)/%/10_hold.odb: $(BUILD)/%/9_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/%.layers.tcl
+$(BUILD)/%/10_hold.odb: $(BUILD)/%/9_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_hold.tcl $$(FLOW_DIR)/$$(call level_of,$$*).layers.tcl
 	$(call stage_env,$*) $(call block_views,$*) DB=$< SPEF=$(BUILD)/$*/9_route.spef $(PNR_RUN) $(FLOW_DIR)/extract.tcl > $(BUILD)/$*/9_route_extract.log 2>&1
 	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/route_hold.tcl > $(BUILD)/$*/10_hold.log 2>&1
 
@@ -75,11 +82,11 @@ KLAYOUT ?= klayout
 LAYOUT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 LAYOUT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-block_layouts = $(if $(filter kale_top,$(1)),$(PARTITION_LEF),)
-block_gds = $(if $(filter kale_top,$(1)),$(PARTITION)/final.gds,)
+block_layouts = $(if $(filter kale_top,$(call level_of,$(1))),$(PARTITION_LEF),)
+block_gds = $(if $(filter kale_top,$(call level_of,$(1))),$(PARTITION)/final.gds,)
 $(TOP)/final.gds: $(PARTITION)/final.gds $(PARTITION_LEF)
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def $(FLOW_DIR)/stream_gds.py
-	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream_gds.py -rd design=$* -rd def_file=$< -rd out=$@ \
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream_gds.py -rd design=$(call level_of,$*) -rd def_file=$< -rd out=$@ \
 	  -rd lefs="$(LAYOUT_LEF) $(call block_layouts,$*)" -rd cells="$(LAYOUT_GDS) $(call block_gds,$*)" -rd allow_empty='fake.*' \
 	  > $(BUILD)/$*/final_gds.log 2>&1 || { tail -n 20 $(BUILD)/$*/final_gds.log; exit 1; }
 
@@ -115,11 +122,11 @@ $(PARTITION)/check_floorplan_bad.ok: $(PARTITION)/6_dplace.odb $(FLOW_DIR)/check
 
 # picture of the placed level
 $(BUILD)/%/placed.png: $(BUILD)/%/6_dplace.odb $(FLOW_DIR)/picture.tcl
-	$(call stage_env,$*) $(call block_views,$*) DEF=$(BUILD)/$*/6_dplace.def IMAGE=$@ RESOLUTION=$(if $(filter kale_top,$*),0.25,0.08) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	$(call stage_env,$*) $(call block_views,$*) DEF=$(BUILD)/$*/6_dplace.def IMAGE=$@ RESOLUTION=$(if $(filter kale_top,$(call level_of,$*)),0.25,0.08) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
 # picture of the routed level
 $(BUILD)/%/routed.png: $(BUILD)/%/final.def $(FLOW_DIR)/picture.tcl
-	$(call stage_env,$*) $(call block_views,$*) DEF=$< IMAGE=$@ RESOLUTION=$(if $(filter kale_top,$*),0.5,0.2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
+	$(call stage_env,$*) $(call block_views,$*) DEF=$< IMAGE=$@ RESOLUTION=$(if $(filter kale_top,$(call level_of,$*)),0.5,0.2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
 
 .PHONY: floorplan-% scan-% gplace-% stitch-% dplace-% cts-% groute-% route-% hold-% final-% gds-% check-floorplan-% picture-% routed-picture-% abstract check-floorplan-bad
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
@@ -183,7 +190,7 @@ $(TOP)/7_cts.odb: $(FLOW_DIR)/top_clock_trunk.tcl
 # flat timing across the hierarchy: the top with each partition as its routed netlist and parasitics
 # Each mode and corner has a session of its own, as at sign-off. Setup is judged at the slow corner
 # and hold at the fast one.
-FLAT := $(BUILD)/flat
+FLAT := $(BUILD)/flat$(GRADE_SUFFIX)
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_SDC_func ?= constraints/kale_top.func.sdc
@@ -249,7 +256,7 @@ $(TOP_VIEWS) &: $(TOP)/final.odb $(SDC_kale_top) $(PARTITION_VIEWS) $(FLOW_COMMO
 # The changed RTL is synthesized on its own. The patch is the part of its netlist that the frozen
 # layout lacks, found by flow/eco_cones.py, and the stage puts it into the routed database with every
 # frozen cell locked. Hold repair and the final stage then run as for the base revision.
-ECO := $(BUILD)/kale_partition_eco
+ECO ?= $(BUILD)/kale_partition_eco
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
   $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(foreach macro,fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -292,7 +299,7 @@ $(ECO_VIEWS) &: $(ECO)/final.odb $(SDC_kale_partition) $(FLOW_COMMON) $(FLOW_DIR
 	done
 
 # The top of the late change is the frozen top's layout with the changed partition inside.
-TOP_ECO := $(BUILD)/kale_top_eco
+TOP_ECO ?= $(BUILD)/kale_top_eco
 .PRECIOUS: $(TOP_ECO)/final.gds
 $(TOP_ECO)/final.gds: $(TOP)/final.def $(ECO)/final.gds $(ECO)/views/kale_partition.lef $(FLOW_DIR)/stream_gds.py
 	@mkdir -p $(@D)
@@ -329,13 +336,13 @@ eco-views: $(ECO_VIEWS) $(TOP_ECO_VIEWS) ;
 
 # flat timing of the late change: the frozen top with the changed partition, the loop without margin
 flat-timing-eco: $(ECO)/final.v
-	$(MAKE) flat-timing FLAT=$(BUILD)/flat_eco FLAT_PARTITION=$(ECO) FLAT_LOOP_MARGIN=0
+	$(MAKE) flat-timing FLAT=$(BUILD)/flat$(GRADE_SUFFIX)_eco FLAT_PARTITION=$(ECO) FLAT_LOOP_MARGIN=0
 
 # hand-off views of both levels in both revisions: GDS, LEF, Liberty a corner, netlist, DEF,
 # parasitics and constraints
 # The late change's top is the frozen top's layout, netlist and parasitics with the changed
 # partition, whose GDS and views it reads.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
 handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
   cp $(3)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds && cp $(4)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v && \
   cp $(4)/final.def $(HANDOFF)/$(1)/$(2)/$(2).def && \

@@ -9,10 +9,12 @@ gds = "build/kale_partition/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/kale_partition.func.sdc"]
+vars = { CORE_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/kale_partition.shift.sdc"]
+vars = { CORE_PERIOD = "1250" }
 
 [[macro]]
 name = "fakeregfile_128x64"

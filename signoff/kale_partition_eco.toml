@@ -4,10 +4,12 @@ design = "designs/kale_partition_eco.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/kale_partition.func.sdc"]
+vars = { CORE_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/kale_partition.shift.sdc"]
+vars = { CORE_PERIOD = "1250" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -9,10 +9,12 @@ gds = "build/kale_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/kale_top.func.sdc"]
+vars = { CORE_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/kale_top.shift.sdc"]
+vars = { CORE_PERIOD = "1250" }
 
 [[macro]]
 name = "kale_partition"
