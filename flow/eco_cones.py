@@ -795,22 +795,100 @@ def main():
                 continue
             if holds(group, net, form, kind, z_net):
                 best = (count, price, net, form, kind, z_net, group)
-        if best is None:
+        # two points with one term
+        # Where synthesis built the decision as two branches, no single net reaches every changed
+        # endpoint with a form that mends them all, and the best single point mends few. Two nets
+        # then take the same form of the same term at once, and every endpoint that they reach must
+        # match the new netlist, on both sets of words.
+        points = [best[2:]] if best is not None else []
+        if len(substitutions) + 2 <= arguments.substitutions and (best is None or 2 * best[0] < len(remaining)):
+            terms = []
+            for count, form, kind, z_net, net, group in found:
+                if (form, kind, z_net) not in terms:
+                    terms.append((form, kind, z_net))
+            terms = terms[:8]
+            branches = []
+            seen = set(substitutions)
+            for net in cone:
+                if net.startswith("1'b") or net not in old_run.loads or net in seen or net in old_clocks:
+                    continue
+                group = members(old_run, net)
+                seen.update(member for member, _ in group)
+                flipped = old_run.forced_many(overrides_for(old_run, group, MASK ^ old_run.value[net]))
+                covered = {key for key in reached(flipped) if key in remaining}
+                if 4 * len(covered) >= len(remaining):
+                    branches.append((len(covered), net, group))
+            branches.sort(key=lambda entry: (-entry[0], entry[1]))
+            branches = branches[:40]
+
+            def pair_overrides(run, z_run, first, second, form, kind, z_net):
+                z = z_run.value[z_net] if kind == "new" else run.value[z_net]
+                overrides = {}
+                for _, net, group in (first, second):
+                    overrides.update(overrides_for(run, group, dict(forms)[form](run.value[net], z)))
+                return overrides
+
+            def pair_mends(run, z_run, goal, first, second, form, kind, z_net):
+                overlay = run.forced_many(pair_overrides(run, z_run, first, second, form, kind, z_net))
+                keys = {key for key in reached(overlay) if key in goal and not inserted(key)}
+                view = ChainMap(overlay, run.value)
+                if any(view[run.endpoints[key]] != goal[key] for key in keys):
+                    return None
+                return keys
+
+            pair = None
+            for index, first in enumerate(branches):
+                for second in branches[index + 1:]:
+                    if {member for member, _ in first[2]} & {member for member, _ in second[2]}:
+                        continue
+                    for form, kind, z_net in terms:
+                        if form in ("buffer", "inverter"):
+                            continue
+                        keys = pair_mends(old_run, new_run, target, first, second, form, kind, z_net)
+                        if keys is None:
+                            continue
+                        mended = len(keys & remaining)
+                        if pair is not None and mended <= pair[0]:
+                            continue
+                        if pair_mends(old_check, new_check, check_target, first, second, form, kind, z_net) is None:
+                            continue
+                        pair = (mended, first, second, form, kind, z_net)
+            if pair is not None and (best is None or pair[0] > best[0]):
+                mended, first, second, form, kind, z_net = pair
+                points = [(first[1], form, kind, z_net, first[2]), (second[1], form, kind, z_net, second[2])]
+                print("rectification: %s and %s together take %s of themselves and %s net %s, %d endpoints mended" %
+                      (first[1], second[1], form, kind, z_net, mended))
+        if not points:
             break
-        count, price, net, form, kind, z_net, group = best
-        print("rectification: %s (with %d nets of its word or its complement) takes %s of itself and %s net %s, "
-              "%d endpoints mended, %d cells" % (net, len(group) - 1, form, kind, z_net, count, price))
-        substitutions[net] = (form, kind, z_net, group)
-        for run, values in ((old_run, None), (old_check, None)):
-            x = run.value[net]
-            z = (run if kind == "old" else (new_run if run is old_run else new_check)).value[z_net]
-            overlay = run.forced_many(overrides_for(run, group, dict(forms)[form](x, z)))
+        if len(points) == 1:
+            count, price, net, form, kind, z_net, group = best
+            print("rectification: %s (with %d nets of its word or its complement) takes %s of itself and %s net %s, "
+                  "%d endpoints mended, %d cells" % (net, len(group) - 1, form, kind, z_net, count, price))
+        for net, form, kind, z_net, group in points:
+            substitutions[net] = (form, kind, z_net, group)
+        for run, z_run in ((old_run, new_run), (old_check, new_check)):
+            overrides = {}
+            for net, form, kind, z_net, group in points:
+                z = (run if kind == "old" else z_run).value[z_net]
+                overrides.update(overrides_for(run, group, dict(forms)[form](run.value[net], z)))
+            overlay = run.forced_many(overrides)
             for key, value in overlay.items():
                 run.value[key] = value
         remaining = {key for key in remaining
                      if old_run.value[old_run.endpoints[key]] != target[key]}
+    # Old nets behind a substituted net carry other values in the patched layout, so no cone may be
+    # cut at them.
+    moved = {net for net, value in old_run.value.items() if value != base_value.get(net)}
+    moved |= {net for net, value in old_check.value.items() if value != check_value.get(net)}
     old_run.value = base_value
     old_check.value = check_value
+    for word in [word for word, net in by_word.items() if net in moved]:
+        del by_word[word]
+    for net, word in old_run.value.items():
+        if net.startswith("1'b") or net in moved:
+            continue
+        if word not in by_word or old_run.depth.get(net, 0) < old_run.depth.get(by_word[word], 0):
+            by_word[word] = net
 
     # the patch: cones of the substituted nets and of the endpoints still changed
     patch_cells.clear()
