@@ -267,38 +267,36 @@ meet setup at that corner, with the partition's own uncertainty and derates. Por
 in it, since the view's setup and hold arcs on the ports carry them and the top times them at its
 own period.
 
-For P12's views ``write_timing_model`` did not give this figure at the slow corner. There it
-wrote a value just under the period of the constraints (1,249.995 ps at 1,250 ps, and 1,199.995
-ps with the clock set to 1,200 ps), and with a 2,000 ps clock 1,298.59 ps, while the timer in the
-same session met every register path down to 1,154.10 ps. At the typical and fast corners its
-value equalled the timer's. The view step therefore writes the least period of ``report_clock_min_period`` in
-place of the generated value. In the views of the clean-checkout run at f2d06ff (runs P13 and E3)
-the generated value equalled the timer's at every corner, the slow one too; which input changed
-that was not found, and the step still writes the timer's figure. The views carry:
+The view step writes the least period of ``report_clock_min_period`` in place of the value that
+``write_timing_model`` generates. On the routed partition of P12 and P13, which share one layout,
+the two agree at every corner. At the slow corner the least period is set by the path from the
+table macro (``u_table.u_macro``) to ``u_charge.stage_total_less_cells[13]``. They differed on the
+layout before the scan chains were ordered by clock leaf (commit 88265f5, P11's layout with 25,665
+cells). There the generated value at the slow corner was 1,298.59 ps with clocks of 1,300 ps and
+longer, and just under the clock's period with shorter ones (1,249.995 ps at 1,250 ps). The timer
+met every register path of that layout down to 1,154.10 ps, set by the path from
+``u_estimators.gen_estimator[36].incast_flag`` to ``u_charge.stage_limit_less_cells[14]``. Earlier
+notes gave that figure for P12, but it was measured on the older layout. The views carry:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 34 33 33
 
    * - Corner
-     - Base partition (P13)
+     - Base partition (P12, P13)
      - Late change's partition (E3)
-     - Generated value at P12
    * - slow
      - 1,165.50 ps
      - 1,227.50 ps
-     - 1,249.995 ps
    * - typical
      - 909.06 ps
      - 928.38 ps
-     - 905.52 ps
    * - fast
      - 773.67 ps
      - 787.52 ps
-     - 774.12 ps
 
 The top's minimum-period check at a partition's clock pin then tells how much the partition's own
-register paths leave at the top's period: 95.90 ps at the slow corner, timed on the routed top
-with this view. Paths between the levels are judged by the top's setup and hold checks and by
+register paths leave at the top's period: 84.50 ps at the slow corner, at the top's sign-off with
+this view (T7). Paths between the levels are judged by the top's setup and hold checks and by
 flat timing. The top's own views keep the generated value, which leaves out the partitions'
 register paths.

@@ -25,9 +25,10 @@ if {$corner eq "slow"} {
 write_timing_model -library_name $::env(LEVEL)_$corner $views/$::env(LEVEL)_$corner.lib
 
 # least period of each clock port, from the timer
-# At the slow corner write_timing_model gives a minimum_period just under the clock's period
-# (1249.995 ps), while the register paths meet down to 1154.1 ps. The timer's least period of the
-# register paths is written instead. Port paths are left out, since the view's port arcs carry them.
+# On the layout before the leaf-ordered scan chains, write_timing_model gave a slow-corner
+# minimum_period of 1298.59 ps (just under the clock's period when that was shorter), while the
+# register paths met down to 1154.1 ps. The timer's least period of the register paths is written
+# instead. Port paths are left out, since the view's port arcs carry them.
 # At the top that figure leaves out the partitions' paths, so the top's view keeps its own value.
 if {![info exists ::env(BLOCK_LIB)] || $::env(BLOCK_LIB) eq ""} {
   set liberty $views/$::env(LEVEL)_$corner.lib

@@ -52,8 +52,6 @@ Nothing stands in `signoff/pending`. Noticed and left as they are:
   point whose gates repair sized (`runs/late_change.rst`).
 - Five mutants of logic shared by both revisions survive with written reasons, one of them
   (the table enable) without a test or proof (`runs/bench_mutants.rst`).
-- The partition view's minimum period at the slow corner was 1,154.10 ps for P12 and is
-  1,165.50 ps for P13, from the same layout; the cause was not found (`doc/integration.rst`).
 
 ## Building
 
