@@ -18,19 +18,26 @@ global_route -guide_file $::env(OUT)/8_groute.guide -congestion_report_file $::e
 # repair on the routes
 # Setup keeps the 40 ps margin of the earlier stages. Hold takes the delay cells as in the clock tree
 # stage, since the routed clock branches behind the clock gates spread wider than their estimates,
-# and keeps 10 ps, because extraction found input paths 2 ps short of a 5 ps margin. A delay cell
-# that drives several loads can break the slew limit, so the slew repair follows it, and hold is
-# repaired once more behind the cells that it resized.
+# and keeps 10 ps in the partition, because extraction found input paths 2 ps short of a 5 ps
+# margin. A delay cell that drives several loads can break the slew limit, so the slew repair
+# follows it, and hold is repaired once more behind the cells that it resized.
+# The constraints are read again on the routes, so that the port budgets count from the register
+# nearest the mean arrival on these wires. Chosen on the clock tree stage's estimates, that register
+# moved the top's admission inputs by several ps at FF, and 10 ps of margin on top of that left them
+# 11 to 22 ps of hold slack at FF that cost twice as much setup at SS, where 1.111 ns leaves them
+# 271 ps. The top keeps 5 ps.
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/constraints.tcl
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup -setup_margin 40
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set hold_margin [expr {$::env(LEVEL) eq "kale_top" ? 5 : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use $delay_cells
 detailed_placement
 check_placement

@@ -33,8 +33,11 @@ foreach corner $corners {
     read_liberty {*}$corner_scope $lib_dir/$macro.lib
   }
 
-  # hardened partition at the top
+  # hardened partition at the top, its view of this corner
+  # BLOCK_LIB names the slow view. The fast view asks 64 ps less hold at the partition's inputs
+  # (charge_queue[0], 99 against 163 ps), and with the slow view at both corners the top padded
+  # every path into a partition for hold that sign-off does not ask.
   if {[info exists ::env(BLOCK_LIB)] && $::env(BLOCK_LIB) ne ""} {
-    read_liberty {*}$corner_scope $::env(BLOCK_LIB)
+    read_liberty {*}$corner_scope [string map [list _slow.lib _$corner.lib] $::env(BLOCK_LIB)]
   }
 }
