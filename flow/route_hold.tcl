@@ -37,15 +37,61 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 8 -hold_missed_only -match_cell_footprint -max_buffer_percent 5
 set_dont_use $delay_cells
 
+# setup traded against hold on delay cells
+# An admission input at 1.111 ns keeps 271 ps, and its hold padding is bought in steps of a whole
+# delay cell, which costs about 2.3 times its FF delay at SS. Where a path misses the setup aim,
+# its delay cells step down to the next smaller cell of the same flavour, or to SLVT, one at a time,
+# as long as its end keeps the hold aim at FF. A smaller cell fits in the site of the larger one.
+set setup_aim 5
+set hold_aim 4
+set smaller {
+  HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+  HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+}
+set traded {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_aim] {
+  set end [get_property $path endpoint]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[llength [get_ports -quiet [get_full_name $pin]]] > 0 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_property $pin instance]
+    if {[string match hold* [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  foreach cell $cells {
+    while {[get_property $end slack_max] < $setup_aim} {
+      set master [get_property [get_property $cell liberty_cell] name]
+      if {![dict exists $smaller $master]} {
+        break
+      }
+      set setup [get_property $end slack_max]
+      replace_cell $cell [dict get $smaller $master]
+      if {[get_property $end slack_min] < $hold_aim || [get_property $end slack_max] <= $setup} {
+        replace_cell $cell $master
+        break
+      }
+      dict set traded [get_full_name $cell] 1
+    }
+  }
+}
+puts "delay cells traded for setup: [dict size $traded]"
+
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  } elseif {[dict exists $traded [$inst getName]]} {
     lappend added $inst
   } elseif {![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "hold cells added on the routed database: [llength $added]"
+puts "cells added or traded on the routed database: [llength $added]"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
