@@ -281,7 +281,7 @@ $(ECO)/9_route.odb: $(ECO)/9_patch.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(
 
 $(ECO)/10_hold.odb: $(ECO)/9_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/kale_partition.layers.tcl
 	$(eco_env) DB=$< SPEF=$(ECO)/9_route.spef $(PNR_RUN) $(FLOW_DIR)/extract.tcl > $(ECO)/9_route_extract.log 2>&1
-	$(eco_env) $(PNR_RUN) $(FLOW_DIR)/route_hold.tcl > $(ECO)/10_hold.log 2>&1
+	$(eco_env) FROZEN_BASE=$(PARTITION)/final.odb $(PNR_RUN) $(FLOW_DIR)/route_hold.tcl > $(ECO)/10_hold.log 2>&1
 
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/10_hold.odb $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl
 	$(eco_env) $(PNR_RUN) $(FLOW_DIR)/finish.tcl > $(ECO)/final.log 2>&1

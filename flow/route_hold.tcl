@@ -42,7 +42,8 @@ set_dont_use $delay_cells
 # delay cell, which costs about 2.3 times its FF delay at SS. Where a path misses the setup aim,
 # its delay cells step down to the next smaller cell of the same flavour, or to SLVT, one at a time,
 # as long as its end keeps the hold aim at FF. A smaller cell fits in the site of the larger one.
-set setup_aim 5
+# In the late change every cell of the base layout is frozen, and none is traded.
+set setup_aim [expr {[info exists ::env(FROZEN_BASE)] ? -1e9 : 5}]
 set hold_aim 4
 set smaller {
   HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
