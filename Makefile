@@ -89,7 +89,29 @@ ir-split-bad: scripts/ir_split.py $(TEST_CASES)/ir_split_over.json $(TEST_CASES)
 	@cat $(BUILD)/ir_split_bad.log
 	@grep -q "^FAIL: kale_top 1.200% of the supply, limit 1.0%" $(BUILD)/ir_split_bad.log
 
+# the 900 MHz grade keeps the 800 MHz grade's floorplan: outline, pins, macros and supply grid
+# The 800 MHz layouts are made by a make of their own, since the folder's grade sets the period.
+.PHONY: check-grade-floorplan check-grade-floorplan-bad
+check-grade-floorplan:
+	$(MAKE) GRADE=800 gds-kale_partition gds-kale_top
+	$(MAKE) GRADE=900 gds-kale_partition_900 gds-kale_top_900
+	python3 scripts/grade_floorplan.py --reference $(BUILD)/kale_partition/final.def --layout $(BUILD)/kale_partition_900/final.def
+	python3 scripts/grade_floorplan.py --reference $(BUILD)/kale_top/final.def --layout $(BUILD)/kale_top_900/final.def
+
+# the 900 MHz partition with charge_valid moved by one track must fail
+GRADE_BAD = $(BUILD)/grade_floorplan_bad
+check-grade-floorplan-bad: scripts/grade_floorplan.py
+	@mkdir -p $(GRADE_BAD)
+	@awk '/^    - charge_valid \+ NET/ {pin = 1} pin && /\+ PLACED \(/ {$$4 = $$4 + 144; pin = 0} {print}' \
+	  $(BUILD)/kale_partition_900/final.def > $(GRADE_BAD)/moved_pin.def
+	@if python3 scripts/grade_floorplan.py --reference $(BUILD)/kale_partition_900/final.def --layout $(GRADE_BAD)/moved_pin.def \
+	  > $(GRADE_BAD)/check.log 2>&1; then echo "the floorplan comparison passed a moved pin"; exit 1; fi
+	@cat $(GRADE_BAD)/check.log
+	@grep -q "^FAIL: pin charge_valid differs" $(GRADE_BAD)/check.log
+	@test "$$(grep -c '^FAIL' $(GRADE_BAD)/check.log)" -eq 1
+
 # every level from the checkout to GDS, the sign-off command on each, and the project's own checks
+# GRADE=900 builds and signs off the 900 MHz grade.
 .PHONY: signoff
 signoff:
-	scripts/signoff.sh
+	GRADE=$(GRADE) scripts/signoff.sh

@@ -56,11 +56,17 @@ set scan_area [expr {$flops * $scan_growth * 0.27}]
 set final_cell_area [expr {($cell_area + $scan_area) * (1.0 + $tree_allowance)}]
 set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
 set grid 0.54
-set side [expr {ceil(sqrt($core_area) / $grid) * $grid}]
+set measured_side [expr {ceil(sqrt($core_area) / $grid) * $grid}]
 set margin 1.08
+
+# frozen outline
+# The outline was frozen at RTL freeze from the 800 MHz netlist, which the rule above gave a core of
+# 109.08 um. Every grade keeps it, so that the 900 MHz grade drops into the same chip floorplan with
+# the same pins; its own netlist measures 109.62 um.
+set side 109.08
 set die [expr {$side + 2 * $margin}]
-puts [format "outline: cells %.1f um2, %d flops, scan %.1f um2, with tree %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f um" \
-  $cell_area $flops $scan_area $final_cell_area $macro_area $side $side $die]
+puts [format "outline: cells %.1f um2, %d flops, scan %.1f um2, with tree %.1f um2, macros %.1f um2, measured core %.2f um, frozen core %.2f x %.2f um, die %.2f um" \
+  $cell_area $flops $scan_area $final_cell_area $macro_area $measured_side $side $side $die]
 
 initialize_floorplan -die_area "0 0 $die $die" -core_area "$margin $margin [expr {$margin + $side}] [expr {$margin + $side}]" -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl

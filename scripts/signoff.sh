@@ -2,11 +2,20 @@
 # builds both revisions of every level to GDS, runs the sign-off command on each and the project's
 # own checks across the levels, keeps going after a failure, and exits non-zero if any step failed
 # Only the command's SIGNOFF PASS signs a level off; the own checks cover what it does not measure.
-# SIGNOFF_ARGS is passed to every sign-off run, for example --release or --record.
+# SIGNOFF_ARGS is passed to every sign-off run, for example --release or --record. GRADE=900
+# builds and signs off the 900 MHz grade, whose configurations and folders end in _900.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/signoff_steps
+grade=${GRADE:-800}
+case $grade in
+  800) g= ;;
+  900) g=_900 ;;
+  *) echo "GRADE is 800 or 900, not $grade"; exit 1 ;;
+esac
+export GRADE=$grade
+steps=build/signoff_steps$g
+mkdir -p $steps
 failed=()
 signoff_args=${SIGNOFF_ARGS:-}
 
@@ -18,7 +27,7 @@ summary() {
 step() {
   local name=$1
   shift
-  local log=build/signoff_steps/$name.log
+  local log=$steps/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
     echo "PASS $name ($((SECONDS - start)) s)"
@@ -31,7 +40,7 @@ step() {
 
 # the verdict line must be SIGNOFF PASS
 signoff_level() {
-  local out=build/signoff_steps/$(basename "$1" .toml).out
+  local out=$steps/$(basename "$1" .toml).out
   # shellcheck disable=SC2086
   signoff run "$1" $signoff_args > "$out" 2>&1
   cat "$out"
@@ -42,9 +51,9 @@ signoff_level() {
 signoff_pair() {
   local start=$SECONDS
   local names=("signoff-$(basename "$1" .toml)" "signoff-$(basename "$2" .toml)")
-  signoff_level "$1" > "build/signoff_steps/${names[0]}.log" 2>&1 &
+  signoff_level "$1" > "$steps/${names[0]}.log" 2>&1 &
   local first=$!
-  signoff_level "$2" > "build/signoff_steps/${names[1]}.log" 2>&1 &
+  signoff_level "$2" > "$steps/${names[1]}.log" 2>&1 &
   local second=$!
   local index=0
   for pid in $first $second; do
@@ -54,42 +63,48 @@ signoff_pair() {
       failed+=("${names[$index]}")
       echo "FAIL ${names[$index]} ($((SECONDS - start)) s)"
     fi
-    summary "build/signoff_steps/${names[$index]}.log"
+    summary "$steps/${names[$index]}.log"
     index=$((index + 1))
   done
 }
 
 # base revision and late change, to GDS and views
-step build-partition make gds-kale_partition abstract
-step build-top make gds-kale_top
+partition=build/kale_partition$g
+top=build/kale_top$g
+step build-partition make gds-kale_partition$g abstract
+step build-top make gds-kale_top$g
 step build-eco make eco eco-views
 
 # sign-off: the partitions first, since each top reads its partition's report
-signoff_pair signoff/kale_partition.toml signoff/kale_partition_eco.toml
-signoff_pair signoff/kale_top.toml signoff/kale_top_eco.toml
+signoff_pair signoff/kale_partition$g.toml signoff/kale_partition${g}_eco.toml
+signoff_pair signoff/kale_top$g.toml signoff/kale_top${g}_eco.toml
 
 # own checks, base revision
-step cells-partition make check-cells-kale_partition CELLS_DB_kale_partition=build/kale_partition/final.odb
-step cells-top make check-cells-kale_top CELLS_DB_kale_top=build/kale_top/final.odb
-step floorplan make check-floorplan-kale_partition check-floorplan-kale_top
+step cells-partition make check-cells-kale_partition CELLS_DB_kale_partition=$partition/final.odb
+step cells-top make check-cells-kale_top CELLS_DB_kale_top=$top/final.odb
+step floorplan make check-floorplan-kale_partition$g check-floorplan-kale_top$g
+if [ -n "$g" ]; then
+  step floorplan-grades make check-grade-floorplan
+fi
 step flat-timing make flat-timing
 step ir-split make ir-split
 step gates-partition make scan-shift-kale_partition reset-check-kale_partition \
-  GATE_NETLIST_kale_partition=build/kale_partition/final.v
-step gates-top make scan-shift-kale_top reset-check-kale_top GATE_NETLIST_kale_top=build/kale_top/final.v \
-  GATE_NETLIST_kale_partition=build/kale_partition/final.v
+  GATE_NETLIST_kale_partition=$partition/final.v
+step gates-top make scan-shift-kale_top reset-check-kale_top GATE_NETLIST_kale_top=$top/final.v \
+  GATE_NETLIST_kale_partition=$partition/final.v
 
 # own checks, late change: the patched partition inside the frozen top
-eco_gates="GATE_NETLIST_kale_partition=build/kale_partition_eco/final.v SCAN_CHAINS_kale_partition=build/kale_partition_eco/scan_chains.txt CHECKS=build/checks_eco"
-step cells-partition-eco make check-cells-kale_partition CELLS_DB_kale_partition=build/kale_partition_eco/final.odb \
-  SLVT_LIMIT=28 CHECKS=build/checks_eco
+eco_checks=build/checks${g}_eco
+eco_gates="GATE_NETLIST_kale_partition=${partition}_eco/final.v SCAN_CHAINS_kale_partition=${partition}_eco/scan_chains.txt CHECKS=$eco_checks"
+step cells-partition-eco make check-cells-kale_partition CELLS_DB_kale_partition=${partition}_eco/final.odb \
+  SLVT_LIMIT=28 CHECKS=$eco_checks
 step equiv-eco make equiv-eco
 step flat-timing-eco make flat-timing-eco
-step ir-split-eco make ir-split IR_PARTITION=kale_partition_eco IR_TOP=kale_top_eco
+step ir-split-eco make ir-split IR_PARTITION=kale_partition${g}_eco IR_TOP=kale_top${g}_eco
 # shellcheck disable=SC2086
 step gates-partition-eco make scan-shift-kale_partition reset-check-kale_partition $eco_gates
 # shellcheck disable=SC2086
-step gates-top-eco make scan-shift-kale_top reset-check-kale_top GATE_NETLIST_kale_top=build/kale_top/final.v $eco_gates
+step gates-top-eco make scan-shift-kale_top reset-check-kale_top GATE_NETLIST_kale_top=$top/final.v $eco_gates
 
 # hand-off views of both revisions
 step handoff make handoff
