@@ -98,13 +98,21 @@ check-grade-floorplan:
 	python3 scripts/grade_floorplan.py --reference $(BUILD)/kale_partition/final.def --layout $(BUILD)/kale_partition_900/final.def
 	python3 scripts/grade_floorplan.py --reference $(BUILD)/kale_top/final.def --layout $(BUILD)/kale_top_900/final.def
 
-# the 900 MHz partition with charge_valid moved by one track must fail
+# the placed partitions of both grades, for CI
+.PHONY: check-grade-floorplan-placed
+check-grade-floorplan-placed:
+	$(MAKE) GRADE=800 dplace-kale_partition
+	$(MAKE) GRADE=900 dplace-kale_partition_900
+	python3 scripts/grade_floorplan.py --reference $(BUILD)/kale_partition/6_dplace.def --layout $(BUILD)/kale_partition_900/6_dplace.def
+
+# the placed 900 MHz partition with charge_valid moved by one track must fail
 GRADE_BAD = $(BUILD)/grade_floorplan_bad
 check-grade-floorplan-bad: scripts/grade_floorplan.py
+	$(MAKE) GRADE=900 dplace-kale_partition_900
 	@mkdir -p $(GRADE_BAD)
 	@awk '/^    - charge_valid \+ NET/ {pin = 1} pin && /\+ PLACED \(/ {$$4 = $$4 + 144; pin = 0} {print}' \
-	  $(BUILD)/kale_partition_900/final.def > $(GRADE_BAD)/moved_pin.def
-	@if python3 scripts/grade_floorplan.py --reference $(BUILD)/kale_partition_900/final.def --layout $(GRADE_BAD)/moved_pin.def \
+	  $(BUILD)/kale_partition_900/6_dplace.def > $(GRADE_BAD)/moved_pin.def
+	@if python3 scripts/grade_floorplan.py --reference $(BUILD)/kale_partition_900/6_dplace.def --layout $(GRADE_BAD)/moved_pin.def \
 	  > $(GRADE_BAD)/check.log 2>&1; then echo "the floorplan comparison passed a moved pin"; exit 1; fi
 	@cat $(GRADE_BAD)/check.log
 	@grep -q "^FAIL: pin charge_valid differs" $(GRADE_BAD)/check.log

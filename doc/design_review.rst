@@ -7,7 +7,9 @@ was fixed before the RTL was written. Findings DR-1 to DR-10 come from the first
 SR-1 to SR-3 from a second reading of the architecture. CR-1 to CR-3 come from the review of the
 changes made after the first synthesis (the estimator sweep with 12 estimators a port, the
 registered partition reset, and verdict fields that read 0 without a verdict). The fixes are
-part of the Kale-BRE specification.
+part of the Kale-BRE specification. GR-1 to GR-5 come from the review of the 900 MHz grade's
+plan, and GR-6 to GR-11 from a second review of that plan (integration notes, section 900 MHz
+grade) against the specification alone.
 
 The table reflects the tests as written. Whether each test passes is recorded in the run
 records, and a row's status is updated from them.
@@ -179,6 +181,109 @@ records, and a row's status is updated from them.
        each level, outputs equal to the reference model and the pool conserved.
      - ``+test=resets`` (a core reset of about three cycles in mid-traffic, and an access in
        the first cycle after it). No bench run has a pulse shorter than one cycle yet.
+   * - GR-1
+     - In 1.0 the late change took the flat loop from +108.3 to +22.5 ps, 86 ps. A 900 MHz base
+       that keeps 40 ps has a loop of 1,071 ps, and the same patch brings it to 1,157 ps, 46 ps
+       over 1.111 ns. 1.0's repair trials show that the patch cannot buy this back under 300
+       cells.
+     - high
+     - The base loop's margin must cover the patch's measured cost, or the patch joins the
+       hold-off term beside the loan compares and is first shown on the 1.0 base to cost at
+       most 40 ps. Neither holds: joined at the loan fits on the 1.0 base the patch cost 323 ps
+       (trial L0), and on the 900 MHz base it cost 190 to 258 ps (L2, N3). The late change at
+       900 MHz stands in ``signoff/pending``.
+     - flat timing of both revisions at both grades, trials L0 to L4 (run record of the late
+       change at 900 MHz)
+   * - GR-2
+     - The requirements give 810 ps because the ingress pipelines sit across the packet buffer,
+       and in the same chip floorplan that wire delay does not shrink with the clock. The worst
+       1.0 top path (an admission input, 323 ps inside the top) passes a scaled 722 ps budget
+       by 36 ps and fails the real 810 ps by 52 ps.
+     - high
+     - The 900 MHz limits keep 810, 560 and 500 ps, so each admission pin keeps 301 ps to its
+       first flop, and the port registers' hold padding must shrink (GR-11).
+     - sign-off of ``kale_top_900`` (port budgets, slack) and flat timing of the ports
+   * - GR-3
+     - Both top modes bounded the crossings and the resets with ``set_max_delay 1250``, called one
+       core period. At 1.111 ns that is 139 ps looser than the rule, and nothing in the limits
+       bounded it.
+     - medium
+     - The 900 MHz limits set ``max_delay_ns = 1.111``, and the constraints take the bound from
+       the period in both modes.
+     - sign-off of ``kale_top_900`` (sdc: longest ``set_max_delay`` 1.111 ns)
+   * - GR-4
+     - With the layout flow's ``scan_en`` timed as an input at 55% of 1,250 ps, the
+       partition's worst flow path at 1.0 was ``scan_en`` to a clock gate at +84.5 ps. At
+       1.111 ns it falls below the 40 ps repair margin, and repair would spend SLVT and cells on
+       a path that sign-off holds constant in ``func`` and times at 10 ns in ``shift``.
+     - medium
+     - The partition's layout flow removes that setup check, as the top's does, and takes the
+       outside share from the period.
+     - the partition's flow reports at both grades (SLVT 1.5% at 800 MHz against 4.0% before)
+   * - GR-5
+     - 65% and 40% of 1.1111 ns were written as 0.722 and 0.444 ns, on the lenient side.
+     - low
+     - Moot, since GR-2 keeps the absolute budgets. The scan ports' 40% is taken from the period
+       in the constraints.
+     - sign-off of ``kale_top_900`` (port budgets)
+   * - GR-6
+     - The plan keeps 40 ps as the base loop's target, but the late change cost 85.8 ps of loop
+       in 1.0 (-30.7 to -116.5 ps in G0). A base at +40 ps gives -46 ps with the patch, and one
+       at +108 ps gives +22 ps, below the 40 ps repair margin, so repair spends the 300-cell
+       budget. The +108 ps figure equals 1.0's loop at 1.25 ns and was to be confirmed at
+       1.111 ns.
+     - high
+     - The +108.7 ps was timed at 1.111 ns on the first 900 MHz layout (K1), and the base kept
+       +68.1 ps after the flow changes of this grade. The patch's cost was measured on that base
+       instead of assumed, and it cannot be covered (GR-1).
+     - flat timing of both revisions at 900 MHz, trials L1 to L4
+   * - GR-7
+     - The macros have a typical view with a 10% derate. If a real SS read is about 1.5 times
+       the TT one, the 218 ps clock to ``rd_out`` becomes about 327 ps against the 240 ps timed,
+       and a macro path with +30 ps at 1.111 ns fails in silicon. At 1.25 ns these paths had at
+       least +169 ps.
+     - medium
+     - None in the layout: the 10% derate on typical-only instances is the specification's and
+       sign-off's rule, and the kit has no slow view of the macros. Figures on macro paths are
+       marked as estimates, and the worst macro path's slack at 1.111 ns is recorded for the
+       chip team.
+     - the 900 MHz partition's timing by class (integration notes, section 900 MHz grade)
+   * - GR-8
+     - The specification's macro power (2.0 and 1.0 mW) is an 800 MHz figure. At 900 MHz it is
+       2.25 and 1.125 mW (153 mW of macros in the block), cell power rises 12.5%, and a level
+       that dropped more than 0.89% in 1.0 exceeds 1.0% at 900 MHz from the frequency alone.
+     - medium
+     - The 900 MHz limits scale the macro power with the clock, and sign-off's power and IR
+       checks run on each 900 MHz level with them; ``make ir-split`` holds each level to 1.0%.
+       1.0 dropped 0.48% in the partition and 0.69% at the top.
+     - sign-off of ``kale_partition_900`` and ``kale_top_900`` (power, ir), ``make ir-split``
+   * - GR-9
+     - The 26.5% and 28% SLVT split covers 300 swapped cells only at 20,000 cells or more. At
+       18,000 cells, 300 cells swapped to SLVT on a base at 26.5% give 28.17%.
+     - low
+     - The partition has about 20,300 cells after layout, and its base revision uses SLVT on
+       about 5% of them, so the late change stays far under 28%. The cell check counts the
+       share of each revision.
+     - ``make check-cells-kale_partition`` on both revisions at 900 MHz
+   * - GR-10
+     - ``EPOCH_LENGTH`` counts core cycles, so the same setting at 900 MHz gives an epoch of
+       44.4 us for 50.0 us at 800 MHz, and a port 5% over the rate threshold at 800 MHz reaches
+       only 0.93 of it. 800 MHz settings above 58,253 cycles have no 900 MHz equal in 16 bits.
+     - low
+     - The specification (section Clocks and modes) states that the length counts core cycles
+       and how software keeps the epoch time at 900 MHz.
+     - none: a register setting, not a hardware change. The bench counts cycles at both grades.
+   * - GR-11
+     - An admission input at 900 MHz has 211 ps after uncertainty and the clock derates, and at
+       least 48 ps of hold padding at FF costs 111 to 121 ps at SS. With one-cell steps in the
+       padding, the 128 input paths cannot reach the 40 ps repair target, and repair spends SLVT
+       chasing them.
+     - low
+     - Setup repair keeps its 40 ps margin elsewhere. On the routed top, delay cells on paths
+       under 5 ps of setup step down to the next smaller cell or to SLVT while their end keeps
+       4 ps of hold at FF, and the top's hold margin at global route is 5 ps, counted from the
+       reference register on the routes.
+     - sign-off of ``kale_top_900`` (slack), trials K1 to K6
 
 Two further runs are not tied to one finding. The sustained line-rate workload
 (``+test=workload``) measures the charge rate and the verdict latency and gives the activity

@@ -300,3 +300,140 @@ register paths leave at the top's period: 84.50 ps at the slow corner, at the to
 this view (T7). Paths between the levels are judged by the top's setup and hold checks and by
 flat timing. The top's own views keep the generated value, which leaves out the partitions'
 register paths.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade is the same design in the same place, with ``clk_core`` at 1.111 ns: the same
+RTL (12 estimators a port), outlines, pin positions, macro placement, power grid and clock entry
+points as the 800 MHz grade, so that it drops into the same chip floorplan. Only the
+implementation differs. ``make GRADE=900`` builds it with the same scripts into
+``build/kale_partition_900``, ``build/kale_top_900``, ``build/kale_partition_900_eco`` and
+``build/kale_top_900_eco``, and signs it off with the configurations of the same names. The
+constraints take the core period from the grade through ``CORE_PERIOD`` (1250 or 1111 ps).
+
+The port budgets stay those of the 800 MHz grade, since the outside delay is wire and logic
+across the packet buffer, which a faster clock does not shorten. What is left inside the block
+shrinks by the 139 ps of the shorter period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - External delay
+     - Left at 800 MHz
+     - Left at 900 MHz
+   * - ``charge_*`` in, ``verdict_*`` out
+     - 810 ps
+     - 440 ps
+     - 301 ps
+   * - ``reclaim_*`` in
+     - 560 ps
+     - 690 ps
+     - 551 ps
+   * - ``pool_status``, ``pool_ready`` out
+     - 500 ps
+     - 750 ps
+     - 611 ps
+
+After the 30 ps setup uncertainty an admission pin keeps 271 ps to its first flop. The figures
+that were written for one core period follow the period: the crossing and reset bounds of both
+top modes (1,111 ps), the top's scan ports in ``func`` (40% of the period each way) and the
+partition's ports (the top's share of 55% of the period, 611 ps at 900 MHz).
+
+Release 1.0 at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed databases of release 1.0 (runs P13, E3 and T7) were timed at 1.111 ns with the
+900 MHz constraints and their own extracted parasitics, at the slow corner, without layout work
+(run G0, ``flow/grade_timing.tcl``). Endpoints are grouped by class; the depth is the number of
+cells on the worst path of the class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 12 12 22
+
+   * - Level
+     - Class
+     - Failing endpoints
+     - Worst
+     - Depth
+     - Worst endpoint
+   * - partition
+     - other registers
+     - 23
+     - -54.5 ps
+     - 26
+     - ``u_charge.stage_total_less_cells[13]``
+   * - partition
+     - admission loop
+     - 10
+     - -30.7 ps
+     - 31
+     - ``u_loop.allowance[15]``
+   * - partition
+     - estimators
+     - 1
+     - -18.9 ps
+     - 33
+     - ``u_estimators.u_close.closing_difference[23]``
+   * - late change
+     - admission loop
+     - 81
+     - -116.5 ps
+     - 24
+     - ``u_loop.use_q[11]``
+   * - late change
+     - other registers
+     - 26
+     - -82.0 ps
+     - 26
+     - ``u_charge.stage_total_less_cells[13]``
+   * - top
+     - ports
+     - 128
+     - -45.0 ps
+     - 3
+     - ``charge_tag_q[57]``
+
+Macro paths, clock gates, the pool accountant, the threshold fan-out and the paths into and out
+of the partitions had no endpoint below +30 ps. Flat across both levels (``flat_timing.tcl`` at
+1.111 ns) the loop missed by 30.7 ps in the base revision and by 116.5 ps with the late change,
+and the admission input ``charge_tag[57]`` by 45.0 ps. The partition's worst register path and
+its loop are deep logic on a period it was not built for, and the late change's loop is the base
+loop plus its hold-off term. The top's worst path has three cells: an input buffer and two delay
+cells of hold padding.
+
+Plan
+~~~~
+
+1. Constraints follow the grade, as above, and no exception is added. The partition's layout flow
+   no longer times the setup of ``scan_en`` at the core clock, as the top's does. Held at 0 in
+   ``func`` and timed at 10 ns in ``shift`` by sign-off, it was the partition's worst flow path at
+   800 MHz (+84.5 ps), below the 40 ps repair margin at 1.111 ns, and repair would have spent
+   cells and SLVT on it.
+2. Synthesis and every repair run at 1.111 ns with the margins of the 800 MHz grade: 40 ps of
+   setup at placement, tree and global route, hold at 5 ps (tree) and 10 ps (global route, 5 ps at
+   the top). The partition's failing paths are 24 to 33 cells deep, which synthesis for the
+   shorter period rebuilds, and 40 ps of loop slack is what the flat check asks of the base loop.
+3. SLVT is left to repair, within 26.5% of cells per level in the base revision and 28% with the
+   late change. Release 1.0 used 3.97% in the partition and 14.14% at the top.
+4. The loop's placement, its cluster and its clock are kept. Hold cells on the loop's registers
+   cost setup on the loop's end, and their cause is looked for in the flow before any skew is
+   spent there.
+5. The late change is the same scripted patch, built by the same synthesis of the changed RTL and
+   placed into the routed 900 MHz partition. On a base that keeps the loop at +108 ps (the first
+   900 MHz layout), the 86 ps of 1.0 leave about 20 ps. Where no single net of the base's decision
+   can take the hold-off term, the patch joins it at the loan fits, where the RTL has it. The
+   choice is made from trials on the 900 MHz base and, for the loan-fit join, on the 1.0 base.
+6. At the top, an admission input's 271 ps hold its input buffer and the hold padding that its
+   register needs against the reference register. Against a reference pin the timer gives no
+   common-path credit, so the 5% derates on about 600 ps of clock latency at SS and 330 ps at FF
+   count in full: about 60 ps of setup at SS, and about 35 ps of hold at FF, which delay cells
+   buy at 2.2 to 2.4 times their FF delay in SS setup. The flow therefore reads each corner's
+   partition view (the slow view asked 64 ps more hold at the partitions' inputs at FF), reads
+   the constraints again on the global routes so that hold padding counts from sign-off's
+   reference register, and keeps 5 ps of hold margin at the top.
+7. The pool accountant (+69.8 ps) and the threshold fan-out (+287 ps) meet at 1.111 ns in the first
+   900 MHz top and are left as they are.

@@ -87,6 +87,15 @@ Clocks and modes
 functional mode is ``func``. In the scan shift mode ``shift``, both clocks run at 100 MHz with
 ``scan_en`` at 1. The partitions have ``clk_core`` only.
 
+A 900 MHz grade runs ``clk_core`` at 1.111 ns with the same RTL, floorplan and port budgets. Its
+verdict latency (6 cycles, 7 with the skid), charge rate, access time-out and start-up count
+cycles and are unchanged in cycles. The estimators' ``EPOCH_LENGTH`` also counts core cycles, so
+the same setting gives an epoch 8/9 as long at 900 MHz, and the count per epoch at a given traffic
+rate falls by the same factor. Software keeps the 800 MHz epoch time by writing 9/8 of the
+length, up to 65,535 cycles (72.8 us), or keeps the length and scales ``RATE_THRESHOLD`` by 8/9.
+Where a figure below is given for 1,250 ps, the 900 MHz grade takes it at 1,111 ps, except the
+port budgets, which stay in picoseconds.
+
 Pipeline
 --------
 
