@@ -185,7 +185,9 @@ clock tree with 0 changes outside the listed names, and every listed name matche
 Sign-off's equiv check proved all 5,790 registers and 70 outputs of the patched layout equal to
 the changed RTL's netlist, and ``make equiv-eco`` proved it too. The scan flush passed through the
 lengthened chain 3 (2,926 shifts), and the four-state reset check passed on the patched netlist.
-Cells added count the renamed flag register once more than the stage's log (197).
+Sign-off counts cells by instance name: the renamed flag register is one of the 198 cells added
+(181 patch cells, 16 flops and the register) and its old name one of the 3 removed (with the two
+gates left without loads). The stage's log counts 197, without the rename.
 
 The late change's top (E4) is the base top's layout with E3's views and GDS; its frozen table
 (ports, netlist, clock tree, logic, placement, pins, pin order, outline) found 0 changes and its

@@ -9,7 +9,7 @@ SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 ![Routed top](runs/kale_top_routed.png)
 
 Two revisions are delivered: the base revision, and the late change (the revised burst policy
-with its hold-off flag, specification, section Late change), a patch of 197 cells on the routed
+with its hold-off flag, specification, section Late change), a patch of 181 cells and 16 flops on the routed
 base partition inside the unchanged base top. **All four configurations give SIGNOFF PASS** in
 one `SIGNOFF_ARGS=--record make signoff` on a clean checkout at f2d06ff (runs P13, T7, E3, E4),
 with every own check of `scripts/signoff.sh` passed there too. **Release 1.0 is commit 7d2eb6a**: one
@@ -30,7 +30,7 @@ table macros rest on their typical views and are estimates.
 | Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) |
 | Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +94.3 / +9.1 ps; top +87.2 / +6.8 ps | partition +43.7 / +9.1 ps; top +87.2 / +6.8 ps |
 | Admission loop in one cycle | base at least 40 ps for the late change | flat +108.3 ps over 3,176 decision-register pins | flat +22.5 ps; the partition's worst path at sign-off, +43.7 ps |
-| Late change size | at most 300 cells added or moved a partition, top untouched | - | 198 added (181 patch cells, 16 flops, 1 renamed register; repair sized 8 and added none), 0 moved, 2 removed; top: 0 added, removed or moved |
+| Late change size | at most 300 cells added or moved a partition, top untouched | - | 198 added (181 patch cells, 16 flops and the flag register under its new name, since sign-off counts cells by instance name; repair sized 8 and added none), 0 moved, 3 removed (2 gates and the register's old name); top: 0 added, removed or moved |
 | Charge rate, verdict latency | 1.0 per cycle, at most 7 cycles | 1.000, 6 | 1.000, 6 (flag set and cleared in the workload) |
 | Port budgets | 810 ps admission, 560 ps reclaim, 500 ps pool status, 5 ns register port | top met, port skew 22.6 ps; flat ports +76.0 ps setup, +8.0 ps hold | same top layout; flat ports +75.4 / +8.0 ps |
 | SLVT share | at most 28% (26.5% in the base revision) | partition 3.97%, top 14.14% | partition 4.21% |
