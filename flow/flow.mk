@@ -36,13 +36,22 @@ PARTITION_LIB ?= $(PARTITION)/views/kale_partition_slow.lib
 PARTITION_LEF ?= $(PARTITION)/views/kale_partition.lef
 block_views = $(if $(filter kale_top,$(call level_of,$(1))),BLOCK_LEF=$(PARTITION_LEF) BLOCK_LIB=$(PARTITION_LIB))
 
+# A grade other than 800 MHz takes its pins from the 800 MHz floorplan, which a make of its own
+# builds first, since the folder's grade sets the period.
+pin_reference = $(if $(GRADE_SUFFIX),PIN_REFERENCE=$(BUILD)/$(1)/2_floorplan.def)
+reference_floorplan = $(if $(GRADE_SUFFIX),$(MAKE) GRADE=800 floorplan-$(1))
+
 $(PARTITION)/2_floorplan.odb: $(PARTITION)/1_synth.v $(SDC_kale_partition) $(FLOW_COMMON) \
-    $(FLOW_DIR)/partition_floorplan.tcl $(FLOW_DIR)/partition_pins.tcl $(FLOW_DIR)/partition_grid.tcl
-	$(call stage_env,kale_partition) $(PNR) $(FLOW_DIR)/partition_floorplan.tcl > $(PARTITION)/2_floorplan.log 2>&1
+    $(FLOW_DIR)/partition_floorplan.tcl $(FLOW_DIR)/partition_pins.tcl $(FLOW_DIR)/reference_pins.tcl $(FLOW_DIR)/partition_grid.tcl
+	$(call reference_floorplan,kale_partition)
+	$(call stage_env,kale_partition) $(call pin_reference,kale_partition) $(PNR) $(FLOW_DIR)/partition_floorplan.tcl \
+	  > $(PARTITION)/2_floorplan.log 2>&1
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SDC_kale_top) $(FLOW_COMMON) $(PARTITION_LEF) $(PARTITION_LIB) \
-    $(FLOW_DIR)/top_floorplan.tcl $(FLOW_DIR)/top_pins.tcl $(FLOW_DIR)/top_grid.tcl
-	$(call stage_env,kale_top) $(call block_views,kale_top) $(PNR) $(FLOW_DIR)/top_floorplan.tcl > $(TOP)/2_floorplan.log 2>&1
+    $(FLOW_DIR)/top_floorplan.tcl $(FLOW_DIR)/top_pins.tcl $(FLOW_DIR)/reference_pins.tcl $(FLOW_DIR)/top_grid.tcl
+	$(call reference_floorplan,kale_top)
+	$(call stage_env,kale_top) $(call block_views,kale_top) $(call pin_reference,kale_top) $(PNR) $(FLOW_DIR)/top_floorplan.tcl \
+	  > $(TOP)/2_floorplan.log 2>&1
 
 $(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.tcl
 	$(call stage_env,$*) $(call block_views,$*) $(PNR) $(FLOW_DIR)/scan_swap.tcl > $(BUILD)/$*/3_scan.log 2>&1

@@ -26,6 +26,11 @@ global_route -guide_file $::env(OUT)/8_groute.guide -congestion_report_file $::e
 # moved the top's admission inputs by several ps at FF, and 10 ps of margin on top of that left them
 # 11 to 22 ps of hold slack at FF that cost twice as much setup at SS, where 1.111 ns leaves them
 # 271 ps. The top keeps 5 ps.
+# In the partition only ends that miss the margin get cells. Without -hold_missed_only each call
+# also padded ends that already met it, and at 900 MHz the two calls put 624 delay cells where 71
+# serve, three of them on the loop's allowance[5]. The top keeps that padding, since without it an
+# input port of the top missed setup by 14.7 ps at 800 MHz. The slew repair runs again behind the
+# last hold cells, one of which drove three ledger address pins at 350 ps against the 320 ps limit.
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/constraints.tcl
 report_worst_slack -max
@@ -35,10 +40,12 @@ repair_timing -setup -setup_margin 40
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
 set hold_margin [expr {$::env(LEVEL) eq "kale_top" ? 5 : 10}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set hold_options [expr {$::env(LEVEL) eq "kale_top" ? {} : {-hold_missed_only}}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options -max_buffer_percent 40
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options -max_buffer_percent 40
 set_dont_use $delay_cells
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/8_groute_congestion_repaired.rpt

@@ -16,4 +16,8 @@ set_io_pin_constraint -pin_names [get_ports {cfg_* init_done rst_core_n scan_*}]
 # the clock enters at the middle of the west edge, where the top's branch arrives
 place_pin -pin_name clk_core -layer M4 -location "0 [expr {$die_height / 2.0}]" -force_to_die_boundary
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(PIN_REFERENCE)]} {
+  source $::env(FLOW_DIR)/reference_pins.tcl
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+}

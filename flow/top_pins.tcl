@@ -30,4 +30,8 @@ set_io_pin_constraint -pin_names [get_ports {reg_* clk_reg rst_core_n rst_reg_n 
 set clock_x [expr {([lindex $column_x 1] + $partition_width + [lindex $column_x 2]) / 2.0}]
 place_pin -pin_name clk_core -layer M5 -location "$clock_x $die_height" -force_to_die_boundary
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(PIN_REFERENCE)]} {
+  source $::env(FLOW_DIR)/reference_pins.tcl
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+}

@@ -33,7 +33,8 @@ def entries(body):
 
 def floorplan(path):
     found = sections(path)
-    pins = entries(found["PINS"])
+    # a pin placed by hand is FIXED where the placer's is PLACED, at the same place
+    pins = {name: words.replace("+ FIXED (", "+ PLACED (") for name, words in entries(found["PINS"]).items()}
     macros = {}
     for name, words in entries(found["COMPONENTS"]).items():
         master = words.split()[1]
