@@ -15,6 +15,10 @@ foreach entry [regexp -all -inline -- {- [^;]*;} $body] {
       || ![regexp {\+ (PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \)} $entry -> status x y]} {
     error "unread pin in $::env(PIN_REFERENCE): $entry"
   }
+  # the supply pins come with the grid
+  if {[regexp {\+ USE (POWER|GROUND)} $entry]} {
+    continue
+  }
   if {[$block findBTerm $name] eq "NULL"} {
     error "$name of $::env(PIN_REFERENCE) is no port of this netlist"
   }
@@ -22,7 +26,8 @@ foreach entry [regexp -all -inline -- {- [^;]*;} $body] {
     -pin_size [list [expr {double($x2 - $x1) / $units}] [expr {double($y2 - $y1) / $units}]]
   incr placed
 }
-if {$placed != [llength [$block getBTerms]]} {
-  error "$placed pins in $::env(PIN_REFERENCE) for [llength [$block getBTerms]] ports"
+set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+if {$placed != $signals} {
+  error "$placed pins in $::env(PIN_REFERENCE) for $signals signal ports"
 }
 puts "pins placed as in $::env(PIN_REFERENCE): $placed"
