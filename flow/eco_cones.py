@@ -910,7 +910,8 @@ def main():
             root, polarity = min(group, key=lambda entry: old_run.depth.get(entry[0], 0))
             source = "old:" + root
             if polarity:
-                source = "new:eco_rectify_source_%d" % position
+                # the net must not take the inverter's name, which the netlist readers refuse
+                source = "new:eco_rectify_root_%d" % position
                 patch_cells["eco_rectify_source_%d" % position] = ("INVx1_ASAP7_75t_L", {"A": "old:" + root, "Y": source})
             master = "AND2x2_ASAP7_75t_L" if form.startswith("and") else "OR2x2_ASAP7_75t_L"
             patch_cells["eco_rectify_%d" % position] = (master, {"A": source, "B": z, "Y": output})
