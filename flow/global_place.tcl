@@ -49,6 +49,15 @@ if {$::env(LEVEL) eq "kale_top"} {
   puts "channel limits during global placement: [llength $channel_blockages]"
 }
 
+# north-east corner of the partition at 900 MHz
+# Above and east of the table, the admission pins, the north strip's port registers, the table's
+# pins and the estimators' region meet. At 1.111 ns timing-driven placement drew logic there, and
+# global routing overflowed by 929 tracks there against 176 in all at 800 MHz. During global
+# placement only, cells there take at most 40% of the area.
+if {$::env(LEVEL) eq "kale_partition" && $::env(CORE_PERIOD) < 1250} {
+  lappend channel_blockages [create_blockage -region {58 86 86 110.16} -max_density 40]
+}
+
 # timing-driven placement
 # A density of 0.55 leaves the cells room for the tree and repairs, and spreads the logic between
 # the loop cluster and the estimators, whose nets pass below the table.
