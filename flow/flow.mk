@@ -348,7 +348,7 @@ flat-timing-eco: $(ECO)/final.v
 	$(MAKE) flat-timing FLAT=$(BUILD)/flat$(GRADE_SUFFIX)_eco FLAT_PARTITION=$(ECO) FLAT_LOOP_MARGIN=0
 
 # hand-off views of both levels in both revisions: GDS, LEF, Liberty a corner, netlist, DEF,
-# parasitics and constraints
+# parasitics and constraints, which begin by setting the grade's core period
 # The late change's top is the frozen top's layout, netlist and parasitics with the changed
 # partition, whose GDS and views it reads.
 HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
@@ -356,7 +356,10 @@ handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
   cp $(3)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds && cp $(4)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v && \
   cp $(4)/final.def $(HANDOFF)/$(1)/$(2)/$(2).def && \
   cp $(3)/views/$(2).lef $(3)/views/$(2)_*.lib $(3)/views/$(2)_*.spef $(HANDOFF)/$(1)/$(2)/ && \
-  cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF)/$(1)/$(2)/
+  for mode in func shift; do \
+    { printf 'set ::env(CORE_PERIOD) %s\n\n' $(CORE_PERIOD); cat constraints/$(2).$$mode.sdc; } \
+      > $(HANDOFF)/$(1)/$(2)/$(2).$$mode.sdc; \
+  done
 .PHONY: handoff
 handoff: $(PARTITION_VIEWS) $(TOP_VIEWS) $(PARTITION)/final.gds $(TOP)/final.gds $(ECO_VIEWS) $(TOP_ECO_VIEWS) \
     $(ECO)/final.gds $(TOP_ECO)/final.gds
