@@ -437,3 +437,30 @@ Plan
    reference register, and keeps 5 ps of hold margin at the top.
 7. The pool accountant (+69.8 ps) and the threshold fan-out (+287 ps) meet at 1.111 ns in the first
    900 MHz top and are left as they are.
+
+Results
+~~~~~~~
+
+The runs are recorded in the runs table (runs G0, K1 to K9, L0 to L4, N1 to N4) and in the run
+records of the 900 MHz grade and of its late change.
+
+- Constraints: both grades read the same files with the period from ``CORE_PERIOD``; the early
+  sign-off of both 900 MHz levels passed its sdc checks, with a longest ``set_max_delay`` of
+  1.111 ns at the top.
+- Partition (N1): sign-off gives +100.5 ps setup and +8.7 ps hold at 1.111 ns, the loop +98.9 ps in
+  the flow's final report, 19,562 cells, 4.2% SLVT, 53.5% utilization, 0.54% IR drop and 63.4 mW.
+  Macro paths keep more than +250 ps (GR-7). Every check passed but the bench's exhaustion run
+  (see What is open below).
+- Floorplan: the partition keeps the outline frozen at RTL freeze, and both levels take every pin
+  from the 800 MHz floorplan. ``make check-grade-floorplan`` compares outline, pins, macros and
+  supply grid. At 1.111 ns the partition's north-east corner, where the admission pins, the north
+  port registers, the table's pins and the estimators meet, is held to 40% of its area during
+  global placement, which the 800 MHz grade does not need.
+- Hold cells: the partition's global-route hold repair pads only ends that miss its margin, and the
+  top times each corner with the partition view of that corner. The loop's registers keep only the
+  tree stage's hold cells (H1).
+- Top: the admission inputs are closed by padding hold from sign-off's reference register and by
+  trading delay cells for setup on the routed database (K9).
+- Late change: not closed at 900 MHz. The best patch (two points at the loan fits, 191 cells and 16
+  flops) misses the loop by 156.5 ps at sign-off (N3). It stands in ``signoff/pending``, and the
+  900 MHz grade is delivered with its base revision.

@@ -297,6 +297,83 @@ without taps and fill.
      - 0
      - as T7
      - `Late change`_
+   * - G0
+     - partition, late change and top of release 1.0, timed at 1.111 ns
+     - f2d06ff layouts
+     - timing only (``flow/grade_timing.tcl``)
+     - -54.5, -116.5, -45.0
+     - -893.0, -6,518.5, -717.9
+     - not run
+     - as P13, E3, T7
+     - as P13, E3, T7
+     - as P13, E3, T7
+     - `900 MHz grade`_
+   * - K1
+     - 900 MHz partition and top, first layouts
+     - 11ef45b
+     - final database; top: sign-off slack check
+     - partition +98.7 (flow); top -10.8
+     - top 107 endpoints
+     - top -3.3
+     - 464
+     - 12
+     - partition 20,178 cells
+     - `900 MHz grade`_
+   * - K9
+     - 900 MHz top, delay cells traded for setup on the routed database
+     - ab32587
+     - sign-off slack check
+     - +1.9
+     - 0
+     - +2.5
+     - as K8
+     - 0
+     - 31 cells traded
+     - `900 MHz grade`_
+   * - L2
+     - late change at 900 MHz, two points at the loan fits
+     - 8ed5d64
+     - final database
+     - -149.0 (flow)
+     - not run
+     - +10.1 (flow)
+     - not run
+     - not run
+     - 191 cells and 16 flops added
+     - `Late change at 900 MHz`_
+   * - L0
+     - late change on the 1.0 base, two points at the loan fits (trial)
+     - c522a4d
+     - final database
+     - -214.6 (flow, 1.25 ns)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 207 cells and 16 flops added
+     - `Late change at 900 MHz`_
+   * - P14
+     - partition, 800 MHz, flow changes of the 900 MHz grade
+     - 68fcee8
+     - final database, GDS and views, whole sign-off run in make signoff (SIGNOFF PASS)
+     - +92.2
+     - 0
+     - +8.0
+     - 176
+     - 0
+     - 19,311 cells, 3,654 um2
+     - `900 MHz grade`_
+   * - T8
+     - top, 800 MHz, with P14's views
+     - 68fcee8
+     - final database, GDS and views, whole sign-off run in make signoff (SIGNOFF PASS)
+     - +107.2
+     - 0
+     - +5.4
+     - 1,773
+     - 0
+     - 17,165 cells, 2,161 um2
+     - `900 MHz grade`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -311,6 +388,8 @@ figure is dominated by the estimators' shared write value, which drives 48 regis
 .. _Top routing closure and sign-off: top_signoff.rst
 .. _Scan order: scan_order.rst
 .. _Late change: late_change.rst
+.. _900 MHz grade: grade_900.rst
+.. _Late change at 900 MHz: late_change_900.rst
 
 The first sign-off run of the routed partition (P8) is recorded in `Partition sign-off, first run`_.
 

@@ -52,8 +52,8 @@ load_ff = 3.0
 [frozen]
 start = "build/kale_partition_900/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_charge.stage_cap_is_limit*", "u_charge.stage_effective_cap*", "u_loop.charge_decided_entry[48]*", "_18644_", "_26730_"]
-reason = "the late change adds the effective cap and its compare to the threshold one stage ahead of the loop (16 new flops on leaves of the stage's clock gate), the hold-off flag's register takes the name of its new inferred type, and two gates of the old flag and admit logic are left without loads and removed"
+except = ["u_charge.stage_cap_is_limit*", "u_charge.stage_effective_cap*", "u_loop.charge_decided_entry[48]*", "_26942_"]
+reason = "the late change adds the effective cap and its compare to the threshold one stage ahead of the loop (16 new flops on leaves of the stage's clock gate), the hold-off flag's register takes the name of its new inferred type, and a gate of the old flag logic is left without loads and removed (the removed gate is named, so it follows the base layout)"
 
 [[goal]]
 figure = "cells_added"

@@ -1,0 +1,148 @@
+900 MHz grade
+=============
+
+The 900 MHz grade runs ``clk_core`` at 1.111 ns with the 800 MHz grade's RTL, floorplan and port
+budgets (integration notes, section 900 MHz grade). This record follows the runs that decided its
+implementation. Flow figures are from each run's final report (extracted wires, setup at SS, hold
+at FF); sign-off figures from ``signoff run --only slack`` or a whole run, as named.
+
+Release 1.0 at 1.111 ns (G0)
+----------------------------
+
+Release 1.0's routed databases timed at 1.111 ns missed in the partition by 54.5 ps (register
+paths), 30.7 ps (loop) and 116.5 ps (loop with the late change), and at the top by 45.0 ps on the
+admission inputs. The table by class is in the integration notes.
+
+First layouts (K1, 11ef45b)
+---------------------------
+
+With the constraints taking the period from the grade, synthesis and repair at 1.111 ns, and the
+partition's flow no longer timing ``scan_en`` setup, the partition met at +98.7 ps with the loop at
++108.7 ps and 4.7% SLVT. Synthesis for the shorter period rebuilt the deep paths of G0. The top
+missed by 8.0 ps in the flow; sign-off's slack check gave -10.8 ps setup (107 endpoints) and
+-3.3 ps hold (10 endpoints), all on admission inputs::
+
+   fail setup/func/SS: -0.010844 ns, charge_queue[26] to charge_queue_q[26]$_DFF_P_/D; 107 of 6620 endpoints miss
+   fail hold/func/FF: -0.003321 ns, charge_queue[34] to charge_queue_q[34]$_DFF_P_/D; 10 of 6620 endpoints miss
+
+Admission inputs of the top
+---------------------------
+
+The worst input path held an input buffer and four to seven delay cells. Against the reference
+pin the timer gives no common-path credit, so the 5% derates on about 600 ps of clock latency at
+SS and 330 ps at FF count in full, and the port register's leaf ran up to 19 ps later than the
+reference at FF while running earlier at SS. Of 376 input paths, 256 carried four or more delay
+cells, and the failing ones kept 11 to 22 ps of hold slack at FF after padding. Each ps of hold
+padding at FF costs 2.2 to 2.4 ps of setup at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 12 18 18
+
+   * - Run
+     - Change (top only)
+     - Commit
+     - Flow setup, hold
+     - Sign-off setup, hold
+   * - K1
+     - as above
+     - 11ef45b
+     - -8.0, +0.9 ps
+     - -10.8, -3.3 ps
+   * - K2
+     - tree skew bound 20 ps instead of 60 ps
+     - 11ef45b
+     - -24.1, +7.7 ps
+     - not run
+   * - K3
+     - hold margin 3 ps on the routed database
+     - 11ef45b
+     - -8.0, +0.9 ps (no cell added there)
+     - not run
+   * - K4
+     - K3 and hold margin 0 at the tree
+     - 11ef45b
+     - -25.7, +3.5 ps
+     - not run
+   * - K5
+     - each corner with its own partition view
+     - 6eba76f
+     - -39.6, +9.2 ps
+     - not run
+   * - K6
+     - K5, constraints read again on the global routes, hold margin 5 ps there
+     - 6eba76f
+     - -16.4, +5.2 ps
+     - -10.7, +0.2 ps
+   * - K7
+     - K6 without K5
+     - 6eba76f
+     - -46.1, +7.4 ps
+     - -42.8, +7.0 ps
+   * - K8
+     - K6 rebuilt in main
+     - c522a4d
+     - -6.6, +5.5 ps
+     - -4.7, +4.2 ps (5 endpoints)
+   * - K9
+     - K8 and delay cells traded for setup on the routed database
+     - ab32587
+     - +1.3, +4.5 ps
+     - +1.9, +2.5 ps
+
+The results moved by up to 30 ps from build to build with settings that do not touch these paths
+(K2 to K7), since each change moves the tree and the padding. Three changes were kept, each for a
+cause seen in the reports. The partition views: with the slow view at both corners, the fast
+corner asked 64 ps more hold at the partitions' inputs (``charge_queue[0]``: 163 against 99 ps).
+The constraints read again on the global routes: the hold padding there counted from a reference
+register chosen on the tree stage's estimates. The trade of delay cells (K9): on the routed
+database each path under 5 ps of setup steps its delay cells down to the next smaller cell or to
+SLVT while its end keeps 4 ps of hold at FF. In K9 31 cells were traded.
+
+Hold cells of the partition (H1)
+--------------------------------
+
+Functional hold cells in the partition doubled from the tree stage to the final database. They
+were all added at the global-route stage, whose two hold repairs also padded ends that already met
+the 10 ps margin: at 900 MHz "Found 68 endpoints with hold violations" was followed by "Inserted
+515 hold buffers", and the second call padded 186 ends that met hold "too narrowly" with 109 more.
+The 429 padded ends had 8.5 ps worst and 22.3 ps median hold slack without the padding. Three of
+those cells (71 ps at SS) sat on ``refill_q[5]`` to the loop's ``u_loop.allowance[5]``. Estimated
+against extracted wires (-0.08 ps on average) and several corners in one session were ruled out.
+The partition's global-route hold repair now pads only ends that miss the margin (the top keeps
+its padding, since without it an input port missed setup by 14.7 ps at 800 MHz), and slew is
+repaired again behind the last hold cell, one of which drove three ledger address pins at 350 ps
+against the 320 ps limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Hold cells (shift, ports, functional)
+     - Tree stage
+     - Final, before
+     - Final, after
+   * - 900 MHz partition
+     - 89, 349, 341
+     - 225, 444, 734
+     - 133, 362, 361
+   * - 800 MHz partition
+     - 56, 284, 405
+     - 156, 384, 999
+     - 79, 302, 436
+
+Flow slack and sign-off's slack check moved by under 2 ps at both grades, and the partition lost
+about 550 cells at 900 MHz and 720 at 800 MHz.
+
+Floorplan of the grade
+----------------------
+
+``make check-grade-floorplan`` compares the 900 MHz layouts with the 800 MHz ones. Its first run
+found every pin of the partition moved and the outline 0.54 um wider: the partition's outline was
+computed from each netlist's area (core 109.62 um for the 900 MHz netlist against 109.08 um), and
+the pin placer assigns pins by connectivity, which differs between the grades' netlists. The
+outline is now the one frozen at RTL freeze, and a grade other than 800 MHz takes every pin of both
+levels from the 800 MHz floorplan. With the frozen outline and its own pins the 900 MHz partition
+did not route (2,844 tracks of overflow in the north strip, 8,244 violations after detailed
+routing); with the 800 MHz pins its floorplan matches in outline, all 320 pins, the 9 macros and the
+supply grid.
