@@ -110,7 +110,7 @@ GRADE_BAD = $(BUILD)/grade_floorplan_bad
 check-grade-floorplan-bad: scripts/grade_floorplan.py
 	$(MAKE) GRADE=900 dplace-kale_partition_900
 	@mkdir -p $(GRADE_BAD)
-	@awk '/^    - charge_valid \+ NET/ {pin = 1} pin && /\+ PLACED \(/ {$$4 = $$4 + 144; pin = 0} {print}' \
+	@awk '/^    - charge_valid \+ NET/ {pin = 1} pin && /\+ (PLACED|FIXED) \(/ {$$4 = $$4 + 144; pin = 0} {print}' \
 	  $(BUILD)/kale_partition_900/6_dplace.def > $(GRADE_BAD)/moved_pin.def
 	@if python3 scripts/grade_floorplan.py --reference $(BUILD)/kale_partition_900/6_dplace.def --layout $(GRADE_BAD)/moved_pin.def \
 	  > $(GRADE_BAD)/check.log 2>&1; then echo "the floorplan comparison passed a moved pin"; exit 1; fi

@@ -37,9 +37,10 @@ PARTITION_LEF ?= $(PARTITION)/views/kale_partition.lef
 block_views = $(if $(filter kale_top,$(call level_of,$(1))),BLOCK_LEF=$(PARTITION_LEF) BLOCK_LIB=$(PARTITION_LIB))
 
 # A grade other than 800 MHz takes its pins from the 800 MHz floorplan, which a make of its own
-# builds first, since the folder's grade sets the period.
+# builds first, since the folder's grade sets the period. The top's pins follow its synthesized
+# netlist, which reads the partition's view once that exists, so the view is made in a make ahead.
 pin_reference = $(if $(GRADE_SUFFIX),PIN_REFERENCE=$(BUILD)/$(1)/2_floorplan.def)
-reference_floorplan = $(if $(GRADE_SUFFIX),$(MAKE) GRADE=800 floorplan-$(1))
+reference_floorplan = $(if $(GRADE_SUFFIX),$(if $(filter kale_top,$(1)),$(MAKE) GRADE=800 abstract && )$(MAKE) GRADE=800 floorplan-$(1))
 
 $(PARTITION)/2_floorplan.odb: $(PARTITION)/1_synth.v $(SDC_kale_partition) $(FLOW_COMMON) \
     $(FLOW_DIR)/partition_floorplan.tcl $(FLOW_DIR)/partition_pins.tcl $(FLOW_DIR)/reference_pins.tcl $(FLOW_DIR)/partition_grid.tcl

@@ -33,8 +33,10 @@ def entries(body):
 
 def floorplan(path):
     found = sections(path)
-    # a pin placed by hand is FIXED where the placer's is PLACED, at the same place
-    pins = {name: words.replace("+ FIXED (", "+ PLACED (") for name, words in entries(found["PINS"]).items()}
+    # A pin placed by hand is FIXED where the placer's is PLACED, at the same place, and the net
+    # behind a pin is the netlist's, not the floorplan's.
+    pins = {name: re.sub(r"\+ NET \S+ ", "", words.replace("+ FIXED (", "+ PLACED ("))
+            for name, words in entries(found["PINS"]).items()}
     macros = {}
     for name, words in entries(found["COMPONENTS"]).items():
         master = words.split()[1]
