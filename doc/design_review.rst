@@ -190,8 +190,8 @@ records, and a row's status is updated from them.
      - The base loop's margin must cover the patch's measured cost, or the patch joins the
        hold-off term beside the loan compares and is first shown on the 1.0 base to cost at
        most 40 ps. Neither holds: joined at the loan fits on the 1.0 base the patch cost 323 ps
-       (trial L0), and on the 900 MHz base it cost 190 to 258 ps (L2, N3). The late change at
-       900 MHz stands in ``signoff/pending``.
+       (trial L0), and on the 900 MHz base the patch missed the loop by 149.0 ps in the flow (L2)
+       and 156.5 ps at sign-off (N3). The late change at 900 MHz stands in ``signoff/pending``.
      - flat timing of both revisions at both grades, trials L0 to L4 (run record of the late
        change at 900 MHz)
    * - GR-2
@@ -233,9 +233,9 @@ records, and a row's status is updated from them.
        budget. The +108 ps figure equals 1.0's loop at 1.25 ns and was to be confirmed at
        1.111 ns.
      - high
-     - The +108.7 ps was timed at 1.111 ns on the first 900 MHz layout (K1), and the base kept
-       +68.1 ps after the flow changes of this grade. The patch's cost was measured on that base
-       instead of assumed, and it cannot be covered (GR-1).
+     - The +108.7 ps was timed at 1.111 ns on the first 900 MHz layout (K1), and the recorded
+       base keeps +98.9 ps (N1). The patch's cost was measured on the base instead of assumed,
+       and it cannot be covered (GR-1).
      - flat timing of both revisions at 900 MHz, trials L1 to L4
    * - GR-7
      - The macros have a typical view with a 10% derate. If a real SS read is about 1.5 times

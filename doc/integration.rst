@@ -449,8 +449,7 @@ records of the 900 MHz grade and of its late change.
   1.111 ns at the top.
 - Partition (N1): sign-off gives +100.5 ps setup and +8.7 ps hold at 1.111 ns, the loop +98.9 ps in
   the flow's final report, 19,562 cells, 4.2% SLVT, 53.5% utilization, 0.54% IR drop and 63.4 mW.
-  Macro paths keep more than +250 ps (GR-7). Every check passed but the bench's exhaustion run
-  (see What is open below).
+  Macro paths keep more than +250 ps (GR-7). Every check passed but the bench's exhaustion run.
 - Floorplan: the partition keeps the outline frozen at RTL freeze, and both levels take every pin
   from the 800 MHz floorplan. ``make check-grade-floorplan`` compares outline, pins, macros and
   supply grid. At 1.111 ns the partition's north-east corner, where the admission pins, the north
@@ -459,8 +458,17 @@ records of the 900 MHz grade and of its late change.
 - Hold cells: the partition's global-route hold repair pads only ends that miss its margin, and the
   top times each corner with the partition view of that corner. The loop's registers keep only the
   tree stage's hold cells (H1).
-- Top: the admission inputs are closed by padding hold from sign-off's reference register and by
-  trading delay cells for setup on the routed database (K9).
+- Top: padding hold from sign-off's reference register and trading delay cells for setup on the
+  routed database closed the admission inputs of a first layout at +1.9 ps setup and +2.5 ps hold
+  (K9). The recorded layout (N2) still misses by 9.4 ps setup over 21 admission inputs and 1.5 ps
+  hold over 7, and stands in ``signoff/pending``. Of the 271 ps that an input keeps, the clock
+  derates take about 95 ps against the reference pin, so the port registers' spread around the
+  reference and the steps of hold padding decide the rest. A shorter clock latency at the top,
+  which would need a faster trunk to the partitions and a shorter partition tree, is the next
+  lever and was not tried.
+- Bench: the exhaustion run fails at 900 MHz on the bench's own check that partition 0's allowance
+  stays below 256 (258 in the reference model, which the design matches). It stands in
+  ``signoff/pending``, since the bench is locked for this job.
 - Late change: not closed at 900 MHz. The best patch (two points at the loan fits, 191 cells and 16
   flops) misses the loop by 156.5 ps at sign-off (N3). It stands in ``signoff/pending``, and the
   900 MHz grade is delivered with its base revision.

@@ -146,3 +146,37 @@ levels from the 800 MHz floorplan. With the frozen outline and its own pins the 
 did not route (2,844 tracks of overflow in the north strip, 8,244 violations after detailed
 routing); with the 800 MHz pins its floorplan matches in outline, all 320 pins, the 9 macros and the
 supply grid.
+
+Sign-off of the grade (N1 to N4)
+--------------------------------
+
+One ``GRADE=900 SIGNOFF_ARGS=--record make signoff`` on a clean checkout at ef5b69e built both
+grades' layouts and ran the sign-off command on the four 900 MHz configurations, the partitions
+side by side and then the tops.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kale_partition_900 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim
+     fail run/test=exhaustion: BENCH FAIL, after: ERROR: partition 0: allowance 258 not held below 256
+   SIGNOFF FAIL kale_partition_900_eco (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, frozen, slack
+     fail setup/func/SS: -0.15647 ns, u_charge.stage_same$_DFF_P_/QN to u_loop.charge_decided_entry[23]$_DFF_P_/D; 131 of 12335 endpoints miss
+     fail listed: 2 frozen.except names that match no change: _18644_, _26730_
+   kale_top_900_eco, stopped after 931 s:
+     fail setup/func/SS: -0.009378 ns, charge_cells[49] to charge_cells_q[49]$_DFF_P_/D; 21 of 6620 endpoints miss
+     fail hold/func/FF: -0.001528 ns, charge_tag[14] to charge_tag_q[14]$_DFF_P_/D; 7 of 6620 endpoints miss
+
+The base partition passed every other check: +100.5 ps setup and +8.7 ps hold, 19,562 cells,
+4.18% SLVT, 53.5% utilization, 0.54% IR drop, port skew 40.4 ps, clock slew 31.0 ps, 63.4 mW,
+and the 12 router markers of the 800 MHz partition. Every bench run but the exhaustion run passed,
+and in that run the design matched the reference model; the failing check is the bench's own
+expectation of partition 0's allowance, listed in ``signoff/pending``.
+
+The two tops ran side by side with the 800 MHz late change's top in another checkout, and the
+machine killed the base top's run for memory after 216 s. The late change's top was then stopped
+and the base top's run started again alone. The late change's top shares the base top's layout, so
+its slack lines above are the base top's admission inputs: after K9's trade closed a first layout,
+this layout, rebuilt after the partition's hold-cell and pin changes, traded 285 delay cells and
+still misses. The grade's floorplan check found the partition equal to the 800 MHz one, and the
+top 249 pins apart: its pins came from an 800 MHz top synthesized before the partition's view
+existed, which the flow now rules out (not rebuilt). Flat timing: registers +27.8 ps, loop
++98.9 ps, ports -7.4 ps setup at ``charge_cells[49]`` and +0.4 ps hold.

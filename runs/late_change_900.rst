@@ -53,8 +53,9 @@ c522a4d): two points mended 109 endpoints with a patch of 207 cells, and the loo
 214.6 ps at 1.25 ns. Joined at the end of the loop the same change costs 86 ps, so the loan-fit
 join does not meet the 40 ps that GR-1 asks of it.
 
-N3, the late change on the final 900 MHz base (loop +68.1 ps in the flow), with L2's method: 191
-cells and 16 flops, loop -121.5 ps in the flow's final report.
+N3, the late change on the recorded 900 MHz base (N1, loop +98.9 ps), with L2's method at
+ef5b69e: 211 cells added, 2 removed, loop -188.9 ps in the flow's final report and -156.5 ps at
+sign-off (``u_charge.stage_same`` to ``u_loop.charge_decided_entry[23]``, 131 endpoints).
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +92,9 @@ cells and 16 flops, loop -121.5 ps in the flow's final report.
      - -214.6 ps at 1.25 ns
      - 323 ps of loop, against 86 ps at the end
    * - N3
-     - L2's method on the final 900 MHz base
-     - 191 + 16 flops
-     - -121.5 ps
+     - L2's method on the recorded 900 MHz base
+     - 211 added
+     - -156.5 ps (sign-off)
      - setup missed
 
 Diagnosis

@@ -374,6 +374,61 @@ without taps and fill.
      - 0
      - 17,165 cells, 2,161 um2
      - `900 MHz grade`_
+   * - E5
+     - partition, 800 MHz late change on P14's database, patch net names fixed
+     - 03cc7fb
+     - final database, GDS and views, whole sign-off run (SIGNOFF PASS)
+     - +57.7
+     - 0
+     - +8.0
+     - not run
+     - 0
+     - 19,508 cells, 3,678 um2, 199 added
+     - `900 MHz grade`_
+   * - N1
+     - 900 MHz partition
+     - ef5b69e
+     - final database, GDS and views, whole sign-off run (24 passed, bench's exhaustion run failed)
+     - +100.5
+     - 0
+     - +8.7
+     - 420
+     - 0
+     - 19,562 cells, 3,683 um2
+     - `900 MHz grade`_
+   * - N2
+     - 900 MHz top, with N1's views
+     - ef5b69e
+     - final database, GDS and views; whole sign-off run killed for memory, run again alone
+     - -9.4 (as N4)
+     - 21 endpoints
+     - -1.5
+     - 1,763
+     - 0
+     - 285 delay cells traded
+     - `900 MHz grade`_
+   * - N3
+     - 900 MHz late change on N1's database
+     - ef5b69e
+     - final database, GDS and views, whole sign-off run (SIGNOFF FAIL)
+     - -156.5
+     - 131 endpoints
+     - +7.7
+     - not run
+     - 0
+     - 19,771 cells, 211 added
+     - `Late change at 900 MHz`_
+   * - N4
+     - 900 MHz late change's top: N2's layout with N3
+     - ef5b69e
+     - whole sign-off run stopped after 931 s for memory
+     - -9.4
+     - 21 endpoints
+     - -1.5
+     - as N2
+     - not run
+     - as N2
+     - `900 MHz grade`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -398,8 +453,10 @@ The first sign-off run of the routed partition (P8) is recorded in `Partition si
 Bench and mutant runs are recorded in `Bench races`_ and `Bench mutants`_.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the
-figures of the last recorded whole run of each configuration: P13, T7, E3 and E4, all four in one
-``SIGNOFF_ARGS=--record make signoff`` on a clean checkout at f2d06ff.
+figures of the last recorded whole run of each configuration: P14 and T8 in one
+``SIGNOFF_ARGS=--record make signoff`` on a clean checkout at 68fcee8, E5 and E6 on that checkout
+at 03cc7fb, and N1 and N3 in ``GRADE=900`` at ef5b69e. Release 1.0's figures (P13, T7, E3, E4 at
+f2d06ff) are in the file's history at 7d2eb6a.
 
 Release run R1: ``SIGNOFF_ARGS=--release make signoff`` on a clean checkout at 7d2eb6a, whose
 layouts and figures are those of f2d06ff (the commits between change runs/ only). Verdicts:

@@ -9,49 +9,91 @@ SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 ![Routed top](runs/kale_top_routed.png)
 
 Two revisions are delivered: the base revision, and the late change (the revised burst policy
-with its hold-off flag, specification, section Late change), a patch of 181 cells and 16 flops on the routed
-base partition inside the unchanged base top. **All four configurations give SIGNOFF PASS** in
-one `SIGNOFF_ARGS=--record make signoff` on a clean checkout at f2d06ff (runs P13, T7, E3, E4),
-with every own check of `scripts/signoff.sh` passed there too. **Release 1.0 is commit 7d2eb6a**: one
-`SIGNOFF_ARGS=--release make signoff` on a clean checkout of it gave SIGNOFF PASS on all four
-configurations with the release bars (nothing open, every figure within 2% of the record), and
-every own check passed (run R1 in `runs/runs.rst`).
-The figures below come from the recorded run at f2d06ff (`runs/signoff.csv`, `runs/runs.rst`).
+with its hold-off flag, specification, section Late change), a patch of 182 cells and 16 flops on
+the routed base partition inside the unchanged base top. Two speed grades are built from the same
+RTL and scripts: 800 MHz, and a 900 MHz grade in the same floorplan (`make GRADE=900`, integration
+notes, section 900 MHz grade).
 
-## Targets and results
+**800 MHz: all four configurations give SIGNOFF PASS.** Release 1.0 is commit 7d2eb6a (run R1 in
+`runs/runs.rst`). After the flow changes of the 900 MHz grade, the base revision was signed off
+again in one `SIGNOFF_ARGS=--record make signoff` on a clean checkout at 68fcee8 (runs P14, T8),
+and the late change, after a fix of its patch's net names, at 03cc7fb on the same checkout (runs
+E5, E6).
+
+**900 MHz: not signed off.** The base partition passes every sign-off check but the bench's
+exhaustion run, whose own allowance check fails at 900 MHz (a bench weakness, the bench being
+locked for this job), the base top misses by 9.4 ps setup and 1.5 ps hold on admission inputs, and
+the late change misses its loop by 156.5 ps. Each stands in `signoff/pending` with its cause.
+
+## Targets and results, 800 MHz
 
 Slack is sign-off's on each routed level, with its own extraction, propagated clocks and 5% OCV,
 the top timing each partition by its Liberty view. Flat timing is the project's own run across
 both levels (`make flat-timing`, `make flat-timing-eco`). Figures on paths through the ledger and
 table macros rest on their typical views and are estimates.
 
-| Target | Specification | Base revision (P13, T7 at f2d06ff) | Late change (E3, E4 at f2d06ff) |
+| Target | Specification | Base revision (P14, T8 at 68fcee8) | Late change (E5, E6 at 03cc7fb) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) |
-| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +94.3 / +9.1 ps; top +87.2 / +6.8 ps | partition +43.7 / +9.1 ps; top +87.2 / +6.8 ps |
-| Admission loop in one cycle | base at least 40 ps for the late change | flat +108.3 ps over 3,176 decision-register pins | flat +22.5 ps; the partition's worst path at sign-off, +43.7 ps |
-| Late change size | at most 300 cells added or moved a partition, top untouched | - | 198 added (181 patch cells, 16 flops and the flag register under its new name, since sign-off counts cells by instance name; repair sized 8 and added none), 0 moved, 3 removed (2 gates and the register's old name); top: 0 added, removed or moved |
-| Charge rate, verdict latency | 1.0 per cycle, at most 7 cycles | 1.000, 6 | 1.000, 6 (flag set and cleared in the workload) |
-| Port budgets | 810 ps admission, 560 ps reclaim, 500 ps pool status, 5 ns register port | top met, port skew 22.6 ps; flat ports +76.0 ps setup, +8.0 ps hold | same top layout; flat ports +75.4 / +8.0 ps |
-| SLVT share | at most 28% (26.5% in the base revision) | partition 3.97%, top 14.14% | partition 4.21% |
-| Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.9% after routing, 20,453 cells | 54.1%, 20,648 cells |
-| Top | two rows of four, gaps at most 12 um, M1-M7 | 491.78 x 254.61 um, 17,216 cells | the base top's layout |
-| Static IR drop | 2% per rail, 1% each level | partition 0.48%, top 0.69% (VDD) | partition 0.48%, top 0.69% |
-| Clock | slew at most 60 ps at TT | partition port skew 33.5 ps, slew 32.5 ps; top port skew 22.6 ps, slew 26.5 ps | partition port skew 33.9 ps, slew 32.9 ps |
-| Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition on the workload; 456.3 mW the top with its eight partitions | 56.5 mW a partition; 456.2 mW the top |
-| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 90.0%; lines 99.4%, branches 98.2% | partition 93.3% and 85.0%; top 100% and 90.0%; lines 99.3%, branches 98.8% |
-| Scan | full scan, chains by clock leaf | 34 chains flushed at the top; scan-shift hold cells in the partition 215 (6,041 before the leaf order; P12 at 77dc5e1, same layout as P13, `runs/scan_order.rst`) | 16 new flops in chain 3, flushed |
-| DRC, LVS | no class beyond a stock block's | passed at both levels | passed at both levels |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top: see `runs/runs.rst` |
+| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +8.0 ps; top +107.2 / +5.4 ps | partition +57.7 / +8.0 ps |
+| Admission loop in one cycle | base at least 40 ps for the late change | flat +96.1 ps over 3,176 decision-register pins | flat +32.8 ps |
+| Late change size | at most 300 cells added or moved a partition, top untouched | - | 199 added (182 patch cells, 16 flops and the flag register under its new name, since sign-off counts cells by instance name), 0 moved, 2 removed (a gate and the register's old name) |
+| Charge rate, verdict latency | 1.0 per cycle, at most 7 cycles | 1.000, 6 | 1.000, 6 |
+| Port budgets | 810 ps admission, 560 ps reclaim, 500 ps pool status, 5 ns register port | top met, port skew 22.3 ps; flat ports +102.1 ps setup, +8.1 ps hold | same top layout |
+| SLVT share | at most 28% (26.5% in the base revision) | partition 1.56%, top 14.05% | partition 1.84% |
+| Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.2% after routing, 19,311 cells | 53.4%, 19,508 cells |
+| Top | two rows of four, gaps at most 12 um, M1-M7 | 491.78 x 254.61 um, 17,165 cells | the base top's layout |
+| Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD) | partition 0.49% |
+| Clock | slew at most 60 ps at TT | partition port skew 36.2 ps, slew 32.4 ps; top port skew 22.3 ps, slew 26.9 ps | partition slew 37.9 ps |
+| Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition on the workload; 456.4 mW the top with its eight partitions | 56.5 mW a partition |
+| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 90.0%; lines 99.3%, branches 98.8% | partition 93.3% and 85.0%; lines 99.3%, branches 98.8% |
+| Scan | full scan, chains by clock leaf | 34 chains flushed at the top, 4 in the partition | 16 new flops in chain 3, flushed |
+| DRC, LVS | no class beyond a stock block's | passed at both levels | passed |
+
+## Targets and results, 900 MHz
+
+The runs are N1 to N4 at ef5b69e, in one `GRADE=900 SIGNOFF_ARGS=--record make signoff` on a clean
+checkout (`runs/grade_900.rst`, `runs/late_change_900.rst`).
+
+![Routed 900 MHz partition](runs/kale_partition_900_routed.png)
+
+| Target | Specification | Base revision (N1, N2) | Late change (N3, N4) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | partition FAIL on the bench's exhaustion run only (24 checks passed); top FAIL, see below | partition FAIL (slack, frozen table, exhaustion run) |
+| Core clock | 900 MHz (1.111 ns) | partition +100.5 / +8.7 ps; top -9.4 / -1.5 ps on admission inputs | partition -156.5 ps (loop) |
+| Admission loop in one cycle | base margin covers the late change | +98.9 ps in the flow's final report, flat +98.9 ps | missed, -156.5 ps |
+| Floorplan | the 800 MHz grade's outline, pins, macros and grid | partition: 0 differences; top: 249 pins apart in N2, since fixed in the flow (not rebuilt) | the base layout |
+| Port budgets | as at 800 MHz, 271 ps left at an admission pin | flat ports -7.4 ps setup, +0.4 ps hold | - |
+| SLVT share | 26.5% base, 28% with the late change | partition 4.18%, top 24.70% | partition 4.5% (flow) |
+| Partition | the 800 MHz outline | 111.24 x 111.24 um, 53.5% after routing, 19,562 cells | 211 cells added, 2 removed |
+| Static IR drop | 1% each level, macros at 2.25 and 1.125 mW | partition 0.54% | partition 0.54% |
+| Power | | 63.4 mW a partition | |
 
 ## What is open
 
-Nothing stands in `signoff/pending`. Noticed and left as they are:
+`signoff/pending` lists the 900 MHz grade's open items with their figures:
 
-- The late change's loop keeps +22.5 ps flat and +43.7 ps at the partition's sign-off, against
-  +108.3 ps in the base: the hold-off term joins the admit decision late, at a rectification
-  point whose gates repair sized (`runs/late_change.rst`).
-- Five mutants of logic shared by both revisions survive with written reasons, one of them
-  (the table enable) without a test or proof (`runs/bench_mutants.rst`).
+- The bench's exhaustion run fails at 900 MHz on its own check that partition 0's allowance stays
+  below 256 (258 in the reference model, which the design matches). The check rests on grant
+  timing in core cycles that the 100 MHz register clock moves at 900 MHz. The bench is locked for
+  this job, so the weakness is listed. It fails bench, coverage, mutants and gate-level simulation
+  of every 900 MHz configuration.
+- The 900 MHz top's admission inputs miss by 9.4 ps setup and 1.5 ps hold at sign-off. An input
+  keeps 271 ps, of which the clock derates take about 95 ps against a reference pin; a first
+  layout met at +1.9 / +2.5 ps (K9), the recorded one does not. The run of the late change's top
+  (N4) was stopped to free memory for the base top's run, which the machine had killed.
+- The late change at 900 MHz misses its loop by 156.5 ps after four attempts: its hold-off compare
+  reaches the loan fits about 200 ps after them (`runs/late_change_900.rst`). The 900 MHz grade is
+  delivered with its base revision.
+
+Noticed and left as they are:
+
+- The 800 MHz late change's loop keeps +32.8 ps flat and +57.7 ps at the partition's sign-off,
+  against +96.1 ps in the base: the hold-off term joins the admit decision late.
+- Five mutants of logic shared by both revisions survive with written reasons, one of them (the
+  table enable) without a test or proof (`runs/bench_mutants.rst`).
+- The layout flow's results move by up to 30 ps at the 900 MHz top's admission inputs with changes
+  that do not touch those paths (`runs/grade_900.rst`).
 
 ## Building
 
@@ -62,6 +104,7 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
     make ci                  the test command: what continuous integration runs
     make signoff             both revisions of both levels to GDS, the sign-off command on each, and the own checks
+    make GRADE=900 signoff   the same for the 900 MHz grade (GRADE=900 serves every target)
     make gds-kale_partition  the routed partition and its GDS (then make abstract for its views)
     make gds-kale_top        the routed top and its GDS, after the partition's views
     make eco                 the late change: the patched partition and the top with it, to GDS
@@ -76,14 +119,17 @@ and scan stitching with its checks (constraints that match nothing, unconstraine
 macros, supplies) and the cases they must fail, the equivalence check of that netlist against the
 RTL and its bad cases, `signoff run --early` on both levels, the floorplan and scan check with
 its bad case, the bad cases of the IR split, of flat timing, of the late change's patch sources
-and of its patch check. It ends with a line of passed and failed steps.
+and of its patch check. For the 900 MHz grade it places the partition, compares its floorplan with
+the 800 MHz one (and a case with one pin moved must fail), and runs `signoff run --early` on both
+levels. It ends with a line of passed and failed steps.
 
 `make signoff` (`scripts/signoff.sh`, with `SIGNOFF_ARGS` passed to every run) builds both
 revisions, runs the whole sign-off command on the four configurations and then the project's
 checks of what the command does not measure: cells, SLVT share and utilization, the floorplan's
 gaps and pin edges, flat timing with the admission loop and the ports, the IR split, the scan
 flush and four-state reset check on every routed netlist, the proof of the patched layout
-against its synthesized netlist, and the hand-off views. It keeps going after a failure and ends
+against its synthesized netlist, and the hand-off views. With `GRADE=900` it also compares each
+level's outline, pins, macros and supply grid with the 800 MHz layouts. It keeps going after a failure and ends
 with the steps that failed.
 
 ## Layout of the repository
