@@ -854,12 +854,12 @@ less carry in. The held flag is the bypassed flag and the first compare. A charg
 when the held flag is set, its cells do not fit the reserve and n > 0. The new flag is the held
 flag or the set compare of the charge's outcome, selected like the new loan.
 
-As built on the routed partition, the change takes 181 cells and the 16 flops, and setup repair
-of the patch sizes 8 of them and adds none. Sign-off counts cells by instance name against the
-frozen layout, so the flag register, which takes the name of its new inferred type, counts once
-as added and once as removed: 198 cells are added against the limit of 300 (the 181 cells, the 16
-flops and the renamed register) and 3 removed (two gates left without loads and the register's
-old name), as in the run record of the late change. The loop stays in one cycle. A first version read the set
+As built on the routed partition, the change takes 182 cells and the 16 flops, and setup repair
+of the patch sizes 3 of them and adds none (run E5; 181 cells in release 1.0). Sign-off counts
+cells by instance name against the frozen layout, so the flag register, which takes the name of
+its new inferred type, counts once as added and once as removed: 199 cells are added against the
+limit of 300 (the 182 cells, the 16 flops and the renamed register) and 2 removed (a gate left
+without loads and the register's old name). The loop stays in one cycle. A first version read the set
 compare of a charge that does not borrow as the sign of its own sum too, which took 214 cells,
 and 99 repair buffers after them, 329 in all.
 
