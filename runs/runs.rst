@@ -385,6 +385,17 @@ without taps and fill.
      - 0
      - 19,508 cells, 3,678 um2, 199 added
      - `900 MHz grade`_
+   * - E6
+     - top, 800 MHz late change: T8's layout with E5
+     - 03cc7fb
+     - GDS and views, whole sign-off run (SIGNOFF PASS)
+     - +107.2
+     - 0
+     - +5.4
+     - as T8
+     - 0
+     - as T8
+     - `900 MHz grade`_
    * - N1
      - 900 MHz partition
      - ef5b69e

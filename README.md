@@ -34,7 +34,7 @@ table macros rest on their typical views and are estimates.
 
 | Target | Specification | Base revision (P14, T8 at 68fcee8) | Late change (E5, E6 at 03cc7fb) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top: see `runs/runs.rst` |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) |
 | Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +8.0 ps; top +107.2 / +5.4 ps | partition +57.7 / +8.0 ps |
 | Admission loop in one cycle | base at least 40 ps for the late change | flat +96.1 ps over 3,176 decision-register pins | flat +32.8 ps |
 | Late change size | at most 300 cells added or moved a partition, top untouched | - | 199 added (182 patch cells, 16 flops and the flag register under its new name, since sign-off counts cells by instance name), 0 moved, 2 removed (a gate and the register's old name) |
