@@ -173,8 +173,10 @@ expectation of partition 0's allowance, listed in ``signoff/pending``.
 
 The two tops ran side by side with the 800 MHz late change's top in another checkout, and the
 machine killed the base top's run for memory after 216 s. The late change's top was then stopped
-and the base top's run started again alone. The late change's top shares the base top's layout, so
-its slack lines above are the base top's admission inputs: after K9's trade closed a first layout,
+and the base top's run started again alone. It ended ``SIGNOFF FAIL kale_top_900: 23 passed;
+failed: bench, coverage, mutants, gatesim, slack, levels``, with the same slack lines as above, as
+the two tops share one layout, and the exhaustion run failing as in the partition. The misses are
+the admission inputs: after K9's trade closed a first layout,
 this layout, rebuilt after the partition's hold-cell and pin changes, traded 285 delay cells and
 still misses. The grade's floorplan check found the partition equal to the 800 MHz one, and the
 top 249 pins apart: its pins came from an 800 MHz top synthesized before the partition's view

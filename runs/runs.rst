@@ -410,8 +410,8 @@ without taps and fill.
    * - N2
      - 900 MHz top, with N1's views
      - ef5b69e
-     - final database, GDS and views; whole sign-off run killed for memory, run again alone
-     - -9.4 (as N4)
+     - final database, GDS and views; whole sign-off run killed for memory, run again alone (SIGNOFF FAIL, 23 passed)
+     - -9.4
      - 21 endpoints
      - -1.5
      - 1,763

@@ -90,6 +90,25 @@ kale_top,setup_slack_ns,0.107211
 kale_top,synth_cells,7439
 kale_top,timed_endpoints,13594
 kale_top,wire_length_um,478360
+kale_top_900,bench_charge_rate,1
+kale_top_900,bench_cycles,26536
+kale_top_900,bench_reclaim_rate,1
+kale_top_900,bench_sustained_end_ns,14509.9
+kale_top_900,bench_sustained_start_ns,11125
+kale_top_900,bench_verdict_latency,6
+kale_top_900,cell_area_um2,2158.51
+kale_top_900,core_area_um2,123604
+kale_top_900,die_area_um2,125212
+kale_top_900,excepted_endpoints,360
+kale_top_900,exceptions,18
+kale_top_900,hold_slack_ns,-0.001528
+kale_top_900,max_delays_ns,1.111
+kale_top_900,period_ns,1.111
+kale_top_900,power_mw,511.768
+kale_top_900,setup_slack_ns,-0.009378
+kale_top_900,synth_cells,7649
+kale_top_900,timed_endpoints,13594
+kale_top_900,wire_length_um,475547
 kale_top_eco,bench_charge_rate,1
 kale_top_eco,bench_cycles,25071
 kale_top_eco,bench_reclaim_rate,1

@@ -59,7 +59,7 @@ checkout (`runs/grade_900.rst`, `runs/late_change_900.rst`).
 
 | Target | Specification | Base revision (N1, N2) | Late change (N3, N4) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition FAIL on the bench's exhaustion run only (24 checks passed); top FAIL, see below | partition FAIL (slack, frozen table, exhaustion run) |
+| Sign-off verdict | SIGNOFF PASS at every level | partition FAIL on the bench's exhaustion run only (24 checks passed); top FAIL (23 passed; slack, the exhaustion run, levels) | partition FAIL (slack, frozen table, exhaustion run) |
 | Core clock | 900 MHz (1.111 ns) | partition +100.5 / +8.7 ps; top -9.4 / -1.5 ps on admission inputs | partition -156.5 ps (loop) |
 | Admission loop in one cycle | base margin covers the late change | +98.9 ps in the flow's final report, flat +98.9 ps | missed, -156.5 ps |
 | Floorplan | the 800 MHz grade's outline, pins, macros and grid | partition: 0 differences; top: 249 pins apart in N2, since fixed in the flow (not rebuilt) | the base layout |
