@@ -469,6 +469,21 @@ figures of the last recorded whole run of each configuration: P14 and T8 in one
 at 03cc7fb, and N1 and N3 in ``GRADE=900`` at ef5b69e. Release 1.0's figures (P13, T7, E3, E4 at
 f2d06ff) are in the file's history at 7d2eb6a.
 
+Verdicts of the 800 MHz grade after the 900 MHz grade's flow changes (P14 and T8 in one make
+signoff on a clean checkout at 68fcee8, E5 and E6 on that checkout at 03cc7fb; pictures
+``kale_partition_p14_routed.png`` and ``kale_top_t8_routed.png``):
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kale_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kale_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The first run of E5 on that checkout failed (parasitics, and every check that reads the netlist):
+the patch named an inverter and its output net alike, which the netlist readers refused. Fixed in
+6a57d31, and E5 and E6 were run again. Every own check of both revisions passed.
+
 Release run R1: ``SIGNOFF_ARGS=--release make signoff`` on a clean checkout at 7d2eb6a, whose
 layouts and figures are those of f2d06ff (the commits between change runs/ only). Verdicts:
 

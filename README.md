@@ -6,7 +6,7 @@ pool up to the queue's loan cap, and takes reclaims back, one charge and one rec
 in each of eight hardened partitions (four 400G ports, 256 queues each). The design is
 SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 
-![Routed top](runs/kale_top_routed.png)
+![Routed top, run T8](runs/kale_top_t8_routed.png)
 
 Two revisions are delivered: the base revision, and the late change (the revised burst policy
 with its hold-off flag, specification, section Late change), a patch of 182 cells and 16 flops on
@@ -50,6 +50,8 @@ table macros rest on their typical views and are estimates.
 | Scan | full scan, chains by clock leaf | 34 chains flushed at the top, 4 in the partition | 16 new flops in chain 3, flushed |
 | DRC, LVS | no class beyond a stock block's | passed at both levels | passed |
 
+The routed partition of P14 is `runs/kale_partition_p14_routed.png`.
+
 ## Targets and results, 900 MHz
 
 The runs are N1 to N4 at ef5b69e, in one `GRADE=900 SIGNOFF_ARGS=--record make signoff` on a clean
@@ -67,7 +69,9 @@ checkout (`runs/grade_900.rst`, `runs/late_change_900.rst`).
 | SLVT share | 26.5% base, 28% with the late change | partition 4.18%, top 24.70% | partition 4.5% (flow) |
 | Partition | the 800 MHz outline | 111.24 x 111.24 um, 53.5% after routing, 19,562 cells | 211 cells added, 2 removed |
 | Static IR drop | 1% each level, macros at 2.25 and 1.125 mW | partition 0.54% | partition 0.54% |
+| Static IR split | 2% in all | partition 0.54% + top 0.77% = 1.31% (`make ir-split` on N1 and N2) | not run: N4 stopped |
 | Power | | 63.4 mW a partition | |
+| Own checks | scan flush, reset check, cells, proof of the patch | scan flush and four-state reset check passed at both levels | proof of the patched layout passed; SLVT 4.49% |
 
 ## What is open
 
