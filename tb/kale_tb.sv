@@ -1545,6 +1545,39 @@ module kale_tb;
     report_counts();
   endtask
 
+  // the exhaustion run's allowance bound
+  // A grant is made only to a partition whose level, which never understates its allowance, is
+  // below REFILL_LOW, and it adds one REFILL_CHUNK; borrows only lower the allowance. So once
+  // partition 0's allowance is below REFILL_LOW + REFILL_CHUNK it stays below it on every core
+  // cycle (specification, sections Refill and Widths). The model's allowance is checked at every
+  // falling edge, once it is below the bound, and the design's is read back to back through its
+  // ALLOWANCE register during the phase, each read compared with the model's as every read is. The
+  // check replaced one at a single core cycle, whose instant moved with the register clock's ratio:
+  // at 900 MHz the model itself read 258 there.
+  bit allowance_watch = 1'b0;
+  longint allowance_bound = 0;
+  bit model_allowance_armed = 1'b0;
+  longint model_allowance_most = 0;
+  longint allowance_grants = 0;
+
+  always @(negedge clk_core) begin
+    if (allowance_watch) begin
+      if (model_allowance(0) < allowance_bound) begin
+        model_allowance_armed = 1'b1;
+      end
+      if (model_allowance_armed) begin
+        if (model_allowance(0) >= allowance_bound) begin
+          fail($sformatf("partition 0: model allowance %0d not below REFILL_LOW + REFILL_CHUNK = %0d",
+                         model_allowance(0), allowance_bound));
+        end
+        model_allowance_most = model_allowance(0) > model_allowance_most ? model_allowance(0) : model_allowance_most;
+        if (model.refill_output[0] != '0) begin
+          allowance_grants = allowance_grants + 1;
+        end
+      end
+    end
+  end
+
   // pool exhaustion
   task automatic test_exhaustion();
     logic [31:0] word;
@@ -1552,7 +1585,14 @@ module kale_tb;
     logic [31:0] free_space;
     longint borrows;
     longint refusals;
+    longint phase_end;
+    bit design_armed;
+    longint design_reads;
+    longint design_most;
     watchdog_cycles = 60000;
+    design_armed = 1'b0;
+    design_reads = 0;
+    design_most = 0;
 
     // refused writes leave the registers as they were
     reg_write_refused(ADDRESS_REFILL_LOW, 100);
@@ -1664,9 +1704,31 @@ module kale_tb;
     cells_high[0] = 255;
     borrows = borrow_count[0];
     refusals = refuse_count[0];
+    allowance_bound = 255 + 32;
+    allowance_watch = 1'b1;
     traffic_on = 1'b1;
-    wait_core(1500);
-    require(model_allowance(0) < 256, $sformatf("partition 0: allowance %0d not held below 256", model_allowance(0)));
+    phase_end = cycle + 1500;
+    while (cycle < phase_end) begin
+      reg_read_ok(ADDRESS_ALLOWANCE, word);
+      if (longint'(word) < allowance_bound) begin
+        design_armed = 1'b1;
+      end else begin
+        require(!design_armed, $sformatf("partition 0: design allowance %0d not below REFILL_LOW + REFILL_CHUNK = %0d",
+                                         word, allowance_bound));
+      end
+      if (design_armed) begin
+        design_reads = design_reads + 1;
+        design_most = longint'(word) > design_most ? longint'(word) : design_most;
+      end
+    end
+    allowance_watch = 1'b0;
+    require(design_armed && model_allowance_armed,
+            $sformatf("partition 0: allowance never fell below REFILL_LOW + REFILL_CHUNK = %0d (design %b, model %b)",
+                      allowance_bound, design_armed, model_allowance_armed));
+    require(design_reads >= 10 && allowance_grants > 0,
+            $sformatf("partition 0: %0d reads and %0d grants while the allowance was watched", design_reads, allowance_grants));
+    $display("partition 0: allowance at most %0d in %0d reads of the design and %0d in the model below %0d, %0d grants watched",
+             design_most, design_reads, model_allowance_most, allowance_bound, allowance_grants);
     require(model_free() >= 262144 && model_free() < 327680, $sformatf("free space %0d left the range of the threshold check", model_free()));
     for (int k = 0; k < 4; k++) begin
       reg_read_expect(ADDRESS_THRESHOLD + 16'(k), 65535);
