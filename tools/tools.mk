@@ -178,6 +178,27 @@ equiv-eco: $(ECO)/1_synth.v $(ECO)/final.v
 	$(EQUIV_RUN) -top kale_partition -golden $(ECO)/1_synth.v -netlist $(ECO)/final.v \
 	  -out $(ECO)/equiv_final $(ECO_RTL_FILES)
 
+# the exhaustion run on a refill that leaves out its grants in flight, in the design and the
+# model alike, must fail on the allowance bound at both grades, where the verdicts still agree
+EXHAUSTION_BAD = $(BUILD)/exhaustion_bad
+.PHONY: exhaustion-bad
+exhaustion-bad: $(TEST_CASES)/refill_in_flight.patch designs/kale_partition.json tb/kale_tb.sv
+	@rm -rf $(EXHAUSTION_BAD)
+	@mkdir -p $(EXHAUSTION_BAD)/sources
+	@cp -r rtl model tb $(EXHAUSTION_BAD)/sources/
+	@patch -s -d $(EXHAUSTION_BAD)/sources -p1 < $(TEST_CASES)/refill_in_flight.patch
+	@python3 -c 'import json, sys; d = json.load(open("designs/kale_partition.json")); \
+	  models = ["model/" + m + ".v" for m in d["macros"]] + ["model/ICGx1_ASAP7_75t_R.v"]; \
+	  print("\n".join(sys.argv[1] + "/" + f for f in d["files"] + models + d["bench"]["files"]))' \
+	  $(EXHAUSTION_BAD)/sources > $(EXHAUSTION_BAD)/files.f
+	@for period in 1.25 1.111; do \
+	  log=$(EXHAUSTION_BAD)/exhaustion_$$period.log; \
+	  $(SIM_RUN) -f $(EXHAUSTION_BAD)/files.f --top kale_tb +test=exhaustion +period_ns=$$period > $$log 2>&1; \
+	  grep -m 1 "ERROR" $$log || { tail -n 5 $$log; echo "the exhaustion run passed a refill without its grants in flight at $$period ns"; exit 1; }; \
+	  grep -q "^ERROR: partition 0: \(design\|model\) allowance [0-9]* not below REFILL_LOW + REFILL_CHUNK = 287" $$log \
+	    || { echo "the exhaustion run at $$period ns failed on another check"; exit 1; }; \
+	done
+
 # only this folder may name the tools
 .PHONY: check-tools
 check-tools:
