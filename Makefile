@@ -37,6 +37,7 @@ help:
 	@echo "make dplace-LEVEL       layout of a level through detailed placement"
 	@echo "make picture-LEVEL      picture of the placed level"
 	@echo "make bench              the testbench's runs on the RTL in the simulator"
+	@echo "make exhaustion-bad     the exhaustion run on a refill that forgets its grants in flight, which must fail"
 
 ci:
 	scripts/ci.sh
