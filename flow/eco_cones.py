@@ -556,6 +556,8 @@ def main():
     parser.add_argument("--depth-margin", type=int, default=2,
                         help="most logic levels by which a cut may lie deeper than the net it stands for")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"], help="outputs that the layout drives")
+    parser.add_argument("--join-term", help="FORM:NET, the one term that two rectification points may take, "
+                        "NET a net of the new netlist (for example and_not:u_loop.hold_blocks)")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -807,6 +809,13 @@ def main():
                 if (form, kind, z_net) not in terms:
                     terms.append((form, kind, z_net))
             terms = terms[:8]
+            # A term named by the RTL's designer stands alone. The terms that the search finds by
+            # their words can be built behind the very compares that they join (trial M5).
+            if arguments.join_term:
+                form, name = arguments.join_term.split(":", 1)
+                if name not in new_run.value or not informative(new_run.value[name]):
+                    raise SystemExit("the join term %s is no informative net of the new netlist" % name)
+                terms = [(form, "new", name)]
             branches = []
             seen = set(substitutions)
             for net in cone:

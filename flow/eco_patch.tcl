@@ -124,8 +124,9 @@ proc find_register {name} {
   if {$inst ne "NULL"} {
     return $inst
   }
+  # the database escapes the brackets of bus bits
   foreach inst [$block getInsts] {
-    if {[regsub {\$_[A-Z0-9_]+_$} [$inst getName] {}] eq $name} {
+    if {[regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} [$inst getName]] {}] eq $name} {
       return $inst
     }
   }
@@ -257,6 +258,42 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
+# regions of the new cells
+# A placement region admits the cells of its group alone, so new cells that joined no group were
+# legalized out of the loop cluster, up to 20.4 um from the cells they join (run N7). Each new
+# cell joins the group of most of its neighbours, counting the frozen ones and the new ones that
+# have already joined a group, round after round until none joins.
+set grouped 0
+set joined 1
+while {$joined > 0} {
+  set joined 0
+  foreach inst $added {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set votes {}
+    set total 0
+    foreach other [neighbours $inst] {
+      set group [$other getGroup]
+      if {[dict exists $is_new $other] && $group eq "NULL"} {
+        continue
+      }
+      incr total
+      if {$group ne "NULL"} {
+        dict incr votes $group
+      }
+    }
+    dict for {group count} $votes {
+      if {2 * $count > $total} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  incr grouped $joined
+}
+puts "new cells in their neighbours' region: $grouped of [llength $added]"
+
 
 # leaves of a clock gate: the nets below its output that reach registers
 proc clock_leaves {net} {
@@ -321,10 +358,13 @@ foreach entry $eco_reclocked {
 source $::env(FLOW_DIR)/scan_join.tcl
 file copy -force $::env(BASE_CHAINS) $::env(OUT)/scan_chains.txt
 
+# New registers spread over the leaves near them. All 16 of trial M5 joined the leaf of the
+# stage's own select register, whose clock came 20 ps later, at the start of the loop's worst path.
+set leaf_additions {}
 foreach entry $new_registers {
   lassign $entry inst gate
   lassign [centre $inst] x y
-  set nearest NULL
+  set choices {}
   set distance 1e12
   foreach leaf [gate_leaves $gate] {
     foreach iterm [$leaf getITerms] {
@@ -337,15 +377,29 @@ foreach entry $new_registers {
       }
       lassign [centre $flop] flop_x flop_y
       set length [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-      if {$length < $distance} {
-        set distance $length
-        set nearest $flop
-      }
+      lappend choices [list $flop $length [$leaf getName]]
+      set distance [expr {min($distance, $length)}]
     }
   }
-  if {$nearest eq "NULL"} {
+  if {[llength $choices] == 0} {
     error "no scan flop on the leaves of $gate"
   }
+  set nearest NULL
+  set best {}
+  foreach choice $choices {
+    lassign $choice flop length leaf_name
+    if {$length > $distance + 5 * $units} {
+      continue
+    }
+    set rank [list [expr {[dict exists $leaf_additions $leaf_name] ? [dict get $leaf_additions $leaf_name] : 0}] $length]
+    if {$nearest eq "NULL" || [lindex $rank 0] < [lindex $best 0] ||
+        ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
+      set nearest $flop
+      set best $rank
+    }
+  }
+  set distance [lindex $best 1]
+  dict incr leaf_additions [[[$nearest findITerm CLK] getNet] getName]
   set leaf [[$nearest findITerm CLK] getNet]
   [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]

@@ -274,8 +274,12 @@ eco_env = LEVEL=kale_partition OUT=$(ECO) NETLIST=$(ECO)/1_synth.v SDC=$(SDC_kal
 
 .PRECIOUS: $(ECO)/eco_patch.tcl $(ECO)/9_patch.odb $(ECO)/9_route.odb $(ECO)/10_hold.odb $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds
 
+# The hold term of the late change's RTL, kept whole by its synthesis, is the term that joins the
+# loan fits.
+ECO_JOIN_TERM ?= and_not:u_loop.hold_blocks
 $(ECO)/eco_patch.json $(ECO)/eco_patch.tcl &: $(PARTITION)/final.v $(ECO)/1_synth.v $(FLOW_DIR)/eco_cones.py
 	PYTHONHASHSEED=0 python3 $(FLOW_DIR)/eco_cones.py --old $(PARTITION)/final.v --new $(ECO)/1_synth.v --liberty $(ECO_LIBERTY) \
+	  $(if $(ECO_JOIN_TERM),--join-term $(ECO_JOIN_TERM)) \
 	  --out $(ECO)/eco_patch.json > $(ECO)/eco_cones.log 2>&1 || { tail -n 30 $(ECO)/eco_cones.log; exit 1; }
 	@grep -a -v "^  changed\|^  new" $(ECO)/eco_cones.log
 
