@@ -795,16 +795,35 @@ revisions are delivered and signed off, with the sign-off configurations
 ``kale_partition_eco`` and ``kale_top_eco``.
 
 A queue whose loan reaches its effective cap may not borrow again until the loan falls below
-half that cap. The hold-off flag is charge-ledger bit 48 and is carried through the bypass
-with the rest of the entry. A charge decision, admitted or refused, sets the flag when the loan
-after its own draw is at or above Ceff, so a cap that falls below the loan, at the end of
-incast or by a register write, also holds the queue off. The first charge that sees the loan
-below Ceff / 2 clears the flag, unless its own draw sets it again. A charge that needs a loan
-(x > 0) is refused while the flag is set and the loan is at or above Ceff / 2, and charges
-within the reserve are admitted as before. A refused charge writes back only the flag, which
-the base revision's write-back of every charge already allows. The flag reads back in bit 24
-of the ``CHARGED`` and ``DRAWN`` debug registers, through either copy. A core reset clears it
-with the ledgers, and a register-side reset leaves it as it is.
+half of the cap that each later charge applies. The hold-off flag is charge-ledger bit 48 and
+is carried through the bypass with the rest of the entry. A charge decision, admitted or
+refused, sets the flag when the loan after its own draw is at or above its Ceff. For a refused
+charge, or one within the reserve, that is the loan that it sees. A cap that falls below the
+loan, at the end of incast, by a table write of the cap or by a write of ``BOOST``, therefore
+holds the queue off from the first charge decided while the loan is at or above Ceff. A set
+flag is held while 2 x loan >= Ceff, with the loan that the charge sees and its own Ceff, and
+the first charge that finds 2 x loan < Ceff clears it, unless its own draw sets it again. A
+charge of at least one cell that does not fit the reserve (x > 0) is refused while the flag is
+held, and charges within the reserve, and charges of 0 cells, are decided as before. A refused
+charge writes back only the flag, which the base revision's write-back of every charge already
+allows. The flag reads back in bit 24 of the ``CHARGED`` and ``DRAWN`` debug registers, through
+either copy. A core reset clears it with the ledgers, and a register-side reset leaves it as it
+is.
+
+The hold compare is formed as the base revision forms its rooms, one stage early, so that the
+decision stage takes only its sign. The merge stage registers Ceff, whose half (Ceff >> 1, with
+Ceff's low bit as the carry in) is the room below half the cap. The decision stage corrects that
+room by the decisions in flight as it corrects the loan room: it adds the repayment of the reclaim
+decided at D - 1 for the same queue and subtracts the loan, and the flag is held where the result
+is negative. The sum is formed twice, once with the loan forwarded from the charge decided at
+D - 1 and once with the loan read, each straight from its register, and a copy of the bypass
+select picks one sign. The hold term therefore waits neither for the bypassed loan nor for the
+select of the loop's worst path, and it joins the admit decision beside the loan fits. The
+decision register takes the held flag. The set compare reads the decision register: the decided
+charge's loan after its own draw, at or above its own Ceff (registered beside it), sets the flag
+of the decided entry that the next decision, the merge stage, the ledger write and debug reads
+take. A borrow is admitted only up to L, so its loan reaches Ceff only where L is Ceff, and a
+single compare serves every outcome.
 
 The change was planned as about 70 gates and a few flops inside the loop. Macros, pins, power grid and
 clock tree stay frozen. New flops join existing clock leaves and scan chains, at most 300 cells
@@ -821,47 +840,37 @@ written: it clears the flag when 2 x loan < Ceff, which is the exact half for an
 refuses only a charge with x > 0, and sets the flag from the loan after the charge's own draw,
 which is the loan itself for a refused charge. It therefore needed no change.
 
-The flag is decided in the decision stage (``kale_admission_loop``), from the same bypassed
-loan, occupancy and reclaim as the loan compares and beside them. The loop's path gains only
-the hold term in the admit and the flag select, which sits beside the new-loan select. The
-loop's slack after the change is given in the README for both revisions. The merge stage registers Ceff and whether Ceff is the loan limit
-(Ceff <= T) one stage early, as it does for the limits. These are the only new flops, 16 in
-all, on the existing clock gate of the decision-stage operands. The flag itself is bit 48 of
-the decided entry, which the base revision already registers, forwards and writes back. The
-decision stage adds four compares. The clear compare gates the admit, so it is the sign of a
-17-bit sum like the loan compares and sits beside them. The set compare of a charge that does not
-borrow reads the loan after the reclaim, which the entry takes in that case, and adds no adder of
-its own. In the table, loan and occupancy are those that the charge sees.
+The held flag is decided in the decision stage (``kale_admission_loop``), and the set compare
+reads the decision register. The merge stage registers Ceff one stage early, as it does for the
+limits, and a copy of the bypass select. The decision register keeps Ceff beside the decided
+entry. These are the only new flops, 31 in all (15 for Ceff at each stage and the select), on the
+existing clock gates of the decision-stage operands and of the decision. The flag itself is bit
+48 of the decided entry, which the base revision already registers, forwards and writes back. In
+the table, loan is the loan that the charge sees.
 
-.. list-table:: Hold-off compares in the decision stage
+.. list-table:: Hold-off compares
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 25 45
 
    * - True when
+     - Stage
      - Used for
-   * - 2 x loan >= Ceff
+   * - 2 x loan >= Ceff, with the forwarded and with the read loan
+     - decision
      - Keeps a set flag, which then refuses a charge that needs a loan
-   * - loan >= Ceff
-     - Sets the flag on a charge that does not borrow (refused, or within the reserve)
-   * - loan + n >= L, and Ceff <= T
-     - Sets the flag on a borrow of x = n, with the reserve already used up
-   * - occupancy + n - R >= L, and Ceff <= T
-     - Sets the flag on a borrow that takes the rest of the reserve first
+   * - loan after the draw >= Ceff
+     - decision register
+     - Sets the flag of the decided entry, for every outcome
 
-A borrow is admitted only up to L, so its loan reaches Ceff only where L = Ceff, and then it
-equals L. The two borrow compares therefore take the operands of the two loan compares with one
-less carry in. The held flag is the bypassed flag and the first compare. A charge is refused
-when the held flag is set, its cells do not fit the reserve and n > 0. The new flag is the held
-flag or the set compare of the charge's outcome, selected like the new loan.
+The held flag is the forwarded or read flag and the first compare. A charge is refused when the
+held flag is set, its cells do not fit the reserve and n > 0. The decided entry's flag is the held
+flag or the set compare, and every reader of the decided entry takes that value, so the ledger's
+contents are those of a flag decided with the charge.
 
-As built on the routed partition, the change takes 182 cells and the 16 flops, and setup repair
-of the patch sizes 3 of them and adds none (run E5; 181 cells in release 1.0). Sign-off counts
-cells by instance name against the frozen layout, so the flag register, which takes the name of
-its new inferred type, counts once as added and once as removed: 199 cells are added against the
-limit of 300 (the 182 cells, the 16 flops and the renamed register) and 2 removed (a gate left
-without loads and the register's old name). The loop stays in one cycle. A first version read the set
-compare of a charge that does not borrow as the sign of its own sum too, which took 214 cells,
-and 99 repair buffers after them, 329 in all.
+As built on the routed partitions (trials M10 at 900 MHz and M11 at 800 MHz), the change takes 199
+and 172 cells and the 31 flops, and setup repair of the patch sizes 32 and none of them and adds
+none. The patch joins the hold term to the two loan fits of the decision, each through one AND
+gate.
 
 Verification
 ~~~~~~~~~~~~

@@ -52,8 +52,8 @@ load_ff = 3.0
 [frozen]
 start = "build/kale_partition_900/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_charge.stage_cap_is_limit*", "u_charge.stage_effective_cap*", "u_loop.charge_decided_entry[48]*", "_26942_"]
-reason = "the late change adds the effective cap and its compare to the threshold one stage ahead of the loop (16 new flops on leaves of the stage's clock gate), the hold-off flag's register takes the name of its new inferred type, and a gate of the old flag logic is left without loads and removed (the removed gate is named, so it follows the base layout)"
+except = ["u_charge.stage_effective_cap*", "u_charge.stage_hold_same*", "u_loop.effective_cap_q*", "u_loop.charge_decided_entry[48]*", "_22788_", "_22787_", "_22170_", "hold3301", "_26942_", "_26941_", "_22079_"]
+reason = "the late change registers Ceff one stage ahead of the loop and again beside the decision, with a copy of the bypass select (31 new flops on leaves of the stages' clock gates), the hold-off flag's register takes the name of its new inferred type, and the gates of the old flag logic left without loads are removed, with a hold buffer of that logic (the removed gates are named, so the list follows the base layout)"
 
 [[goal]]
 figure = "cells_added"
