@@ -9,7 +9,10 @@ changes made after the first synthesis (the estimator sweep with 12 estimators a
 registered partition reset, and verdict fields that read 0 without a verdict). The fixes are
 part of the Kale-BRE specification. GR-1 to GR-5 come from the review of the 900 MHz grade's
 plan, and GR-6 to GR-11 from a second review of that plan (integration notes, section 900 MHz
-grade) against the specification alone.
+grade) against the specification alone. LC-1 to LC-9 come from a review of the late change's
+second structure (specification, section Late change), in which the cases were worked by hand
+from the specification alone before the RTL was changed. The bench runs that cover them passed
+in the late change's sign-off at both grades (runs Q4 and Q7).
 
 The table reflects the tests as written. Whether each test passes is recorded in the run
 records, and a row's status is updated from them.
@@ -189,11 +192,14 @@ records, and a row's status is updated from them.
      - high
      - The base loop's margin must cover the patch's measured cost, or the patch joins the
        hold-off term beside the loan compares and is first shown on the 1.0 base to cost at
-       most 40 ps. Neither holds: joined at the loan fits on the 1.0 base the patch cost 323 ps
-       (trial L0), and on the 900 MHz base the patch missed the loop by 149.0 ps in the flow (L2)
-       and 156.5 ps at sign-off (N3). The late change at 900 MHz stands in ``signoff/pending``.
-     - flat timing of both revisions at both grades, trials L0 to L4 (run record of the late
-       change at 900 MHz)
+       most 40 ps. The first method met neither: joined at the loan fits on the 1.0 base the
+       patch cost 323 ps (trial L0), and on the 900 MHz base it missed the loop by 156.5 ps at
+       sign-off (N3, N7). The second structure forms the hold term from registers and sets the
+       flag from the decision register, and its cells join the loop cluster's region: it costs
+       the 800 MHz base loop 14.6 ps (flat +96.1 to +81.5 ps) and leaves the 900 MHz late change
+       +35.3 ps at sign-off.
+     - flat timing of both revisions at both grades, trials L0 to L4 and M1 to M11 (run record of
+       the late change at 900 MHz), sign-off runs Q4 and Q7
    * - GR-2
      - The requirements give 810 ps because the ingress pipelines sit across the packet buffer,
        and in the same chip floorplan that wire delay does not shrink with the clock. The worst
@@ -286,6 +292,72 @@ records, and a row's status is updated from them.
        ends, so the 900 MHz top's trunk is BUFx16f every 180 um, which takes 51 ps of latency off
        the top's registers at SS and 28 ps at FF (K11).
      - sign-off of ``kale_top_900`` (slack: +4.2 ps setup, +1.4 ps hold in N6), trials K1 to K12
+   * - LC-1
+     - The structure let the held flag gate the borrow branch of the admit without the condition
+       n > 0. A charge of 0 cells to a queue whose use is above a lowered reserve takes that
+       branch with x = 0 (loan 6, Ceff 10, use 20, reserve lowered to 4, flag set), and the rule
+       admits it.
+     - medium
+     - The rule refuses only a charge of at least one cell that does not fit the reserve, and
+       decides charges of 0 cells as before. The RTL gates the borrow with the held flag and
+       n > 0 (``u_loop.hold_blocks``).
+     - the late change's bench, ``+test=hold_off`` (a charge of no cells while the flag holds)
+   * - LC-2
+     - "Until the loan falls below half that cap" reads as the cap that the loan reached, while
+       each later charge applies its own Ceff. With incast ending between them (Ceff 20, then
+       10, loan 8) the two readings give opposite verdicts.
+     - medium
+     - The rule names the cap that each later charge applies, as the model does.
+     - ``+test=hold_off`` (incast doubles the cap, ends, and doubles it again)
+   * - LC-3
+     - The structure formed the set compare of a charge that does not borrow as its own sum, the
+       version that the implementation notes give as 329 cells against the limit of 300.
+     - medium
+     - The set compare reads the decision register: the decided loan after the draw against the
+       decided charge's Ceff, one compare for every outcome, since a borrow reaches Ceff only
+       where L is Ceff. The two borrow sums and the Ceff <= T bit go. The patch is 199 cells and
+       31 flops at 900 MHz and 172 and 31 at 800 MHz (trials M10, M11).
+     - the frozen table and the cell goal of both late-change configurations
+   * - LC-4
+     - The structure registered two 17-bit rooms and one bit (35 flops), while the
+       implementation notes gave 16.
+     - medium
+     - The merge stage registers Ceff and a copy of the bypass select, and the decision register
+       keeps Ceff beside the decided entry: 31 flops, stated once in the implementation notes.
+     - the frozen tables of both late-change configurations, which name every new flop
+   * - LC-5
+     - The write-back was not said to keep the held flag, so a flag with the loan between Ceff / 2
+       and Ceff would read as cleared (Ceff 10, loan 7).
+     - low
+     - The decision register takes the held flag, and the decided entry's flag is the held flag
+       or the set compare.
+     - ``+test=hold_off`` (reclaims to half the cap, each followed at once by a borrow)
+   * - LC-6
+     - The loan after its own draw was not defined for a refused charge (loan 8, x = 3, Ceff 10
+       gives different next verdicts for the loan and for the loan plus x).
+     - low
+     - For a refused charge, or one within the reserve, it is the loan that the charge sees, as
+       in the model.
+     - ``+test=hold_off`` (a cap written below the loan)
+   * - LC-7
+     - A cap that falls below the loan holds the queue off only once a charge is decided while
+       the loan is at or above Ceff, and the cap is a table field, not a register.
+     - low
+     - The rule says so, and names a table write of the cap and a write of ``BOOST``.
+     - ``+test=hold_off`` (incast ends and reclaims take the loan under the cap, not under half
+       of it)
+   * - LC-8
+     - Ceff / 2 did not say that the half is exact (Ceff 11, loan 5).
+     - low
+     - The rule holds the flag while 2 x loan >= Ceff and clears it when 2 x loan < Ceff.
+     - ``+test=hold_off`` (reclaims to half a cell above half the cap for odd caps)
+   * - LC-9
+     - The half-cap room (Ceff - 1) >> 1 was said to give -1 at Ceff = 0, which a logical shift
+       does not.
+     - low
+     - The structure takes Ceff >> 1 of the registered, non-negative Ceff, with its low bit as the
+       carry in, so no shift of a signed value remains.
+     - none needed: the text is gone
 
 Two further runs are not tied to one finding. The sustained line-rate workload
 (``+test=workload``) measures the charge rate and the verdict latency and gives the activity

@@ -869,8 +869,9 @@ contents are those of a flag decided with the charge.
 
 As built on the routed partitions (trials M10 at 900 MHz and M11 at 800 MHz), the change takes 199
 and 172 cells and the 31 flops, and setup repair of the patch sizes 32 and none of them and adds
-none. The patch joins the hold term to the two loan fits of the decision, each through one AND
-gate.
+none. Sign-off, which counts cells by instance name, finds 232 and 205 cells added, with the flag
+register under its new name among them, and none moved (runs Q4, Q7). The patch joins the hold term
+to the two loan fits of the decision, each through one AND gate.
 
 Verification
 ~~~~~~~~~~~~

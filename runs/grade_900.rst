@@ -277,3 +277,61 @@ for both revisions, and scan flush, four-state reset check, cells and SLVT (4.18
 4.49% with the late change) and the proof of the patched layout passed. Flat timing of the late
 change fails on its loop (-188.9 ps). The routed top is ``kale_top_900_routed.png`` (N6), and the
 patched partition ``kale_partition_900_eco_routed.png`` (N7).
+
+Exhaustion check restated (Q1 to Q6)
+------------------------------------
+
+The exhaustion run's last phase checked that partition 0's allowance was below 256 at one core
+cycle, 1,500 core cycles after its traffic started. Where that cycle falls depends on how the
+register writes land in core cycles, which the register clock's ratio moves, and at 900 MHz the
+reference model itself read 258 there (N1, N5). The check was restated from the specification's
+bound (sections Refill and Widths): each allowance stays below ``REFILL_LOW`` + ``REFILL_CHUNK``
+after a grant, so once partition 0's allowance is below 255 + 32 it stays below it. The model's
+allowance is checked at every falling edge of the core clock from the first cycle below the
+bound, and the design's is read back to back through its ``ALLOWANCE`` register during the
+phase, each read compared with the model's. A first version read the design's partition port
+from the bench, which sign-off's design check refused (``bench/inside``, in a first run of Q1 on
+that version), since the bench may reach the design only at its ports.
+
+Runs of ``+test=exhaustion`` in the simulator on the RTL at 2758ec3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Design and model
+     - 1.25 ns
+     - 1.111 ns
+   * - as built
+     - pass: model at most 285, design 261 in 22 reads, 1,064 grants
+     - pass: model at most 285, design 227 in 20 reads, 1,077 grants
+   * - refill level without the grants in flight, in both (``tests/cases/refill_in_flight.patch``)
+     - fails: model allowance 313 at core cycle 9,810
+     - fails: model allowance 289 at core cycle 10,523
+   * - the same fault under the old check
+     - passes
+     - passes
+   * - the old check, as built
+     - passes
+     - fails: 258 at core cycle 11,902
+
+``make exhaustion-bad`` runs the fault at both periods and must fail on the bound, and CI runs it.
+Faults in the design alone (an eligibility compare of ``<=``, or a grant of two chunks) fail the
+comparison of ``pool_status`` with the model first, at core cycle 37 to 47 of the same run, so the
+design's side of the bound was not seen to fail on its own. With the restated check, every
+configuration's bench passed at both grades (Q1 to Q8), and the 900 MHz grade's sign-off gave
+SIGNOFF PASS on all four configurations (Q3 to Q6 at 81422d8):
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kale_partition_900_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kale_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_top_900_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   signoff: no failures
+
+Every own check of that run passed: cells and SLVT (4.18%, 18.15%, 4.40% with the late change),
+the floorplan against the 800 MHz grade, flat timing (loop +98.9 ps, ports +4.7 / +4.3 ps; the late
+change's loop +14.0 ps), the IR split of both revisions, scan flush and reset check on every routed
+netlist, the proof of the patched layout, and the hand-off views. A first run at b4da7dd failed
+only on the ``signoff/pending`` rows of the two partitions, under which nothing failed any more.

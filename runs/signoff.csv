@@ -41,18 +41,18 @@ kale_partition_900_eco,bench_reclaim_rate,1
 kale_partition_900_eco,bench_sustained_end_ns,15948.9
 kale_partition_900_eco,bench_sustained_start_ns,12565
 kale_partition_900_eco,bench_verdict_latency,6
-kale_partition_900_eco,cell_area_um2,3709.53
+kale_partition_900_eco,cell_area_um2,3714.14
 kale_partition_900_eco,core_area_um2,11898.4
 kale_partition_900_eco,die_area_um2,12374.3
 kale_partition_900_eco,excepted_endpoints,0
 kale_partition_900_eco,exceptions,2
-kale_partition_900_eco,hold_slack_ns,0.007663
+kale_partition_900_eco,hold_slack_ns,0.008707
 kale_partition_900_eco,period_ns,1.111
-kale_partition_900_eco,power_mw,63.3783
-kale_partition_900_eco,setup_slack_ns,-0.156472
-kale_partition_900_eco,synth_cells,16322
-kale_partition_900_eco,timed_endpoints,24818
-kale_partition_900_eco,wire_length_um,255306
+kale_partition_900_eco,power_mw,63.3751
+kale_partition_900_eco,setup_slack_ns,0.035271
+kale_partition_900_eco,synth_cells,16287
+kale_partition_900_eco,timed_endpoints,24878
+kale_partition_900_eco,wire_length_um,252171
 kale_partition_eco,bench_charge_rate,1
 kale_partition_eco,bench_cycles,25071
 kale_partition_eco,bench_reclaim_rate,1
@@ -123,7 +123,7 @@ kale_top_900_eco,exceptions,18
 kale_top_900_eco,hold_slack_ns,0.001444
 kale_top_900_eco,max_delays_ns,1.111
 kale_top_900_eco,period_ns,1.111
-kale_top_900_eco,power_mw,511.525
+kale_top_900_eco,power_mw,511.5
 kale_top_900_eco,setup_slack_ns,0.004166
 kale_top_900_eco,synth_cells,7649
 kale_top_900_eco,timed_endpoints,13594
