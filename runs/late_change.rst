@@ -222,3 +222,59 @@ The first version's verdicts (E1 at 77dc5e1, T6 at 1765271):
 
    SIGNOFF OPEN kale_partition_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
    fail cells_added: 330 (at most 300)
+
+Second structure
+----------------
+
+For the 900 MHz grade the late change's RTL was rebuilt (run record of the late change at 900 MHz,
+section Second plan), and the patch serves both grades, so the 800 MHz late change was built and
+signed off again with it. The merge stage registers Ceff and a copy of the bypass select, the
+decision stage forms the half-cap sign from registers for the forwarded and for the read loan, and
+the set compare reads the decision register. The patch stage puts new cells into their
+neighbours' placement region and spreads new registers over nearby clock leaves, and the
+rectification joins the RTL's hold term to the two loan fits.
+
+Trial M11 built it on the 800 MHz base (P14's layout): 172 patch cells and 31 flops, 6 gates
+removed, no repair, loop +89.3 ps in the flow's final report. The sign-off runs Q7 and Q8 on a clean
+checkout at b4da7dd (``signoff run ... --record`` for each, the top after the partition), with the
+late change's own checks on the same checkout, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - First structure (E5, E6 in R2)
+     - Second structure (Q7, Q8)
+   * - Verdict
+     - SIGNOFF PASS, 30 and 31 checks
+     - SIGNOFF PASS, 29 and 30 checks
+   * - Partition setup at SS, hold at FF
+     - +57.7 ps, +8.0 ps
+     - +64.0 ps (a table path; the loop is no longer the worst), +6.8 ps
+   * - Loop, flat run across both levels
+     - +32.8 ps
+     - +81.5 ps over 3,296 decision-register pins
+   * - Cells added, moved
+     - 199, 0
+     - 205, 0
+   * - SLVT share of the partition
+     - 1.84%
+     - 1.59%
+   * - Mutants, coverage
+     - 93.3% and 85.0%, 99.3% and 98.8%
+     - 93.3% and 85.0%, 99.3% and 98.8%
+
+The base loop at 800 MHz keeps +96.1 ps flat, so the late change now costs 14.6 ps of it, against
+63.3 ps before. The frozen table passed with the new flops and the six removed gates named.
+``make equiv-eco`` proved the patched layout equal to the changed RTL's netlist, the scan flush
+passed through the four chains with the 31 new flops in them (2,928 shifts), and the four-state
+reset check passed on the patched netlist.
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   kale_partition_eco goals cells_added: 205 (at most 300)
+   kale_partition_eco goals cells_moved: 0 (at most 0)
+   kale_partition_eco slack setup/func/SS: 0.064013 ns (at least 0), u_table.u_macro/rd_out[24] to u_charge.stage_limit_less_cells[9]$_DFF_P_/D
+   kale_partition_eco frozen listed: 0 frozen.except names that match no change

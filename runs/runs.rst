@@ -483,7 +483,7 @@ without taps and fill.
      - as P14, T8
      - as P14, T8, E5
      - as P14, T8, E5
-     - this table, below
+     - below, below
    * - N5
      - 900 MHz partition
      - a0465d8
@@ -528,6 +528,149 @@ without taps and fill.
      - 0
      - as N6
      - `900 MHz grade`_
+   * - M5
+     - 900 MHz late change, hold term from registers, signs kept apart
+     - trial, flow of d22a142
+     - final report
+     - -119.0
+     - -
+     - not read
+     - not read
+     - not read
+     - 329 added (over the limit)
+     - `Late change at 900 MHz`_
+   * - M9
+     - 900 MHz late change, M8 with the RTL's hold term joined
+     - trial, flow of d22a142
+     - final report
+     - -48.2
+     - -
+     - not read
+     - not read
+     - not read
+     - 312 added (over the limit)
+     - `Late change at 900 MHz`_
+   * - M10
+     - 900 MHz late change, set compare on the decision register
+     - b4da7dd
+     - final report
+     - +14.0
+     - 0
+     - +9.6
+     - not read
+     - not read
+     - 230 added, 7 removed
+     - `Late change at 900 MHz`_
+   * - M11
+     - 800 MHz late change, M10's patch on P14's database
+     - b4da7dd
+     - final report
+     - +50.9 (loop +89.3)
+     - 0
+     - +8.3
+     - not read
+     - not read
+     - 203 added, 6 removed
+     - `Late change`_
+   * - B1
+     - 900 MHz base with a free site beside each loop gate
+     - trial on b4da7dd
+     - final report of the base; patch not built
+     - loop +78.0
+     - 0
+     - not read
+     - not read
+     - not read
+     - base loop -20.9 ps against N5
+     - `Late change at 900 MHz`_
+   * - Q1
+     - 800 MHz partition, P14's layout, restated exhaustion check
+     - d22a142
+     - whole sign-off run (SIGNOFF PASS, 29 passed)
+     - +92.2
+     - 0
+     - +8.0
+     - as P14
+     - 0
+     - 19,311 cells
+     - below
+   * - Q2
+     - 800 MHz top, T8's layout, with Q1
+     - d22a142
+     - whole sign-off run (SIGNOFF PASS, 30 passed)
+     - +107.2
+     - 0
+     - +5.4
+     - as T8
+     - 0
+     - 17,165 cells
+     - below
+   * - Q3
+     - 900 MHz partition, N5's layout
+     - 81422d8
+     - whole sign-off run (SIGNOFF PASS, 28 passed)
+     - +100.5
+     - 0
+     - +8.7
+     - as N5
+     - 0
+     - 19,562 cells
+     - `900 MHz grade`_
+   * - Q4
+     - 900 MHz late change on Q3's database (M10's layout)
+     - 81422d8
+     - whole sign-off run (SIGNOFF PASS, 29 passed)
+     - +35.3
+     - 0
+     - +8.7
+     - not read
+     - 0
+     - 19,786 cells, 232 added, 0 moved
+     - `Late change at 900 MHz`_
+   * - Q5
+     - 900 MHz top, N6's layout, with Q3's views
+     - 81422d8
+     - whole sign-off run (SIGNOFF PASS, 29 passed)
+     - +4.2
+     - 0
+     - +1.4
+     - as N6
+     - 0
+     - 17,420 cells, 18.15% SLVT
+     - `900 MHz grade`_
+   * - Q6
+     - 900 MHz late change's top: Q5's layout with Q4
+     - 81422d8
+     - whole sign-off run (SIGNOFF PASS, 30 passed)
+     - +4.2 (partition minimum period +14.0)
+     - 0
+     - +1.4
+     - as N6
+     - 0
+     - as Q5
+     - `Late change at 900 MHz`_
+   * - Q7
+     - 800 MHz late change, M11's layout
+     - b4da7dd
+     - whole sign-off run (SIGNOFF PASS, 29 passed)
+     - +64.0
+     - 0
+     - +6.8
+     - not read
+     - 0
+     - 19,509 cells, 205 added, 0 moved
+     - `Late change`_
+   * - Q8
+     - 800 MHz late change's top: T8's layout with Q7
+     - b4da7dd
+     - whole sign-off run (SIGNOFF PASS, 30 passed)
+     - +107.2
+     - 0
+     - +5.4
+     - as T8
+     - 0
+     - as T8
+     - `Late change`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -607,3 +750,26 @@ trunk change, has the same final DEF as at 7b7cf07.
 
 .. _Bench races: bench_races.rst
 .. _Bench mutants: bench_mutants.rst
+
+Sign-off with the restated exhaustion check and the late change's second structure, runs Q1 to Q8,
+each on a clean checkout: Q1 and Q2 (``signoff run`` of each 800 MHz base level at d22a142), Q3 to
+Q6 (``GRADE=900 SIGNOFF_ARGS=--record make signoff`` at 81422d8, which ended "signoff: no
+failures" after every own check), Q7 and Q8 (``signoff run ... --record`` of each 800 MHz
+late-change level at b4da7dd, with the late change's own checks: flat loop +81.5 ps, ports
++102.0 / +8.1 ps, the proof of the patched layout, scan flush, reset check, cells and IR split
+passed). The first run of Q7 was killed by the machine for memory while four sign-off runs shared
+it, and was run again with ``-j 4``. Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kale_partition_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kale_partition_900_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kale_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_top_900_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kale_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Q1 and Q2 ran without ``--record``, and their record check passed (the base layouts are P14's and
+T8's). The release bars (``--release``) were not run on these checkouts.

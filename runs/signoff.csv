@@ -59,18 +59,18 @@ kale_partition_eco,bench_reclaim_rate,1
 kale_partition_eco,bench_sustained_end_ns,16318.1
 kale_partition_eco,bench_sustained_start_ns,12600.6
 kale_partition_eco,bench_verdict_latency,6
-kale_partition_eco,cell_area_um2,3678.46
+kale_partition_eco,cell_area_um2,3681.97
 kale_partition_eco,core_area_um2,11898.4
 kale_partition_eco,die_area_um2,12374.3
 kale_partition_eco,excepted_endpoints,0
 kale_partition_eco,exceptions,2
-kale_partition_eco,hold_slack_ns,0.008004
+kale_partition_eco,hold_slack_ns,0.006835
 kale_partition_eco,period_ns,1.25
-kale_partition_eco,power_mw,56.5191
-kale_partition_eco,setup_slack_ns,0.057665
-kale_partition_eco,synth_cells,16268
-kale_partition_eco,timed_endpoints,24818
-kale_partition_eco,wire_length_um,246224
+kale_partition_eco,power_mw,56.5195
+kale_partition_eco,setup_slack_ns,0.064013
+kale_partition_eco,synth_cells,16302
+kale_partition_eco,timed_endpoints,24878
+kale_partition_eco,wire_length_um,245525
 kale_top,bench_charge_rate,1
 kale_top,bench_cycles,23919
 kale_top,bench_reclaim_rate,1
@@ -142,7 +142,7 @@ kale_top_eco,exceptions,18
 kale_top_eco,hold_slack_ns,0.005394
 kale_top_eco,max_delays_ns,1.25
 kale_top_eco,period_ns,1.25
-kale_top_eco,power_mw,456.334
+kale_top_eco,power_mw,456.337
 kale_top_eco,setup_slack_ns,0.107211
 kale_top_eco,synth_cells,7439
 kale_top_eco,timed_endpoints,13594

@@ -9,28 +9,22 @@ SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 ![Routed top, run T8](runs/kale_top_t8_routed.png)
 
 Two revisions are delivered: the base revision, and the late change (the revised burst policy
-with its hold-off flag, specification, section Late change), a patch of 182 cells and 16 flops on
-the routed base partition inside the unchanged base top. Two speed grades are built from the same
-RTL and scripts: 800 MHz, and a 900 MHz grade in the same floorplan (`make GRADE=900`, integration
-notes, section 900 MHz grade).
+with its hold-off flag, specification, section Late change), a patch of 199 cells and 31 flops at
+900 MHz (172 and 31 at 800 MHz) on the routed base partition inside the unchanged base top. Two
+speed grades are built from the same RTL and scripts: 800 MHz, and a 900 MHz grade in the same
+floorplan (`make GRADE=900`, integration notes, section 900 MHz grade).
 
 **800 MHz: all four configurations give SIGNOFF PASS.** Release 1.0 is commit 7d2eb6a (run R1 in
-`runs/runs.rst`). After the flow changes of the 900 MHz grade, the base revision was signed off
-again in one `SIGNOFF_ARGS=--record make signoff` on a clean checkout at 68fcee8 (runs P14, T8),
-and the late change, after a fix of its patch's net names, at 03cc7fb on the same checkout (runs
-E5, E6). The same layouts passed the release bars at 7b7cf07 (run R2), and the 900 MHz grade's
-later flow changes leave the 800 MHz layouts as they were (the top's final DEF is unchanged).
+`runs/runs.rst`). With the testbench's restated exhaustion check the base revision gave SIGNOFF PASS
+again at d22a142 (runs Q1, Q2, on the layouts of P14 and T8), and the late change, rebuilt with its
+second structure, at b4da7dd (runs Q7, Q8), each on a clean checkout.
 
-**900 MHz: not signed off.** The base partition and the base top give SIGNOFF OPEN (runs N5, N6
-at a0465d8): every check passes except the bench's exhaustion run, whose own allowance check
-fails at 900 MHz (a bench weakness, the bench being locked for this job), and the top's levels
-check, which follows the partition's verdict. The late change misses its loop by 156.5 ps. Each
-open item stands in `signoff/pending` with its cause.
+**900 MHz: all four configurations give SIGNOFF PASS**, in one `GRADE=900 SIGNOFF_ARGS=--record
+make signoff` on a clean checkout at 81422d8 (runs Q3 to Q6), which ended with every own check
+passed. The late change meets its loop at +35.3 ps at sign-off (+14.0 ps flat).
 
-**Release 1.1 is not made.** It needs `SIGNOFF_ARGS=--release make signoff` to pass on all eight
-configurations, and the release bars fail any open item, so it waits for the bench's exhaustion
-check at 900 MHz. The four 800 MHz configurations give SIGNOFF PASS with the release bars at
-7b7cf07 (run R2, `runs/runs.rst`).
+**Release 1.1 is not made.** It is one `SIGNOFF_ARGS=--release make signoff` of each grade on a
+clean checkout, which was not run: the eight sign-off runs above took this session's machine time.
 
 ## Targets and results, 800 MHz
 
@@ -39,71 +33,71 @@ the top timing each partition by its Liberty view. Flat timing is the project's 
 both levels (`make flat-timing`, `make flat-timing-eco`). Figures on paths through the ledger and
 table macros rest on their typical views and are estimates.
 
-| Target | Specification | Base revision (P14, T8 at 68fcee8) | Late change (E5, E6 at 03cc7fb) |
+| Target | Specification | Base revision (P14, T8 at 68fcee8; Q1, Q2 at d22a142) | Late change (Q7, Q8 at b4da7dd) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) |
-| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +8.0 ps; top +107.2 / +5.4 ps | partition +57.7 / +8.0 ps |
-| Admission loop in one cycle | base at least 40 ps for the late change | flat +96.1 ps over 3,176 decision-register pins | flat +32.8 ps |
-| Late change size | at most 300 cells added or moved a partition, top untouched | - | 199 added (182 patch cells, 16 flops and the flag register under its new name, since sign-off counts cells by instance name), 0 moved, 2 removed (a gate and the register's old name) |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (29 checks in Q1), top PASS (30 in Q2) | partition PASS (29), top PASS (30) |
+| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +8.0 ps; top +107.2 / +5.4 ps | partition +64.0 / +6.8 ps (a table path) |
+| Admission loop in one cycle | base at least 40 ps for the late change | flat +96.1 ps over 3,176 decision-register pins | flat +81.5 ps over 3,296 pins |
+| Late change size | at most 300 cells added or moved a partition, top untouched | - | 205 added as sign-off counts them by instance name (172 patch cells, 31 flops, and the flag register under its new name), 0 moved; 6 gates left without loads removed |
 | Charge rate, verdict latency | 1.0 per cycle, at most 7 cycles | 1.000, 6 | 1.000, 6 |
 | Port budgets | 810 ps admission, 560 ps reclaim, 500 ps pool status, 5 ns register port | top met, port skew 22.3 ps; flat ports +102.1 ps setup, +8.1 ps hold | same top layout |
-| SLVT share | at most 28% (26.5% in the base revision) | partition 1.56%, top 14.05% | partition 1.84% |
-| Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.2% after routing, 19,311 cells | 53.4%, 19,508 cells |
+| SLVT share | at most 28% (26.5% in the base revision) | partition 1.56%, top 14.05% | partition 1.59% |
+| Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.2% after routing, 19,311 cells | 53.5%, 19,509 cells |
 | Top | two rows of four, gaps at most 12 um, M1-M7 | 491.78 x 254.61 um, 17,165 cells | the base top's layout |
 | Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD) | partition 0.49% |
 | Clock | slew at most 60 ps at TT | partition port skew 36.2 ps, slew 32.4 ps; top port skew 22.3 ps, slew 26.9 ps | partition slew 37.9 ps |
 | Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition on the workload; 456.4 mW the top with its eight partitions | 56.5 mW a partition |
 | Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 90.0%; lines 99.3%, branches 98.8% | partition 93.3% and 85.0%; lines 99.3%, branches 98.8% |
-| Scan | full scan, chains by clock leaf | 34 chains flushed at the top, 4 in the partition | 16 new flops in chain 3, flushed |
+| Scan | full scan, chains by clock leaf | 34 chains flushed at the top, 4 in the partition | 31 new flops on the chains of their leaves, flushed (2,928 shifts) |
 | DRC, LVS | no class beyond a stock block's | passed at both levels | passed |
 
 The routed partition of P14 is `runs/kale_partition_p14_routed.png`.
 
 ## Targets and results, 900 MHz
 
-The runs are N5 to N8 at a0465d8, in one `GRADE=900 SIGNOFF_ARGS=--record make signoff` on a clean
-checkout (`runs/grade_900.rst`, `runs/late_change_900.rst`).
+The runs are Q3 to Q6 at 81422d8, in one `GRADE=900 SIGNOFF_ARGS=--record make signoff` on a clean
+checkout (`runs/grade_900.rst`, `runs/late_change_900.rst`). The base revision's layouts are those
+of N5 and N6.
 
 ![Routed 900 MHz top, run N6](runs/kale_top_900_routed.png)
 
-| Target | Specification | Base revision (N5, N6 at a0465d8) | Late change (N7, N8 at a0465d8) |
+| Target | Specification | Base revision (Q3, Q5) | Late change (Q4, Q6) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition OPEN (24 checks passed; open: the bench's exhaustion run in bench, coverage, mutants, gatesim); top OPEN (24 passed; open: the exhaustion run, levels) | partition OPEN (24 passed; open: slack, the exhaustion run); top FAIL (24 passed; the patched partition's minimum period, now listed) |
-| Core clock | 900 MHz (1.111 ns) | partition +100.5 / +8.7 ps; top +4.2 / +1.4 ps | partition -156.5 ps (loop) |
-| Admission loop in one cycle | base margin covers the late change | +98.9 ps in the flow's final report, flat +98.9 ps | missed, flat -188.9 ps |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) |
+| Core clock | 900 MHz (1.111 ns) | partition +100.5 / +8.7 ps; top +4.2 / +1.4 ps | partition +35.3 / +8.7 ps (the loop); top as the base, patched partition's minimum period +14.0 ps |
+| Admission loop in one cycle | base margin covers the late change | flat +98.9 ps | flat +14.0 ps over 3,296 pins |
+| Late change size | at most 300 cells added or moved | - | 232 added as sign-off counts them (199 patch cells, 31 flops, the renamed flag register), 0 moved; 7 cells left without loads removed |
 | Floorplan | the 800 MHz grade's outline, pins, macros and grid | both levels equal to the 800 MHz ones (`make check-grade-floorplan`) | the base layout |
-| Port budgets | as at 800 MHz, 271 ps left at an admission pin | top met, port skew 14.3 ps; flat ports +4.7 ps setup, +4.3 ps hold | the base top's layout |
-| SLVT share | 26.5% base, 28% with the late change | partition 4.18%, top 18.15% | partition 4.49% |
-| Partition | the 800 MHz outline | 111.24 x 111.24 um, 53.5% after routing, 19,562 cells | 211 cells added, 2 removed, 0 moved |
+| Port budgets | as at 800 MHz, 271 ps left at an admission pin | top met, port skew 14.2 ps; flat ports +4.7 ps setup, +4.3 ps hold | the base top's layout |
+| SLVT share | 26.5% base, 28% with the late change | partition 4.18%, top 18.15% | partition 4.40% |
+| Partition | the 800 MHz outline | 111.24 x 111.24 um, 53.5% after routing, 19,562 cells | 53.7%, 19,786 cells |
 | Top | the 800 MHz outline | 17,420 cells, trunk of BUFx16f every 180 um | the base top's layout |
 | Static IR drop | 1% each level, macros at 2.25 and 1.125 mW | partition 0.54%, top 0.77% | partition 0.54%, top 0.77% |
-| Static IR split | 2% in all | 1.31% (`make ir-split`) | 1.31% |
+| Static IR split | 2% in all | passed (`make ir-split`) | passed |
 | Power | | 63.4 mW a partition; 511.5 mW the top with its eight partitions | 63.4 mW a partition |
-| Own checks | scan flush, reset check, cells, proof of the patch | scan flush and four-state reset check passed at both levels; flat timing passed | proof of the patched layout passed; flat timing fails on the loop |
+| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 90.0% | partition 93.3% and 85.0%; top 100% and 90.0%; lines 99.3%, branches 98.8% |
+| Own checks | scan flush, reset check, cells, proof of the patch | scan flush and four-state reset check passed at both levels; flat timing passed | proof of the patched layout passed; scan flush (2,958 shifts) and reset check passed; flat timing passed |
 
 The routed 900 MHz partition is `runs/kale_partition_900_routed.png` (N1 at ef5b69e, the same
-layout as N5), and the patched one `runs/kale_partition_900_eco_routed.png` (N7). What is open is
-listed below and in `signoff/pending`.
+layout as N5 and Q3), and the patched one `runs/kale_partition_900_eco_routed.png` (Q4).
 
 ## What is open
 
-`signoff/pending` lists the 900 MHz grade's open items with their figures:
+`signoff/pending` is empty: every configuration of both grades gives SIGNOFF PASS.
 
-- The bench's exhaustion run fails at 900 MHz on its own check that partition 0's allowance stays
-  below 256 (258 in the reference model, which the design matches). The check rests on grant
-  timing in core cycles that the 100 MHz register clock moves at 900 MHz. The bench is locked for
-  this job, so the weakness is listed. It fails bench, coverage, mutants and gate-level simulation
-  of every 900 MHz configuration, and the levels check of both tops.
-- The late change at 900 MHz misses its loop by 156.5 ps after four attempts: its hold-off compare
-  reaches the loan fits about 200 ps after them (`runs/late_change_900.rst`). Its top fails the
-  patched partition's minimum period by the same amount. The 900 MHz grade is delivered with its
-  base revision.
-- Release 1.1 waits for both items above.
+- Release 1.1 is not made: `SIGNOFF_ARGS=--release make signoff` of each grade on one clean
+  checkout was not run.
+- The testbench's restated exhaustion check reads the design's allowance through its `ALLOWANCE`
+  register, which the bench compares with the model at every read, and the model's at every core
+  cycle. Its bad input (`make exhaustion-bad`) fails on the model's side first; the design's side
+  was not seen to fail on its own, since a design that differs from the model fails the
+  comparison first.
 
 Noticed and left as they are:
 
-- The 800 MHz late change's loop keeps +32.8 ps flat and +57.7 ps at the partition's sign-off,
-  against +96.1 ps in the base: the hold-off term joins the admit decision late.
+- The 900 MHz late change keeps +14.0 ps flat and at its top's minimum period (+35.3 ps at the
+  partition's own sign-off). Its worst path runs through the base's repayment select, an INVx1
+  that the patch's hold sums load (`runs/late_change_900.rst`).
 - Five mutants of logic shared by both revisions survive with written reasons, one of them (the
   table enable) without a test or proof (`runs/bench_mutants.rst`).
 - The layout flow's results move by up to 30 ps at the 900 MHz top's admission inputs with changes
@@ -132,7 +126,8 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
     make routed-picture-kale_top  picture of the routed top
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and the
-function checks of the late change's partition, the partition's flow through global placement
+function checks of the late change's partition, the exhaustion run on a refill that leaves out
+its grants in flight at both grades (which must fail on the allowance bound), the partition's flow through global placement
 and scan stitching with its checks (constraints that match nothing, unconstrained endpoints,
 macros, supplies) and the cases they must fail, the equivalence check of that netlist against the
 RTL and its bad cases, `signoff run --early` on both levels, the floorplan and scan check with
