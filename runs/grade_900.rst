@@ -329,6 +329,9 @@ SIGNOFF PASS on all four configurations (Q3 to Q6 at 81422d8):
    SIGNOFF PASS kale_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS kale_top_900_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
    signoff: no failures
+   kale_top_900 slack setup/func/SS: 0.004166 ns (at least 0), charge_queue[61] to charge_queue_q[61]$_DFF_P_/D
+   kale_top_900 slack hold/func/FF: 0.001444 ns (at least 0), charge_valid[5] to charge_valid_q[5]$_SDFF_PP0_/D
+   kale_top_900 clocks port_skew/func/SS/clk_core: 0.014156 ns (at most 0.05555), 0 of 483 port registers over
 
 Every own check of that run passed: cells and SLVT (4.18%, 18.15%, 4.40% with the late change),
 the floorplan against the 800 MHz grade, flat timing (loop +98.9 ps, ports +4.7 / +4.3 ps; the late

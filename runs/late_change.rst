@@ -278,3 +278,11 @@ reset check passed on the patched netlist.
    kale_partition_eco goals cells_moved: 0 (at most 0)
    kale_partition_eco slack setup/func/SS: 0.064013 ns (at least 0), u_table.u_macro/rd_out[24] to u_charge.stage_limit_less_cells[9]$_DFF_P_/D
    kale_partition_eco frozen listed: 0 frozen.except names that match no change
+   SIGNOFF PASS kale_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   kale_top_eco slack setup/func/SS: 0.10721 ns (at least 0), charge_tag[8] to charge_tag_q[8]$_DFF_P_/D
+   kale_top_eco slack min_period/func/SS: 0.05086 ns (at least 0), u_partition_0/clk_core
+   kale_top_eco levels kale_partition: build/signoff/kale_partition_eco/report.json says PASS
+   kale_top_eco goals cells_added: 0, cells_removed: 0, cells_moved: 0 (at most 0 each)
+
+The patched partition of Q7 is ``runs/kale_partition_eco_routed.png`` (the loop region outlined at
+the centre); it replaces the picture of E3's layout.

@@ -275,6 +275,10 @@ costs it 84.9 ps at 900 MHz, within the base's margin (design review, GR-1).
    kale_partition_900_eco goals cells_moved: 0 (at most 0)
    kale_partition_900_eco slack setup/func/SS: 0.035271 ns (at least 0), u_charge.stage_reclaim_same$_DFF_P_/QN to u_loop.charge_decided_entry[23]$_DFF_P_/D
    kale_partition_900_eco frozen listed: 0 frozen.except names that match no change
+   SIGNOFF PASS kale_top_900_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   kale_top_900_eco slack min_period/func/SS: 0.01402 ns (at least 0), u_partition_0/clk_core
+   kale_top_900_eco levels kale_partition: build/signoff/kale_partition_900_eco/report.json says PASS
+   kale_top_900_eco goals cells_added: 0, cells_removed: 0, cells_moved: 0 (at most 0 each)
 
 The patched partition is ``runs/kale_partition_900_eco_routed.png`` (Q4's layout, the loop
 region outlined at the centre).

@@ -33,7 +33,12 @@ the top timing each partition by its Liberty view. Flat timing is the project's 
 both levels (`make flat-timing`, `make flat-timing-eco`). Figures on paths through the ledger and
 table macros rest on their typical views and are estimates.
 
-| Target | Specification | Base revision (P14, T8 at 68fcee8; Q1, Q2 at d22a142) | Late change (Q7, Q8 at b4da7dd) |
+The base revision's figures are those of P14 and T8 at 68fcee8, whose layouts Q1 and Q2 signed off
+again at d22a142 (record check passed, every main figure within 2%); its flat timing is from the
+release-bar run R2 at 7b7cf07 on the same layouts. The late change's figures are Q7 and Q8 at
+b4da7dd, with its own checks (flat timing, scan flush, cells) on the same checkout.
+
+| Target | Specification | Base revision (P14, T8 at 68fcee8; Q1, Q2 at d22a142; flat R2) | Late change (Q7, Q8 at b4da7dd) |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS at every level | partition PASS (29 checks in Q1), top PASS (30 in Q2) | partition PASS (29), top PASS (30) |
 | Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +8.0 ps; top +107.2 / +5.4 ps | partition +64.0 / +6.8 ps (a table path) |
@@ -45,7 +50,7 @@ table macros rest on their typical views and are estimates.
 | Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.2% after routing, 19,311 cells | 53.5%, 19,509 cells |
 | Top | two rows of four, gaps at most 12 um, M1-M7 | 491.78 x 254.61 um, 17,165 cells | the base top's layout |
 | Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD) | partition 0.49% |
-| Clock | slew at most 60 ps at TT | partition port skew 36.2 ps, slew 32.4 ps; top port skew 22.3 ps, slew 26.9 ps | partition slew 37.9 ps |
+| Clock | slew at most 60 ps at TT | partition port skew 36.2 ps, slew 32.4 ps; top port skew 22.3 ps, slew 26.9 ps | partition port skew 36.2 ps, slew 35.1 ps (Q7) |
 | Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.5 mW a partition on the workload; 456.4 mW the top with its eight partitions | 56.5 mW a partition |
 | Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 90.0%; lines 99.3%, branches 98.8% | partition 93.3% and 85.0%; lines 99.3%, branches 98.8% |
 | Scan | full scan, chains by clock leaf | 34 chains flushed at the top, 4 in the partition | 31 new flops on the chains of their leaves, flushed (2,928 shifts) |
