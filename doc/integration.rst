@@ -288,6 +288,8 @@ loop binds.
      - +35.3 ps
      - Q4 and Q6, at 81422d8
 
+Release 1.1 (commit 6bfee8f) was signed off on these layouts with the release bars, in runs R3
+(800 MHz) and R4 (900 MHz) on one clean checkout; their own checks gave the same loop figures.
 The README records them too.
 
 Minimum period of the partition view
@@ -308,7 +310,8 @@ cells). There the generated value at the slow corner was 1,298.59 ps with clocks
 longer, and just under the clock's period with shorter ones (1,249.995 ps at 1,250 ps). The timer
 met every register path of that layout down to 1,154.10 ps, set by the path from
 ``u_estimators.gen_estimator[36].incast_flag`` to ``u_charge.stage_limit_less_cells[14]``. Earlier
-notes gave that figure for P12, but it was measured on the older layout. The views carry:
+notes gave that figure for P12, but it was measured on the older layout. The views of release 1.0
+carry:
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +332,40 @@ notes gave that figure for P12, but it was measured on the older layout. The vie
 
 The top's minimum-period check at a partition's clock pin then tells how much the partition's own
 register paths leave at the top's period: 84.50 ps at the slow corner, at the top's sign-off with
-this view (T7). Paths between the levels are judged by the top's setup and hold checks and by
+this view (T7).
+
+The views of release 1.1 carry (runs R3 and R4 at 6bfee8f, from their view steps' logs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Corner
+     - 800 MHz base
+     - 800 MHz late change
+     - 900 MHz base
+     - 900 MHz late change
+   * - slow
+     - 1,170.79 ps
+     - 1,199.14 ps
+     - 1,013.31 ps
+     - 1,096.98 ps
+   * - typical
+     - 913.58 ps
+     - 927.09 ps
+     - 810.09 ps
+     - 826.89 ps
+   * - fast
+     - 774.72 ps
+     - 787.09 ps
+     - 702.95 ps
+     - 719.55 ps
+
+At the slow corner they leave 79.2, 50.9, 97.8 and 14.1 ps of the clock's period (1,250 and
+1,111.1 ps) to the partition's register paths. At the slow corner ``write_timing_model`` generated
+1,247.08, 1,247.30, 1,111.00 and 1,111.00 ps, just under each clock's period as on P11's layout,
+and the view step wrote the timer's figures above in their place; at the typical and fast corners
+the two agree. Paths between the levels are judged by the top's setup and hold checks and by
 flat timing. The top's own views keep the generated value, which leaves out the partitions'
 register paths.
 

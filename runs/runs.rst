@@ -671,6 +671,28 @@ without taps and fill.
      - 0
      - as T8
      - `Late change`_
+   * - R3
+     - release 1.1, 800 MHz: P14's and T8's layouts, the late change of Q7 and Q8
+     - 6bfee8f
+     - whole sign-off runs with ``--release`` in make signoff on a clean checkout (SIGNOFF PASS in all four)
+     - +92.2, +64.0 (late change), +107.2 (top)
+     - 0
+     - +8.0, +6.8, +5.4
+     - as P14, Q7, T8
+     - 0
+     - as Q1, Q7, Q2
+     - below
+   * - R4
+     - release 1.1, 900 MHz: the layouts of Q3 to Q6
+     - 6bfee8f
+     - whole sign-off runs with ``--release`` in make signoff on the same checkout (SIGNOFF PASS in all four)
+     - +100.5, +35.3 (late change), +4.2 (top)
+     - 0
+     - +8.7, +8.7, +1.4
+     - as N5, Q4, N6
+     - 0
+     - as Q3, Q4, Q5
+     - below
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -773,3 +795,96 @@ it, and was run again with ``-j 4``. Verdicts:
 
 Q1 and Q2 ran without ``--record``, and their record check passed (the base layouts are P14's and
 T8's). The release bars (``--release``) were not run on these checkouts.
+
+Release 1.1, runs R3 and R4
+---------------------------
+
+One clean checkout at 6bfee8f, with an empty build folder, ran ``SIGNOFF_ARGS=--release make
+signoff`` (R3, 800 MHz) and then ``GRADE=900 SIGNOFF_ARGS=--release make signoff`` (R4), one after
+the other, so that no more than two sign-off runs shared the machine. Each rebuilt both revisions
+of both levels from the committed files, ran the whole sign-off command with the release bars on
+the four configurations of its grade and then every own check. Both ended "signoff: no failures"
+(R3 in 67 minutes, R4 in 61 minutes). The record check passed in all eight runs (every main figure
+within 2% of ``signoff.csv``), so the layouts are those of the runs named in the table above,
+whose pictures are committed: ``kale_partition_p14_routed.png``, ``kale_top_t8_routed.png``,
+``kale_partition_eco_routed.png`` (Q7), ``kale_partition_900_routed.png`` (N5's layout),
+``kale_top_900_routed.png`` (N6) and ``kale_partition_900_eco_routed.png`` (Q4). Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kale_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS kale_partition_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_900_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kale_top_900_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Excerpt of R3's ``kale_top_eco`` run (the late change's top, frozen against the base):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 138 s
+   PASS  slack        42 of 42 items passed, 146 s
+   PASS  bench        16 of 16 items passed, 266 s
+   PASS  lvs          7 of 7 items passed, 901 s
+   PASS  ir           2 of 2 items passed, 909 s
+   PASS  mutants      2 of 2 items passed, 1220 s
+   PASS  drc          3 of 3 items passed, 2460 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kale_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Excerpt of R4's ``kale_top_900_eco`` run:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 119 s
+   PASS  slack        42 of 42 items passed, 127 s
+   PASS  bench        16 of 16 items passed, 265 s
+   PASS  lvs          7 of 7 items passed, 700 s
+   PASS  ir           2 of 2 items passed, 746 s
+   PASS  mutants      2 of 2 items passed, 1439 s
+   PASS  drc          3 of 3 items passed, 2200 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kale_top_900_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Sign-off's slack in R3: partition +92.2 / +8.0 ps, late change's partition +64.0 / +6.8 ps, top
++107.2 / +5.4 ps in both revisions, as in Q1, Q7 and Q2. In R4: partition +100.5 / +8.7 ps, late
+change's partition +35.3 / +8.7 ps, top +4.2 / +1.4 ps in both revisions, as in Q3 to Q6. Power
+56.5 and 63.4 mW a partition, 456.4 and 511.5 mW at the top.
+
+Own checks of the two runs (``build/signoff_steps`` and ``build/signoff_steps_900``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - R3, 800 MHz
+     - R4, 900 MHz
+   * - Flat loop, base / late change
+     - +96.1 / +81.5 ps (3,176 / 3,296 pins)
+     - +98.9 / +14.0 ps (3,176 / 3,296 pins)
+   * - Flat ports, setup / hold
+     - +102.1 / +8.1 ps (late change +102.0 / +8.1)
+     - +4.7 / +4.3 ps in both revisions
+   * - SLVT share, partition / top / patched partition
+     - 1.56% / 14.05% / 1.59%
+     - 4.18% / 18.15% / 4.40%
+   * - Partition view's minimum period at the slow corner, base / late change
+     - 1,170.79 / 1,199.14 ps
+     - 1,013.31 / 1,096.98 ps
+   * - Scan flush at the top, both revisions
+     - 34 chains, 4,506 shifts
+     - 34 chains, 4,506 shifts
+   * - IR split, reset check, proof of the patched layout, floorplan, cells, hand-off views
+     - passed
+     - passed, and each level's floorplan equal to the 800 MHz one
+   * - Mutants caught, partition / top (base)
+     - 96.7% and 85.0% / 96.7% and 90.0%
+     - 96.7% and 85.0% / 96.7% and 90.0%
+   * - Mutants caught, partition / top (late change)
+     - 93.3% and 85.0% / 100% and 90.0%
+     - 93.3% and 85.0% / 100% and 90.0%

@@ -23,8 +23,11 @@ second structure, at b4da7dd (runs Q7, Q8), each on a clean checkout.
 make signoff` on a clean checkout at 81422d8 (runs Q3 to Q6), which ended with every own check
 passed. The late change meets its loop at +35.3 ps at sign-off (+14.0 ps flat).
 
-**Release 1.1 is not made.** It is one `SIGNOFF_ARGS=--release make signoff` of each grade on a
-clean checkout, which was not run: the eight sign-off runs above took this session's machine time.
+**Release 1.1 is commit 6bfee8f.** On one clean checkout of it, `SIGNOFF_ARGS=--release make
+signoff` (run R3) and then `GRADE=900 SIGNOFF_ARGS=--release make signoff` (run R4) gave SIGNOFF
+PASS with the release bars on all eight configurations, and each ended "signoff: no failures"
+after every own check and the hand-off views. The record check held every main figure to the runs
+named in the tables below (`runs/runs.rst`, section Release 1.1).
 
 ## Targets and results, 800 MHz
 
@@ -40,7 +43,7 @@ b4da7dd, with its own checks (flat timing, scan flush, cells) on the same checko
 
 | Target | Specification | Base revision (P14, T8 at 68fcee8; Q1, Q2 at d22a142; flat R2) | Late change (Q7, Q8 at b4da7dd) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (29 checks in Q1), top PASS (30 in Q2) | partition PASS (29), top PASS (30) |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (29 checks in Q1), top PASS (30 in Q2); with the release bars in R3, 29 and 30 | partition PASS (29), top PASS (30); in R3, 30 and 31 |
 | Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +8.0 ps; top +107.2 / +5.4 ps | partition +64.0 / +6.8 ps (a table path) |
 | Admission loop in one cycle | base at least 40 ps for the late change | flat +96.1 ps over 3,176 decision-register pins | flat +81.5 ps over 3,296 pins |
 | Late change size | at most 300 cells added or moved a partition, top untouched | - | 205 added as sign-off counts them by instance name (172 patch cells, 31 flops, and the flag register under its new name), 0 moved; 6 gates left without loads removed |
@@ -68,7 +71,7 @@ of N5 and N6.
 
 | Target | Specification | Base revision (Q3, Q5) | Late change (Q4, Q6) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29); with the release bars in R4, 29 and 30 | partition PASS (29), top PASS (30); in R4, 30 and 31 |
 | Core clock | 900 MHz (1.111 ns) | partition +100.5 / +8.7 ps; top +4.2 / +1.4 ps | partition +35.3 / +8.7 ps (the loop); top as the base, patched partition's minimum period +14.0 ps |
 | Admission loop in one cycle | base margin covers the late change | flat +98.9 ps | flat +14.0 ps over 3,296 pins |
 | Late change size | at most 300 cells added or moved | - | 232 added as sign-off counts them (199 patch cells, 31 flops, the renamed flag register), 0 moved; 7 cells left without loads removed |
@@ -88,10 +91,9 @@ layout as N5 and Q3), and the patched one `runs/kale_partition_900_eco_routed.pn
 
 ## What is open
 
-`signoff/pending` is empty: every configuration of both grades gives SIGNOFF PASS.
+`signoff/pending` is empty: every configuration of both grades gives SIGNOFF PASS, with the
+release bars at release 1.1 (runs R3 and R4).
 
-- Release 1.1 is not made: `SIGNOFF_ARGS=--release make signoff` of each grade on one clean
-  checkout was not run.
 - The testbench's restated exhaustion check reads the design's allowance through its `ALLOWANCE`
   register, which the bench compares with the model at every read, and the model's at every core
   cycle. Its bad input (`make exhaustion-bad`) fails on the model's side first; the design's side
