@@ -258,6 +258,10 @@ Liberty views.
 ``build/handoff_900/base`` and ``build/handoff_900/late_change``, with each SDC opening with the
 grade's ``CORE_PERIOD``.
 
+Release 1.1 is commit 6bfee8f. Its views are the ones that ``make handoff`` and ``make GRADE=900
+handoff`` build from that commit; both were built, after every level had given SIGNOFF PASS with
+the release bars, in the release runs R3 and R4 (runs record, section Release 1.1).
+
 The slack of the admission loop, the paths into the partitions' decision registers, at the slow
 corner: flat is the run across both levels (``make flat-timing``, ``make flat-timing-eco``),
 partition is the partition's worst setup path at sign-off, which is a loop path wherever the
