@@ -805,10 +805,13 @@ the other, so that no more than two sign-off runs shared the machine. Each rebui
 of both levels from the committed files, ran the whole sign-off command with the release bars on
 the four configurations of its grade and then every own check. Both ended "signoff: no failures"
 (R3 in 67 minutes, R4 in 61 minutes). The record check passed in all eight runs (every main figure
-within 2% of ``signoff.csv``), so the layouts are those of the runs named in the table above,
-whose pictures are committed: ``kale_partition_p14_routed.png``, ``kale_top_t8_routed.png``,
+within 2% of ``signoff.csv``). The layouts are those of the runs named in the table above: on the
+release checkout, ``make routed-picture-LEVEL`` (and ``make GRADE=900 routed-picture-LEVEL_900``)
+drew each level's picture from the release runs' final DEF, and all six are byte for byte the
+committed ``kale_partition_p14_routed.png``, ``kale_top_t8_routed.png``,
 ``kale_partition_eco_routed.png`` (Q7), ``kale_partition_900_routed.png`` (N5's layout),
-``kale_top_900_routed.png`` (N6) and ``kale_partition_900_eco_routed.png`` (Q4). Verdicts:
+``kale_top_900_routed.png`` (N6) and ``kale_partition_900_eco_routed.png`` (Q4), which therefore
+show the release's layouts. Verdicts:
 
 .. code-block:: text
 
@@ -820,6 +823,30 @@ whose pictures are committed: ``kale_partition_p14_routed.png``, ``kale_top_t8_r
    SIGNOFF PASS kale_partition_900_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS kale_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS kale_top_900_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Excerpts of R3's ``kale_partition`` and R4's ``kale_partition_900`` runs:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 184 s
+   PASS  slack        36 of 36 items passed, 223 s
+   PASS  bench        13 of 13 items passed, 230 s
+   PASS  drc          3 of 3 items passed, 575 s
+   PASS  clocks       10 of 10 items passed, 883 s
+   PASS  mutants      2 of 2 items passed, 1031 s
+   PASS  ir           2 of 2 items passed, 1165 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kale_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  lvs          7 of 7 items passed, 154 s
+   PASS  slack        36 of 36 items passed, 172 s
+   PASS  bench        13 of 13 items passed, 340 s
+   PASS  drc          3 of 3 items passed, 531 s
+   PASS  mutants      2 of 2 items passed, 921 s
+   PASS  clocks       10 of 10 items passed, 1001 s
+   PASS  ir           2 of 2 items passed, 1091 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kale_partition_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Excerpt of R3's ``kale_top_eco`` run (the late change's top, frozen against the base):
 
