@@ -47,6 +47,16 @@ $(ECO)/1_synth.v: $(ECO_SRC)/checksum constraints/kale_partition.func.sdc constr
 	  $(ECO_RTL_FILES) > $(@D)/1_synth.log 2>&1 || (tail -30 $(@D)/1_synth.log; exit 1)
 	@cat $(@D)/1_synth_summary.txt
 
+# the fix in metal, from its own patched copy of the sources
+METAL ?= $(PARTITION)_metal
+METAL_SRC ?= $(BUILD)/metal/src
+METAL_RTL_FILES = $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+$(METAL)/1_synth.v: $(METAL_SRC)/checksum constraints/kale_partition.func.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) -top kale_partition -sdc constraints/kale_partition.func.sdc -out $(@D) \
+	  $(METAL_RTL_FILES) > $(@D)/1_synth.log 2>&1 || (tail -30 $(@D)/1_synth.log; exit 1)
+	@cat $(@D)/1_synth_summary.txt
+
 # the partition stays a black box, timed by its slow view
 # The layout's netlist waits for the partition's view: a top synthesized from the RTL's ports alone
 # got other buffering and, at 900 MHz, 249 pins apart from the 800 MHz top (run N2).
@@ -177,6 +187,24 @@ equiv-bad: $(PARTITION)/1_synth.v $(PARTITION)/6_dplace.v $(TEST_CASES)/equiv_ga
 equiv-eco: $(ECO)/1_synth.v $(ECO)/final.v
 	$(EQUIV_RUN) -top kale_partition -golden $(ECO)/1_synth.v -netlist $(ECO)/final.v \
 	  -out $(ECO)/equiv_final $(ECO_RTL_FILES)
+
+# the patched layout of the metal fix against the synthesized netlist of its RTL, register by register
+.PHONY: equiv-metal
+equiv-metal: $(METAL)/1_synth.v $(METAL)/final.v
+	$(EQUIV_RUN) -top kale_partition -golden $(METAL)/1_synth.v -netlist $(METAL)/final.v \
+	  -out $(METAL)/equiv_final $(METAL_RTL_FILES)
+
+# the metal revision with the gate that forms the clear changed must end in a difference, exit 1
+EQUIV_METAL_BAD = $(METAL)/equiv_bad
+.PHONY: equiv-metal-bad
+equiv-metal-bad: $(METAL)/1_synth.v $(METAL)/final.v $(TEST_CASES)/metal_gate_change.py tools/equiv.tcl
+	@mkdir -p $(EQUIV_METAL_BAD)
+	python3 $(TEST_CASES)/metal_gate_change.py $(METAL)/final.v $(EQUIV_METAL_BAD)/final_bad.v
+	@$(EQUIV_RUN) -top kale_partition -golden $(METAL)/1_synth.v -netlist $(EQUIV_METAL_BAD)/final_bad.v \
+	  -out $(EQUIV_METAL_BAD) $(METAL_RTL_FILES) > $(EQUIV_METAL_BAD)/run.log 2>&1; \
+	  status=$$?; \
+	  grep -h "Verdict" $(EQUIV_METAL_BAD)/eqcheck.log || tail -n 20 $(EQUIV_METAL_BAD)/run.log; \
+	  if [ $$status -ne 1 ]; then echo "the check of the metal revision with its clear's gate changed ended with exit $$status, not 1"; exit 1; fi
 
 # the exhaustion run on a refill that leaves out its grants in flight, in the design and the
 # model alike, must fail on the allowance bound at both grades, where the verdicts still agree
