@@ -21,6 +21,8 @@ PARTITION := $(BUILD)/kale_partition$(GRADE_SUFFIX)
 TOP := $(BUILD)/kale_top$(GRADE_SUFFIX)
 ECO := $(PARTITION)_eco
 TOP_ECO := $(TOP)_eco
+METAL := $(PARTITION)_metal
+TOP_METAL := $(TOP)_metal
 CHECKS := $(BUILD)$(if $(GRADE_SUFFIX),/checks$(GRADE_SUFFIX))
 
 .DEFAULT_GOAL := help
@@ -28,6 +30,7 @@ CHECKS := $(BUILD)$(if $(GRADE_SUFFIX),/checks$(GRADE_SUFFIX))
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include metal/metal.mk
 
 .PHONY: help ci ci-flow ci-equiv ci-floorplan-check bench signoff-function check-gplace-bad
 

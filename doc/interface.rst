@@ -614,7 +614,8 @@ ledgers read 0 after initialization.
    * - 0xF06
      - ``UNDERFLOW``
      - RO
-     - [15:0] clamped reclaims, saturating
+     - [15:0] clamped reclaims, saturating. In the metal revision a write clears it (section
+       Metal revision).
 
 Requests that meet
 ------------------
@@ -770,3 +771,44 @@ Charges and reclaims in flight when ``rst_core_n`` is asserted are dropped witho
 and those presented while ``pool_ready`` is low are ignored. The block keeps no record of
 packets admitted before a core reset. Their reclaims must not be presented once ``pool_ready``
 is high again (Kale-BRE specification, section Resets and initialization).
+
+Metal revision
+--------------
+
+Release 1.2 adds a revision of each grade that is made in metal alone on the base layout. At the
+ports and registers it differs from the base revision only in ``UNDERFLOW``, which software can
+clear between measurement intervals without a core reset. Everything else in this document holds
+for it as written. The late change revision keeps the base behaviour, in which ``UNDERFLOW`` is
+read-only.
+
+A write to ``UNDERFLOW`` is accepted whatever its data and sets the count to 0. It is served like
+every other partition register write (section Timing in the core), so it takes effect at the
+partition's edge w = t + 1 and is answered without ``reg_error`` and with ``reg_rdata`` 0. It
+neither restarts the epoch nor changes any other register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Count after the write
+   * - A clamped reclaim decided at edge w
+     - 0 after edge w. The clear takes precedence, and that reclaim is not counted.
+   * - Clamped reclaims decided after edge w
+     - Counted from 0, one per reclaim, and saturating at 65,535 as before.
+   * - Count at 65,535 when the write is served
+     - 0 after edge w, and the next clamped reclaim makes it 1.
+   * - No reclaim in flight
+     - 0 after edge w.
+
+A read returns the count after edge t of its own access, as for every partition register. The
+core serves one access at a time, so no read is served in the same access slot as a clearing
+write, whose own response carries 0. A read that follows the write therefore returns the number
+of clamped reclaims decided after edge w and up to its own edge t.
+
+Around the resets the write behaves like any other access (section Register access against each
+reset). A write raised during ``rst_core_n`` or the initialization after it, in the first
+``clk_reg`` cycle after ``rst_core_n`` is released, or pending when ``rst_core_n`` is asserted, is
+answered with ``reg_error``. The core reset clears the count in any case, so the count starts
+from 0 when ``pool_ready`` rises again. A write that the register side has taken before
+``rst_reg_n`` is asserted clears the count and is never acknowledged.

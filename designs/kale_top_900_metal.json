@@ -1,0 +1,95 @@
+{
+  "top": "kale_top",
+  "files": [
+    "build/metal/src/rtl/kale_pkg.sv",
+    "build/metal/src/rtl/kale_clock_gate.sv",
+    "build/metal/src/rtl/kale_ledger_ram.sv",
+    "build/metal/src/rtl/kale_table_ram.sv",
+    "build/metal/src/rtl/kale_estimator_close.sv",
+    "build/metal/src/rtl/kale_rate_estimators.sv",
+    "build/metal/src/rtl/kale_charge_pipeline.sv",
+    "build/metal/src/rtl/kale_reclaim_pipeline.sv",
+    "build/metal/src/rtl/kale_admission_loop.sv",
+    "build/metal/src/rtl/kale_partition_config.sv",
+    "build/metal/src/rtl/kale_partition.sv",
+    "build/metal/src/rtl/kale_sync.sv",
+    "build/metal/src/rtl/kale_reset_sync.sv",
+    "build/metal/src/rtl/kale_pool_accountant.sv",
+    "build/metal/src/rtl/kale_refill.sv",
+    "build/metal/src/rtl/kale_register_port.sv",
+    "build/metal/src/rtl/kale_register_core.sv",
+    "build/metal/src/rtl/kale_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kale_tb",
+    "files": [
+      "build/metal/src/model/kale_model_partition.sv",
+      "build/metal/src/model/kale_model_register_side.sv",
+      "build/metal/src/model/kale_model.sv",
+      "build/metal/src/tb/kale_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=same_queue",
+      "+test=access",
+      "+test=exhaustion",
+      "+test=limits",
+      "+test=resets",
+      "+test=estimators",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=underflow_clear"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/metal/src/model/kale_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32",
+    "kale_partition"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/kale_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
