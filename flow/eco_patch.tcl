@@ -372,7 +372,7 @@ foreach entry $new_registers {
         continue
       }
       set flop [$iterm getInst]
-      if {![string match SDF* [[$flop getMaster] getName]] || [dict exists $is_new $flop]} {
+      if {![string match SDF* [[$flop getMaster] getName]] || [dict exists $is_new $flop] || [string match spare_* [$flop getName]]} {
         continue
       }
       lassign [centre $flop] flop_x flop_y

@@ -1,13 +1,21 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(OUT)/10_hold.odb
+if {[info exists ::env(DEF)]} {
+  source $::env(FLOW_DIR)/technology.tcl
+  read_def $::env(DEF)
+} else {
+  read_db $::env(DB)
+}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 source $platform_dir/setRC.tcl
 
 # filler cells in every gap of the rows, in the threshold flavour of their neighbours
-# Decap cells are left out, since those placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# Decap cells are left out, since those placed after routing can break spacing to the wires. A
+# change in metal alone keeps the fill of its base layout.
+if {![info exists ::env(KEEP_FILL)]} {
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+}
 global_connect
 check_placement
 

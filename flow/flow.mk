@@ -15,7 +15,7 @@ export PLATFORM_DIR FLOW_DIR
 
 # stage databases stay after a run, so that a later stage restarts from them
 .PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_scan.odb $(BUILD)/%/4_gplace.odb $(BUILD)/%/5_stitch.odb $(BUILD)/%/6_dplace.odb \
-  $(BUILD)/%/7_cts.odb $(BUILD)/%/8_groute.odb $(BUILD)/%/9_route.odb $(BUILD)/%/10_hold.odb $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v \
+  $(BUILD)/%/7_cts.odb $(BUILD)/%/8_groute.odb $(BUILD)/%/9_route.odb $(BUILD)/%/10_hold.odb $(BUILD)/%/11_spares.odb $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v \
   $(BUILD)/%/final.gds \
   $(BUILD)/%/check_floorplan.ok $(BUILD)/%/placed.png $(BUILD)/%/routed.png
 
@@ -82,9 +82,16 @@ $(BUILD)/%/10_hold.odb: $(BUILD)/%/9_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extrac
 	$(call stage_env,$*) $(call block_views,$*) DB=$< SPEF=$(BUILD)/$*/9_route.spef $(PNR_RUN) $(FLOW_DIR)/extract.tcl > $(BUILD)/$*/9_route_extract.log 2>&1
 	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/route_hold.tcl > $(BUILD)/$*/10_hold.log 2>&1
 
+# spare cells in free sites with every other cell held, their tie, clock and scan nets routed
+$(BUILD)/%/11_spares.odb: $(BUILD)/%/10_hold.odb $(FLOW_COMMON) $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/scan_join.tcl \
+    $$(FLOW_DIR)/$$(call level_of,$$*).layers.tcl
+	$(call stage_env,$*) $(call block_views,$*) DB=$< SPARES=$(BUILD)/$*/11_spares CHAINS=$(BUILD)/$*/scan_chains_final.txt ROUTE=1 \
+	  $(PNR_RUN) $(FLOW_DIR)/spare_cells.tcl > $(BUILD)/$*/11_spares.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$*/11_spares.log; exit 1; }
+
 # final database, its DEF and netlist
-$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/10_hold.odb $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl
-	$(call stage_env,$*) $(call block_views,$*) $(PNR_RUN) $(FLOW_DIR)/finish.tcl > $(BUILD)/$*/final.log 2>&1
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/11_spares.odb $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl
+	$(call stage_env,$*) $(call block_views,$*) DB=$< $(PNR_RUN) $(FLOW_DIR)/finish.tcl > $(BUILD)/$*/final.log 2>&1
 
 # GDS: the final DEF with the cells' layouts, streamed by KLayout
 # The ledger and table macros have no layout in the kit and stay empty cells.
@@ -108,6 +115,34 @@ $(PARTITION_VIEWS) &: $(PARTITION)/final.odb $(SDC_kale_partition) $(FLOW_COMMON
 	  $(call stage_env,kale_partition) CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/abstract.tcl > $(PARTITION)/abstract_$$corner.log 2>&1 \
 	    || { tail -n 20 $(PARTITION)/abstract_$$corner.log; exit 1; }; \
 	done
+
+# spare cells: the distance from every placed standard cell to the nearest spare, with the groups'
+# count and kinds
+SPARE_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_GROUPS_kale_partition := 15
+SPARE_GROUPS_kale_top := 60
+spare_distance = python3 scripts/spare_distance.py --def $(1) --lef $(SPARE_LEF) --level $(2) --min-groups $(SPARE_GROUPS_$(2))
+.PHONY: spare-distance-% spare-distance-placed spare-distance-bad
+spare-distance-%: $(BUILD)/%/final.def scripts/spare_distance.py
+	@mkdir -p $(CHECKS)/$(call level_of,$*)
+	$(call spare_distance,$<,$(call level_of,$*)) | tee $(CHECKS)/$(call level_of,$*)/spare_distance.txt
+
+# the groups on the placed partition, unrouted, for CI; and that layout without its most needed
+# group, which must fail
+SPARES_PLACED := $(PARTITION)/spares_placed
+$(SPARES_PLACED)/6_spares.def: $(PARTITION)/6_dplace.odb $(FLOW_COMMON) $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/scan_join.tcl
+	@mkdir -p $(@D)
+	$(call stage_env,kale_partition) DB=$< SPARES=$(SPARES_PLACED)/6_spares CHAINS=$(SPARES_PLACED)/scan_chains.txt ROUTE=0 \
+	  $(PNR_RUN) $(FLOW_DIR)/spare_cells.tcl > $(SPARES_PLACED)/6_spares.log 2>&1 || { tail -n 30 $(SPARES_PLACED)/6_spares.log; exit 1; }
+spare-distance-placed: $(SPARES_PLACED)/6_spares.def scripts/spare_distance.py
+	$(call spare_distance,$<,kale_partition)
+spare-distance-bad: $(SPARES_PLACED)/6_spares.def scripts/spare_distance.py $(TEST_CASES)/spare_group_removed.py
+	python3 $(TEST_CASES)/spare_group_removed.py $< $(SPARES_PLACED)/group_removed.def
+	@if $(call spare_distance,$(SPARES_PLACED)/group_removed.def,kale_partition) > $(SPARES_PLACED)/group_removed.log 2>&1; then \
+	  cat $(SPARES_PLACED)/group_removed.log; echo "the spare distance check passed a layout with a group removed"; exit 1; \
+	fi
+	@grep "FAIL" $(SPARES_PLACED)/group_removed.log
+	@grep -q "^FAIL: [0-9]* cells outside the keep-out areas lie further than 15.0 um from a spare" $(SPARES_PLACED)/group_removed.log
 
 # floorplan and scan check
 $(BUILD)/%/check_floorplan.ok: $(BUILD)/%/6_dplace.odb $(FLOW_COMMON) $(FLOW_DIR)/check_floorplan.tcl
@@ -138,7 +173,7 @@ $(BUILD)/%/placed.png: $(BUILD)/%/6_dplace.odb $(FLOW_DIR)/picture.tcl
 $(BUILD)/%/routed.png: $(BUILD)/%/final.def $(FLOW_DIR)/picture.tcl
 	$(call stage_env,$*) $(call block_views,$*) DEF=$< IMAGE=$@ RESOLUTION=$(if $(filter kale_top,$(call level_of,$*)),0.5,0.2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
 
-.PHONY: floorplan-% scan-% gplace-% stitch-% dplace-% cts-% groute-% route-% hold-% final-% gds-% check-floorplan-% picture-% routed-picture-% abstract check-floorplan-bad
+.PHONY: floorplan-% scan-% gplace-% stitch-% dplace-% cts-% groute-% route-% hold-% spares-% final-% gds-% check-floorplan-% picture-% routed-picture-% abstract check-floorplan-bad
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 scan-%: $(BUILD)/%/3_scan.odb ;
 gplace-%: $(BUILD)/%/4_gplace.odb ;
@@ -148,6 +183,7 @@ cts-%: $(BUILD)/%/7_cts.odb ;
 groute-%: $(BUILD)/%/8_groute.odb ;
 route-%: $(BUILD)/%/9_route.odb ;
 hold-%: $(BUILD)/%/10_hold.odb ;
+spares-%: $(BUILD)/%/11_spares.odb ;
 final-%: $(BUILD)/%/final.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 check-floorplan-%: $(BUILD)/%/check_floorplan.ok ;
@@ -283,9 +319,9 @@ $(ECO)/eco_patch.json $(ECO)/eco_patch.tcl &: $(PARTITION)/final.v $(ECO)/1_synt
 	  --out $(ECO)/eco_patch.json > $(ECO)/eco_cones.log 2>&1 || { tail -n 30 $(ECO)/eco_cones.log; exit 1; }
 	@grep -a -v "^  changed\|^  new" $(ECO)/eco_cones.log
 
-$(ECO)/9_patch.odb: $(ECO)/eco_patch.tcl $(PARTITION)/final.odb $(PARTITION)/scan_chains.txt $(FLOW_COMMON) \
+$(ECO)/9_patch.odb: $(ECO)/eco_patch.tcl $(PARTITION)/final.odb $(FLOW_COMMON) \
     $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/scan_join.tcl $(FLOW_DIR)/kale_partition.layers.tcl
-	$(eco_env) BASE_DB=$(PARTITION)/final.odb BASE_CHAINS=$(PARTITION)/scan_chains.txt PATCH=$(ECO)/eco_patch.tcl \
+	$(eco_env) BASE_DB=$(PARTITION)/final.odb BASE_CHAINS=$(PARTITION)/scan_chains_final.txt PATCH=$(ECO)/eco_patch.tcl \
 	  $(PNR_RUN) $(FLOW_DIR)/eco_patch.tcl > $(ECO)/9_patch.log 2>&1 || { tail -n 30 $(ECO)/9_patch.log; exit 1; }
 
 # setup repair of the patch's cells on its extracted wires
@@ -298,7 +334,7 @@ $(ECO)/10_hold.odb: $(ECO)/9_route.odb $(FLOW_COMMON) $(FLOW_DIR)/extract.tcl $(
 	$(eco_env) FROZEN_BASE=$(PARTITION)/final.odb $(PNR_RUN) $(FLOW_DIR)/route_hold.tcl > $(ECO)/10_hold.log 2>&1
 
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/10_hold.odb $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl
-	$(eco_env) $(PNR_RUN) $(FLOW_DIR)/finish.tcl > $(ECO)/final.log 2>&1
+	$(eco_env) DB=$< $(PNR_RUN) $(FLOW_DIR)/finish.tcl > $(ECO)/final.log 2>&1
 
 $(ECO)/final.gds: $(ECO)/final.def $(FLOW_DIR)/stream_gds.py
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream_gds.py -rd design=kale_partition -rd def_file=$< -rd out=$@ \
@@ -352,10 +388,95 @@ eco-views: $(ECO_VIEWS) $(TOP_ECO_VIEWS) ;
 flat-timing-eco: $(ECO)/final.v
 	$(MAKE) flat-timing FLAT=$(BUILD)/flat$(GRADE_SUFFIX)_eco FLAT_PARTITION=$(ECO) FLAT_LOOP_MARGIN=0
 
-# hand-off views of both levels in both revisions: GDS, LEF, Liberty a corner, netlist, DEF,
+# the fix in metal: spare cells of the routed base partition take the fix's logic
+# The patch is found on the base layout's netlist by flow/metal_patch.py. The stage connects spare
+# cells and moves the pins the fix names, and a scratch route draws only the fix's nets, on the
+# layers below M5, with every other net held as a special net. Their wiring is spliced into the
+# patched layout, which keeps its cells, places and fill.
+METAL ?= $(BUILD)/kale_partition_metal
+METAL_LAYERS ?= M2-M4
+metal_env = LEVEL=kale_partition OUT=$(METAL) NETLIST=$(METAL)/1_synth.v SDC=$(SDC_kale_partition)
+
+.PRECIOUS: $(METAL)/metal_patch.tcl $(METAL)/12_metal.def $(METAL)/12_metal_nets.txt $(METAL)/12_metal_routed.def $(METAL)/12_metal_spliced.def \
+  $(METAL)/final.odb $(METAL)/final.def $(METAL)/final.v $(METAL)/final.gds
+
+# Where the route leaves a violation on the fix's nets, the spare cells beside it are passed over
+# and the patch is made again, up to four times.
+METAL_TRIES ?= 4
+$(METAL)/metal_patch.tcl $(METAL)/12_metal.def $(METAL)/12_metal_nets.txt $(METAL)/12_metal_routed.def &: $(PARTITION)/final.v \
+    $(PARTITION)/final.def $(PARTITION)/final.odb $(FLOW_COMMON) $(FLOW_DIR)/metal_patch.py $(FLOW_DIR)/eco_cones.py \
+    $(FLOW_DIR)/metal_stage.tcl $(FLOW_DIR)/metal_route.tcl
+	@mkdir -p $(METAL)
+	@rm -f $(METAL)/12_metal_routed.def
+	@: > $(METAL)/metal_avoid.txt
+	@for try in $$(seq $(METAL_TRIES)); do \
+	  python3 $(FLOW_DIR)/metal_patch.py --netlist $(PARTITION)/final.v --def $(PARTITION)/final.def --liberty $(ECO_LIBERTY) \
+	    --avoid $(METAL)/metal_avoid.txt --out $(METAL)/metal_patch > $(METAL)/metal_patch.log 2>&1 \
+	    || { tail -n 20 $(METAL)/metal_patch.log; exit 1; }; \
+	  cat $(METAL)/metal_patch.log; \
+	  $(metal_env) BASE_DB=$(PARTITION)/final.odb PATCH=$(METAL)/metal_patch.tcl $(PNR_RUN) $(FLOW_DIR)/metal_stage.tcl \
+	    > $(METAL)/12_metal.log 2>&1 || { tail -n 20 $(METAL)/12_metal.log; exit 1; }; \
+	  $(metal_env) METAL_LAYERS=$(METAL_LAYERS) $(PNR_RUN) $(FLOW_DIR)/metal_route.tcl > $(METAL)/12_metal_route.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "the fix's nets routed clean in try $$try"; exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -n 20 $(METAL)/12_metal_route.log; exit 1; fi; \
+	  grep "^violations on the fix's nets" $(METAL)/12_metal_route.log; \
+	  cat $(METAL)/12_metal_faults.txt >> $(METAL)/metal_avoid.txt; \
+	done; \
+	echo "the fix's nets did not route clean in $(METAL_TRIES) tries"; exit 1
+
+$(METAL)/12_metal_spliced.def: $(METAL)/12_metal.def $(METAL)/12_metal_routed.def $(METAL)/12_metal_nets.txt $(FLOW_DIR)/def_splice.py
+	python3 $(FLOW_DIR)/def_splice.py --patched $(METAL)/12_metal.def --routed $(METAL)/12_metal_routed.def \
+	  --nets $(METAL)/12_metal_nets.txt --out $@
+
+$(METAL)/final.odb $(METAL)/final.def $(METAL)/final.v &: $(METAL)/12_metal_spliced.def $(FLOW_COMMON) $(FLOW_DIR)/finish.tcl
+	$(metal_env) DEF=$< KEEP_FILL=1 $(PNR_RUN) $(FLOW_DIR)/finish.tcl > $(METAL)/final.log 2>&1 \
+	  || { tail -n 20 $(METAL)/final.log; exit 1; }
+
+$(METAL)/final.gds: $(METAL)/final.def $(FLOW_DIR)/stream_gds.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream_gds.py -rd design=kale_partition -rd def_file=$< -rd out=$@ \
+	  -rd lefs="$(LAYOUT_LEF)" -rd cells="$(LAYOUT_GDS)" -rd allow_empty='fake.*' \
+	  > $(METAL)/final_gds.log 2>&1 || { tail -n 20 $(METAL)/final_gds.log; exit 1; }
+
+METAL_VIEWS := $(METAL)/views/kale_partition.lef $(foreach corner,slow typical fast,$(METAL)/views/kale_partition_$(corner).lib)
+$(METAL_VIEWS) &: $(METAL)/final.odb $(SDC_kale_partition) $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl
+	for corner in slow typical fast; do \
+	  $(metal_env) CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/abstract.tcl > $(METAL)/abstract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(METAL)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# The top of the metal revision is the base top's layout with the patched partition inside.
+TOP_METAL ?= $(BUILD)/kale_top_metal
+.PRECIOUS: $(TOP_METAL)/final.gds
+$(TOP_METAL)/final.gds: $(TOP)/final.def $(METAL)/final.gds $(METAL)/views/kale_partition.lef $(FLOW_DIR)/stream_gds.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream_gds.py -rd design=kale_top -rd def_file=$< -rd out=$@ \
+	  -rd lefs="$(LAYOUT_LEF) $(METAL)/views/kale_partition.lef" -rd cells="$(LAYOUT_GDS) $(METAL)/final.gds" -rd allow_empty='fake.*' \
+	  > $(TOP_METAL)/final_gds.log 2>&1 || { tail -n 20 $(TOP_METAL)/final_gds.log; exit 1; }
+
+TOP_METAL_VIEWS := $(TOP_METAL)/views/kale_top.lef $(foreach corner,slow typical fast,$(TOP_METAL)/views/kale_top_$(corner).lib)
+$(TOP_METAL_VIEWS) &: $(TOP)/final.odb $(SDC_kale_top) $(METAL_VIEWS) $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl
+	@mkdir -p $(TOP_METAL)
+	ln -sf $(abspath $(TOP)/final.odb) $(TOP_METAL)/final.odb
+	for corner in slow typical fast; do \
+	  $(call stage_env,kale_top) OUT=$(TOP_METAL) CORNER=$$corner BLOCK_LEF=$(METAL)/views/kale_partition.lef \
+	    BLOCK_LIB=$(METAL)/views/kale_partition_$$corner.lib \
+	    $(PNR_RUN) $(FLOW_DIR)/abstract.tcl > $(TOP_METAL)/abstract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(TOP_METAL)/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: metal metal-views flat-timing-metal
+metal: $(METAL)/final.gds $(TOP_METAL)/final.gds ;
+metal-views: $(METAL_VIEWS) $(TOP_METAL_VIEWS) ;
+
+# flat timing of the metal revision: the base top with the patched partition
+flat-timing-metal: $(METAL)/final.v
+	$(MAKE) flat-timing FLAT=$(BUILD)/flat$(GRADE_SUFFIX)_metal FLAT_PARTITION=$(METAL)
+
+# hand-off views of both levels in every revision: GDS, LEF, Liberty a corner, netlist, DEF,
 # parasitics and constraints, which begin by setting the grade's core period
-# The late change's top is the frozen top's layout, netlist and parasitics with the changed
-# partition, whose GDS and views it reads.
+# The late change's top and the metal revision's are the base top's layout, netlist and parasitics
+# with the changed partition, whose GDS and views they read.
 HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
 handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
   cp $(3)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds && cp $(4)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v && \
@@ -367,10 +488,12 @@ handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
   done
 .PHONY: handoff
 handoff: $(PARTITION_VIEWS) $(TOP_VIEWS) $(PARTITION)/final.gds $(TOP)/final.gds $(ECO_VIEWS) $(TOP_ECO_VIEWS) \
-    $(ECO)/final.gds $(TOP_ECO)/final.gds
+    $(ECO)/final.gds $(TOP_ECO)/final.gds $(METAL_VIEWS) $(TOP_METAL_VIEWS) $(METAL)/final.gds $(TOP_METAL)/final.gds
 	@rm -rf $(HANDOFF)
 	@$(call handoff_level,base,kale_partition,$(PARTITION),$(PARTITION))
 	@$(call handoff_level,base,kale_top,$(TOP),$(TOP))
 	@$(call handoff_level,late_change,kale_partition,$(ECO),$(ECO))
 	@$(call handoff_level,late_change,kale_top,$(TOP_ECO),$(TOP))
+	@$(call handoff_level,metal,kale_partition,$(METAL),$(METAL))
+	@$(call handoff_level,metal,kale_top,$(TOP_METAL),$(TOP))
 	@ls -l $(HANDOFF)/*/*

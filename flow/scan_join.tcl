@@ -1,5 +1,5 @@
 proc scan_join_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 # 1 where an input pin leads to the next scan input or to a scan output port, through repeaters
@@ -64,9 +64,11 @@ proc scan_join_next {net} {
 
 # a flop of a late change joins a chain
 # It goes right behind the nearest scan flop on its own clock leaf, so that its shift paths stay on
-# the leaf and the padding of the path that leaves the leaf moves behind it. The nets whose wires
-# must be routed anew are returned, and the chain's line in the chain record is rewritten.
-proc scan_join {flop chains_file} {
+# the leaf and the padding of the path that leaves the leaf moves behind it. A spare flop is never
+# the anchor, since a fix may take it out of the chain. The nets whose wires must be routed anew are
+# returned, and the chain's line in the chain record is rewritten. A caller that has chosen the
+# flop to follow names it as the anchor.
+proc scan_join {flop chains_file {anchor NULL}} {
   set block [ord::get_db_block]
 
   # nearest chained flop on the same leaf
@@ -75,11 +77,11 @@ proc scan_join {flop chains_file} {
     error "[$flop getName] has no clock"
   }
   lassign [$flop getLocation] x y
-  set anchor NULL
   set nearest ""
-  foreach iterm [$leaf getITerms] {
+  foreach iterm [expr {$anchor eq "NULL" ? [$leaf getITerms] : {}}] {
     set inst [$iterm getInst]
-    if {$inst eq $flop || ![string match SDF* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] eq "NULL"} {
+    if {$inst eq $flop || ![string match SDF* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] eq "NULL" ||
+        [string match spare_* [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] inst_x inst_y
@@ -88,6 +90,9 @@ proc scan_join {flop chains_file} {
       set nearest $length
       set anchor $inst
     }
+  }
+  if {$anchor ne "NULL" && [[$anchor findITerm CLK] getNet] ne $leaf} {
+    error "[$anchor getName] is not on [$leaf getName], the clock leaf of [$flop getName]"
   }
   if {$anchor eq "NULL"} {
     error "no chained flop on [$leaf getName], the clock leaf of [$flop getName]"
@@ -159,6 +164,7 @@ proc scan_join {flop chains_file} {
   for {set hops 0} {$hops <= [llength [$block getInsts]]} {incr hops} {
     set next [scan_join_next $net]
     if {$next eq "NULL"} {
+      puts "the chain through [$flop getName] ends at net [$net getName], which feeds [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]"
       break
     }
     set inst [$next getInst]

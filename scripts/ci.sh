@@ -54,6 +54,11 @@ step eco-src make -s eco-src
 step eco-src-bad make -s eco-src-bad
 step function-partition-eco signoff_step build/ci/function-partition-eco signoff/kale_partition_eco.toml --only design,bench,coverage,mutants --out build/ci/signoff-kale_partition_eco
 
+step metal-src make -s metal-src
+step metal-src-bad make -s metal-src-bad
+step bench-metal make -s metal-bench
+step metal-bad make -s metal-bad
+
 step flow-partition make -s ci-flow
 step equiv-partition make -s ci-equiv
 step equiv-bad make -s equiv-bad
@@ -61,6 +66,8 @@ step early-partition signoff_step build/ci/early-partition signoff/kale_partitio
 step synth-top make -s synth-top
 step early-top signoff_step build/ci/early-top signoff/kale_top.toml --early build/early/kale_top/1_synth.v --out build/ci/early-kale_top
 step floorplan-check make -s ci-floorplan-check
+step spares-placed make -s spare-distance-placed
+step spares-bad make -s spare-distance-bad
 
 # 900 MHz grade: the partition through placement, its floorplan against the 800 MHz one, and the
 # early sign-off of both levels

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# builds both revisions of every level to GDS, runs the sign-off command on each and the project's
+# builds every revision of every level to GDS, runs the sign-off command on each and the project's
 # own checks across the levels, keeps going after a failure, and exits non-zero if any step failed
 # Only the command's SIGNOFF PASS signs a level off; the own checks cover what it does not measure.
 # SIGNOFF_ARGS is passed to every sign-off run, for example --release or --record. GRADE=900
@@ -20,7 +20,7 @@ failed=()
 signoff_args=${SIGNOFF_ARGS:-}
 
 summary() {
-  grep -h -E "^(SIGNOFF|FAIL|ok: SLVT|IR SPLIT|SCAN SHIFT|RESET CHECK|flat timing|cell check|floorplan check|equivalence|(func|shift) (slow|fast) (setup|hold)_(registers|ports)|func (slow|fast) loop)" "$1" \
+  grep -h -E "^(SIGNOFF|FAIL|ok: SLVT|SPARE DISTANCE|largest distance|IR SPLIT|SCAN SHIFT|RESET CHECK|flat timing|cell check|floorplan check|equivalence|(func|shift) (slow|fast) (setup|hold)_(registers|ports)|func (slow|fast) loop)" "$1" \
     | head -n 24 | sed 's/^/    /'
 }
 
@@ -68,16 +68,19 @@ signoff_pair() {
   done
 }
 
-# base revision and late change, to GDS and views
+# base revision, late change and the fix in metal, to GDS and views
 partition=build/kale_partition$g
 top=build/kale_top$g
 step build-partition make gds-kale_partition$g abstract
 step build-top make gds-kale_top$g
 step build-eco make eco eco-views
+step build-metal make metal metal-views
 
-# sign-off: the partitions first, since each top reads its partition's report
+# sign-off: each top reads its partition's report, and no two tops share the machine
 signoff_pair signoff/kale_partition$g.toml signoff/kale_partition${g}_eco.toml
-signoff_pair signoff/kale_top$g.toml signoff/kale_top${g}_eco.toml
+signoff_pair signoff/kale_partition${g}_metal.toml signoff/kale_top$g.toml
+step signoff-kale_top${g}_eco signoff_level signoff/kale_top${g}_eco.toml
+step signoff-kale_top${g}_metal signoff_level signoff/kale_top${g}_metal.toml
 
 # own checks, base revision
 step cells-partition make check-cells-kale_partition CELLS_DB_kale_partition=$partition/final.odb
@@ -88,10 +91,12 @@ if [ -n "$g" ]; then
 fi
 step flat-timing make flat-timing
 step ir-split make ir-split
+step spares make spare-distance-kale_partition$g spare-distance-kale_top$g
 step gates-partition make scan-shift-kale_partition reset-check-kale_partition \
-  GATE_NETLIST_kale_partition=$partition/final.v
+  GATE_NETLIST_kale_partition=$partition/final.v SCAN_CHAINS_kale_partition=$partition/scan_chains_final.txt
 step gates-top make scan-shift-kale_top reset-check-kale_top GATE_NETLIST_kale_top=$top/final.v \
-  GATE_NETLIST_kale_partition=$partition/final.v
+  SCAN_CHAINS_kale_top=$top/scan_chains_final.txt \
+  GATE_NETLIST_kale_partition=$partition/final.v SCAN_CHAINS_kale_partition=$partition/scan_chains_final.txt
 
 # own checks, late change: the patched partition inside the frozen top
 eco_checks=build/checks${g}_eco
@@ -104,9 +109,22 @@ step ir-split-eco make ir-split IR_PARTITION=kale_partition${g}_eco IR_TOP=kale_
 # shellcheck disable=SC2086
 step gates-partition-eco make scan-shift-kale_partition reset-check-kale_partition $eco_gates
 # shellcheck disable=SC2086
-step gates-top-eco make scan-shift-kale_top reset-check-kale_top GATE_NETLIST_kale_top=$top/final.v $eco_gates
+step gates-top-eco make scan-shift-kale_top reset-check-kale_top GATE_NETLIST_kale_top=$top/final.v \
+  SCAN_CHAINS_kale_top=$top/scan_chains_final.txt $eco_gates
 
-# hand-off views of both revisions
+# own checks, the fix in metal: the patched partition inside the base top
+metal_checks=build/checks${g}_metal
+metal_gates="GATE_NETLIST_kale_partition=${partition}_metal/final.v SCAN_CHAINS_kale_partition=$partition/scan_chains_final.txt CHECKS=$metal_checks"
+step equiv-metal make equiv-metal equiv-metal-bad
+step flat-timing-metal make flat-timing-metal
+step ir-split-metal make ir-split IR_PARTITION=kale_partition${g}_metal IR_TOP=kale_top${g}_metal
+# shellcheck disable=SC2086
+step gates-partition-metal make scan-shift-kale_partition reset-check-kale_partition $metal_gates
+# shellcheck disable=SC2086
+step gates-top-metal make scan-shift-kale_top reset-check-kale_top GATE_NETLIST_kale_top=$top/final.v \
+  SCAN_CHAINS_kale_top=$top/scan_chains_final.txt $metal_gates
+
+# hand-off views of every revision
 step handoff make handoff
 
 echo "signoff: ${failed[*]:-no failures}"

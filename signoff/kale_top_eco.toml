@@ -62,9 +62,9 @@ reason = "address, data and direction held while the request is high; results he
 
 # the top of the late change is the frozen top with the changed partition inside
 # Sign-off refuses a start equal to the final layout, so the frozen top is compared from its routed
-# database before filler cells, which sign-off does not count.
+# database with the spare cells, before filler cells, which sign-off does not count.
 [frozen]
-start = "build/kale_top/10_hold.def"
+start = "build/kale_top/11_spares.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 
 [[goal]]

@@ -1,0 +1,73 @@
+include = "signoff/kale_partition.limits.toml"
+design = "designs/kale_partition_metal.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kale_partition.func.sdc"]
+vars = { CORE_PERIOD = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kale_partition.shift.sdc"]
+vars = { CORE_PERIOD = "1250" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+[files]
+synth = "build/kale_partition_metal/1_synth.v"
+def = "build/kale_partition_metal/final.def"
+gds = "build/kale_partition_metal/final.gds"
+
+# partition port budgets: the top keeps 55% of the one-cycle path through each port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6875]
+output_ns = [0.0, 0.6875]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# the fix in metal: spare cells of the routed base partition connected, every cell in its place
+# The fix's nets are routed below M5, so that M5, M6 and the vias that reach them stay as they were.
+[frozen]
+start = "build/kale_partition/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6"]
+reason = "a fix in metal alone uses spare cells placed in the base layout, which keeps every cell, its place and the fill, and the wires of every net that the fix leaves alone"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

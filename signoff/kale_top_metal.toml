@@ -1,0 +1,80 @@
+include = "signoff/kale_top.limits.toml"
+design = "designs/kale_top_metal.json"
+
+[files]
+synth = "build/kale_top/1_synth.v"
+def = "build/kale_top/final.def"
+gds = "build/kale_top_metal/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kale_top.func.sdc"]
+vars = { CORE_PERIOD = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kale_top.shift.sdc"]
+vars = { CORE_PERIOD = "1250" }
+
+[[macro]]
+name = "kale_partition"
+lef = "build/kale_partition_metal/views/kale_partition.lef"
+gds = "build/kale_partition_metal/final.gds"
+lib = { slow = "build/kale_partition_metal/views/kale_partition_slow.lib", typical = "build/kale_partition_metal/views/kale_partition_typical.lib", fast = "build/kale_partition_metal/views/kale_partition_fast.lib" }
+report = "build/signoff/kale_partition_metal/report.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# scan ports in func mode: the top's wiring to the partitions' west edge keeps 60%
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_core.busy", "u_register_core.done", "pool_ready"]
+reason = "request, busy, done and ready levels of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_addr", "u_register_port.request_wdata", "u_register_core.result_rdata", "u_register_core.result_error"]
+reason = "address, data and direction held while the request is high; results held while done is high"
+
+# the top of the metal revision is the base top with the patched partition inside
+# Sign-off refuses a start equal to the final layout, so the base top is compared from its routed
+# database with the spare cells, before filler cells, which sign-off does not count.
+[frozen]
+start = "build/kale_top/11_spares.def"
+keep = ["ports", "netlist", "placement", "pins", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
