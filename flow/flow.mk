@@ -17,7 +17,7 @@ export PLATFORM_DIR FLOW_DIR
 .PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_scan.odb $(BUILD)/%/4_gplace.odb $(BUILD)/%/5_stitch.odb $(BUILD)/%/6_dplace.odb \
   $(BUILD)/%/7_cts.odb $(BUILD)/%/8_groute.odb $(BUILD)/%/9_route.odb $(BUILD)/%/10_hold.odb $(BUILD)/%/11_spares.odb $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v \
   $(BUILD)/%/final.gds \
-  $(BUILD)/%/check_floorplan.ok $(BUILD)/%/placed.png $(BUILD)/%/routed.png
+  $(BUILD)/%/check_floorplan.ok $(BUILD)/%/placed.png $(BUILD)/%/routed.png $(BUILD)/%/spares.png
 
 FLOW_COMMON := $(FLOW_DIR)/technology.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl
 
@@ -169,11 +169,16 @@ $(PARTITION)/check_floorplan_bad.ok: $(PARTITION)/6_dplace.odb $(FLOW_DIR)/check
 $(BUILD)/%/placed.png: $(BUILD)/%/6_dplace.odb $(FLOW_DIR)/picture.tcl
 	$(call stage_env,$*) $(call block_views,$*) DEF=$(BUILD)/$*/6_dplace.def IMAGE=$@ RESOLUTION=$(if $(filter kale_top,$(call level_of,$*)),0.25,0.08) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
+# placement of the routed level with its spare cells marked, drawn by KLayout
+$(BUILD)/%/spares.png: $(BUILD)/%/final.def $(FLOW_DIR)/spare_picture.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/spare_picture.py -rd def_file=$< -rd out=$@ -rd lefs="$(LAYOUT_LEF) $(call block_layouts,$*)" \
+	  > $(BUILD)/$*/picture_spares.log 2>&1 || { tail -n 20 $(BUILD)/$*/picture_spares.log; exit 1; }
+
 # picture of the routed level
 $(BUILD)/%/routed.png: $(BUILD)/%/final.def $(FLOW_DIR)/picture.tcl
 	$(call stage_env,$*) $(call block_views,$*) DEF=$< IMAGE=$@ RESOLUTION=$(if $(filter kale_top,$(call level_of,$*)),0.5,0.2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
 
-.PHONY: floorplan-% scan-% gplace-% stitch-% dplace-% cts-% groute-% route-% hold-% spares-% final-% gds-% check-floorplan-% picture-% routed-picture-% abstract check-floorplan-bad
+.PHONY: floorplan-% scan-% gplace-% stitch-% dplace-% cts-% groute-% route-% hold-% spares-% final-% gds-% check-floorplan-% picture-% routed-picture-% spares-picture-% abstract check-floorplan-bad
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 scan-%: $(BUILD)/%/3_scan.odb ;
 gplace-%: $(BUILD)/%/4_gplace.odb ;
@@ -189,6 +194,7 @@ gds-%: $(BUILD)/%/final.gds ;
 check-floorplan-%: $(BUILD)/%/check_floorplan.ok ;
 picture-%: $(BUILD)/%/placed.png ;
 routed-picture-%: $(BUILD)/%/routed.png ;
+spares-picture-%: $(BUILD)/%/spares.png ;
 abstract: $(PARTITION_VIEWS) ;
 check-floorplan-bad: $(PARTITION)/check_floorplan_bad.ok ;
 
@@ -400,8 +406,8 @@ metal_env = LEVEL=kale_partition OUT=$(METAL) NETLIST=$(METAL)/1_synth.v SDC=$(S
 .PRECIOUS: $(METAL)/metal_patch.tcl $(METAL)/12_metal.def $(METAL)/12_metal_nets.txt $(METAL)/12_metal_routed.def $(METAL)/12_metal_spliced.def \
   $(METAL)/final.odb $(METAL)/final.def $(METAL)/final.v $(METAL)/final.gds
 
-# Where the route leaves a violation on the fix's nets, the spare cells beside it are passed over
-# and the patch is made again, up to four times.
+# Where the route leaves a violation on the fix's nets, or finds a spare pin shut in by held wires,
+# those spare cells are passed over and the patch is made again, up to four times.
 METAL_TRIES ?= 4
 $(METAL)/metal_patch.tcl $(METAL)/12_metal.def $(METAL)/12_metal_nets.txt $(METAL)/12_metal_routed.def &: $(PARTITION)/final.v \
     $(PARTITION)/final.def $(PARTITION)/final.odb $(FLOW_COMMON) $(FLOW_DIR)/metal_patch.py $(FLOW_DIR)/eco_cones.py \
@@ -419,6 +425,8 @@ $(METAL)/metal_patch.tcl $(METAL)/12_metal.def $(METAL)/12_metal_nets.txt $(META
 	  $(metal_env) METAL_LAYERS=$(METAL_LAYERS) $(PNR_RUN) $(FLOW_DIR)/metal_route.tcl > $(METAL)/12_metal_route.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "the fix's nets routed clean in try $$try"; exit 0; fi; \
+	  shut=$$(grep -o "No access point for spare_[^/]*" $(METAL)/12_metal_route.log | sed 's/.* //'); \
+	  if [ -n "$$shut" ]; then echo "no access to a pin of $$shut in try $$try"; echo "$$shut" >> $(METAL)/metal_avoid.txt; continue; fi; \
 	  if [ $$status -ne 3 ]; then tail -n 20 $(METAL)/12_metal_route.log; exit 1; fi; \
 	  grep "^violations on the fix's nets" $(METAL)/12_metal_route.log; \
 	  cat $(METAL)/12_metal_faults.txt >> $(METAL)/metal_avoid.txt; \

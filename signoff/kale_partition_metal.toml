@@ -49,12 +49,14 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
 # the fix in metal: spare cells of the routed base partition connected, every cell in its place
-# The fix's nets are routed below M5, so that M5, M6 and the vias that reach them stay as they were.
+# The fix's nets are routed below M5, so that M5, M6 and the vias that reach them keep every other
+# net's wire as it was.
 [frozen]
 start = "build/kale_partition/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6"]
-reason = "a fix in metal alone uses spare cells placed in the base layout, which keeps every cell, its place and the fill, and the wires of every net that the fix leaves alone"
+except = ["_05642_", "_10396_", "_16963_", "net59", "spare_06_low", "spare_11_high", "spare_11_low"]
+reason = "a fix in metal alone uses spare cells placed in the base layout, which keeps every cell, its place and the fill, and the wires of every net that the fix leaves alone; the nets excepted are the fix's own nets whose pins change and whose old wire reached M5 or M6, which the fix routes anew below M5, so their wire there is gone and no new wire is drawn on the held layers"
 
 [[goal]]
 figure = "cells_added"
