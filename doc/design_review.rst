@@ -12,7 +12,9 @@ plan, and GR-6 to GR-11 from a second review of that plan (integration notes, se
 grade) against the specification alone. LC-1 to LC-9 come from a review of the late change's
 second structure (specification, section Late change), in which the cases were worked by hand
 from the specification alone before the RTL was changed. The bench runs that cover them passed
-in the late change's sign-off at both grades (runs Q4 and Q7).
+in the late change's sign-off at both grades (runs Q4 and Q7). SP-1 to SP-4 come from the review
+of the plan for spare cells and the fix in metal (specification, section Spare cells and the fix
+in metal).
 
 The table reflects the tests as written. Whether each test passes is recorded in the run
 records, and a row's status is updated from them.
@@ -358,6 +360,44 @@ records, and a row's status is updated from them.
      - The structure takes Ceff >> 1 of the registered, non-negative Ceff, with its low bit as the
        carry in, so no shift of a signed value remains.
      - none needed: the text is gone
+   * - SP-1
+     - ``kale_top_900`` passes at +4.2 / +1.4 ps and the 900 MHz late change at +14.0 ps flat.
+       Spares placed after global placement change placement, tree and repair at every level,
+       which has moved results by up to 30 ps, and the late change's frozen exceptions name
+       generated cells (a rebuild already failed on names that match no change).
+     - high
+     - The spares go in a stage of their own after hold repair and before fill, into free sites
+       with every other cell locked, outside the loop cluster's region and the admission
+       port-register rows.
+     - sign-off of every base and late-change configuration at both grades, with the late change's
+       frozen check
+   * - SP-2
+     - The late change's ``make eco-src`` applies every patch in ``eco/`` to one copy, so the fix
+       would enter the late change and its cone search, and a parameter added to the locked
+       reference model fails the lock on every landing.
+     - high
+     - The fix's RTL, model and bench changes are patches in ``metal/``, applied by their own make
+       rule to their own copy.
+     - the lock check, and the late change's sign-off (frozen check, cell count unchanged in kind)
+   * - SP-3
+     - A spare scan flop on a decision-stage leaf, its scan input tied low, is picked by the late
+       change's patch stage as the nearest scan flop or by the scan join as a chain point, and the
+       shift simulation fails. A spare on a gated leaf is clocked only when that unit is enabled.
+     - high
+     - Spare flops take ungated ``clk_core`` leaves (at the top the register strip's own domain),
+       join that leaf's scan chain with the scan enable on ``scan_en``, and tie only D. The late
+       change's scripts pass over spares.
+     - the scan flush of every base, late-change and metal configuration
+   * - SP-4
+     - Giving every metal configuration the routed partition as its frozen start fails the top's
+       ports, outline and base layers. The ECO stages remove and re-place every filler, which the
+       base-layers check counts, and the incremental router also moves neighbouring and clock nets.
+     - high
+     - The metal top starts from the routed base top with netlist and placement kept. The
+       partition's metal stage leaves fill in place and routes only the fix's nets, holding all
+       other wiring, and M5, M6 and their vias are held layers in the frozen check.
+     - sign-off of the metal configurations (frozen check, which names the fix's own nets that
+       lost wire on M5 or M6) and the top's levels check
 
 Two further runs are not tied to one finding. The sustained line-rate workload
 (``+test=workload``) measures the charge rate and the verdict latency and gives the activity

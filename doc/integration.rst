@@ -195,16 +195,19 @@ The block has 34 scan chains, each within one clock domain. Partition p has four
 ``scan_en`` is also the test enable of every clock gate, and must be low in functional mode.
 Each chain follows the clock tree, leaf by leaf. In the late change the partition's 31 new flops
 join the chains of the clock leaves near them, each right behind a flop of its own leaf, so the
-four chains are up to 31 flops longer in all (``build/kale_partition_eco/scan_chains.txt``).
+four chains are up to 31 flops longer in all (``build/kale_partition_eco/scan_chains.txt``). The
+spare flops of every base layout are in the chains too, one a group, each right behind a flop of
+its own leaf (``scan_chains_final.txt`` of each level).
 
 Hand-off views
 --------------
 
-Both revisions are delivered: the base revision, and the late change (specification, section
-Late change), which is a patch on the routed base partition inside the frozen base top.
-``make handoff`` gathers the views of both levels of both revisions in ``build/handoff/base``
-and ``build/handoff/late_change``, the top's for the chip and the partition's for a flat
-analysis. Each level is delivered as:
+Three revisions are delivered: the base revision, the late change (specification, section
+Late change), which is a patch on the routed base partition inside the frozen base top, and the
+metal revision (section Spare cells and fixes in metal), the base revision with the ``UNDERFLOW``
+fix made in metal alone. ``make handoff`` gathers the views of both levels of every revision in
+``build/handoff/base``, ``build/handoff/late_change`` and ``build/handoff/metal``, the top's for
+the chip and the partition's for a flat analysis. Each level is delivered as:
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +375,67 @@ and the view step wrote the timer's figures above in their place; at the typical
 the two agree. Paths between the levels are judged by the top's setup and hold checks and by
 flat timing. The top's own views keep the generated value, which leaves out the partitions'
 register paths.
+
+Spare cells and fixes in metal
+------------------------------
+
+Every base layout of both grades holds groups of spare cells (Kale-BRE specification, section
+Spare cells): about 26 groups in each partition and about 100 in the top, in the strips and
+channels. A group holds a TIEHI and a TIELO cell, two INVx2, a BUFx2, a NAND2x1, a NOR2x1, an
+AO21x1, an OA21x2, an AO22x1, an XOR2x1 and an SDFHx1. Every spare cell is named
+``spare_NN_KIND`` (``spare_07_mux`` is the AO22 of group 7) and its inputs are on the group's
+tie nets ``spare_NN_high`` and ``spare_NN_low``, so a query by name finds them in the DEF, the
+database or the netlist, and ``build/LEVEL/11_spares.txt`` lists each cell with its master and
+place. A spare flop is in a scan chain (``scan_chains_final.txt`` of the level) and on an ungated
+leaf of the clock tree, beside the flop it follows, and only its D input is tied. The spare
+distance check gives each level's groups and kinds and the largest distance from a placed cell
+to a spare (layouts of runs U1 to U12, ``runs/spares_metal.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 21 21
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Largest distance, open area
+     - Largest distance, loop region or admission rows
+   * - ``kale_partition``
+     - 27
+     - 324
+     - 14.8 um
+     - 17.3 um
+   * - ``kale_partition_900``
+     - 26
+     - 312
+     - 14.5 um
+     - 17.9 um
+   * - ``kale_top``
+     - 102
+     - 1,224
+     - 14.9 um
+     - 12.7 um
+   * - ``kale_top_900``
+     - 103
+     - 1,236
+     - 12.9 um
+     - 12.7 um
+
+A fix in metal is made as the ``UNDERFLOW`` fix is (``make metal``): a script finds the fix's
+logic on the routed base netlist and maps it to spare cells near the cells it connects
+(``flow/metal_patch.py``), the metal stage connects those spares and moves the pins that the fix
+names (``flow/metal_stage.tcl``), a scratch session routes only the fix's nets on M2 to M4 with
+every other net held as a special net (``flow/metal_route.tcl``), and their wires are spliced
+into the patched DEF (``flow/def_splice.py``), which keeps every cell, place and filler. Where
+that route leaves a violation on the fix's nets, the spares beside it are passed over and the
+fix is mapped again. The patched layout is then extracted, timed and streamed as any other, and
+its views are written for the top. Its checks are sign-off of ``kale_partition_metal`` (frozen:
+base layers, ports, pins, pin order, outline and clock tree kept, with M5, M6 and vias V4 to V6
+held for every net but the fix's own nets that had wire there) and ``kale_top_metal`` (netlist, placement, ports, pins and outline of the base top kept),
+the proof of the patched layout against the synthesized patched RTL (``make equiv-metal``), which
+a changed spare gate must fail (``make equiv-metal-bad``), the scan flush and reset check of the
+patched netlist and flat timing with the base top. The hand-off views of the metal revision are
+in ``build/handoff/metal`` (``build/handoff_900/metal`` at 900 MHz).
 
 900 MHz grade
 -------------

@@ -907,3 +907,154 @@ against the testbench's own copy of the rule.
    * - ``+test=workload``
      - Two queues a partition with caps of 12 to 40 join the sustained workload. The run prints
        how many times flags were set and cleared and fails unless both occurred.
+
+Spare cells and the fix in metal
+--------------------------------
+
+Spare cells
+~~~~~~~~~~~
+
+Every base layout carries groups of spare cells, so that a fault found after tapeout can be
+mended in metal alone. A group holds twelve LVT cells. The kinds follow the fixes that this
+block's logic is likely to need: decode terms of the register decode (inverters, NAND, NOR),
+the gating of a counter's or a pipeline register's next value, enable or valid (AND-OR and
+OR-AND), the select of a pipeline's operand (AO22, which serves as the two-input multiplexer
+that the library lacks), a counter or compare bit (exclusive OR), and one register. The sizes
+are the smallest of each kind that the flow's cell list admits, with x2 inverters and OR-AND
+and a BUFx2, which can drive a reset or enable net of a 16-bit register.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - Cell
+     - Kind
+     - Count
+     - Inputs held by
+   * - ``TIEHIx1``, ``TIELOx1``
+     - tie high, tie low
+     - 1 each
+     - none
+   * - ``INVx2``
+     - inverter
+     - 2
+     - TIELO
+   * - ``BUFx2``
+     - buffer
+     - 1
+     - TIELO
+   * - ``NAND2x1``
+     - two-input NAND
+     - 1
+     - TIEHI
+   * - ``NOR2x1``
+     - two-input NOR
+     - 1
+     - TIELO
+   * - ``AO21x1``, ``OA21x2``
+     - AND-OR, OR-AND
+     - 1 each
+     - TIELO, TIEHI
+   * - ``AO22x1``
+     - AND-OR of two pairs
+     - 1
+     - TIELO
+   * - ``XOR2x1``
+     - exclusive OR
+     - 1
+     - TIELO
+   * - ``SDFHx1``
+     - scan flop
+     - 1
+     - D on TIELO
+
+Spare gates are dont_touch. The spare flop is clocked by an ungated leaf, takes the scan enable
+of the flop it follows, which ``scan_en`` drives, and joins that leaf's chain right behind that
+flop. It follows the nearest chained flop on an ungated ``clk_core`` leaf (at the top, in the
+register port's strip, a ``clk_reg`` leaf), preferring one whose next scan flop is on the same
+leaf and, by 10 um a spare, a leaf that has no spare yet. It never follows an output register or
+an admission register, whose output would then also drive the spare's scan input, and it is
+placed beside the flop it follows, which keeps its clock and scan wires short. The flop can
+therefore lie away from its group's gates (up to 52 um in the partition). The late change's
+patch and scan join pass over spares.
+
+The groups are placed by a stage of their own after the routed hold repair and before fill, in
+free sites with a free site on either side, with every other cell held in place. Only their tie,
+clock and scan nets are new, so the placement, clock tree and repair of the layout carry over.
+In the partition, groups stand on a staggered grid of pitch 26 um with rows 22.5 um apart,
+which leaves no point of the core further than 15 um from a group. A point that falls on a macro
+or in the loop cluster's region, which admits its own cells alone, moves to the nearest free
+place, so the loop's cells are reached from groups along its edges. At the top, lines of groups
+24 um apart run along the north, south, west and east strips and the channels. The admission
+registers' rows, one box for each cluster of them along the north strip and the central channel,
+take no spare, and the groups border them. Where a placed cell is still further than 15 um from
+every spare cell, one more group goes to the free place nearest it.
+
+The spare cells are counted apart from the function's cells: no cell count elsewhere in this
+specification includes them. The distance check (``make spare-distance-LEVEL``) measures the
+distance from the centre of every placed standard cell to the centre of the nearest spare cell.
+It asks at most 15 um outside the loop region and the admission registers' rows, and 20 um inside
+them.
+
+The fix in metal
+~~~~~~~~~~~~~~~~
+
+The first fix made in metal alone lets software clear ``UNDERFLOW`` between measurement
+intervals without a core reset (Kale-BRE interface, section Metal revision). It is applied to
+the base revision of each grade; the late change revision keeps the base behaviour. In the RTL,
+the register decode accepts a write to 0xF06 and clears the counter at the write's edge, ahead of
+a clamp decided there, as the reset does.
+
+The patch is found on the routed base partition's netlist (``flow/metal_patch.py``). The read
+path's decode already holds the compare of the address with 0xF06, which the patch finds by
+simulating every address, and the request, direction and reset registers give the rest. The
+counter is cleared as its reset clears it: the reset pins inside the logic that feeds the counter
+alone move to a net that is also low on the clear, and the error flag's next value takes the
+timeout alone on a cleared write.
+
+.. list-table:: Patch in spare cells
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Spare cell
+     - Output
+     - Loads
+   * - NOR2
+     - a request that writes (valid and write)
+     - NAND2
+   * - NOR2
+     - the reset is off and the address is 0xF06
+     - NAND2
+   * - NAND2
+     - clear, active low
+     - INV, OA21, AO22
+   * - INV
+     - clear
+     - AO22
+   * - OA21, BUFx2
+     - reset held off and no clear
+     - the counter's 16 reset pins that take the reset as it is
+   * - INV
+     - its complement
+     - the counter's reset pins that take it inverted (1 at 800 MHz, 3 at 900 MHz)
+   * - AO22
+     - the error flag's next value: the old one, or the timeout on a clear
+     - the error flag's data pin
+   * - INV (900 MHz only)
+     - the timeout flag, true polarity
+     - AO22
+
+The metal stage connects spare cells and moves the pins that the patch names, and adds,
+removes, resizes and moves no cell. The fix's nets, new ones and those whose pins change, are
+then routed anew in a session of their own, in which every other net is a special net with its
+wires as special wires, so that the router keeps off them and moves none of them. They are routed
+on M2 to M4 only, so that no new wire reaches M5, M6 or their vias. Their wires are spliced into
+the patched layout, which keeps its fill. A net of the fix whose old wire reached M5 or M6 loses
+that wire, and the frozen check names these nets (7 at 800 MHz, 4 at 900 MHz). Kept in place
+instead, their old wires shut in the pins they had to reach, and the router then added wire on
+M5 to M7. Where the route leaves a violation on the fix's nets, or finds a spare pin shut in by
+held wires, those spares are passed over and the patch is made again. Gates that the fix leaves
+without a load stay in place with their inputs held.
+The configurations are ``kale_partition_metal``, ``kale_top_metal``,
+``kale_partition_900_metal`` and ``kale_top_900_metal``, whose tops are the base tops with the
+patched partition inside.

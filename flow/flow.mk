@@ -172,6 +172,7 @@ $(BUILD)/%/placed.png: $(BUILD)/%/6_dplace.odb $(FLOW_DIR)/picture.tcl
 # placement of the routed level with its spare cells marked, drawn by KLayout
 $(BUILD)/%/spares.png: $(BUILD)/%/final.def $(FLOW_DIR)/spare_picture.py
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/spare_picture.py -rd def_file=$< -rd out=$@ -rd lefs="$(LAYOUT_LEF) $(call block_layouts,$*)" \
+	  -rd used="$(wildcard $(BUILD)/$*/metal_patch.json)" \
 	  > $(BUILD)/$*/picture_spares.log 2>&1 || { tail -n 20 $(BUILD)/$*/picture_spares.log; exit 1; }
 
 # picture of the routed level

@@ -8,11 +8,15 @@ SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 
 ![Routed top, run T8](runs/kale_top_t8_routed.png)
 
-Two revisions are delivered: the base revision, and the late change (the revised burst policy
-with its hold-off flag, specification, section Late change), a patch of 199 cells and 31 flops at
-900 MHz (172 and 31 at 800 MHz) on the routed base partition inside the unchanged base top. Two
-speed grades are built from the same RTL and scripts: 800 MHz, and a 900 MHz grade in the same
-floorplan (`make GRADE=900`, integration notes, section 900 MHz grade).
+Three revisions are built: the base revision; the late change (the revised burst policy with its
+hold-off flag, specification, section Late change), a patch of 199 cells and 31 flops at 900 MHz
+(172 and 31 at 800 MHz) on the routed base partition inside the unchanged base top; and, for
+release 1.2, the metal revision, the base revision with `UNDERFLOW` cleared by a register write,
+made in metal alone on spare cells that every base layout now carries (specification, section
+Spare cells and the fix in metal; interface, section Metal revision). The late change revision
+keeps the base behaviour of `UNDERFLOW` (read-only) in this release. Two speed grades are built
+from the same RTL and scripts: 800 MHz, and a 900 MHz grade in the same floorplan (`make
+GRADE=900`, integration notes, section 900 MHz grade).
 
 **800 MHz: all four configurations give SIGNOFF PASS.** Release 1.0 is commit 7d2eb6a (run R1 in
 `runs/runs.rst`). With the testbench's restated exhaustion check the base revision gave SIGNOFF PASS
@@ -131,6 +135,8 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
     make gds-kale_partition  the routed partition and its GDS (then make abstract for its views)
     make gds-kale_top        the routed top and its GDS, after the partition's views
     make eco                 the late change: the patched partition and the top with it, to GDS
+    make metal               the metal revision: the base partition's spares connected for the UNDERFLOW fix, and the top with it, to GDS
+    make spare-distance-kale_partition  distance from every placed cell to the nearest spare, with the groups' count and kinds
     make handoff             GDS, DEF, netlist, LEF, Liberty, SPEF and SDC of both levels of both revisions (GRADE=900: build/handoff_900)
     make flat-timing         timing across both levels, each from its routed netlist and parasitics
     make ir-split            static IR drop of both levels against the 2% budget
@@ -143,16 +149,21 @@ and scan stitching with its checks (constraints that match nothing, unconstraine
 macros, supplies) and the cases they must fail, the equivalence check of that netlist against the
 RTL and its bad cases, `signoff run --early` on both levels, the floorplan and scan check with
 its bad case, the bad cases of the IR split, of flat timing, of the late change's patch sources
-and of its patch check. For the 900 MHz grade it places the partition, compares its floorplan with
+and of its patch check, the metal fix's sources, their bad case, every bench run of the metal
+revision at both grades' periods and the run against the unfixed RTL in which each of the fix's
+four cases must fail, and the spare stage on the placed partition with the distance check and
+its case with one group removed, which must fail. For the 900 MHz grade it places the partition, compares its floorplan with
 the 800 MHz one (and a case with one pin moved must fail), and runs `signoff run --early` on both
 levels. It ends with a line of passed and failed steps.
 
-`make signoff` (`scripts/signoff.sh`, with `SIGNOFF_ARGS` passed to every run) builds both
-revisions, runs the whole sign-off command on the four configurations and then the project's
-checks of what the command does not measure: cells, SLVT share and utilization, the floorplan's
-gaps and pin edges, flat timing with the admission loop and the ports, the IR split, the scan
-flush and four-state reset check on every routed netlist, the proof of the patched layout
-against its synthesized netlist, and the hand-off views. With `GRADE=900` it also compares each
+`make signoff` (`scripts/signoff.sh`, with `SIGNOFF_ARGS` passed to every run) builds the three
+revisions, runs the whole sign-off command on the six configurations, two at a time and no two
+tops together, and then the project's checks of what the command does not measure: cells, SLVT
+share and utilization, the floorplan's gaps and pin edges, the spare distance at both levels, flat
+timing with the admission loop and the ports, the IR split, the scan flush and four-state reset
+check on every routed netlist, the proofs of the late change's and the metal revision's patched
+layouts against their synthesized netlists (and a changed spare gate that must fail), and the
+hand-off views. With `GRADE=900` it also compares each
 level's outline, pins, macros and supply grid with the 800 MHz layouts. It keeps going after a failure and ends
 with the steps that failed.
 
@@ -169,6 +180,7 @@ with the steps that failed.
 | `scripts/` | the CI and sign-off step runners and the IR split |
 | `tools/` | tool-specific make rules and settings, synthesis, equivalence and gate-level check scripts |
 | `eco/` | the late change as patches to the RTL and the bench, and the make rules that apply them |
+| `metal/` | the metal fix as patches to the RTL, the reference model and the bench, and the make rules that apply and test them |
 | `signoff/`, `designs/` | sign-off configurations, the specification's locked limits, design descriptions, `signoff/pending` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the runs table and a record of each run that decided something |
