@@ -32,14 +32,14 @@ include flow/flow.mk
 include eco/eco.mk
 include metal/metal.mk
 
-.PHONY: help ci ci-flow ci-equiv ci-floorplan-check bench signoff-function check-gplace-bad
+.PHONY: help ci ci-flow ci-equiv ci-floorplan-check check-gplace-bad
 
 help:
 	@echo "make ci                 continuous integration: function checks, partition flow to global placement, equivalence, early sign-off"
 	@echo "make synth-partition    synthesis of kale_partition (synth-top: early synthesis of kale_top from the partition's RTL ports)"
 	@echo "make dplace-LEVEL       layout of a level through detailed placement"
 	@echo "make picture-LEVEL      picture of the placed level"
-	@echo "make bench              the testbench's runs on the RTL in the simulator"
+	@echo "make metal-bench        every bench run of the metal revision in the simulator, at both grades' periods"
 	@echo "make exhaustion-bad     the exhaustion run on a refill that forgets its grants in flight, which must fail"
 
 ci:
