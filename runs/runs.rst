@@ -693,6 +693,50 @@ without taps and fill.
      - 0
      - as Q3, Q4, Q5
      - below
+   * - U1 to U3
+     - 800 MHz partition with spares: base, late change rebuilt on it, metal revision
+     - ddb8b5e, c14cd39
+     - whole sign-off runs with ``--record`` (SIGNOFF PASS in all three)
+     - +92.2, +65.6 (late change), +92.2 (metal)
+     - 0
+     - +7.5, +7.5, +7.4
+     - 0
+     - 0
+     - 19,311 cells and 324 spares; late change 207 added; metal 0 added, 22 nets rerouted
+     - `Spare cells and the fix in metal`_
+   * - U4 to U6
+     - 800 MHz top with spares, synthesized and laid out again from the spared partition's view; its late change and metal tops
+     - ddb8b5e, c14cd39
+     - whole sign-off runs with ``--record`` (SIGNOFF PASS in all three)
+     - +91.3 (top)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 16,925 cells and 1,224 spares
+     - `Spare cells and the fix in metal`_
+   * - U7 to U9
+     - 900 MHz partition with spares: base, late change, metal revision
+     - ddb8b5e, c14cd39
+     - whole sign-off runs with ``--record`` (SIGNOFF PASS in all three)
+     - +100.2, +30.3 (late change), +94.8 (metal)
+     - 0
+     - +7.7, +8.6, +8.2
+     - 0
+     - 0
+     - 19,562 cells and 312 spares; late change 231 added; metal 0 added, 22 nets rerouted
+     - `Spare cells and the fix in metal`_
+   * - U10 to U12
+     - 900 MHz top with spares, laid out again; its late change and metal tops
+     - ddb8b5e, c14cd39
+     - whole sign-off runs with ``--record`` (SIGNOFF PASS in all three)
+     - +3.0 (top)
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 16,674 cells and 1,236 spares
+     - `Spare cells and the fix in metal`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -709,6 +753,7 @@ figure is dominated by the estimators' shared write value, which drives 48 regis
 .. _Late change: late_change.rst
 .. _900 MHz grade: grade_900.rst
 .. _Late change at 900 MHz: late_change_900.rst
+.. _Spare cells and the fix in metal: spares_metal.rst
 
 The first sign-off run of the routed partition (P8) is recorded in `Partition sign-off, first run`_.
 

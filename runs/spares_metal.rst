@@ -112,3 +112,111 @@ not reach.
 The 800 MHz metal partition, with the 8 spares that the fix connects in green:
 
 .. image:: kale_partition_metal_spares.png
+
+Sign-off
+--------
+
+Runs U1 to U12 signed off the twelve configurations with ``--record``, two at a time, on the
+layouts built at ddb8b5e (base and late change) and c14cd39 (metal revision). The tops were laid
+out again from the spared partitions' views, so their figures move as any new layout's do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 16 18 30
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Setup / hold (ps)
+     - Frozen figures
+   * - U1
+     - ``kale_partition``
+     - PASS (28)
+     - +92.2 / +7.5
+     - -
+   * - U2
+     - ``kale_partition_eco``
+     - PASS (29)
+     - +65.6 / +7.5
+     - 207 added, 7 removed, 0 moved, 428 nets rerouted
+   * - U3
+     - ``kale_partition_metal``
+     - PASS (29)
+     - +92.2 / +7.4
+     - 0 added, removed, resized or moved, 22 nets rerouted
+   * - U4
+     - ``kale_top``
+     - PASS (29)
+     - +91.3 / +5.7
+     - -
+   * - U5
+     - ``kale_top_eco``
+     - PASS (30)
+     - +91.3 / +5.7
+     - 0 added, removed or moved
+   * - U6
+     - ``kale_top_metal``
+     - PASS (30)
+     - +91.3 / +5.7
+     - 0 added, removed or moved
+   * - U7
+     - ``kale_partition_900``
+     - PASS (28)
+     - +100.2 / +7.7
+     - -
+   * - U8
+     - ``kale_partition_900_eco``
+     - PASS (29)
+     - +30.3 / +8.6
+     - 231 added, 8 removed, 0 moved, 607 nets rerouted
+   * - U9
+     - ``kale_partition_900_metal``
+     - PASS (29)
+     - +94.8 / +8.2
+     - 0 added, removed, resized or moved, 22 nets rerouted
+   * - U10
+     - ``kale_top_900``
+     - PASS (29)
+     - +3.0 / +1.1
+     - -
+   * - U11
+     - ``kale_top_900_eco``
+     - PASS (30)
+     - +3.0 / +1.1
+     - 0 added, removed or moved
+   * - U12
+     - ``kale_top_900_metal``
+     - PASS (30)
+     - +3.0 / +1.1
+     - 0 added, removed or moved
+
+The masks that the metal revision changes are those of M1 to M4 and V1 to V3, where the spare
+pins, their new wires and the rerouted nets lie, and, on M5, M6 and V4 to V6, only the wire that
+the excepted nets lost. Excerpt of U3:
+
+::
+
+   PASS  frozen       12 of 12 items passed, 159 s
+           note: layer/V4: frozen.except allows 7 changes
+           note: layer/M5: frozen.except allows 7 changes
+           note: layer/V5: frozen.except allows 5 changes
+   PASS  equiv        6 of 6 items passed, 254 s
+   PASS  drc          3 of 3 items passed, 764 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS kale_partition_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The 900 MHz late change lost margin on the spared base (U8 +30.3 ps against R4's +35.3 ps, flat
++13.2 against +14.0 ps). Its worst path is R4's, from ``u_charge.stage_reclaim_same`` through the
+patch's hold compare and the rectification to ``u_loop.charge_decided_entry[23]``, and its patch
+cells stand where R4 placed them. The patch's routed wires started 13.3 ps worse before its setup
+repair (-93.2 against -79.9 ps), which then sized 33 patch cells (32 in R4) and reached +11.2 ps
+in the flow (+12.1 ps in R4). The spares' cells and wires near the loop region are the change
+between the two bases there, but which wire cost the 13 ps was not traced.
+
+Own checks on the same layouts (``make`` targets of ``scripts/signoff.sh`` run one by one): flat
+loop +96.2, +79.6 and +96.0 ps at 800 MHz and +98.9, +13.2 and +98.9 ps at 900 MHz (base, late
+change, metal); flat ports +95.4 / +7.9 and +4.2 / +3.9 ps; spare distance passed at all four
+levels; equiv-eco and equiv-metal proved at both grades and equiv-metal-bad failed as it must;
+scan flush of 34 chains at each top (4,706 and 4,712 shifts) and of every partition netlist, and
+the reset check of every netlist, passed; SLVT 1.53% and 13.52% (800 MHz), 4.12% and 16.40% (900
+MHz); ``make handoff`` gathered the three revisions' views at both grades.

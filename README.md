@@ -33,6 +33,37 @@ PASS with the release bars on all eight configurations, and each ended "signoff:
 after every own check and the hand-off views. The record check held every main figure to the runs
 named in the tables below (`runs/runs.rst`, section Release 1.1).
 
+## Release 1.2 in progress: spare cells and the fix in metal
+
+Release 1.2 is not made yet; release 1.1 (6bfee8f) stays the delivered one. At c14cd39 every base
+layout of both grades carries spare cells, the late change is rebuilt on the spared partition,
+and the metal revision is built at both grades. Runs U1 to U12 signed off the twelve configurations
+with `--record` on those layouts (`runs/runs.rst`, `runs/spares_metal.rst`), two at a time on this
+machine, and the own checks passed on the same layouts. Figures against release 1.1 (R3, R4):
+
+| Configuration | Run | Verdict | Setup / hold (ps) | Release 1.1 | Change |
+|---|---|---|---|---|---|
+| `kale_partition` | U1 | PASS (28) | +92.2 / +7.5 | +92.2 / +8.0 | 27 spare groups, 324 cells |
+| `kale_partition_eco` | U2 | PASS (29) | +65.6 / +7.5 | +64.0 / +6.8 | 207 added, 7 removed, 0 moved |
+| `kale_partition_metal` | U3 | PASS (29) | +92.2 / +7.4 | - | 8 spares connected, 0 cells added, removed, resized or moved, 22 nets rerouted |
+| `kale_top` | U4 | PASS (29) | +91.3 / +5.7 | +107.2 / +5.4 | 102 spare groups, 1,224 cells |
+| `kale_top_eco` | U5 | PASS (30) | as U4 | as R3 | base top, 0 cells changed |
+| `kale_top_metal` | U6 | PASS (30) | as U4 | - | base top with the metal partition |
+| `kale_partition_900` | U7 | PASS (28) | +100.2 / +7.7 | +100.5 / +8.7 | 26 spare groups, 312 cells |
+| `kale_partition_900_eco` | U8 | PASS (29) | +30.3 / +8.6 | +35.3 / +8.7 | 231 added, 8 removed, 0 moved |
+| `kale_partition_900_metal` | U9 | PASS (29) | +94.8 / +8.2 | - | 9 spares connected, 0 cells added, removed, resized or moved, 22 nets rerouted |
+| `kale_top_900` | U10 | PASS (29) | +3.0 / +1.1 | +4.2 / +1.4 | 103 spare groups, 1,236 cells |
+| `kale_top_900_eco` | U11 | PASS (30) | as U10 | as R4 | base top, 0 cells changed |
+| `kale_top_900_metal` | U12 | PASS (30) | as U10 | - | base top with the metal partition |
+
+Own checks on the same layouts: flat loop +96.2 (base), +79.6 (late change) and +96.0 ps (metal)
+at 800 MHz, +98.9, +13.2 and +98.9 ps at 900 MHz; flat ports +95.4 / +7.9 ps and +4.2 / +3.9 ps;
+spare distance at most 14.9 um outside the loop region and the admission rows and 17.9 um inside
+them, at all four levels; the proofs of both patched layouts of each grade; the scan flush (34
+chains at each top) and the reset check of every netlist; cells and SLVT (1.53% and 13.52% at 800
+MHz, 4.12% and 16.40% at 900 MHz). CI on a clean clone of ea73d07 with an empty HOME: 36 passed,
+0 failed.
+
 ## Targets and results, 800 MHz
 
 Slack is sign-off's on each routed level, with its own extraction, propagated clocks and 5% OCV,
@@ -99,8 +130,29 @@ layout as N5 and Q3), and the patched one `runs/kale_partition_900_eco_routed.pn
 
 ## What is open
 
-`signoff/pending` is empty: every configuration of both grades gives SIGNOFF PASS, with the
-release bars at release 1.1 (runs R3 and R4).
+`signoff/pending` is empty: release 1.1's eight configurations gave SIGNOFF PASS with the release
+bars (runs R3 and R4), and the twelve configurations of the spared layouts and the metal revision
+give SIGNOFF PASS (runs U1 to U12, without the release bars).
+
+- Release 1.2: the release run of each grade on a clean checkout, the README's targets tables
+  with a metal-fix column, and the release's views.
+- The 900 MHz late change lost margin on the spared base: +30.3 ps at its partition's sign-off
+  against +35.3 ps in R4, +13.2 ps flat against +14.0 ps. Its patch cells stand where R4 placed
+  them, but the patch's wires started 13.3 ps worse before its setup repair (-93.2 against -79.9
+  ps at `u_loop.charge_decided_entry[23]`), and repair recovered to +11.2 ps in the flow against
+  +12.1. The cause among the spares' cells and wires near the loop was not traced further.
+- The 900 MHz top meets at +3.0 / +1.1 ps (R4: +4.2 / +1.4 ps). It was synthesized and laid out
+  again from the spared partition's view; the spare stage itself moves its flow setup by 0.26 ps.
+- The metal partitions route the fix's nets anew below M5, and the fix's own nets whose old wire
+  reached M5 or M6 lose it there (7 nets at 800 MHz, 4 at 900 MHz), which the frozen check names
+  as exceptions. Every other net's wire on V4 to V6 is held.
+- A spare flop sits beside the flop it follows, up to 52 um from its group in the partitions and
+  up to 135 um at the tops, where the strips hold port registers that no spare follows. The tops'
+  spares are 7.2% and 7.4% of their cells, as the 15 um reach asks in strips 10 um wide.
+- The case of `+test=underflow_clear` around the resets fails on the unfixed RTL only through the
+  first write served after the core reset; its register-reset part is not reached there. The
+  survivor of the table enable stuck at 1 survives in the metal and late-change copies, where
+  sign-off does not set it aside by its RAM rule.
 
 - The testbench's restated exhaustion check reads the design's allowance through its `ALLOWANCE`
   register, which the bench compares with the model at every read, and the model's at every core
