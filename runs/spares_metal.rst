@@ -220,3 +220,27 @@ levels; equiv-eco and equiv-metal proved at both grades and equiv-metal-bad fail
 scan flush of 34 chains at each top (4,706 and 4,712 shifts) and of every partition netlist, and
 the reset check of every netlist, passed; SLVT 1.53% and 13.52% (800 MHz), 4.12% and 16.40% (900
 MHz); ``make handoff`` gathered the three revisions' views at both grades.
+
+Excerpts of U8 (the 900 MHz late change on the spared base) and U10 (the 900 MHz top):
+
+::
+
+   PASS  frozen       7 of 7 items passed, 145 s
+           note: placement: frozen.except allows 8 changes
+           note: clock_tree: frozen.except allows 33 changes
+   PASS  slack        36 of 36 items passed, 220 s
+   SIGNOFF PASS kale_partition_900_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   PASS  slack        42 of 42 items passed, 207 s
+           note: timed by the project's Liberty views as given, not flat: kale_partition
+   PASS  clocks       16 of 16 items passed, 607 s
+   SIGNOFF PASS kale_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routed pictures of the signed-off layouts: ``kale_partition_u1_routed.png`` (U1),
+``kale_partition_metal_u3_routed.png`` (U3), ``kale_top_u4_routed.png`` (U4),
+``kale_partition_900_u7_routed.png`` (U7) and ``kale_top_900_u10_routed.png`` (U10).
+
+.. image:: kale_top_u4_routed.png
+
+.. image:: kale_top_900_u10_routed.png
+

@@ -35,11 +35,14 @@ named in the tables below (`runs/runs.rst`, section Release 1.1).
 
 ## Release 1.2 in progress: spare cells and the fix in metal
 
-Release 1.2 is not made yet; release 1.1 (6bfee8f) stays the delivered one. At c14cd39 every base
-layout of both grades carries spare cells, the late change is rebuilt on the spared partition,
-and the metal revision is built at both grades. Runs U1 to U12 signed off the twelve configurations
-with `--record` on those layouts (`runs/runs.rst`, `runs/spares_metal.rst`), two at a time on this
-machine, and the own checks passed on the same layouts. Figures against release 1.1 (R3, R4):
+Release 1.2 is not made yet; release 1.1 (6bfee8f) stays the delivered one. Every base layout of
+both grades carries spare cells, the late change is rebuilt on the spared partition, and the metal
+revision is built at both grades. The base and late-change layouts were built with the scripts of
+ddb8b5e and the metal layouts with those of c14cd39, which leaves the others unchanged. Runs U1 to
+U12 signed off the twelve configurations of c14cd39 with `--record` on those layouts
+(`runs/runs.rst`, `runs/spares_metal.rst`), two at a time on this machine, and the own checks
+passed on the same layouts. Every figure in the table is sign-off's, from the run it names, against
+release 1.1's runs R3 and R4 at 6bfee8f:
 
 | Configuration | Run | Verdict | Setup / hold (ps) | Release 1.1 | Change |
 |---|---|---|---|---|---|
@@ -55,14 +58,18 @@ machine, and the own checks passed on the same layouts. Figures against release 
 | `kale_top_900` | U10 | PASS (29) | +3.0 / +1.1 | +4.2 / +1.4 | 103 spare groups, 1,236 cells |
 | `kale_top_900_eco` | U11 | PASS (30) | as U10 | as R4 | base top, 0 cells changed |
 | `kale_top_900_metal` | U12 | PASS (30) | as U10 | - | base top with the metal partition |
+| Open | - | nothing in `signoff/pending` | thin: U8 +30.3 ps, U10 +3.0 / +1.1 ps | - | release runs of 1.2 not made; M5/M6 wire of the fix's own nets excepted (see What is open) |
 
-Own checks on the same layouts: flat loop +96.2 (base), +79.6 (late change) and +96.0 ps (metal)
+![Routed 800 MHz top with spares, run U4](runs/kale_top_u4_routed.png)
+
+Own checks on the same layouts, run at c14cd39 (their `make` targets one by one, as
+`scripts/signoff.sh` calls them): flat loop +96.2 (base), +79.6 (late change) and +96.0 ps (metal)
 at 800 MHz, +98.9, +13.2 and +98.9 ps at 900 MHz; flat ports +95.4 / +7.9 ps and +4.2 / +3.9 ps;
 spare distance at most 14.9 um outside the loop region and the admission rows and 17.9 um inside
 them, at all four levels; the proofs of both patched layouts of each grade; the scan flush (34
 chains at each top) and the reset check of every netlist; cells and SLVT (1.53% and 13.52% at 800
-MHz, 4.12% and 16.40% at 900 MHz). CI on a clean clone of ea73d07 with an empty HOME: 36 passed,
-0 failed.
+MHz, 4.12% and 16.40% at 900 MHz). CI on a clean clone of 8234541 with an empty HOME, run alone:
+36 passed, 0 failed in 1,484 s.
 
 ## Targets and results, 800 MHz
 
