@@ -47,25 +47,49 @@ signoff_level() {
   grep -q "^SIGNOFF PASS" "$out"
 }
 
-# two sign-off runs side by side, each a step of its own
-signoff_pair() {
-  local start=$SECONDS
-  local names=("signoff-$(basename "$1" .toml)" "signoff-$(basename "$2" .toml)")
-  signoff_level "$1" > "$steps/${names[0]}.log" 2>&1 &
-  local first=$!
-  signoff_level "$2" > "$steps/${names[1]}.log" 2>&1 &
-  local second=$!
-  local index=0
-  for pid in $first $second; do
-    if wait "$pid"; then
-      echo "PASS ${names[$index]} ($((SECONDS - start)) s)"
-    else
-      failed+=("${names[$index]}")
-      echo "FAIL ${names[$index]} ($((SECONDS - start)) s)"
+# Sign-off runs take machine-wide slots: one for a partition and one for a top, each a lock file
+# under SIGNOFF_LOCKS, so that at most two runs and one top share the machine even when both
+# grades' sign-offs are started together from two checkouts.
+locks=${SIGNOFF_LOCKS:-/tmp/kale-signoff-locks}
+mkdir -p "$locks"
+
+# launch NAME CONFIG [AFTER]: the run starts once the step AFTER has ended (a top reads its
+# partition's report) and its level's slot is free; the step's exit code lands in NAME.rc
+launch() {
+  local name=$1 config=$2 after=${3:-}
+  local slot=partition
+  case $(basename "$config") in kale_top*) slot=top ;; esac
+  rm -f "$steps/$name.rc" "$steps/$name.wait"
+  (
+    local start=$SECONDS
+    if [ -n "$after" ]; then
+      while [ ! -f "$steps/$after.rc" ]; do sleep 10; done
     fi
-    summary "$steps/${names[$index]}.log"
-    index=$((index + 1))
-  done
+    exec 9> "$locks/$slot.lock"
+    flock 9
+    echo $((SECONDS - start)) > "$steps/$name.wait"
+    signoff_level "$config" > "$steps/$name.log" 2>&1
+    echo $? > "$steps/$name.rc"
+  ) &
+  # a short gap keeps the launch order as the order in which the runs queue for a slot
+  sleep 2
+}
+
+# report NAME: waits for the step and reports it as step() does
+report() {
+  local name=$1
+  while [ ! -f "$steps/$name.rc" ]; do sleep 10; done
+  local rc wait
+  rc=$(cat "$steps/$name.rc")
+  wait=$(cat "$steps/$name.wait" 2>/dev/null || echo 0)
+  local total=$((SECONDS - signoff_start))
+  if [ "$rc" = 0 ]; then
+    echo "PASS $name (ended at $total s, $wait s of it waiting)"
+  else
+    failed+=("$name")
+    echo "FAIL $name (ended at $total s, $wait s of it waiting)"
+  fi
+  summary "$steps/$name.log"
 }
 
 # base revision, late change and the fix in metal, to GDS and views
@@ -76,11 +100,21 @@ step build-top make gds-kale_top$g
 step build-eco make eco eco-views
 step build-metal make metal metal-views
 
-# sign-off: each top reads its partition's report, and no two tops share the machine
-signoff_pair signoff/kale_partition$g.toml signoff/kale_partition${g}_eco.toml
-signoff_pair signoff/kale_partition${g}_metal.toml signoff/kale_top$g.toml
-step signoff-kale_top${g}_eco signoff_level signoff/kale_top${g}_eco.toml
-step signoff-kale_top${g}_metal signoff_level signoff/kale_top${g}_metal.toml
+# sign-off: each top starts once its partition's run has ended, since it reads that report
+signoff_start=$SECONDS
+runs=()
+for revision in "" _eco _metal; do
+  launch signoff-kale_partition$g$revision signoff/kale_partition$g$revision.toml
+  runs+=(signoff-kale_partition$g$revision)
+done
+for revision in "" _eco _metal; do
+  launch signoff-kale_top$g$revision signoff/kale_top$g$revision.toml signoff-kale_partition$g$revision
+  runs+=(signoff-kale_top$g$revision)
+done
+for name in "${runs[@]}"; do
+  report "$name"
+done
+wait
 
 # own checks, base revision
 step cells-partition make check-cells-kale_partition CELLS_DB_kale_partition=$partition/final.odb

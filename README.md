@@ -216,15 +216,18 @@ the 800 MHz one (and a case with one pin moved must fail), and runs `signoff run
 levels. It ends with a line of passed and failed steps.
 
 `make signoff` (`scripts/signoff.sh`, with `SIGNOFF_ARGS` passed to every run) builds the three
-revisions, runs the whole sign-off command on the six configurations, two at a time and no two
-tops together, and then the project's checks of what the command does not measure: cells, SLVT
+revisions, runs the whole sign-off command on the six configurations, and then the project's checks of what the command does not measure: cells, SLVT
 share and utilization, the floorplan's gaps and pin edges, the spare distance at both levels, flat
 timing with the admission loop and the ports, the IR split, the scan flush and four-state reset
 check on every routed netlist, the proofs of the late change's and the metal revision's patched
 layouts against their synthesized netlists (and a changed spare gate that must fail), and the
 hand-off views. With `GRADE=900` it also compares each
 level's outline, pins, macros and supply grid with the 800 MHz layouts. It keeps going after a failure and ends
-with the steps that failed.
+with the steps that failed. Its sign-off runs take two machine-wide slots, one for a partition and
+one for a top (lock files under `SIGNOFF_LOCKS`, by default `/tmp/kale-signoff-locks`), so that at
+most two runs and one top share the machine even when both grades' `make signoff` are started
+together from two checkouts; each top starts once its own partition's run has ended, since it reads
+that report.
 
 ## Layout of the repository
 
