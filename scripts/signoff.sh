@@ -98,7 +98,8 @@ top=build/kale_top$g
 step build-partition make gds-kale_partition$g abstract
 step build-top make gds-kale_top$g
 step build-eco make eco eco-views
-step build-metal make metal metal-views
+# the metal configurations also read the patched sources and their synthesized netlist
+step build-metal make metal metal-views metal-src build/kale_partition${g}_metal/1_synth.v
 
 # sign-off: each top starts once its partition's run has ended, since it reads that report
 signoff_start=$SECONDS
