@@ -370,8 +370,8 @@ records, and a row's status is updated from them.
        with every other cell locked, outside the loop cluster's region and the admission
        port-register rows.
      - sign-off of every base and late-change configuration at both grades, with the late change's
-       frozen check (runs U1, U2, U4, U5, U7, U8, U10, U11); the 900 MHz late change kept +30.3 ps
-       against +35.3 ps in R4
+       frozen check (runs U1, U2, U4, U5, U7, U8, U10, U11, and again with the release bars in R5 and
+       R6); the 900 MHz late change kept +30.3 ps against +35.3 ps in R4
    * - SP-2
      - The late change's ``make eco-src`` applies every patch in ``eco/`` to one copy, so the fix
        would enter the late change and its cone search, and a parameter added to the locked
@@ -380,7 +380,7 @@ records, and a row's status is updated from them.
      - The fix's RTL, model and bench changes are patches in ``metal/``, applied by their own make
        rule to their own copy.
      - the lock check, and the late change's sign-off (frozen check, cell count unchanged in kind;
-       U2, U8)
+       U2, U8, R5, R6)
    * - SP-3
      - A spare scan flop on a decision-stage leaf, its scan input tied low, is picked by the late
        change's patch stage as the nearest scan flop or by the scan join as a chain point, and the
@@ -390,7 +390,7 @@ records, and a row's status is updated from them.
        join that leaf's scan chain with the scan enable on ``scan_en``, and tie only D. The late
        change's scripts pass over spares.
      - the scan flush of every base, late-change and metal configuration (on the layouts of U1 to
-       U12)
+       U12, in R5 and R6)
    * - SP-4
      - Giving every metal configuration the routed partition as its frozen start fails the top's
        ports, outline and base layers. The ECO stages remove and re-place every filler, which the
@@ -400,7 +400,7 @@ records, and a row's status is updated from them.
        partition's metal stage leaves fill in place and routes only the fix's nets, holding all
        other wiring, and M5, M6 and their vias are held layers in the frozen check.
      - sign-off of the metal configurations (frozen check, which names the fix's own nets that
-       lost wire on M5 or M6) and the top's levels check (U3, U6, U9, U12)
+       lost wire on M5 or M6) and the top's levels check (U3, U6, U9, U12, R5, R6)
 
 Two further runs are not tied to one finding. The sustained line-rate workload
 (``+test=workload``) measures the charge rate and the verdict latency and gives the activity

@@ -261,9 +261,13 @@ Liberty views.
 ``build/handoff_900/base`` and ``build/handoff_900/late_change``, with each SDC opening with the
 grade's ``CORE_PERIOD``.
 
-Release 1.1 is commit 6bfee8f. Its views are the ones that ``make handoff`` and ``make GRADE=900
-handoff`` build from that commit; both were built, after every level had given SIGNOFF PASS with
-the release bars, in the release runs R3 and R4 (runs record, section Release 1.1).
+Release 1.2 is commit 7f68537. Its views are the ones that ``make handoff`` and ``make GRADE=900
+handoff`` build from that commit, in ``base``, ``late_change`` and ``metal`` under
+``build/handoff`` and ``build/handoff_900``; both were built, after every level of the three
+revisions had given SIGNOFF PASS with the release bars, in the release runs R5 and R6 (runs
+record, section Release 1.2). The metal revision's top views are the base top's, with the metal
+partition's views beside them. Release 1.1 was commit 6bfee8f (runs R3 and R4), with the base and
+late-change views only.
 
 The slack of the admission loop, the paths into the partitions' decision registers, at the slow
 corner: flat is the run across both levels (``make flat-timing``, ``make flat-timing-eco``),
@@ -298,6 +302,43 @@ loop binds.
 Release 1.1 (commit 6bfee8f) was signed off on these layouts with the release bars, in runs R3
 (800 MHz) and R4 (900 MHz) on one clean checkout; their own checks gave the same loop figures.
 The README records them too.
+
+Release 1.2 (commit 7f68537) carries spare cells in every base layout and adds the metal revision.
+Its figures, from the release runs R5 and R6 (``make flat-timing``, ``make flat-timing-eco``,
+``make flat-timing-metal`` and sign-off):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Grade and revision
+     - Loop, flat
+     - Partition, sign-off
+     - Runs
+   * - 800 MHz, base
+     - +96.2 ps
+     - +92.2 ps
+     - R5 (layout of U1)
+   * - 800 MHz, late change
+     - +79.6 ps
+     - +65.6 ps
+     - R5 (layout of U2)
+   * - 800 MHz, metal
+     - +96.0 ps
+     - +92.2 ps
+     - R5 (layout of U3)
+   * - 900 MHz, base
+     - +98.9 ps
+     - +100.2 ps
+     - R6 (layout of U7)
+   * - 900 MHz, late change
+     - +13.2 ps
+     - +30.3 ps
+     - R6 (layout of U8)
+   * - 900 MHz, metal
+     - +98.9 ps
+     - +94.8 ps
+     - R6 (layout of U9)
 
 Minimum period of the partition view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,6 +416,50 @@ and the view step wrote the timer's figures above in their place; at the typical
 the two agree. Paths between the levels are judged by the top's setup and hold checks and by
 flat timing. The top's own views keep the generated value, which leaves out the partitions'
 register paths.
+
+The views of release 1.2 carry (runs R5 and R6 at 7f68537, from their view steps' logs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - 800 MHz base
+     - 800 MHz late change
+     - 800 MHz metal
+     - 900 MHz base
+     - 900 MHz late change
+     - 900 MHz metal
+   * - slow
+     - 1,170.75 ps
+     - 1,197.67 ps
+     - 1,170.76 ps
+     - 1,013.56 ps
+     - 1,097.79 ps
+     - 1,048.64 ps
+   * - typical
+     - 913.55 ps
+     - 926.16 ps
+     - 913.56 ps
+     - 809.97 ps
+     - 827.62 ps
+     - 809.91 ps
+   * - fast
+     - 774.69 ps
+     - 784.02 ps
+     - 774.70 ps
+     - 702.87 ps
+     - 719.85 ps
+     - 702.82 ps
+
+At the slow corner they leave 79.3, 52.3, 79.2, 97.4, 13.2 and 62.4 ps of the clock's period
+(1,250 and 1,111.0 ps) to the partition's register paths. The 900 MHz metal revision's figure is
+35.1 ps above its base's. Its worst setup path at sign-off (+94.8 ps in U9's report, +100.2 ps in
+the base's) runs from ``cfg_addr_q[7]`` through the fix's spare gates (``spare_06_nor``,
+``spare_11_nand``, ``spare_11_or_and``, ``spare_11_buf``, ``spare_11_inv_b``) to
+``u_config.underflow[12]``; which path sets the view's least period was not read. At the slow corner
+``write_timing_model`` generated 1,247.98 to 1,248.46 ps at 800 MHz and 1,111.00 ps at 900 MHz,
+and the view step wrote the timer's figures above in their place.
 
 Spare cells and fixes in metal
 ------------------------------

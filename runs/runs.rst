@@ -737,6 +737,28 @@ without taps and fill.
      - 0
      - 16,674 cells and 1,236 spares
      - `Spare cells and the fix in metal`_
+   * - R5
+     - release 1.2, 800 MHz: the layouts of U1 to U6
+     - 7f68537
+     - whole sign-off runs with ``--release`` in make signoff on a clean checkout (SIGNOFF PASS in all six)
+     - +92.2, +65.6 (late change), +92.2 (metal), +91.3 (top)
+     - 0
+     - +7.5, +7.5, +7.4, +5.7
+     - as U1 to U6
+     - 0
+     - as U1 to U6
+     - `Release 1.2, runs R5 and R6`_
+   * - R6
+     - release 1.2, 900 MHz: the layouts of U7 to U12
+     - 7f68537
+     - whole sign-off runs with ``--release`` in make signoff on a clean checkout (SIGNOFF PASS in all six)
+     - +100.2, +30.3 (late change), +94.8 (metal), +3.0 (top)
+     - 0
+     - +7.7, +8.6, +8.2, +1.1
+     - as U7 to U12
+     - 0
+     - as U7 to U12
+     - `Release 1.2, runs R5 and R6`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -960,3 +982,115 @@ Own checks of the two runs (``build/signoff_steps`` and ``build/signoff_steps_90
    * - Mutants caught, partition / top (late change)
      - 93.3% and 85.0% / 100% and 90.0%
      - 93.3% and 85.0% / 100% and 90.0%
+
+Release 1.2, runs R5 and R6
+---------------------------
+
+R5 is ``SIGNOFF_ARGS=--release make signoff`` and R6 ``GRADE=900 SIGNOFF_ARGS=--release make
+signoff``, each on its own clean checkout of 7f68537 with an empty build folder. Each rebuilt the
+three revisions of both levels from the committed files, ran the whole sign-off command with the
+release bars on the six configurations of its grade, and then every own check and the hand-off
+views. The sign-off runs take the machine-wide slots of ``scripts/signoff.sh``, one partition and
+one top at a time, so that no more than two sign-off runs and one top shared the machine when two
+grades ran side by side. The record check passed in all twelve runs (every main figure within 2%
+of ``signoff.csv``, which U1 to U12 recorded), and every figure of R5's reports equals U1 to U6's.
+
+How the runs went:
+
+- A first try at 7e5ed19 (both grades side by side) was stopped after 55 minutes: on a clean
+  checkout ``make metal`` had not made the patched sources and their synthesized netlist that
+  the metal configurations read, and ``kale_partition_metal`` gave SIGNOFF FAIL on missing files
+  (``build/metal/src/rtl/kale_pkg.sv``, ``build/kale_partition_metal/1_synth.v``). U3 and U9 had
+  found them, made earlier by CI's steps in the same build folder. 7f68537 makes both in the
+  build step of the metal revision.
+- R5 and a first try of R6 then started together at 21:36. R5 ran for 117 minutes: its six
+  sign-off runs gave SIGNOFF PASS and every own check passed, but its last step, ``make
+  handoff``, stopped on "No space left on device": the machine's disk had filled up with the
+  build folders of earlier runs. Once those were removed, ``make handoff`` ran again on R5's
+  checkout and passed in 3 s (its views are those listed in the integration notes).
+- The first try of R6 lost its three top sign-offs to the same full disk (its three partitions
+  had given SIGNOFF PASS). R6 is the second try, from a new clean checkout of 7f68537 started at
+  23:42, alone on the machine. It ran for 117 minutes and ended "signoff: no failures": SIGNOFF
+  PASS on all six configurations, every own check and the hand-off views. Every figure of R6's
+  reports equals U7 to U12's.
+
+The layouts are those of U1 to U12. Every final DEF that R5 and R6 built (``kale_partition``,
+``kale_top``, ``kale_partition_eco``, ``kale_partition_metal`` and their ``_900`` twins; the
+late-change and metal tops read the base top's) is byte for byte the one that U1 to U12 signed
+off, and so are the 800 MHz partition's ``10_hold.def`` and ``11_spares.def``. Their GDS files
+differ only in the date records of the library and its cells. Stages up to the hold repair of U1
+to U12 had come from release 1.1's databases; R5 and R6 show that a clean build reproduces them.
+On R5's checkout, ``make routed-picture-LEVEL`` drew ``kale_partition_u1_routed.png``,
+``kale_top_u4_routed.png`` and ``kale_partition_metal_u3_routed.png`` again byte for byte.
+
+Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kale_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS kale_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS kale_partition_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_900_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_900_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kale_top_900_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS kale_top_900_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+Excerpts of R5's ``kale_partition_metal`` and ``kale_top_metal`` runs:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 165 s
+           note: layer/V4: frozen.except allows 7 changes
+           note: layer/M5: frozen.except allows 7 changes
+           note: layer/V5: frozen.except allows 5 changes
+           note: layer/M6: frozen.except allows 5 changes
+   PASS  slack        36 of 36 items passed, 218 s
+   PASS  equiv        6 of 6 items passed, 301 s
+   PASS  bench        14 of 14 items passed, 398 s
+   PASS  drc          3 of 3 items passed, 556 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kale_partition_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  frozen       5 of 5 items passed, 128 s
+   PASS  slack        42 of 42 items passed, 148 s
+   PASS  bench        15 of 15 items passed, 316 s
+   PASS  drc          3 of 3 items passed, 1502 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kale_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+Own checks of the two runs (``build/signoff_steps`` and ``build/signoff_steps_900``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - R5, 800 MHz
+     - R6, 900 MHz
+   * - Flat loop, base / late change / metal
+     - +96.2 / +79.6 / +96.0 ps (3,176 / 3,296 / 3,176 pins)
+     - +98.9 / +13.2 / +98.9 ps (3,176 / 3,296 / 3,176 pins)
+   * - Flat ports, setup / hold
+     - +95.4 / +7.9 ps in all three revisions
+     - +4.2 / +3.9 ps in all three revisions
+   * - SLVT share, partition / top / patched partition
+     - 1.53% / 13.52% / 1.57%
+     - 4.12% / 16.40% / 4.32%
+   * - Spare distance, partition / top (outside / inside the keep-out areas)
+     - 14.8 / 17.3 um; 14.9 / 12.7 um
+     - 14.5 / 17.9 um; 12.9 / 12.7 um
+   * - Scan flush, partition (base / late change / metal) and top
+     - 2,930 / 2,962 / 2,930 shifts (4 chains); 34 chains, 4,706 shifts
+     - 2,926 / 2,988 / 2,926 shifts (4 chains); 34 chains, 4,712 shifts
+   * - Proofs of the patched layouts (late change, metal) and the metal's bad case
+     - proved, proved; the bad case failed as it must
+     - proved, proved; the bad case failed as it must
+   * - IR split, reset check, floorplan, cells, hand-off views
+     - passed (IR 0.49% + 0.69% = 1.18%; hand-off views on the second run of the step)
+     - passed (IR 1.31% in all; each level's floorplan equal to the 800 MHz one)

@@ -213,6 +213,17 @@ repair (-93.2 against -79.9 ps), which then sized 33 patch cells (32 in R4) and 
 in the flow (+12.1 ps in R4). The spares' cells and wires near the loop region are the change
 between the two bases there, but which wire cost the 13 ps was not traced.
 
+A reading of the two sign-off reports (``timing/func/SS/setup.rpt`` of U8 and of R4's
+``kale_partition_900_eco``) places the 5 ps: up to ``eco__18916_`` the path arrives at the same
+time in both (0.802 ns), by other branches of the patch (U8 through the base's ``_18288_`` and
+``_26275_`` and the patch's ``eco__18896_`` and ``eco__18912_`` to ``eco__18915_``; R4 through
+``_18281_``, ``_26255_`` and ``eco__18904_`` to ``eco__18915_``). After it, U8 arrives 4.1 ps later at the endpoint:
+``eco__18943_`` and ``eco__18944_`` drive 0.8 fF more each (+2.2 and +1.4 ps), since the setup repair
+sized the rectification's inverters differently (INVx5 and INVx3 in U8, INVx4 and INVx4 in R4),
+and the capture clock arrives 0.9 ps earlier. The cells named stand at the same places in both
+final DEFs. The loss is therefore the repair's different sizing from its worse start, and not a
+wire of its own; that start was not traced to a spare.
+
 Own checks on the same layouts (``make`` targets of ``scripts/signoff.sh`` run one by one): flat
 loop +96.2, +79.6 and +96.0 ps at 800 MHz and +98.9, +13.2 and +98.9 ps at 900 MHz (base, late
 change, metal); flat ports +95.4 / +7.9 and +4.2 / +3.9 ps; spare distance passed at all four
