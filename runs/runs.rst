@@ -1014,6 +1014,11 @@ How the runs went:
   PASS on all six configurations, every own check and the hand-off views. Every figure of R6's
   reports equals U7 to U12's.
 
+CI (``.ci/run``) on a clean clone of 7f68537, with an empty HOME and beside R6's last top
+sign-off, gave 36 passed, 0 failed in 1,965 s. A trial before it, started with the whole
+environment cleared, failed 17 steps on the unset ``FLOW_HOME`` that this machine sets; it is not
+counted.
+
 The layouts are those of U1 to U12. Every final DEF that R5 and R6 built (``kale_partition``,
 ``kale_top``, ``kale_partition_eco``, ``kale_partition_metal`` and their ``_900`` twins; the
 late-change and metal tops read the base top's) is byte for byte the one that U1 to U12 signed

@@ -29,6 +29,8 @@ top sign-offs to the same full disk, and R6 is its second try, on a new clean ch
 check held every main figure to runs U1 to U12 (`runs/signoff.csv`), and every final DEF that R5
 and R6 built is byte for byte the one of U1 to U12. Release 1.1 is commit 6bfee8f (runs R3 and R4)
 and release 1.0 commit 7d2eb6a (run R1); their figures are kept in `runs/runs.rst`.
+CI (`.ci/run`) on a clean clone of 7f68537 with an empty HOME gave 36 passed, 0 failed in 1,965 s,
+run beside R6's last top sign-off; later commits change records and docs only.
 
 ## Release 1.2: spare cells and the fix in metal
 
