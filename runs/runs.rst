@@ -949,6 +949,26 @@ Sign-off's slack in R3: partition +92.2 / +8.0 ps, late change's partition +64.0
 change's partition +35.3 / +8.7 ps, top +4.2 / +1.4 ps in both revisions, as in Q3 to Q6. Power
 56.5 and 63.4 mW a partition, 456.4 and 511.5 mW at the top.
 
+Excerpts of R6's ``kale_partition_900_eco`` (the late change, frozen against the spared base)
+and ``kale_top_900`` runs:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 144 s
+           note: placement: frozen.except allows 8 changes
+           note: clock_tree: frozen.except allows 33 changes
+   PASS  equiv        6 of 6 items passed, 185 s
+   PASS  slack        36 of 36 items passed, 209 s
+   PASS  drc          3 of 3 items passed, 480 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kale_partition_900_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  slack        42 of 42 items passed, 224 s
+   PASS  drc          3 of 3 items passed, 2189 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kale_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Own checks of the two runs (``build/signoff_steps`` and ``build/signoff_steps_900``):
 
 .. list-table::
@@ -1026,7 +1046,9 @@ off, and so are the 800 MHz partition's ``10_hold.def`` and ``11_spares.def``. T
 differ only in the date records of the library and its cells. Stages up to the hold repair of U1
 to U12 had come from release 1.1's databases; R5 and R6 show that a clean build reproduces them.
 On R5's checkout, ``make routed-picture-LEVEL`` drew ``kale_partition_u1_routed.png``,
-``kale_top_u4_routed.png`` and ``kale_partition_metal_u3_routed.png`` again byte for byte.
+``kale_top_u4_routed.png`` and ``kale_partition_metal_u3_routed.png`` again byte for byte, and on
+R6's, ``make GRADE=900 routed-picture-LEVEL_900`` drew ``kale_partition_900_u7_routed.png`` and
+``kale_top_900_u10_routed.png``; the committed pictures therefore show the release's layouts.
 
 Verdicts:
 

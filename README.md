@@ -9,8 +9,9 @@ SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 ![Routed 800 MHz top with spares, run U4 (the layout of release run R5)](runs/kale_top_u4_routed.png)
 
 Three revisions are built: the base revision; the late change (the revised burst policy with its
-hold-off flag, specification, section Late change), a patch of 199 cells and 31 flops at 900 MHz
-(172 and 31 at 800 MHz) on the routed base partition inside the unchanged base top; and, for
+hold-off flag, specification, section Late change), a patch on the routed base partition inside
+the unchanged base top (207 cells added at 800 MHz and 231 at 900 MHz as sign-off counts them, runs
+R5 and R6 at 7f68537); and, for
 release 1.2, the metal revision, the base revision with `UNDERFLOW` cleared by a register write,
 made in metal alone on spare cells that every base layout now carries (specification, section
 Spare cells and the fix in metal; interface, section Metal revision). The late change revision
@@ -36,8 +37,8 @@ run beside R6's last top sign-off; later commits change records and docs only.
 
 Every base layout of both grades carries spare cells; the late change is rebuilt on the spared
 partition; the metal revision connects the partition's spares for the `UNDERFLOW` fix, with the
-top left as it is. Every figure in the table is sign-off's in the release run it names, against
-release 1.1's runs R3 and R4 at 6bfee8f:
+top left as it is. Every figure in the table is sign-off's in the release run it names (R5 and R6,
+both at 7f68537), against release 1.1's runs R3 and R4 at 6bfee8f; the Open row says what is left:
 
 | Configuration | Run | Verdict (checks) | Setup / hold (ps) | Release 1.1 | Change |
 |---|---|---|---|---|---|
@@ -84,7 +85,7 @@ paths through the ledger and table macros rest on their typical views and are es
 figure is from release run R5 at 7f68537 (sign-off and own checks on the same checkout); the
 layouts are those of U1 to U6.
 
-| Target | Specification | Base revision (R5) | Late change (R5) | Metal fix (R5) |
+| Target | Specification | Base revision (R5 at 7f68537) | Late change (R5 at 7f68537) | Metal fix (R5 at 7f68537) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS at every level | partition PASS (29 checks), top PASS (30), with the release bars | partition PASS (30), top PASS (31) | partition PASS (30), top PASS (31) |
 | Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +7.5 ps; top +91.3 / +5.7 ps | partition +65.6 / +7.5 ps; top as the base | partition +92.2 / +7.4 ps; top as the base |
@@ -113,7 +114,7 @@ Every figure is from release run R6 at 7f68537; the layouts are those of U7 to U
 
 ![Routed 900 MHz top with spares, run U10 (the layout of R6)](runs/kale_top_900_u10_routed.png)
 
-| Target | Specification | Base revision (R6) | Late change (R6) | Metal fix (R6) |
+| Target | Specification | Base revision (R6 at 7f68537) | Late change (R6 at 7f68537) | Metal fix (R6 at 7f68537) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS at every level | partition PASS (29 checks), top PASS (30), with the release bars | partition PASS (30), top PASS (31) | partition PASS (30), top PASS (31) |
 | Core clock | 900 MHz (1.111 ns) | partition +100.2 / +7.7 ps; top +3.0 / +1.1 ps | partition +30.3 / +8.6 ps (the loop); top as the base, patched partition's minimum period +13.2 ps | partition +94.8 / +8.2 ps; top as the base |
