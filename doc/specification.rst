@@ -669,7 +669,9 @@ counters that wrap give exact differences. The use never exceeds the largest res
 loan limit L is below 2^15, so a room and its correction by a limit difference lie within
 plus or minus 2^16, which 17-bit signed values hold. ``pool_status`` needs no saturation, since
 F >> 4 is below 2^16. Each allowance stays below ``REFILL_LOW`` + ``REFILL_CHUNK`` after a
-grant, which the register rules keep within 16 bits with three chunks to spare.
+grant, which the register rules keep within 16 bits with three chunks to spare. The checks of a
+``REFILL_LOW`` or ``REFILL_CHUNK`` write form low mark + 4 x chunk from the 16-bit written value
+in 19 bits, which hold the largest sum, 65,535 + 4 x 65,535 = 327,675.
 
 Latency and loop
 ~~~~~~~~~~~~~~~~

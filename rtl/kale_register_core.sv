@@ -70,12 +70,12 @@ module kale_register_core (
   logic mapped;
   logic read_only;
   logic write_refused;
-  logic [17:0] low_with_chunks;
-  logic [17:0] chunks_with_low;
+  logic [18:0] low_with_chunks;
+  logic [18:0] chunks_with_low;
 
   assign serve_top = (state == SERVE) && pool_ready && !access_addr[15];
-  assign low_with_chunks = {2'b00, access_wdata[15:0]} + {refill_chunk, 2'b00};
-  assign chunks_with_low = {2'b00, refill_low} + {access_wdata[15:0], 2'b00};
+  assign low_with_chunks = {3'b000, access_wdata[15:0]} + {1'b0, refill_chunk, 2'b00};
+  assign chunks_with_low = {3'b000, refill_low} + {1'b0, access_wdata[15:0], 2'b00};
 
   always_comb begin
     read_data = '0;
@@ -97,12 +97,12 @@ module kale_register_core (
       15'h0004: begin
         read_data = {16'd0, refill_low};
         read_only = 1'b0;
-        write_refused = (access_wdata[15:0] < kale_pkg::REFILL_LOW_MIN) || (low_with_chunks > 18'h0_FFFF);
+        write_refused = (access_wdata[15:0] < kale_pkg::REFILL_LOW_MIN) || (low_with_chunks > 19'h0_FFFF);
       end
       15'h0005: begin
         read_data = {16'd0, refill_chunk};
         read_only = 1'b0;
-        write_refused = (access_wdata[15:0] == 16'd0) || (chunks_with_low > 18'h0_FFFF);
+        write_refused = (access_wdata[15:0] == 16'd0) || (chunks_with_low > 19'h0_FFFF);
       end
       15'h0006: read_data = {31'd0, pool_ready};
       default: begin
