@@ -741,8 +741,9 @@ Register access against each reset
    * - Case
      - Outcome
    * - ``rst_core_n`` asserted while an access waits for its acknowledge
-     - Answered with ``reg_error`` and ``reg_rdata`` 0. Anything the access changed is cleared
-       by the reset.
+     - Answered with ``reg_error`` and ``reg_rdata`` 0. An access whose ``reg_ack`` rises within
+       3 ``clk_reg`` cycles after ``rst_core_n`` is asserted may carry its own result from
+       before the reset instead. The reset still clears what it changed.
    * - Access raised during ``rst_core_n`` or the initialization after it
      - Answered with ``reg_error`` and no effect.
    * - Access raised in the first ``clk_reg`` cycle after ``rst_core_n`` is released

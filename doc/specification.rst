@@ -435,8 +435,7 @@ the core's ``pool_ready``. Every synchronizer is a ``kale_sync`` of two flops.
        ``reg_wdata``, raise the request level and go to WAIT.
    * - WAIT
      - If ``pool_ready`` reads low, drop the request level, answer with an error and go to ACK.
-       Otherwise, when done reads high, take the result registers of the core (stable while
-       done is high) and go to ACK.
+       Otherwise, when done reads high, take the result registers of the core and go to ACK.
    * - ACK
      - ``reg_ack`` is high. When ``reg_req`` is low, drop ``reg_ack`` and the request level and
        go to IDLE.
@@ -460,6 +459,12 @@ the core's ``pool_ready``. Every synchronizer is a ``kale_sync`` of two flops.
    * - DONE
      - When the request reads low, drop busy and done and go to IDLE.
 
+The result registers load only at the edge at which done rises, and have no reset, so they
+hold their value whenever done is high and for as long as the register side can still read done
+high. After a core reset has cleared done and ``pool_ready``, the register side can still read
+both high at up to two of its edges, and then takes the result of the access as the core gave it
+before the reset.
+
 The busy synchronizer resets to 1 and the done and ready synchronizers to 0. The core
 captures the access when it accepts it and keeps busy high until it has finished and seen the
 request drop, so the register side never takes a new request while an older one is still in
@@ -482,7 +487,9 @@ partitions, their ledgers and table. Charges and reclaims in flight are dropped 
 verdict. ``pool_ready`` falls, and while it is low the top's input registers take every charge
 and reclaim as invalid. The register side keeps running. An access that is waiting or that
 arrives during the core reset or the initialization is answered by the register side with an
-error and no effect. After the reset the core takes a request only once it has seen the request level low.
+error and no effect. An access that the core had answered just before the reset may instead
+be acknowledged with that answer (Kale-BRE interface, section Register access against each
+reset). After the reset the core takes a request only once it has seen the request level low.
 
 The ledgers hold no record of packets admitted before a core reset. Those packets must be
 drained or discarded before charges resume, and their reclaims must not be presented once

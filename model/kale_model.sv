@@ -264,8 +264,7 @@ module kale_model
       core_state <= WAIT_LOW;
       core_busy <= 1'b0;
       core_done <= 1'b0;
-      core_rdata <= '0;
-      core_error <= 1'b0;
+      // core_rdata and core_error keep their value, since the register side may still take them
       command_write <= 1'b0;
       command_addr <= '0;
       command_wdata <= '0;

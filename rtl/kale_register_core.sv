@@ -171,8 +171,6 @@ module kale_register_core (
       state <= WAIT_LOW;
       busy <= 1'b0;
       done <= 1'b0;
-      result_rdata <= '0;
-      result_error <= 1'b0;
       cfg_valid <= '0;
     end else begin
       cfg_valid <= '0;
@@ -189,14 +187,7 @@ module kale_register_core (
           end
         end
         SERVE: begin
-          if (!pool_ready) begin
-            result_rdata <= '0;
-            result_error <= 1'b1;
-            done <= 1'b1;
-            state <= DONE;
-          end else if (!access_addr[15]) begin
-            result_rdata <= (top_error || access_write) ? 32'd0 : read_data;
-            result_error <= top_error;
+          if (!pool_ready || !access_addr[15]) begin
             done <= 1'b1;
             state <= DONE;
           end else begin
@@ -206,8 +197,6 @@ module kale_register_core (
         end
         PARTITION: begin
           if (cfg_done_input[partition]) begin
-            result_rdata <= (cfg_error_input[partition] || access_write) ? 32'd0 : cfg_rdata_input[partition];
-            result_error <= cfg_error_input[partition];
             done <= 1'b1;
             state <= DONE;
           end
@@ -220,6 +209,21 @@ module kale_register_core (
           end
         end
       endcase
+    end
+  end
+
+  // The results have no reset and load only with done low. After a core reset has cleared done,
+  // the register side can still read done high for two of its edges and take these as the result.
+  always_ff @(posedge clk_core) begin
+    if (rst_n && state == SERVE && !pool_ready) begin
+      result_rdata <= '0;
+      result_error <= 1'b1;
+    end else if (rst_n && state == SERVE && !access_addr[15]) begin
+      result_rdata <= (top_error || access_write) ? 32'd0 : read_data;
+      result_error <= top_error;
+    end else if (rst_n && state == PARTITION && cfg_done_input[partition]) begin
+      result_rdata <= (cfg_error_input[partition] || access_write) ? 32'd0 : cfg_rdata_input[partition];
+      result_error <= cfg_error_input[partition];
     end
   end
 
