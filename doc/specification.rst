@@ -358,9 +358,20 @@ When no grant or repayment is in flight, F + the sum of all allowances + the sum
 Thresholds and pool status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The class thresholds are registered at the top, thr[k](t) = min(F(t - 1) >> alpha[k], 65535),
-sent to all eight partitions and registered again at each partition's input. A charge decided
-at edge D therefore uses F after edge D - 4. The top may duplicate these registers for fan-out.
+The class thresholds count as free both the free space and the allowances, which are pool space
+that no queue holds yet. The top registers the sum of its copies of the eight allowances,
+T(t) = sum over p of Aq(p) after edge t - 1, and from it the thresholds,
+thr[k](t) = min((F(t - 1) + T(t - 1)) >> alpha[k], 65535), which are sent to all eight
+partitions and registered again at each partition's input. A charge decided at edge D
+therefore uses F after edge D - 4 and the allowances after edge D - 6. The top may duplicate
+these registers for fan-out.
+
+F + T is the pool size less the loans outstanding, apart from the amounts in flight: a grant
+leaves F at once and reaches T four edges later, a borrow lowers T two edges after it lowers A,
+and a repayment reaches F four edges after the loan falls. With nothing lent and nothing in
+flight, F + T = ``POOL_SIZE``. The thresholds are then ``POOL_SIZE`` >> alpha[k] (at most
+65,535) however much of the pool the allowances hold, and a queue can borrow within its loan cap
+and its partition's allowance.
 The top's ``pool_status`` register is min(F(t - 1) >> 4, 65535), the free space in 16-cell
 units.
 

@@ -69,6 +69,7 @@ module kale_model
   logic [CELLS_W+2:0] repaid_total;
   logic [CELLS_W-1:0] repaid_input [PARTITIONS];
   logic [ALLOWANCE_W-1:0] allowance_input [PARTITIONS];
+  int allowance_total;
   logic [ALLOWANCE_W-1:0] refill_output [PARTITIONS];
   logic [ALLOWANCE_W-1:0] refill_history [2][PARTITIONS];
   int refill_pointer;
@@ -249,6 +250,7 @@ module kale_model
       refill_low <= REFILL_LOW_RESET;
       refill_chunk <= REFILL_CHUNK_RESET;
       threshold_top <= '0;
+      allowance_total <= 0;
       refill_pointer <= 0;
       repaid_sum <= '0;
       repaid_total <= '0;
@@ -292,10 +294,11 @@ module kale_model
       pool_status <= (free_space >> 4) > FREE_W'(16'hFFFF) ? 16'hFFFF : 16'(free_space >> 4);
       pool_ready <= &partition_init_done;
 
-      // class thresholds
+      // class thresholds, from the free space and the allowances that no queue holds yet
+      allowance_total <= allowance_sum(allowance_input);
       for (int k = 0; k < CLASSES; k++) begin
-        logic [FREE_W-1:0] shifted;
-        shifted = free_space >> alpha[3*k +: 3];
+        int shifted;
+        shifted = (int'(free_space) + allowance_total) >> alpha[3*k +: 3];
         threshold_top[k*THRESHOLD_W +: THRESHOLD_W] <= shifted > 65535 ? 16'hFFFF : 16'(shifted);
       end
 
@@ -411,6 +414,15 @@ module kale_model
       free_space <= FREE_W'(free_next);
     end
   end
+
+  function automatic int allowance_sum(logic [ALLOWANCE_W-1:0] allowance_now [PARTITIONS]);
+    int sum;
+    sum = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      sum += int'(allowance_now[p]);
+    end
+    return sum;
+  endfunction
 
   function automatic logic [CELLS_W+2:0] repaid_sum_next(logic [CELLS_W-1:0] repaid_now [PARTITIONS]);
     int sum;

@@ -2,6 +2,7 @@ module kale_pool_accountant (
   input  logic clk_core,
   input  logic rst_n,
   input  logic [kale_pkg::PARTITIONS-1:0][7:0] pool_repaid,
+  input  logic [kale_pkg::PARTITIONS-1:0][15:0] allowance,
   input  logic grant,
   input  logic [15:0] refill_chunk,
   input  logic [23:0] alpha,
@@ -80,14 +81,30 @@ module kale_pool_accountant (
     end
   end
 
+  // allowance total
+  logic [18:0] allowance_total;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      allowance_total <= '0;
+    end else begin
+      allowance_total <= {3'b000, allowance[0]} + {3'b000, allowance[1]} + {3'b000, allowance[2]} + {3'b000, allowance[3]}
+        + {3'b000, allowance[4]} + {3'b000, allowance[5]} + {3'b000, allowance[6]} + {3'b000, allowance[7]};
+    end
+  end
+
   // class thresholds
+  // An allowance is pool space that no queue holds yet, so the thresholds count it as free.
+  logic [20:0] idle;
   logic [CLASSES-1:0][15:0] threshold_next;
+
+  assign idle = {1'b0, free} + {2'b00, allowance_total};
 
   always_comb begin
     for (int k = 0; k < CLASSES; k++) begin
-      logic [19:0] shifted;
-      shifted = free >> alpha[3 * k +: 3];
-      threshold_next[k] = (shifted[19:16] != 4'd0) ? 16'hFFFF : shifted[15:0];
+      logic [20:0] shifted;
+      shifted = idle >> alpha[3 * k +: 3];
+      threshold_next[k] = (shifted[20:16] != 5'd0) ? 16'hFFFF : shifted[15:0];
     end
   end
 

@@ -131,11 +131,13 @@ module kale_top (
   logic [19:0] pool_size;
   logic [CLASSES-1:0][15:0] threshold;
   logic [PARTITIONS/2-1:0][CLASSES*16-1:0] pool_threshold;
+  logic [PARTITIONS-1:0][15:0] allowance;
 
   kale_pool_accountant u_pool_accountant (
     .clk_core(clk_core),
     .rst_n(core_reset_n),
     .pool_repaid(partition_repaid),
+    .allowance(allowance),
     .grant(grant),
     .refill_chunk(refill_chunk),
     .alpha(alpha),
@@ -150,7 +152,6 @@ module kale_top (
 
   // allowance refill
   logic [PARTITIONS-1:0][15:0] pool_refill;
-  logic [PARTITIONS-1:0][15:0] allowance;
 
   kale_refill u_refill (
     .clk_core(clk_core),
