@@ -18,8 +18,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
-# shift mode: scan flops take SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# shift mode
+# scan_en is left free, so that shift, capture and the switch between them are all timed on the
+# 10 ns clocks, scan_en itself as an input with the 5,500 ps outside share of every port in this mode.
 
 # port drive and load
 # the hand-off timing views are written with timing_view set to 1, because a driving cell on the

@@ -19,8 +19,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
-# shift mode: scan flops take SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# shift mode
+# scan_en is left free, so that shift, capture and the switch between them are all timed on the
+# 10 ns clocks, scan_en itself as an input with the 5,000 ps budget of every port in this mode.
 
 # port drive and load
 # the hand-off timing views are written with timing_view set to 1, because a driving cell on the
@@ -54,6 +55,10 @@ set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 5000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
+# scan_en also drives the clk_reg chain and clock gates, so it takes the same budget against clk_reg
+set_input_delay {*}$register_clock -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_clock -min 0 -add_delay [get_ports scan_en]
+
 # register chain and register port, clk_reg
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[33]}]
 set register_outputs [get_ports {reg_ack reg_rdata* reg_error scan_out[33]}]
@@ -85,3 +90,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # the clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# scan_en is one port with a delay against each clock, and each domain's registers are timed
+# against their own clock's delay. Its other clock's delay into them is no crossing.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+# the same for the clk_core registers and the delay against clk_reg
+set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]

@@ -226,8 +226,11 @@ records, and a row's status is updated from them.
        a path that sign-off holds constant in ``func`` and times at 10 ns in ``shift``.
      - medium
      - The partition's layout flow removes that setup check, as the top's does, and takes the
-       outside share from the period.
-     - the partition's flow reports at both grades (SLVT 1.5% at 800 MHz against 4.0% before)
+       outside share from the period. Sign-off's ``shift`` mode of both levels leaves
+       ``scan_en`` free and times it at 10 ns with its 5 ns budget, so that the check removed from
+       the flow is made there.
+     - the partition's flow reports at both grades (SLVT 1.5% at 800 MHz against 4.0% before);
+       sign-off of every configuration in ``shift``
    * - GR-5
      - 65% and 40% of 1.1111 ns were written as 0.722 and 0.444 ns, on the lenient side.
      - low

@@ -193,6 +193,9 @@ The block has 34 scan chains, each within one clock domain. Partition p has four
 ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``. The top's ``clk_core`` chain is on bit 32 and its
 ``clk_reg`` chain on bit 33. Shift runs with ``scan_en`` high and both clocks at 100 MHz.
 ``scan_en`` is also the test enable of every clock gate, and must be low in functional mode.
+Sign-off's ``shift`` mode leaves ``scan_en`` free, so that its tree from the port to every scan
+flop and clock gate of both levels is timed with the 5 ns budget, across both clocks, together
+with the shift and capture paths. The layout flow times only its hold.
 Each chain follows the clock tree, leaf by leaf. In the late change the partition's 31 new flops
 join the chains of the clock leaves near them, each right behind a flop of its own leaf, so the
 four chains are up to 31 flops longer in all (``build/kale_partition_eco/scan_chains.txt``). The

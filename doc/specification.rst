@@ -616,7 +616,10 @@ Timing conditions
 Timing is closed at SS, 0.63 V, 100 C, with 5% OCV on cells and nets and 10% on the macros,
 which have a typical view only. Setup uncertainty is 30 ps and hold uncertainty 10 ps, and hold
 is also checked at FF. Figures that rest on the typical-only macro views are estimates. In
-``shift`` every port of the top is timed at 5 ns against the 10 ns clock.
+``shift`` every port of the top is timed at 5 ns against the 10 ns clock. ``scan_en`` is held
+at 0 in ``func`` and left free in ``shift``, so that the shift paths, the capture paths and
+``scan_en``'s own tree to the scan enable of every scan flop and the test enable of every clock
+gate are all timed on the 10 ns clocks, ``scan_en`` with the 5 ns budget of every port.
 
 Port budgets
 ~~~~~~~~~~~~
