@@ -543,7 +543,8 @@ Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
 Addresses are local to the partition. q is a queue (0 to 255) and e an estimator (0 to 47).
-Table and ledger addresses take a pipeline slot, and all others are served at once. Table and
+Table accesses and ledger reads take a pipeline slot, and all others, a write to a ledger
+address included, are served at once. Table and
 ledgers read 0 after initialization.
 
 .. list-table::

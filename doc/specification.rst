@@ -295,8 +295,10 @@ Estimator k = port x ``ESTIMATORS_PER_PORT`` + field serves the queues of that p
 word names it.
 
 A 16-bit epoch counter counts from 0 to ``EPOCH_LENGTH`` - 1. An edge at which it holds
-``EPOCH_LENGTH`` - 1 is an epoch end, and the counter returns to 0 there. ``EPOCH_LENGTH`` = 0
-stops the epochs. An epoch end at edge s starts a close sweep, in which estimator k closes at
+``EPOCH_LENGTH`` - 1 is an epoch end, and the counter returns to 0 there. After a core reset
+the counter is 0 and counts from the edge at which the partition leaves reset (the fourth edge
+of the release, counted as for ``pool_ready``), so the first epoch ends at edge
+``EPOCH_LENGTH`` + 3. ``EPOCH_LENGTH`` = 0 stops the epochs. An epoch end at edge s starts a close sweep, in which estimator k closes at
 edge s + k (k = 0 to ``ESTIMATORS`` - 1). Each estimator's epoch therefore runs from one of its
 close edges to the next.
 
@@ -391,6 +393,10 @@ wrapping. If there is one and F(t - 1) >= ``REFILL_CHUNK``, that partition is gr
 ``REFILL_CHUNK`` at edge t (its ``pool_refill`` register holds the chunk for one cycle, all
 others 0), G(t) is the chunk and the pointer moves to the granted partition plus one.
 Otherwise nothing is granted and the pointer stays. At most one grant is made per cycle.
+
+The refill runs from the edge after the top leaves reset, during the initialization, so at the
+reset values every ``ALLOWANCE_p`` reads 1,024 and ``POOL_FREE`` 253,952 when ``pool_ready``
+rises.
 
 ``REFILL_LOW`` is kept at 255 or more, the largest single borrow, so a partition whose
 allowance is too small for a borrow is always eligible for a refill. ``REFILL_LOW`` + 4 x
@@ -747,8 +753,8 @@ This leaves about 26,000 um2 outside the partitions for about 1,600 um2 of top c
 them I/O registers along the north and south strips.
 
 The outlines were then set from the first synthesis (15,851 partition cells). The partition
-is 111.24 x 111.24 um (12,374 um2), at 51.9% after placement and 56.9% once routed, with the
-clock tree, scan and repairs. The top is 491.78 x 254.61 um (125,212 um2), with column
+is 111.24 x 111.24 um (12,374 um2). Its utilization in the current layout is given in the
+README, with the run that measured it. The top is 491.78 x 254.61 um (125,212 um2), with column
 channels of 9.72 to 10.15 um, an 11.88 um central channel, strips of 11.61 um (north), 8.64 um (south),
 10.80 um (west) and 5.99 um (east), and 2,181 um2 of its own cells once routed. These two die
 areas are the outline goals for later revisions.
