@@ -392,7 +392,7 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend loads $inst
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[scan_loads [$output getNet]]

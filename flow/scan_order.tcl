@@ -7,7 +7,7 @@ proc scan_flop {inst} {
 }
 
 proc repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 proc centre {inst} {
