@@ -387,7 +387,9 @@ Pool status and readiness
 -------------------------
 
 ``pool_status`` after edge t is min(F >> 4, 65535) with F the free space after edge t - 1. A
-grant made at edge g is therefore seen on ``pool_status`` after edge g + 1.
+grant made at edge g is therefore seen on ``pool_status`` after edge g + 1. F counts the
+allowances as used, so ``pool_status`` can read 0 while the class thresholds, which count them
+as free, are large.
 
 ``pool_ready`` falls at the first ``clk_core`` edge after ``rst_core_n`` is asserted. After the
 reset is released, each partition initializes its table and ledgers in 256 cycles, and
@@ -730,7 +732,12 @@ Repayments and grants
 At most one grant is made per cycle, to the first eligible partition at or after the
 round-robin pointer. The repayments of all eight partitions decided at one edge are added to
 the free space together, so their order is free. Charges of different partitions affect one
-another only through the free space, that is through grants and thresholds.
+another only through the free space and the allowances, that is through grants and thresholds.
+
+A borrow decided at edge d lowers the thresholds of charges decided from edge d + 6, while its
+partition's allowance is within one refill level. A grant made at edge g lowers them for the
+charges decided at edges g + 4 to g + 7, and a repayment decided at edge d raises them from edge
+d + 8 (Kale-BRE specification, section Thresholds and pool status).
 
 Register access against each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

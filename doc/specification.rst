@@ -361,19 +361,25 @@ Thresholds and pool status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The class thresholds count as free both the free space and the allowances, which are pool space
-that no queue holds yet. The top registers the sum of its copies of the eight allowances,
-T(t) = sum over p of Aq(p) after edge t - 1, and from it the thresholds,
-thr[k](t) = min((F(t - 1) + T(t - 1)) >> alpha[k], 65535), which are sent to all eight
-partitions and registered again at each partition's input. A charge decided at edge D
-therefore uses F after edge D - 4 and the allowances after edge D - 6. The top may duplicate
-these registers for fan-out.
+that no queue holds yet, each allowance up to one refill level, ``REFILL_LOW`` +
+``REFILL_CHUNK``. An allowance above that level is left behind by a lowered low mark or chunk,
+and only the queues of its own partition can draw on it. The top registers the counted total
 
-F + T is the pool size less the loans outstanding, apart from the amounts in flight: a grant
-leaves F at once and reaches T four edges later, a borrow lowers T two edges after it lowers A,
-and a repayment reaches F four edges after the loan falls. With nothing lent and nothing in
-flight, F + T = ``POOL_SIZE``. The thresholds are then ``POOL_SIZE`` >> alpha[k] (at most
-65,535) however much of the pool the allowances hold, and a queue can borrow within its loan cap
-and its partition's allowance.
+U(t) = sum over p of min(Aq(p), ``REFILL_LOW`` + ``REFILL_CHUNK``), from the values after edge
+t - 1,
+
+and from it the thresholds, thr[k](t) = min((F(t - 1) + U(t - 1)) >> alpha[k], 65535), which
+are sent to all eight partitions and registered again at each partition's input. A charge
+decided at edge D therefore uses F after edge D - 4 and the allowances after edge D - 6. The
+top may duplicate these registers for fan-out.
+
+Apart from the amounts in flight, F + U is the pool size less the loans outstanding while every
+allowance is within one refill level. A grant leaves F at once and reaches U four edges later,
+a borrow lowers U two edges after it lowers an allowance within the level, and a repayment
+reaches F four edges after the loan falls. With nothing lent and nothing in flight, F + U is
+``POOL_SIZE`` if every allowance is within the level, and at least F + ``REFILL_LOW`` +
+``REFILL_CHUNK`` otherwise. The thresholds therefore never fall to 0 while nothing is lent,
+however much of the pool the allowances hold (at least 256 >> 7 = 2 at alpha 7).
 The top's ``pool_status`` register is min(F(t - 1) >> 4, 65535), the free space in 16-cell
 units.
 
@@ -399,7 +405,12 @@ reset values every ``ALLOWANCE_p`` reads 1,024 and ``POOL_FREE`` 253,952 when ``
 rises.
 
 ``REFILL_LOW`` is kept at 255 or more, the largest single borrow, so a partition whose
-allowance is too small for a borrow is always eligible for a refill. ``REFILL_LOW`` + 4 x
+allowance is too small for a borrow is always eligible for a refill. The refill then needs F
+>= ``REFILL_CHUNK``. Software keeps ``POOL_SIZE`` at least 8 x (``REFILL_LOW`` +
+``REFILL_CHUNK``), for the largest values in force since the core reset (12,288 at the reset
+values), so that once the loans are repaid F covers a chunk. Below that, with nothing lent, one
+partition can be left with an allowance smaller than its borrows while the others hold the rest
+of the pool, until ``POOL_SIZE`` is raised or the core is reset. ``REFILL_LOW`` + 4 x
 ``REFILL_CHUNK`` is kept within 65,535, so no allowance wraps. Borrows lower A after Aq was
 taken, so the level can only overstate the allowance, and a refill can come late but never
 over-commits the pool.
@@ -698,7 +709,9 @@ plus or minus 2^16, which 17-bit signed values hold. ``pool_status`` needs no sa
 F >> 4 is below 2^16. Each allowance stays below ``REFILL_LOW`` + ``REFILL_CHUNK`` after a
 grant, which the register rules keep within 16 bits with three chunks to spare. The checks of a
 ``REFILL_LOW`` or ``REFILL_CHUNK`` write form low mark + 4 x chunk from the 16-bit written value
-in 19 bits, which hold the largest sum, 65,535 + 4 x 65,535 = 327,675.
+in 19 bits, which hold the largest sum, 65,535 + 4 x 65,535 = 327,675. The refill level
+``REFILL_LOW`` + ``REFILL_CHUNK`` fits 16 bits, the counted allowance total U 19 bits
+(8 x 65,535) and the threshold base F + U 21 bits.
 
 Latency and loop
 ~~~~~~~~~~~~~~~~

@@ -295,7 +295,7 @@ module kale_model
       pool_ready <= &partition_init_done;
 
       // class thresholds, from the free space and the allowances that no queue holds yet
-      allowance_total <= allowance_sum(allowance_input);
+      allowance_total <= allowance_sum(allowance_input, int'(refill_low) + int'(refill_chunk));
       for (int k = 0; k < CLASSES; k++) begin
         int shifted;
         shifted = (int'(free_space) + allowance_total) >> alpha[3*k +: 3];
@@ -415,11 +415,12 @@ module kale_model
     end
   end
 
-  function automatic int allowance_sum(logic [ALLOWANCE_W-1:0] allowance_now [PARTITIONS]);
+  // each allowance counted up to one refill level
+  function automatic int allowance_sum(logic [ALLOWANCE_W-1:0] allowance_now [PARTITIONS], int refill_level);
     int sum;
     sum = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
-      sum += int'(allowance_now[p]);
+      sum += int'(allowance_now[p]) > refill_level ? refill_level : int'(allowance_now[p]);
     end
     return sum;
   endfunction

@@ -4,6 +4,7 @@ module kale_pool_accountant (
   input  logic [kale_pkg::PARTITIONS-1:0][7:0] pool_repaid,
   input  logic [kale_pkg::PARTITIONS-1:0][15:0] allowance,
   input  logic grant,
+  input  logic [15:0] refill_low,
   input  logic [15:0] refill_chunk,
   input  logic [23:0] alpha,
   input  logic pool_size_write,
@@ -82,19 +83,33 @@ module kale_pool_accountant (
   end
 
   // allowance total
+  // Each allowance counts up to one refill level, low mark + chunk, which the register rules keep
+  // within 16 bits. More than that is left behind by a lowered low mark or chunk and serves the
+  // queues of its own partition alone.
+  logic [15:0] refill_level;
+  logic [PARTITIONS-1:0][15:0] allowance_counted;
   logic [18:0] allowance_total;
+
+  assign refill_level = refill_low + refill_chunk;
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      allowance_counted[p] = (allowance[p] > refill_level) ? refill_level : allowance[p];
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       allowance_total <= '0;
     end else begin
-      allowance_total <= {3'b000, allowance[0]} + {3'b000, allowance[1]} + {3'b000, allowance[2]} + {3'b000, allowance[3]}
-        + {3'b000, allowance[4]} + {3'b000, allowance[5]} + {3'b000, allowance[6]} + {3'b000, allowance[7]};
+      allowance_total <= {3'b000, allowance_counted[0]} + {3'b000, allowance_counted[1]} + {3'b000, allowance_counted[2]}
+        + {3'b000, allowance_counted[3]} + {3'b000, allowance_counted[4]} + {3'b000, allowance_counted[5]}
+        + {3'b000, allowance_counted[6]} + {3'b000, allowance_counted[7]};
     end
   end
 
   // class thresholds
-  // An allowance is pool space that no queue holds yet, so the thresholds count it as free.
+  // Allowance is pool space that no queue holds yet, so the thresholds count it as free.
   logic [20:0] idle;
   logic [CLASSES-1:0][15:0] threshold_next;
 

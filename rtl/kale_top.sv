@@ -139,6 +139,7 @@ module kale_top (
     .pool_repaid(partition_repaid),
     .allowance(allowance),
     .grant(grant),
+    .refill_low(refill_low),
     .refill_chunk(refill_chunk),
     .alpha(alpha),
     .pool_size_write(pool_size_write),
