@@ -5,6 +5,7 @@ BUILD ?= build
 FLOW_DIR ?= flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
+STA ?= sta
 SDC_kale_partition ?= constraints/kale_partition.func.sdc
 SDC_kale_top ?= constraints/kale_top.func.sdc
 
@@ -483,21 +484,65 @@ flat-timing-metal: $(METAL)/final.v
 	$(MAKE) flat-timing FLAT=$(BUILD)/flat$(GRADE_SUFFIX)_metal FLAT_PARTITION=$(METAL)
 
 # hand-off views of both levels in every revision: GDS, LEF, Liberty a corner, netlist, DEF,
-# parasitics and constraints, which begin by setting the grade's core period
+# parasitics, and constraints a mode and corner
 # The late change's top and the metal revision's are the base top's layout, netlist and parasitics
 # with the changed partition, whose GDS and views they read.
 HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF_SDC := $(HANDOFF)_sdc
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+handoff_revision_base := base revision
+handoff_revision_late_change := late change
+handoff_revision_metal := metal fix
+
+# The constraints take their port references from the sign-off command's SDC procedures, which a
+# chip team does not have, so each hand-off file is written by the standard timer with the references
+# resolved and the clocks propagated. A session loads one corner and one mode, since the reference
+# register differs by corner and an input delay with a reference pin can't be replaced. A fresh
+# session then reads the file alone and must give the same slack.
+STA_RUN = $(STA) -no_init -no_splash -exit
+handoff_env = LEVEL=$(1) CORNER=$(5) NETLIST=$(3)/final.v SPEF=$(2)/views/$(1)_$(5).spef \
+  $(if $(4),BLOCK_LIB=$(4)/views/kale_partition_slow.lib)
+
+# revision, level, folder of the views and parasitics, folder of the netlist, the top's partition
+# folder, mode, corner
+define handoff_sdc_rules
+$(HANDOFF_SDC)/$(1)/$(2)/$(2).$(6).$(7).sdc $(HANDOFF_SDC)/$(1)/$(2)/$(2).$(6).$(7).figures &: $(4)/final.v \
+    $(3)/views/$(2)_$(7).lib $(if $(5),$(5)/views/kale_partition_$(7).lib) constraints/$(2).$(6).sdc \
+    $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$(call handoff_env,$(2),$(3),$(4),$(5),$(7)) MODE=$(6) REVISION="$(handoff_revision_$(1))" SDC=constraints/$(2).$(6).sdc \
+	  OUT=$$(@D)/$(2).$(6).$(7).sdc FIGURES=$$(@D)/$(2).$(6).$(7).figures \
+	  $(STA_RUN) $(FLOW_DIR)/handoff_sdc.tcl > $$(@D)/$(2).$(6).$(7).log 2>&1 || { tail -n 20 $$(@D)/$(2).$(6).$(7).log; exit 1; }
+
+$(HANDOFF_SDC)/$(1)/$(2)/$(2).$(6).$(7).checked: $(HANDOFF_SDC)/$(1)/$(2)/$(2).$(6).$(7).sdc \
+    $(HANDOFF_SDC)/$(1)/$(2)/$(2).$(6).$(7).figures $(FLOW_DIR)/handoff_sdc_check.tcl
+	$(call handoff_env,$(2),$(3),$(4),$(5),$(7)) HANDOFF_SDC=$$(@D)/$(2).$(6).$(7).sdc FIGURES=$$(@D)/$(2).$(6).$(7).figures \
+	  $(STA_RUN) $(FLOW_DIR)/handoff_sdc_check.tcl > $$(@D)/$(2).$(6).$(7).check.log 2>&1 \
+	  || { grep "^FAIL" $$(@D)/$(2).$(6).$(7).check.log || tail -n 20 $$(@D)/$(2).$(6).$(7).check.log; exit 1; }
+	@grep "^hand-off constraints check" $$(@D)/$(2).$(6).$(7).check.log
+	@touch $$@
+endef
+handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rules,$(1),$(2),$(3),$(4),$(5),$(mode),$(corner)))))
+$(call handoff_sdc,base,kale_partition,$(PARTITION),$(PARTITION))
+$(call handoff_sdc,base,kale_top,$(TOP),$(TOP),$(PARTITION))
+$(call handoff_sdc,late_change,kale_partition,$(ECO),$(ECO))
+$(call handoff_sdc,late_change,kale_top,$(TOP_ECO),$(TOP),$(ECO))
+$(call handoff_sdc,metal,kale_partition,$(METAL),$(METAL))
+$(call handoff_sdc,metal,kale_top,$(TOP_METAL),$(TOP),$(METAL))
+HANDOFF_CHECKED := $(foreach revision,base late_change metal,$(foreach level,kale_partition kale_top,\
+  $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_SDC)/$(revision)/$(level)/$(level).$(run).checked)))
+
 handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
   cp $(3)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds && cp $(4)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v && \
   cp $(4)/final.def $(HANDOFF)/$(1)/$(2)/$(2).def && \
   cp $(3)/views/$(2).lef $(3)/views/$(2)_*.lib $(3)/views/$(2)_*.spef $(HANDOFF)/$(1)/$(2)/ && \
-  for mode in func shift; do \
-    { printf 'set ::env(CORE_PERIOD) %s\n\n' $(CORE_PERIOD); cat constraints/$(2).$$mode.sdc; } \
-      > $(HANDOFF)/$(1)/$(2)/$(2).$$mode.sdc; \
-  done
-.PHONY: handoff
+  cp $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_SDC)/$(1)/$(2)/$(2).$(run).sdc) $(HANDOFF)/$(1)/$(2)/
+.PHONY: handoff handoff-sdc handoff-sdc-bad
 handoff: $(PARTITION_VIEWS) $(TOP_VIEWS) $(PARTITION)/final.gds $(TOP)/final.gds $(ECO_VIEWS) $(TOP_ECO_VIEWS) \
-    $(ECO)/final.gds $(TOP_ECO)/final.gds $(METAL_VIEWS) $(TOP_METAL_VIEWS) $(METAL)/final.gds $(TOP_METAL)/final.gds
+    $(ECO)/final.gds $(TOP_ECO)/final.gds $(METAL_VIEWS) $(TOP_METAL_VIEWS) $(METAL)/final.gds $(TOP_METAL)/final.gds $(HANDOFF_CHECKED)
 	@rm -rf $(HANDOFF)
 	@$(call handoff_level,base,kale_partition,$(PARTITION),$(PARTITION))
 	@$(call handoff_level,base,kale_top,$(TOP),$(TOP))
@@ -506,3 +551,21 @@ handoff: $(PARTITION_VIEWS) $(TOP_VIEWS) $(PARTITION)/final.gds $(TOP)/final.gds
 	@$(call handoff_level,metal,kale_partition,$(METAL),$(METAL))
 	@$(call handoff_level,metal,kale_top,$(TOP_METAL),$(TOP))
 	@ls -l $(HANDOFF)/*/*
+
+# the constraints alone, written and checked
+handoff-sdc: $(HANDOFF_CHECKED) ;
+
+# the base partition's functional file at the slow corner with its clocks left ideal must fail
+HANDOFF_SDC_BAD := $(HANDOFF_SDC)/base/kale_partition/ideal_clocks
+handoff-sdc-bad: $(HANDOFF_SDC)/base/kale_partition/kale_partition.func.slow.sdc \
+    $(HANDOFF_SDC)/base/kale_partition/kale_partition.func.slow.figures $(FLOW_DIR)/handoff_sdc_check.tcl \
+    $(TEST_CASES)/handoff_ideal_clocks.tcl
+	tclsh $(TEST_CASES)/handoff_ideal_clocks.tcl $< $(HANDOFF_SDC_BAD).sdc
+	@if $(call handoff_env,kale_partition,$(PARTITION),$(PARTITION),,slow) HANDOFF_SDC=$(HANDOFF_SDC_BAD).sdc \
+	  FIGURES=$(HANDOFF_SDC)/base/kale_partition/kale_partition.func.slow.figures \
+	  $(STA_RUN) $(FLOW_DIR)/handoff_sdc_check.tcl > $(HANDOFF_SDC_BAD).log 2>&1; then \
+	  echo "the hand-off constraints check passed a file with ideal clocks"; exit 1; \
+	fi
+	@grep "^FAIL" $(HANDOFF_SDC_BAD).log
+	@grep -q "^FAIL: clock clk_core is not propagated in $(HANDOFF_SDC_BAD).sdc" $(HANDOFF_SDC_BAD).log
+	@grep -q "^FAIL: setup_wns_ps .* differs by more than 0.01 ps" $(HANDOFF_SDC_BAD).log

@@ -160,7 +160,7 @@ step gates-top-metal make scan-shift-kale_top reset-check-kale_top GATE_NETLIST_
   SCAN_CHAINS_kale_top=$top/scan_chains_final.txt $metal_gates
 
 # hand-off views of every revision
-step handoff make handoff
+step handoff make -j 4 handoff
 
 echo "signoff: ${failed[*]:-no failures}"
 [ ${#failed[@]} -eq 0 ]
