@@ -232,7 +232,8 @@ the chip and the partition's for a flat analysis. Each level is delivered as:
    * - DEF
      - routed layout
    * - SDC
-     - constraints for ``func`` and ``shift``
+     - constraints for ``func`` and ``shift`` at each corner (``LEVEL.MODE.CORNER.sdc``), which
+       read on their own in a standard timer
 
 The views are built as follows.
 
@@ -260,9 +261,17 @@ The pins, outline, supply grid and clock tree are the same in both revisions, so
 integrated with the base revision takes the late change by swapping the partition's GDS and
 Liberty views.
 
+Each hand-off SDC is written by OpenSTA from the project's constraints of its mode, read on the
+level's routed netlist and extracted parasitics of its corner with the clock tree built. The
+clocks are propagated, and every port delay names as its ``-reference_pin`` the port register
+whose clock arrival lies nearest the mean at that corner, which is how the budgets are counted
+at sign-off. That register differs by corner, so there is one file a mode and corner. The files
+carry no comments, and the reason for each exception is written in the constraint file that each
+names. A second session reads each file alone and must give the same worst setup, worst hold and
+setup TNS, within 0.01 ps.
+
 ``make GRADE=900 handoff`` gathers the same views of the 900 MHz grade in
-``build/handoff_900/base`` and ``build/handoff_900/late_change``, with each SDC opening with the
-grade's ``CORE_PERIOD``.
+``build/handoff_900``.
 
 Release 1.2 is commit 7f68537. Its views are the ones that ``make handoff`` and ``make GRADE=900
 handoff`` build from that commit, in ``base``, ``late_change`` and ``metal`` under
