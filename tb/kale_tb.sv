@@ -1612,6 +1612,29 @@ module kale_tb;
     reg_read_expect(ADDRESS_ID, ID_VALUE);
     reg_read_expect(ADDRESS_STATUS, 1);
 
+    // refill sums at 2^18 and above
+    // With the low mark at 1024 a chunk of 65280 gives a sum of exactly 2^18, and with 255 a chunk of 65473 is the first past it.
+    reg_write_refused(ADDRESS_REFILL_CHUNK, 16384);
+    reg_write_refused(ADDRESS_REFILL_CHUNK, 65279);
+    reg_write_refused(ADDRESS_REFILL_CHUNK, 65280);
+    reg_write_refused(ADDRESS_REFILL_CHUNK, 65535);
+    reg_read_expect(ADDRESS_REFILL_CHUNK, 512);
+    reg_read_expect(ADDRESS_REFILL_LOW, 1024);
+    reg_write_ok(ADDRESS_REFILL_LOW, 255);
+    reg_write_refused(ADDRESS_REFILL_CHUNK, 65472);
+    reg_write_refused(ADDRESS_REFILL_CHUNK, 65473);
+    reg_write_refused(ADDRESS_REFILL_CHUNK, 16321);
+    reg_read_expect(ADDRESS_REFILL_CHUNK, 512);
+    reg_write_ok(ADDRESS_REFILL_CHUNK, 16320);
+    reg_write_refused(ADDRESS_REFILL_LOW, 256);
+    reg_write_refused(ADDRESS_REFILL_LOW, 65535);
+    reg_write_refused(ADDRESS_REFILL_LOW, 254);
+    reg_read_expect(ADDRESS_REFILL_LOW, 255);
+    reg_read_expect(ADDRESS_REFILL_CHUNK, 16320);
+    reg_read_expect(ADDRESS_POOL_FREE, POOL_SIZE_RESET - P * REFILL_LOW_RESET);
+    reg_write_ok(ADDRESS_REFILL_CHUNK, 512);
+    reg_write_ok(ADDRESS_REFILL_LOW, 1024);
+
     // bits above a field are dropped, the table's spare bit is kept
     reg_write_ok(ADDRESS_ALPHA, 32'hFF24_9249);
     reg_read_expect(ADDRESS_ALPHA, 32'h0024_9249);
@@ -1737,6 +1760,127 @@ module kale_tb;
     require(borrow_count[0] - borrows > 100 && refuse_count[0] - refusals > 100, "partition 0: too few borrowed or refused charges against the small allowance");
   endtask
 
+  // core reset with no traffic, then the restart
+  task automatic core_reset_idle();
+    traffic_on = 1'b0;
+    core_reset_window = 1'b1;
+    #(0.3);
+    rst_core_n = 1'b0;
+    wait_core(3);
+    #(0.3);
+    rst_core_n = 1'b1;
+    release_cycle = cycle;
+    clear_scoreboard();
+    core_reset_window = 1'b0;
+    wait_pool_ready();
+  endtask
+
+  // one charge of partition p alone, with its verdict checked
+  // The settings change at falling edges, so exactly one rising edge drives the charge.
+  task automatic charge_once(input int p, input int q, input int cells, input bit admit, input bit borrowed, input string label);
+    longint verdicts;
+    longint admits;
+    longint borrows;
+    verdicts = verdict_count[p];
+    admits = admit_count[p];
+    borrows = borrow_count[p];
+    @(negedge clk_core);
+    charge_kind[p] = CHARGE_SINGLE;
+    single_queue[p] = q;
+    cells_low[p] = cells;
+    cells_high[p] = cells;
+    large_percent[p] = 0;
+    charge_percent[p] = 100;
+    reclaim_percent[p] = 0;
+    reclaim_kind[p] = RECLAIM_FIFO;
+    traffic_on = 1'b1;
+    @(negedge clk_core);
+    charge_percent[p] = 0;
+    traffic_on = 1'b0;
+    wait_core(12);
+    require(verdict_count[p] == verdicts + 1, $sformatf("%s: partition %0d: %0d verdicts for one charge", label, p, verdict_count[p] - verdicts));
+    require(admit_count[p] - admits == longint'(admit) && borrow_count[p] - borrows == longint'(borrowed),
+            $sformatf("%s: partition %0d: charge of %0d cells to queue %0d gave admit %0d and borrowed %0d, expected admit %0d and borrowed %0d",
+                      label, p, cells, q, admit_count[p] - admits, borrow_count[p] - borrows, admit, borrowed));
+  endtask
+
+  // one reclaim of partition p alone, of the oldest admitted packet
+  task automatic reclaim_once(input int p);
+    @(negedge clk_core);
+    reclaim_kind[p] = RECLAIM_FIFO;
+    reclaim_target[p] = 0;
+    charge_percent[p] = 0;
+    reclaim_percent[p] = 100;
+    traffic_on = 1'b1;
+    @(negedge clk_core);
+    reclaim_percent[p] = 0;
+    traffic_on = 1'b0;
+    wait_core(12);
+  endtask
+
+  task automatic read_allowances(output longint sum);
+    logic [31:0] word;
+    sum = 0;
+    for (int p = 0; p < P; p++) begin
+      reg_read_ok(ADDRESS_ALLOWANCE + 16'(p), word);
+      sum = sum + longint'(word);
+    end
+  endtask
+
+  // a borrow of 10 cells to queue 3 with no loan outstanding anywhere
+  task automatic borrow_without_loans(input int p, input string label);
+    logic [31:0] threshold;
+    logic [31:0] drawn;
+    logic [31:0] repaid;
+    reg_read_ok(ADDRESS_THRESHOLD, threshold);
+    charge_once(p, 3, 10, 1'b1, 1'b1, label);
+    require(threshold > 10, $sformatf("%s: THRESHOLD_0 read %0d before the charge of 10 cells", label, threshold));
+    part_read(p, LOCAL_DRAWN_C + 12'd3, drawn);
+    part_read(p, LOCAL_REPAID_C + 12'd3, repaid);
+    require(drawn[23:0] - repaid[23:0] == 24'd10,
+            $sformatf("%s: partition %0d: queue 3 holds a loan of %0d after the charge of 10 cells, expected 10", label, p, drawn[23:0] - repaid[23:0]));
+  endtask
+
+  // the whole pool in allowances, then free space of one cell, each with no loan outstanding
+  task automatic borrow_from_allowances();
+    longint allowances;
+    logic [31:0] word;
+
+    // a low mark that takes the whole pool into the allowances
+    reg_write_ok(ADDRESS_REFILL_LOW, 63487);
+    wait_core(2000);
+    // every allowance within the refill level, so the thresholds count the whole pool, 2^18 cells
+    reg_read_expect(ADDRESS_THRESHOLD, 16'hFFFF);
+    reg_write_ok(ADDRESS_REFILL_LOW, 1024);
+    reg_read_expect(ADDRESS_POOL_FREE, 0);
+    read_allowances(allowances);
+    require(allowances == longint'(POOL_SIZE_RESET), $sformatf("pool in allowances: allowances sum to %0d, expected the pool", allowances));
+    load_table(5, 3, 0, 100, 0, 15);
+    borrow_without_loans(5, "pool in allowances");
+    check_conservation("pool in allowances");
+    core_reset_idle();
+
+    // the least pool size, one borrow that takes the last chunk, and its repayment
+    reg_read_expect(ADDRESS_POOL_FREE, POOL_SIZE_RESET - P * REFILL_LOW_RESET);
+    reg_write_refused(ADDRESS_POOL_SIZE, 8703);
+    reg_write_ok(ADDRESS_POOL_SIZE, 8704);
+    reg_read_expect(ADDRESS_POOL_FREE, 512);
+    load_table(2, 3, 0, 100, 0, 15);
+    charge_once(2, 3, 1, 1'b1, 1'b1, "one cell free");
+    reg_read_expect(ADDRESS_POOL_FREE, 0);
+    reg_read_expect(ADDRESS_ALLOWANCE + 16'd2, REFILL_LOW_RESET - 1 + REFILL_CHUNK_RESET);
+    reclaim_once(2);
+    reg_read_expect(ADDRESS_POOL_FREE, 1);
+    part_read(2, LOCAL_REPAID_C + 12'd3, word);
+    require(word[23:0] == 1, $sformatf("one cell free: queue 3 repaid %0d, expected 1", word[23:0]));
+    read_allowances(allowances);
+    require(allowances == 8703, $sformatf("one cell free: allowances sum to %0d, expected 8703", allowances));
+    wait_core(2000);
+    borrow_without_loans(2, "one cell free");
+    check_conservation("one cell free");
+    core_reset_idle();
+  endtask
+
   // limits lowered below use
   task automatic test_limits();
     logic [31:0] word;
@@ -1744,6 +1888,7 @@ module kale_tb;
     logic [31:0] free_space;
     longint occupancy;
     watchdog_cycles = 60000;
+    borrow_from_allowances();
 
     // a large pool and allowance, class 3 at alpha 0 and boost 3, incast at once
     reg_write_ok(ADDRESS_REFILL_CHUNK, 8192);
@@ -1900,12 +2045,103 @@ module kale_tb;
     end
   endtask
 
+  realtime ack_rise_time = 0;
+
+  always @(posedge dut_reg_ack) begin
+    ack_rise_time = $realtime;
+  end
+
+  // a core reset at every core cycle from just before the request is sampled until after reg_ack falls
+  // The answer is judged by when reg_ack rose: before the assertion it is the access's own, within
+  // three register cycles after it either its own or an error, later an error.
+  task automatic reset_across_access(input bit write, input logic [15:0] address, input logic [31:0] data, input logic [31:0] value,
+                                     input int step);
+    logic [31:0] read_data;
+    bit error;
+    bit own;
+    bit allowed;
+    realtime raised;
+    realtime asserted;
+    realtime answered;
+    int first;
+    int last;
+    int own_count;
+    string access;
+    string own_rule;
+    string rule;
+    if (write) begin
+      access = $sformatf("write to %h", address);
+      own_rule = "reg_error 0";
+    end
+    else begin
+      access = $sformatf("read of %h", address);
+      own_rule = $sformatf("reg_error 0 and reg_rdata %h", value);
+    end
+
+    // an access without a reset sets the span
+    fork
+      reg_access(write, address, data, read_data, error);
+      begin
+        @(posedge clk_reg);
+        raised = $realtime;
+      end
+    join
+    require(!error, $sformatf("%s without a reset answered with an error", access));
+    first = int'(reg_period_ns / period_ns) - 1;
+    last = int'((ack_rise_time - raised + 1.5 * reg_period_ns) / period_ns);
+    own_count = 0;
+
+    for (int position = first; position <= last; position += step) begin
+      core_reset_window = 1'b1;
+      fork
+        reg_access(write, address, data, read_data, error);
+        begin
+          @(posedge clk_reg);
+          raised = $realtime;
+          repeat (position) @(posedge clk_core);
+          #(0.3);
+          asserted = $realtime;
+          rst_core_n = 1'b0;
+          wait_core(3);
+          #(0.3);
+          rst_core_n = 1'b1;
+        end
+      join
+      answered = ack_rise_time;
+      require(answered > raised, $sformatf("%s: no acknowledge seen after the request", access));
+      own = !error && (write || read_data == value);
+      if (answered < asserted) begin
+        allowed = own;
+        rule = own_rule;
+      end
+      else if (answered < asserted + 3.0 * reg_period_ns) begin
+        allowed = own || (error && read_data == 0);
+        rule = {own_rule, ", or reg_error 1 and reg_rdata 0"};
+      end
+      else begin
+        allowed = error && read_data == 0;
+        rule = "reg_error 1 and reg_rdata 0";
+      end
+      require(allowed, $sformatf("%s, rst_core_n asserted %0d core cycles after the request: reg_ack rose %0.2f ns from the assertion with reg_error %b and reg_rdata %h, expected %s",
+                                 access, position, answered - asserted, error, read_data, rule));
+      own_count = own_count + (own ? 1 : 0);
+      clear_scoreboard();
+      core_reset_window = 1'b0;
+      wait_pool_ready();
+      if (write) begin
+        reg_read_expect(address, value);
+      end
+    end
+    $display("core reset across a %s: every %0d core cycles from %0d to %0d after the request, %0d with the access's own answer",
+             access, step, first, last, own_count);
+  endtask
+
   // each reset alone in mid-traffic
   task automatic test_resets();
     logic [31:0] word;
     bit error;
     int queue;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
     load_mix(6);
     for (int p = 0; p < P; p++) begin
       line_rate(p);
@@ -1998,6 +2234,12 @@ module kale_tb;
     wait_pool_ready();
     reg_read_expect(ADDRESS_ALPHA, ALPHA_RESET);
     reg_read_expect(ADDRESS_REFILL_LOW, 1024);
+
+    // core reset at each point of one access
+    // every position for a read, every third for a write, to keep the run short
+    reset_across_access(1'b0, ADDRESS_ID, 0, ID_VALUE, 1);
+    reset_across_access(1'b1, ADDRESS_ALPHA, 24'h492492, ALPHA_RESET, 3);
+
     load_mix(4);
     traffic_on = 1'b1;
     wait_core(300);
