@@ -14,7 +14,10 @@ second structure (specification, section Late change), in which the cases were w
 from the specification alone before the RTL was changed. The bench runs that cover them passed
 in the late change's sign-off at both grades (runs Q4 and Q7). SP-1 to SP-4 come from the review
 of the plan for spare cells and the fix in metal (specification, section Spare cells and the fix
-in metal).
+in metal). RP-1, RP-6 and RP-7 are faults found in the RTL after release 1.2, with the failing
+case of each, and RP-2 to RP-5 come from the review of RP-1's repair, which changes the
+architecture (specification, section Thresholds and pool status), against the requirements and
+the specification alone.
 
 The table reflects the tests as written. Whether each test passes is recorded in the run
 records, and a row's status is updated from them.
@@ -404,6 +407,69 @@ records, and a row's status is updated from them.
        other wiring, and M5, M6 and their vias are held layers in the frozen check.
      - sign-off of the metal configurations (frozen check, which names the fix's own nets that
        lost wire on M5 or M6) and the top's levels check (U3, U6, U9, U12, R5, R6)
+   * - RP-1
+     - With the pool held in allowances and nothing lent, the thresholds came from the free space
+       alone. REFILL_LOW raised to 63,487 for 2,000 cycles and set back to 1,024 left
+       ``POOL_FREE`` at 0 and the allowances at 262,144, and ``POOL_SIZE`` lowered to 8,704 with
+       one cell borrowed and reclaimed left it at 1 with 8,703 in allowances. In both a 10-cell
+       borrow with cap 100 at alpha 1 was refused, as was every later borrow of any queue, since
+       every threshold read 0 and no repayment could ever raise the free space.
+     - high
+     - The thresholds count each allowance up to one refill level as free (specification,
+       section Thresholds and pool status), so they never fall to 0 while nothing is lent.
+     - ``+test=limits`` (both cases, each seen to fail before the repair in ``make
+       repairs-bad``)
+   * - RP-2
+     - With every allowance counted in full, the late change's hold-off run could no longer
+       build a class threshold below its caps: 5,000 cells free at alpha 7 beside allowances of
+       about 25,000 from a low mark of 3,000 gave a threshold of 245, where the run needs 9 to
+       199. Such an allowance is left behind by a lowered low mark and serves its own
+       partition's queues alone.
+     - high
+     - Each allowance counts up to ``REFILL_LOW`` + ``REFILL_CHUNK``.
+     - ``+test=hold_off`` of the late change
+   * - RP-3
+     - The widths of the allowance total U and of F + U were not given. In 18 bits U wraps to 0
+       when the allowances hold the whole pool (8 x 32,768 = 2^18), and the first case returns.
+     - medium
+     - U is 19 bits and F + U 21 bits (specification, section Widths).
+     - ``+test=limits`` (``THRESHOLD_0`` reads 65,535 with the pool in allowances, which an
+       18-bit total fails)
+   * - RP-4
+     - ``POOL_SIZE`` 8,704: partition 1 borrows 1,536 cells and every other partition one. The
+       chunks that the repayments free go to partitions 2 to 4, and at rest partition 1 holds 0,
+       the free space is 7 and nothing is lent, so every borrow of partition 1 is refused until
+       ``POOL_SIZE`` is raised by 2,553 cells or the core is reset.
+     - medium
+     - None in the RTL, which would need a path that returns allowance. The specification
+       (section Refill) has software keep ``POOL_SIZE`` at least 8 x (``REFILL_LOW`` +
+       ``REFILL_CHUNK``), at which the free space covers a chunk once the loans are repaid.
+     - none: a rule for software
+   * - RP-5
+     - ``pool_status`` still gives the free space, which counts the allowances as used, so it can
+       read 0 while the pool is idle and the thresholds are large, and the interface called it
+       free pool space.
+     - low
+     - The interface says that ``pool_status`` counts the allowances as used. Borrows, grants and
+       repayments reach the thresholds at the edges that the interface gives.
+     - none needed: documents
+   * - RP-6
+     - A read of ``ID`` answered by the core just before ``rst_core_n`` was asserted was
+       acknowledged with ``reg_rdata`` 0 and no ``reg_error``, because the core reset cleared the
+       result registers while the register side could still read done high for two of its edges.
+       The crossing's written reason, results held while done is high, was untrue.
+     - medium
+     - The result registers have no reset and load only as done rises. An acknowledge within 3
+       ``clk_reg`` cycles of the assertion may carry the access's own answer (interface, section
+       Register access against each reset).
+     - ``+test=resets`` (a core reset at every clk_core cycle across one read and every third
+       across one write, seen to fail before the repair)
+   * - RP-7
+     - A ``REFILL_CHUNK`` write of 65,280 to 65,535 was taken, because low mark + 4 x chunk was
+       formed in 18 bits and wrapped, and the next grants wrapped the 16-bit allowances.
+     - high
+     - Both refill write checks form the sum in 19 bits.
+     - ``+test=exhaustion`` (the boundary values of both checks, seen to fail before the repair)
 
 Two further runs are not tied to one finding. The sustained line-rate workload
 (``+test=workload``) measures the charge rate and the verdict latency and gives the activity
