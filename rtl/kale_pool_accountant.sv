@@ -4,7 +4,7 @@ module kale_pool_accountant (
   input  logic [kale_pkg::PARTITIONS-1:0][7:0] pool_repaid,
   input  logic [kale_pkg::PARTITIONS-1:0][15:0] allowance,
   input  logic grant,
-  input  logic [15:0] refill_low,
+  input  logic [15:0] refill_level,
   input  logic [15:0] refill_chunk,
   input  logic [23:0] alpha,
   input  logic pool_size_write,
@@ -83,14 +83,10 @@ module kale_pool_accountant (
   end
 
   // allowance total
-  // Each allowance counts up to one refill level, low mark + chunk, which the register rules keep
-  // within 16 bits. More than that is left behind by a lowered low mark or chunk and serves the
-  // queues of its own partition alone.
-  logic [15:0] refill_level;
+  // Each allowance counts up to one refill level, low mark + chunk. More than that is left behind
+  // by a lowered low mark or chunk and serves the queues of its own partition alone.
   logic [PARTITIONS-1:0][15:0] allowance_counted;
   logic [18:0] allowance_total;
-
-  assign refill_level = refill_low + refill_chunk;
 
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin

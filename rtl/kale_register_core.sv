@@ -20,6 +20,7 @@ module kale_register_core (
   output logic [23:0] alpha,
   output logic [15:0] refill_low,
   output logic [15:0] refill_chunk,
+  output logic [15:0] refill_level,
   output logic [kale_pkg::PARTITIONS-1:0] cfg_valid,
   output logic cfg_write,
   output logic [11:0] cfg_addr,
@@ -130,11 +131,18 @@ module kale_register_core (
       alpha <= kale_pkg::ALPHA_RESET;
       refill_low <= kale_pkg::REFILL_LOW_RESET;
       refill_chunk <= kale_pkg::REFILL_CHUNK_RESET;
+      refill_level <= kale_pkg::REFILL_LOW_RESET + kale_pkg::REFILL_CHUNK_RESET;
     end else if (top_write && !write_refused) begin
       case (access_addr[2:0])
         3'd3: alpha <= access_wdata[23:0];
-        3'd4: refill_low <= access_wdata[15:0];
-        3'd5: refill_chunk <= access_wdata[15:0];
+        3'd4: begin
+          refill_low <= access_wdata[15:0];
+          refill_level <= access_wdata[15:0] + refill_chunk;
+        end
+        3'd5: begin
+          refill_chunk <= access_wdata[15:0];
+          refill_level <= refill_low + access_wdata[15:0];
+        end
         default: ;
       endcase
     end

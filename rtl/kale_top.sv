@@ -124,6 +124,7 @@ module kale_top (
   logic grant;
   logic [15:0] refill_low;
   logic [15:0] refill_chunk;
+  logic [15:0] refill_level;
   logic [23:0] alpha;
   logic pool_size_write;
   logic [31:0] pool_size_value;
@@ -139,7 +140,7 @@ module kale_top (
     .pool_repaid(partition_repaid),
     .allowance(allowance),
     .grant(grant),
-    .refill_low(refill_low),
+    .refill_level(refill_level),
     .refill_chunk(refill_chunk),
     .alpha(alpha),
     .pool_size_write(pool_size_write),
@@ -223,6 +224,7 @@ module kale_top (
     .alpha(alpha),
     .refill_low(refill_low),
     .refill_chunk(refill_chunk),
+    .refill_level(refill_level),
     .cfg_valid(cfg_valid),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
