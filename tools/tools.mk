@@ -238,7 +238,7 @@ repairs-bad: $(wildcard $(TEST_CASES)/unmended_*.patch) designs/kale_top.json tb
 	  case $$name in \
 	    refill_check) check="^ERROR: reg_error: design 0, model 1 (address 0005)";; \
 	    result_reset) check="^ERROR: read of 0000, rst_core_n asserted [0-9]* core cycles after the request: reg_ack rose .* with reg_error 0 and reg_rdata 00000000";; \
-	    thresholds) check="^ERROR: pool in allowances: partition [0-7]: charge of 10 cells to queue 3 gave admit 0 and borrowed 0";; \
+	    thresholds) check="^ERROR: read of 0020 gave 00000000, expected 0000ffff";; \
 	  esac; \
 	  mkdir -p $(REPAIRS_BAD)/$$name/sources; \
 	  cp -r rtl model tb $(REPAIRS_BAD)/$$name/sources/; \
