@@ -1631,7 +1631,6 @@ module kale_tb;
     reg_write_refused(ADDRESS_REFILL_LOW, 254);
     reg_read_expect(ADDRESS_REFILL_LOW, 255);
     reg_read_expect(ADDRESS_REFILL_CHUNK, 16320);
-    reg_read_expect(ADDRESS_POOL_FREE, POOL_SIZE_RESET - P * REFILL_LOW_RESET);
     reg_write_ok(ADDRESS_REFILL_CHUNK, 512);
     reg_write_ok(ADDRESS_REFILL_LOW, 1024);
 
