@@ -257,6 +257,33 @@ repairs-bad: $(wildcard $(TEST_CASES)/unmended_*.patch) designs/kale_top.json tb
 	  done; \
 	done
 
+# the reference model's own directed cases, whose expectations are worked from the specification
+MODEL_CASES = $(BUILD)/model_cases
+.PHONY: model-cases model-cases-bad
+model-cases: tests/model_tb.sv tests/cases/model.list $(wildcard tests/cases/model_*.txt) $(wildcard model/kale_model*.sv)
+	@mkdir -p $(MODEL_CASES)
+	@printf '%s\n' $(RTL_PACKAGE) model/kale_model_partition.sv model/kale_model_register_side.sv model/kale_model.sv \
+	  tests/model_tb.sv > $(MODEL_CASES)/files.f
+	@$(SIM_RUN) -f $(MODEL_CASES)/files.f --top model_tb +case_dir=tests/cases > $(MODEL_CASES)/run.log 2>&1 \
+	  || { tail -n 20 $(MODEL_CASES)/run.log; exit 1; }
+	@grep "^model_.*: \(ok\|failed\)$$" $(MODEL_CASES)/run.log
+	@grep "^[0-9]* passed, [0-9]* failed$$" $(MODEL_CASES)/run.log
+	@grep -q "^[1-9][0-9]* passed, 0 failed$$" $(MODEL_CASES)/run.log || { grep "^FAIL" $(MODEL_CASES)/run.log | head -n 20; exit 1; }
+
+# the register case with the ID value it expects changed must fail there
+model-cases-bad: tests/model_tb.sv tests/cases/model_registers.txt
+	@rm -rf $(MODEL_CASES)/bad && mkdir -p $(MODEL_CASES)/bad/cases
+	@echo model_registers.txt > $(MODEL_CASES)/bad/cases/model.list
+	@sed 's/^regr 0x0000 0x4B420001 /regr 0x0000 0x4B420002 /' tests/cases/model_registers.txt > $(MODEL_CASES)/bad/cases/model_registers.txt
+	@! cmp -s tests/cases/model_registers.txt $(MODEL_CASES)/bad/cases/model_registers.txt \
+	  || { echo "the bad case left the expected ID as it was"; exit 1; }
+	@printf '%s\n' $(RTL_PACKAGE) model/kale_model_partition.sv model/kale_model_register_side.sv model/kale_model.sv \
+	  tests/model_tb.sv > $(MODEL_CASES)/bad/files.f
+	@$(SIM_RUN) -f $(MODEL_CASES)/bad/files.f --top model_tb +case_dir=$(MODEL_CASES)/bad/cases > $(MODEL_CASES)/bad/run.log 2>&1; true
+	@grep "^FAIL" $(MODEL_CASES)/bad/run.log || { tail -n 5 $(MODEL_CASES)/bad/run.log; echo "the model's cases passed a wrong ID"; exit 1; }
+	@grep -q "^FAIL $(MODEL_CASES)/bad/cases/model_registers.txt line 4 .*0x4b420001, expected 0x4b420002" $(MODEL_CASES)/bad/run.log \
+	  || { echo "the bad case failed on another line"; exit 1; }
+
 # only this folder may name the tools
 .PHONY: check-tools
 check-tools:
