@@ -49,6 +49,8 @@ step lock signoff lock
 step function-partition signoff_step build/ci/function-partition signoff/kale_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-kale_partition
 step exhaustion-bad make -s exhaustion-bad
 step repairs-bad make -s repairs-bad
+step model-cases make -s model-cases
+step model-cases-bad make -s model-cases-bad
 step function-top signoff_step build/ci/function-top signoff/kale_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-kale_top
 
 step eco-src make -s eco-src
