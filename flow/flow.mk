@@ -31,7 +31,9 @@ TOP ?= $(BUILD)/kale_top
 level_of = $(patsubst %$(GRADE_SUFFIX),%,$(1))
 folder_of = $(call level_of,$(1))$(GRADE_SUFFIX)
 stage_env = LEVEL=$(call level_of,$(1)) OUT=$(BUILD)/$(call folder_of,$(1)) NETLIST=$(BUILD)/$(call folder_of,$(1))/1_synth.v \
-  SDC=$(SDC_$(call level_of,$(1)))
+  SDC=$(SDC_$(call level_of,$(1))) PORT_HOLD_EXTRA=$(PORT_HOLD_EXTRA_$(call folder_of,$(1)))
+# extra hold margin in ps at the admission registers in the routed hold repair (route_hold.tcl)
+PORT_HOLD_EXTRA_kale_top_900 := 8
 # hardened partition views, one timing view a corner; synthesis of the top reads the same Liberty file
 PARTITION_LIB ?= $(PARTITION)/views/kale_partition_slow.lib
 PARTITION_LEF ?= $(PARTITION)/views/kale_partition.lef

@@ -18,6 +18,15 @@ foreach corner $corners {
   read_spef -corner $corner $::env(OUT)/9_route.spef
 }
 source $::env(FLOW_DIR)/constraints.tcl
+
+# extra hold margin at the admission registers, where the level asks for it
+# At the 900 MHz top the router's timer still picked another reference register than sign-off's,
+# which arrived 54 ps before the admission registers at FF, and sign-off read -1.5 ps of hold on nine
+# admission inputs that the flow had at its 8 ps margin. Those inputs keep 26 to 29 ps of setup.
+if {[info exists ::env(PORT_HOLD_EXTRA)] && $::env(PORT_HOLD_EXTRA) ne ""} {
+  set_clock_uncertainty -hold [expr {10 + $::env(PORT_HOLD_EXTRA)}] [get_pins {charge_*_q*/CLK}]
+  puts "admission registers: hold uncertainty [expr {10 + $::env(PORT_HOLD_EXTRA)}] ps in this repair"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -corner fast -group_path_count 10 -format end

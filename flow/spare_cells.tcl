@@ -362,7 +362,12 @@ foreach inst [$block getInsts] {
   set next [scan_join_next [[$inst findITerm QN] getNet]]
   set within [expr {$next ne "NULL" && [[$next getMTerm] getName] eq "SI" && [[[$next getInst] findITerm CLK] getNet] eq $clock}]
   set box [$inst getBBox]
-  lappend chain_flops [list $inst [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $within]
+  set hop 0.0
+  if {$next ne "NULL"} {
+    set next_box [[$next getInst] getBBox]
+    set hop [microns [expr {abs([$next_box xMin] - [$box xMin]) + abs([$next_box yMin] - [$box yMin])}]]
+  }
+  lappend chain_flops [list $inst [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $within $hop]
 }
 puts "chained flops that a spare may follow: [llength $chain_flops]"
 
@@ -426,9 +431,15 @@ while {[llength $pending] > 0} {
   # that the spare's shift paths stay on its leaf, and a leaf for one up to 10 um further for each
   # spare it has already. The flop goes to the free place nearest the flop it follows, so that its
   # clock and scan wires stay short.
+  # A flop whose chain jumps more than 150 um to its next scan input is passed over, since the spare
+  # would drive that wire in its place: at the 900 MHz top a spare behind a west-strip register
+  # drove a 432 um jump with 80 fF, over the limit of 46 fF.
   set nearest ""
   foreach entry $chain_flops {
-    lassign $entry inst x y within
+    lassign $entry inst x y within hop
+    if {$hop > 150.0} {
+      continue
+    }
     set length [expr {abs($x - $target_x) + abs($y - $target_y) + ($within ? 0.0 : 15.0)}]
     set clock [[$inst findITerm CLK] getNet]
     if {[dict exists $leaf_spares $clock]} {
