@@ -82,16 +82,12 @@ set_false_path -hold -from [get_ports rst_reg_n]
 
 # crossings between clk_core and clk_reg
 # the clocks stay asynchronous in shift, and chains never cross between them. the functional crossing
-# paths keep the bound of the functional mode, one core period of logic and wire.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# paths keep the bound of the functional mode, one core period of logic and wire. the bound starts at
+# the registers, so that scan_en, which has a delay against each clock, is timed on the 10 ns clocks.
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_core]
 # the same bound from the core side
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_reg]
 # the clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # the clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# scan_en is one port with a delay against each clock, and each domain's registers are timed
-# against their own clock's delay. Its other clock's delay into them is no crossing.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-# the same for the clk_core registers and the delay against clk_reg
-set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
