@@ -164,6 +164,10 @@ proc chain_figures {order} {
 # stitch, it may sit inside a chain but never at its end.
 proc first_stage {inst domain} {
   global asynchronous_ports flop_domain
+  # a synchronizer wrapper's first flop, whatever gate its reset value puts ahead of D
+  if {[string match *sync_stage_0* [$inst getName]]} {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set source [net_driver $net]
