@@ -51,6 +51,12 @@ modes = ["func"]
 reason = "asynchronous reset pins, each released through its own domain's reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "the same asynchronous reset pins and reset synchronizers in shift, where scan_en is free and the capture paths are those of func"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.request", "u_register_core.busy", "u_register_core.done", "pool_ready"]
 reason = "request, busy, done and ready levels of the register handshake"
