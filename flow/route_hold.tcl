@@ -19,13 +19,24 @@ foreach corner $corners {
 }
 source $::env(FLOW_DIR)/constraints.tcl
 
-# extra hold margin at the admission registers, where the level asks for it
-# At the 900 MHz top the router's timer still picked another reference register than sign-off's,
-# which arrived 54 ps before the admission registers at FF, and sign-off read -1.5 ps of hold on nine
-# admission inputs that the flow had at its 8 ps margin. Those inputs keep 26 to 29 ps of setup.
+# extra hold margin at the admission registers of the first column, where the level asks for it
+# At the 900 MHz top sign-off took u_pool_accountant.repaid_total[8] as the port budgets' reference
+# register, 54 ps ahead of charge_queue_q[12] at FF, where the router's timer picked another, and
+# read -1.5 ps of hold on nine admission inputs that the flow had at its 8 ps margin, every one of
+# partitions 0 and 1, with 26 to 29 ps of setup. Inputs of the other columns keep as little as 1 ps
+# of setup, and margin given to them too cost 8.8 ps of setup at charge_valid[7].
 if {[info exists ::env(PORT_HOLD_EXTRA)] && $::env(PORT_HOLD_EXTRA) ne ""} {
-  set_clock_uncertainty -hold [expr {10 + $::env(PORT_HOLD_EXTRA)}] [get_pins {charge_*_q*/CLK}]
-  puts "admission registers: hold uncertainty [expr {10 + $::env(PORT_HOLD_EXTRA)}] ps in this repair"
+  set widths {valid 1 queue 8 cells 8 source 5 tag 8}
+  set widened 0
+  foreach clock_pin [get_pins {charge_*_q*/CLK}] {
+    set name [get_full_name $clock_pin]
+    if {[regexp {^charge_([a-z]+)_q\[([0-9]+)\]} $name -> field bit] && [dict exists $widths $field]
+        && $bit / [dict get $widths $field] < 2} {
+      set_clock_uncertainty -hold [expr {10 + $::env(PORT_HOLD_EXTRA)}] $clock_pin
+      incr widened
+    }
+  }
+  puts "admission registers of partitions 0 and 1 with [expr {10 + $::env(PORT_HOLD_EXTRA)}] ps of hold uncertainty in this repair: $widened"
 }
 report_worst_slack -max
 report_worst_slack -min
