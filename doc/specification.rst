@@ -380,6 +380,7 @@ reaches F four edges after the loan falls. With nothing lent and nothing in flig
 ``POOL_SIZE`` if every allowance is within the level, and at least F + ``REFILL_LOW`` +
 ``REFILL_CHUNK`` otherwise. The thresholds therefore never fall to 0 while nothing is lent,
 however much of the pool the allowances hold (at least 256 >> 7 = 2 at alpha 7).
+
 The top's ``pool_status`` register is min(F(t - 1) >> 4, 65535), the free space in 16-cell
 units.
 
@@ -822,10 +823,13 @@ limit of 300 added or moved cells per partition even if all of them are SLVT.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f1fda56, the last change to ``rtl/``, after both levels were routed
-and signed off with it (runs P11 and T5), and signed off again from a clean checkout with the
-scan chains ordered by clock leaf (runs P13 and T7 at f2d06ff). The bench covers 99.4% of the
-lines and 98.2% of the branches of the whole RTL, with no exclusion. A later
+The RTL was frozen at commit f1fda56, after both levels were routed and signed off with it (runs
+P11 and T5), and signed off again from a clean checkout with the scan chains ordered by clock
+leaf (runs P13 and T7 at f2d06ff). The partition's RTL has not changed since. The top's register
+core and pool accountant were changed after it, up to commit c6aaffd, to repair three faults
+(design review, RP-1, RP-6 and RP-7), and both grades' layouts were built again with them (runs
+V1 and V2). The bench covers 99.4% of the lines and 98.3% of the branches of the whole RTL,
+with no exclusion (the 800 MHz top's sign-off in V1). A later
 change to the RTL needs a reason from a report, a review or a failing test, and the late change
 below is made as an ECO on the routed database.
 
