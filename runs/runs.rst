@@ -759,6 +759,31 @@ without taps and fill.
      - 0
      - as U7 to U12
      - `Release 1.2, runs R5 and R6`_
+   * - V1
+     - repaired RTL, 800 MHz: partitions rebuilt byte for byte, top laid out again
+     - f2acdfb to 59810ae
+     - sign-off runs with ``--record`` on one clean clone: the partitions of the three revisions and
+       the base top PASS; the late-change and metal tops not run
+     - +92.2, +65.6 (late change), +78.4 (top)
+     - 0
+     - +7.5, +7.5, +4.4
+     - 0
+     - 0
+     - top 19,218 placed cells, 98 spare groups
+     - `Repairs after release 1.2`_
+   * - V2
+     - repaired RTL, 900 MHz: partitions rebuilt byte for byte, top laid out again with more hold
+       margin at the first column's admission registers
+     - d0e604d to 59810ae
+     - sign-off runs with ``--record``: the partitions of the three revisions and the base top PASS;
+       the late-change and metal tops not run
+     - +100.2, +2.8 (top)
+     - 0
+     - +7.7, +4.8 (top)
+     - 0
+     - 0
+     - top 98 spare groups
+     - `Repairs after release 1.2`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -773,6 +798,7 @@ figure is dominated by the estimators' shared write value, which drives 48 regis
 .. _Top routing closure and sign-off: top_signoff.rst
 .. _Scan order: scan_order.rst
 .. _Late change: late_change.rst
+.. _Repairs after release 1.2: repairs.rst
 .. _900 MHz grade: grade_900.rst
 .. _Late change at 900 MHz: late_change_900.rst
 .. _Spare cells and the fix in metal: spares_metal.rst
