@@ -352,6 +352,44 @@ Its figures, from the release runs R5 and R6 (``make flat-timing``, ``make flat-
      - +94.8 ps
      - R6 (layout of U9)
 
+The repaired design after release 1.2 (runs V1 and V2, runs record, section Repairs after release
+1.2) keeps the partitions' layouts of release 1.2 byte for byte and lays out both tops again, so
+the loop figures are those of the table above except where flat timing runs through the new
+top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Grade and revision
+     - Loop, flat
+     - Partition, sign-off
+     - Runs
+   * - 800 MHz, base
+     - +96.4 ps
+     - +92.2 ps
+     - V1
+   * - 800 MHz, late change
+     - +79.6 ps
+     - +65.6 ps
+     - V1
+   * - 800 MHz, metal
+     - +96.1 ps
+     - +92.2 ps
+     - V1
+   * - 900 MHz, base
+     - +98.9 ps
+     - +100.2 ps
+     - V2
+   * - 900 MHz, late change
+     - +13.2 ps
+     - +30.3 ps
+     - V2
+   * - 900 MHz, metal
+     - +98.9 ps
+     - +94.8 ps
+     - V2
+
 Minimum period of the partition view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
