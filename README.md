@@ -22,7 +22,9 @@ section 900 MHz grade).
 **State.** The design was repaired after release 1.2 (section Repairs after release 1.2), and
 every layout was built again from an empty folder on a clean clone and signed off configuration by
 configuration in runs V1 (800 MHz) and V2 (900 MHz), with the own checks of `make signoff`
-(`runs/repairs.rst`). Every partition configuration of both grades (base, late change and metal) and both base tops gave SIGNOFF PASS; the late-change and metal tops of both grades were not run this time (section What is open). A release run (`SIGNOFF_ARGS=--release make signoff` on a
+(`runs/repairs.rst`). Every partition configuration of both grades (base, late change and metal) and
+both base tops gave SIGNOFF PASS; the late-change and metal tops of both grades were not run this
+time (section What is open). A release run (`SIGNOFF_ARGS=--release make signoff` on a
 new clean checkout) of the repaired design has not been made. Release 1.2 is commit 7f68537 (runs
 R5 and R6, `runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
 
@@ -142,7 +144,11 @@ R6: release 1.2's run at 7f68537 on the same partition layouts, for what V2 did 
 ## What is open
 
 - The repaired design is not signed off at every level yet. In V1 and V2 the partitions of all
-  three revisions and the base tops were run; the late-change and metal tops of both grades (`kale_top_eco`, `kale_top_metal`, `kale_top_900_eco`, `kale_top_900_metal`) were not, since one top run took 70 to 95 minutes on the loaded machine and the plan runs one top at a time. Their layouts are the base tops with the changed partitions, whose own runs passed. `signoff/pending` lists this under
+  three revisions and the base tops were run; the late-change and metal tops of both grades
+  (`kale_top_eco`, `kale_top_metal`, `kale_top_900_eco`, `kale_top_900_metal`) were not, since one
+  top run took 70 to 95 minutes on the loaded machine and the plan runs one top at a time. Their
+  layouts are the base tops with the changed partitions, whose own runs passed. `signoff/pending`
+  lists this under
   `repaired-signoff`. No release run of the repaired design has been made.
 - The 900 MHz top is thin: top +2.8 / +4.8 ps, and its admission registers of partitions 0 and 1 take 8 ps
   more hold margin in the routed hold repair, because sign-off counts the port budgets from a
@@ -201,7 +207,9 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and the
 function checks of the late change's partition, the exhaustion run on a refill that leaves out
-its grants in flight at both grades (which must fail on the allowance bound), each RTL repair's test on the sources before it (which must fail on that test's check), the reference model's own directed cases and a bad one, the partition's flow through global placement
+its grants in flight at both grades (which must fail on the allowance bound), each RTL repair's test
+on the sources before it (which must fail on that test's check), the reference model's own directed
+cases and a bad one, the partition's flow through global placement
 and scan stitching with its checks (constraints that match nothing, unconstrained endpoints,
 macros, supplies) and the cases they must fail, the equivalence check of that netlist against the
 RTL and its bad cases, `signoff run --early` on both levels, the floorplan and scan check with
@@ -209,18 +217,21 @@ its bad case, the bad cases of the IR split, of flat timing, of the late change'
 and of its patch check, the metal fix's sources, their bad case, every bench run of the metal
 revision at both grades' periods and the run against the unfixed RTL in which each of the fix's
 four cases must fail, and the spare stage on the placed partition with the distance check and
-its case with one group removed, which must fail. For the 900 MHz grade it places the partition, compares its floorplan with
+its case with one group removed, which must fail. For the 900 MHz grade it places the partition,
+compares its floorplan with
 the 800 MHz one (and a case with one pin moved must fail), and runs `signoff run --early` on both
 levels. It ends with a line of passed and failed steps.
 
 `make signoff` (`scripts/signoff.sh`, with `SIGNOFF_ARGS` passed to every run) builds the three
-revisions, runs the whole sign-off command on the six configurations, and then the project's checks of what the command does not measure: cells, SLVT
+revisions, runs the whole sign-off command on the six configurations, and then the project's checks
+of what the command does not measure: cells, SLVT
 share and utilization, the floorplan's gaps and pin edges, the spare distance at both levels, flat
 timing with the admission loop and the ports, the IR split, the scan flush and four-state reset
 check on every routed netlist, the proofs of the late change's and the metal revision's patched
 layouts against their synthesized netlists (and a changed spare gate that must fail), and the
 hand-off views. With `GRADE=900` it also compares each
-level's outline, pins, macros and supply grid with the 800 MHz layouts. It keeps going after a failure and ends
+level's outline, pins, macros and supply grid with the 800 MHz layouts. It keeps going after a
+failure and ends
 with the steps that failed. Its sign-off runs take two machine-wide slots, one for a partition and
 one for a top (lock files under `SIGNOFF_LOCKS`, by default `/tmp/kale-signoff-locks`), so that at
 most two runs and one top share the machine even when both grades' `make signoff` are started
