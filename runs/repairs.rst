@@ -125,9 +125,13 @@ make signoff`` on a new clean checkout) has not been made.
    SIGNOFF PASS kale_partition_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS kale_partition_900_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS kale_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Under ``--record`` the record check is not applicable, and each run wrote its figures to
-``runs/signoff.csv``, which this commit carries. The runs of ``kale_top_eco``, ``kale_top_metal``, ``kale_top_900_eco`` and ``kale_top_900_metal`` were not made: a top run took 94 minutes (800 MHz) and 70 minutes (900 MHz) beside the other runs and a CI trial, and one top runs at a time. Their layouts are the base tops, which passed, with the changed partitions, which passed on their own.
+``runs/signoff.csv``, which this commit carries. The runs of ``kale_top_metal``, ``kale_top_900_eco`` and ``kale_top_900_metal`` were not made: a top
+run took 94 minutes (800 MHz), 70 minutes (900 MHz) and 46 minutes (the 800 MHz late change's)
+beside the other runs and a CI trial, and one top runs at a time. Their layouts are the base tops,
+which passed, with the changed partitions, which passed on their own.
 
 Excerpts of the 800 MHz top's run (the whole run took 94 minutes beside other runs, DRC 77 of
 them):
@@ -217,13 +221,14 @@ Before and after, sign-off's figures:
 
 What failed or went unchecked:
 
-- The sign-off runs of the four late-change and metal tops (above), and a release run of the
-  repaired design on a new clean checkout.
+- The sign-off runs of three tops (above), and a release run of the repaired design on a new
+  clean checkout.
 - ``make handoff`` ran on the clone at 800 MHz: its 36 constraint files were written and each
   read back alone with equal slack (for example ``kale_top.func.slow``: setup +81.866, hold
   +23.414 ps in OpenSTA). At 900 MHz it was not run.
-- The IR split of the late-change and metal revisions, which reads their tops' reports, could
-  not run; those of the base revisions passed.
+- The IR split of the metal revisions and of the 900 MHz late change, which reads their tops'
+  reports, could not run; those of both base revisions and of the 800 MHz late change passed
+  (1.180%, 1.309% and 1.180%).
 - The two 800 MHz partition runs at f2acdfb ran the bench before b175789 (above).
 - CI was tried on a clean clone of 59810ae beside the sign-off runs. Every step it had ended when
   this record was written passed: the tools, the lock, the partition's function checks (bench,

@@ -762,8 +762,8 @@ without taps and fill.
    * - V1
      - repaired RTL, 800 MHz: partitions rebuilt byte for byte, top laid out again
      - f2acdfb to 59810ae
-     - sign-off runs with ``--record`` on one clean clone: the partitions of the three revisions and
-       the base top PASS; the late-change and metal tops not run
+     - sign-off runs with ``--record`` on one clean clone: the partitions of the three revisions, the
+       base top and the late change's top PASS; the metal top not run
      - +92.2, +65.6 (late change), +78.4 (top)
      - 0
      - +7.5, +7.5, +4.4

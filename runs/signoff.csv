@@ -189,19 +189,19 @@ kale_top_eco,bench_reclaim_rate,1
 kale_top_eco,bench_sustained_end_ns,16318.1
 kale_top_eco,bench_sustained_start_ns,12600.6
 kale_top_eco,bench_verdict_latency,6
-kale_top_eco,cell_area_um2,2214.19
+kale_top_eco,cell_area_um2,2364.47
 kale_top_eco,core_area_um2,123604
 kale_top_eco,die_area_um2,125212
-kale_top_eco,excepted_endpoints,360
-kale_top_eco,exceptions,18
-kale_top_eco,hold_slack_ns,0.005663
+kale_top_eco,excepted_endpoints,2834
+kale_top_eco,exceptions,17
+kale_top_eco,hold_slack_ns,0.004351
 kale_top_eco,max_delays_ns,1.25
 kale_top_eco,period_ns,1.25
-kale_top_eco,power_mw,456.712
-kale_top_eco,setup_slack_ns,0.091268
-kale_top_eco,synth_cells,7435
-kale_top_eco,timed_endpoints,13798
-kale_top_eco,wire_length_um,483085
+kale_top_eco,power_mw,456.798
+kale_top_eco,setup_slack_ns,0.078443
+kale_top_eco,synth_cells,8232
+kale_top_eco,timed_endpoints,16404
+kale_top_eco,wire_length_um,469729
 kale_top_metal,bench_charge_rate,1
 kale_top_metal,bench_cycles,23919
 kale_top_metal,bench_reclaim_rate,1

@@ -23,8 +23,8 @@ section 900 MHz grade).
 every layout was built again from an empty folder on a clean clone and signed off configuration by
 configuration in runs V1 (800 MHz) and V2 (900 MHz), with the own checks of `make signoff`
 (`runs/repairs.rst`). Every partition configuration of both grades (base, late change and metal) and
-both base tops gave SIGNOFF PASS; the late-change and metal tops of both grades were not run this
-time (section What is open). A release run (`SIGNOFF_ARGS=--release make signoff` on a
+both base tops gave SIGNOFF PASS, as did the 800 MHz late change's top; the metal tops and the
+900 MHz late change's top were not run this time (section What is open). A release run (`SIGNOFF_ARGS=--release make signoff` on a
 new clean checkout) of the repaired design has not been made. Release 1.2 is commit 7f68537 (runs
 R5 and R6, `runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
 
@@ -59,7 +59,8 @@ both grades were laid out again; no ECO or metal script became unused.
 | `kale_partition_eco` | V1 | PASS (29) | +65.6 / +7.5 | +65.6 / +7.5, the same layout |
 | `kale_partition_metal` | V1 | PASS (29) | +92.2 / +7.4 | +92.2 / +7.4, the same layout |
 | `kale_top` | V1 | PASS (29) | +78.4 / +4.4 | +91.3 / +5.7 |
-| `kale_top_eco`, `kale_top_metal` | - | not run | - | PASS |
+| `kale_top_eco` | V1 | PASS (30) | as the base top | PASS |
+| `kale_top_metal` | - | not run | - | PASS |
 | `kale_partition_900` | V2 | PASS (28) | +100.2 / +7.7 | +100.2 / +7.7, the same layout |
 | `kale_partition_900_eco` | V2 | PASS (29) | +30.3 / +8.6 | +30.3 / +8.6, the same layout |
 | `kale_partition_900_metal` | V2 | PASS (29) | +94.8 / +8.2 | +94.8 / +8.2, the same layout |
@@ -88,11 +89,12 @@ paths through the ledger and table macros rest on their typical views and are es
 figure is from V1 (sign-off with `--record` and the own checks on one clean clone, commits f2acdfb
 to 59810ae), except those marked R5: release 1.2's run at 7f68537 on the same partition layouts,
 for what V1 did not run. The top's late change and metal revisions are the base top with the
-changed partition; their own sign-off was not run in V1.
+changed partition; the late change's top passed its own sign-off in V1, and the metal top's was
+not run.
 
 | Target | Specification | Base revision (V1) | Late change (V1) | Metal fix (V1) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29); top not run | partition PASS (29); top not run |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) | partition PASS (29); top not run |
 | Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +7.5 ps; top +78.4 / +4.4 ps | partition +65.6 / +7.5 ps | partition +92.2 / +7.4 ps |
 | Admission loop in one cycle | base at least 40 ps for the late change | flat +96.4 ps over 3,176 decision-register pins | flat +79.6 ps over 3,296 pins | flat +96.1 ps over 3,176 pins |
 | Late change size | at most 300 cells added or moved a partition, top untouched | - | 207 added as sign-off counts them, 7 removed, 0 moved (R5, the same layout) | - |
@@ -105,13 +107,13 @@ changed partition; their own sign-off was not run in V1.
 | SLVT share | at most 28% (26.5% in the base revision) | partition 1.53%, top 11.72% | partition 1.57% | as the base |
 | Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.5% after routing, 19,635 placed cells with 324 spares | the base outline | as the base |
 | Top | two rows of four, gaps at most 12 um, M1-M7 | 491.78 x 254.61 um, 19,218 placed cells with 1,176 spares | the base top | the base top |
-| Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD); split passed | partition 0.49% | partition 0.49% (R5) |
+| Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD); split passed | partition 0.49%, top 0.69%; split passed | partition 0.49% |
 | Clock | slew at most 60 ps at TT | partition port skew 36.4 ps, slew 32.4 ps; top port skew 27.7 ps, slew 30.7 ps | partition 35.8 ps, slew 35.1 ps | partition 35.5 ps, slew 32.4 ps (R5) |
 | Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.6 mW a partition on the workload; 456.9 mW the top with its eight partitions | 56.6 mW a partition | 56.6 mW a partition (R5) |
 | Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 85.0%; lines 99.4%, branches 98.3% at the top | partition 93.3% and 85.0% | partition 93.3% and 85.0% (R5) |
 | Scan | full scan, chains by clock leaf | 34 chains flushed at the top (4,772 shifts), 4 in the partition (2,930); each spare flop on its leaf's chain | 31 new flops on their leaves' chains (2,962 shifts) | the base chains (2,930 shifts) |
 | DRC, LVS | no class beyond a stock block's | passed at both levels | partition passed | partition passed |
-| Open | `signoff/pending` holds only the row of the runs not made | none | the top's run not made | the top's run not made; M5/M6 wire of 7 of the fix's nets excepted |
+| Open | `signoff/pending` holds only the row of the runs not made | none | none | the top's run not made; M5/M6 wire of 7 of the fix's nets excepted |
 
 ## Targets and results, 900 MHz
 
@@ -144,10 +146,10 @@ R6: release 1.2's run at 7f68537 on the same partition layouts, for what V2 did 
 ## What is open
 
 - The repaired design is not signed off at every level yet. In V1 and V2 the partitions of all
-  three revisions and the base tops were run; the late-change and metal tops of both grades
-  (`kale_top_eco`, `kale_top_metal`, `kale_top_900_eco`, `kale_top_900_metal`) were not, since one
-  top run took 70 to 95 minutes on the loaded machine and the plan runs one top at a time. Their
-  layouts are the base tops with the changed partitions, whose own runs passed. `signoff/pending`
+  three revisions, both base tops and the 800 MHz late change's top passed; `kale_top_metal`,
+  `kale_top_900_eco` and `kale_top_900_metal` were not run, since one top run took 45 to 95 minutes
+  on the loaded machine and the plan runs one top at a time. Their layouts are the base tops with
+  the changed partitions, whose own runs passed. `signoff/pending`
   lists this under
   `repaired-signoff`. No release run of the repaired design has been made.
 - The 900 MHz top is thin: top +2.8 / +4.8 ps, and its admission registers of partitions 0 and 1 take 8 ps
