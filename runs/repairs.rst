@@ -230,9 +230,7 @@ What failed or went unchecked:
   reports, could not run; those of both base revisions and of the 800 MHz late change passed
   (1.180%, 1.309% and 1.180%).
 - The two 800 MHz partition runs at f2acdfb ran the bench before b175789 (above).
-- CI was tried on a clean clone of 59810ae beside the sign-off runs. Every step it had ended when
-  this record was written passed: the tools, the lock, the partition's function checks (bench,
-  coverage, mutants), ``make exhaustion-bad``, ``make repairs-bad``, ``make model-cases`` and its bad
-  case. An earlier trial at f2acdfb passed every other step (35 passed). Of its two failures,
-  ``make exhaustion-bad`` failed on the bench's ``POOL_FREE`` read that b175789 took out, and its
-  partition function run was stopped by hand while the sign-off runs were restarted.
+- CI (``.ci/run`` with an empty HOME) was tried on a clean clone of 59810ae beside the sign-off
+  runs, at low priority. Every step that had ended when this record was written passed, 39 of the
+  40, the last of them ``make flat-timing-bad``; ``make eco-cones-bad`` was still running. An
+  earlier trial at f2acdfb passed it. Later commits change records and documents only.
