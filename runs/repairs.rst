@@ -146,6 +146,18 @@ them):
    figures: setup_slack_ns=0.078443 hold_slack_ns=0.004351 port_skew_ns=0.0277 clock_slew_ps=30.7
    SIGNOFF PASS kale_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Excerpts of the 900 MHz top's run (70 minutes, DRC 54 of them):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 305 s
+   PASS  slack        42 of 42 items passed, 307 s
+   PASS  crossings    8 of 8 items passed, 332 s
+   PASS  exceptions   3 of 3 items passed, 802 s
+   PASS  drc          3 of 3 items passed, 4049 s
+   figures: setup_slack_ns=0.002778 hold_slack_ns=0.004802 port_skew_ns=0.0200 clock_slew_ps=27.5
+   SIGNOFF PASS kale_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 In shift, ``scan_en`` is now timed: the partition's timed endpoints rose from 24,808 to 30,720
 and its exceptions fell from 2 to 1 (the case analysis), with shift setup at +3,148.5 ps (800
 MHz) and +3,221.6 ps (900 MHz). At the top the hold of each domain's scan enables is checked
