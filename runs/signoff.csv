@@ -208,16 +208,16 @@ kale_top_metal,bench_reclaim_rate,1
 kale_top_metal,bench_sustained_end_ns,14878.1
 kale_top_metal,bench_sustained_start_ns,11160.6
 kale_top_metal,bench_verdict_latency,6
-kale_top_metal,cell_area_um2,2214.19
+kale_top_metal,cell_area_um2,2364.47
 kale_top_metal,core_area_um2,123604
 kale_top_metal,die_area_um2,125212
-kale_top_metal,excepted_endpoints,360
-kale_top_metal,exceptions,18
-kale_top_metal,hold_slack_ns,0.005663
+kale_top_metal,excepted_endpoints,2834
+kale_top_metal,exceptions,17
+kale_top_metal,hold_slack_ns,0.004351
 kale_top_metal,max_delays_ns,1.25
 kale_top_metal,period_ns,1.25
-kale_top_metal,power_mw,456.772
-kale_top_metal,setup_slack_ns,0.091268
-kale_top_metal,synth_cells,7435
-kale_top_metal,timed_endpoints,13798
-kale_top_metal,wire_length_um,483085
+kale_top_metal,power_mw,456.857
+kale_top_metal,setup_slack_ns,0.078443
+kale_top_metal,synth_cells,8232
+kale_top_metal,timed_endpoints,16404
+kale_top_metal,wire_length_um,469729
