@@ -151,19 +151,19 @@ kale_top_900_eco,bench_reclaim_rate,1
 kale_top_900_eco,bench_sustained_end_ns,15948.9
 kale_top_900_eco,bench_sustained_start_ns,12565
 kale_top_900_eco,bench_verdict_latency,6
-kale_top_900_eco,cell_area_um2,2259.93
+kale_top_900_eco,cell_area_um2,2375.08
 kale_top_900_eco,core_area_um2,123604
 kale_top_900_eco,die_area_um2,125212
-kale_top_900_eco,excepted_endpoints,360
-kale_top_900_eco,exceptions,18
-kale_top_900_eco,hold_slack_ns,0.001069
+kale_top_900_eco,excepted_endpoints,2834
+kale_top_900_eco,exceptions,17
+kale_top_900_eco,hold_slack_ns,0.004272
 kale_top_900_eco,max_delays_ns,1.111
 kale_top_900_eco,period_ns,1.111
-kale_top_900_eco,power_mw,512.067
-kale_top_900_eco,setup_slack_ns,0.002961
-kale_top_900_eco,synth_cells,7714
-kale_top_900_eco,timed_endpoints,13800
-kale_top_900_eco,wire_length_um,463080
+kale_top_900_eco,power_mw,512.17
+kale_top_900_eco,setup_slack_ns,0.002778
+kale_top_900_eco,synth_cells,8295
+kale_top_900_eco,timed_endpoints,16404
+kale_top_900_eco,wire_length_um,480135
 kale_top_900_metal,bench_charge_rate,1
 kale_top_900_metal,bench_cycles,26536
 kale_top_900_metal,bench_reclaim_rate,1
