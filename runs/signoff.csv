@@ -170,19 +170,19 @@ kale_top_900_metal,bench_reclaim_rate,1
 kale_top_900_metal,bench_sustained_end_ns,14509.9
 kale_top_900_metal,bench_sustained_start_ns,11125
 kale_top_900_metal,bench_verdict_latency,6
-kale_top_900_metal,cell_area_um2,2259.93
+kale_top_900_metal,cell_area_um2,2375.08
 kale_top_900_metal,core_area_um2,123604
 kale_top_900_metal,die_area_um2,125212
-kale_top_900_metal,excepted_endpoints,360
-kale_top_900_metal,exceptions,18
-kale_top_900_metal,hold_slack_ns,0.001069
+kale_top_900_metal,excepted_endpoints,2834
+kale_top_900_metal,exceptions,17
+kale_top_900_metal,hold_slack_ns,0.004772
 kale_top_900_metal,max_delays_ns,1.111
 kale_top_900_metal,period_ns,1.111
-kale_top_900_metal,power_mw,512.089
-kale_top_900_metal,setup_slack_ns,0.002961
-kale_top_900_metal,synth_cells,7714
-kale_top_900_metal,timed_endpoints,13800
-kale_top_900_metal,wire_length_um,463080
+kale_top_900_metal,power_mw,512.193
+kale_top_900_metal,setup_slack_ns,0.002778
+kale_top_900_metal,synth_cells,8295
+kale_top_900_metal,timed_endpoints,16404
+kale_top_900_metal,wire_length_um,480135
 kale_top_eco,bench_charge_rate,1
 kale_top_eco,bench_cycles,25071
 kale_top_eco,bench_reclaim_rate,1
