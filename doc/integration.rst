@@ -273,6 +273,11 @@ setup TNS, within 0.01 ps.
 ``make GRADE=900 handoff`` gathers the same views of the 900 MHz grade in
 ``build/handoff_900``.
 
+For the repaired design after release 1.2, ``make handoff`` and ``make GRADE=900 handoff`` built
+these views on the clone of runs V1 and V2, and each grade's 36 SDC files read back alone with the
+same slack (runs record, section Repairs after release 1.2). No release has been cut from the
+repaired design yet.
+
 Release 1.2 is commit 7f68537. Its views are the ones that ``make handoff`` and ``make GRADE=900
 handoff`` build from that commit, in ``base``, ``late_change`` and ``metal`` under
 ``build/handoff`` and ``build/handoff_900``; both were built, after every level of the three

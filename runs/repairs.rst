@@ -112,8 +112,9 @@ clone followed the commits as the faults above were mended, so the runs' checkou
 f2acdfb (the 800 MHz partition and late change) to 59810ae (the 900 MHz top). For a partition
 run, only the bench changed in that range: b175789 took one ``POOL_FREE`` read out of the
 exhaustion run, which the two runs at f2acdfb still made and passed. The tops were judged on the layouts that the scripts of 59810ae build
-(800 MHz top from 07a4c92 on, 900 MHz top from 59810ae). A release run (``SIGNOFF_ARGS=--release
-make signoff`` on a new clean checkout) has not been made.
+(800 MHz top from 07a4c92 on, 900 MHz top from 59810ae); the last three tops' runs were made
+on the clone at 59810ae after the stop at cb3e17d, whose later commits change records and
+documents only.
 
 .. code-block:: text
 
@@ -126,12 +127,17 @@ make signoff`` on a new clean checkout) has not been made.
    SIGNOFF PASS kale_partition_900_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS kale_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS kale_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_top_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_top_900_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_top_900_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Under ``--record`` the record check is not applicable, and each run wrote its figures to
-``runs/signoff.csv``, which this commit carries. The runs of ``kale_top_metal``, ``kale_top_900_eco`` and ``kale_top_900_metal`` were not made: a top
-run took 94 minutes (800 MHz), 70 minutes (900 MHz) and 46 minutes (the 800 MHz late change's)
-beside the other runs and a CI trial, and one top runs at a time. Their layouts are the base tops,
-which passed, with the changed partitions, which passed on their own.
+``runs/signoff.csv``, which this commit carries. The late change's and metal tops are the base
+tops with the changed partitions, and gave the base tops' setup slack; their hold is the worst of
+the changed partition's view and the top (+4.3 ps at the 900 MHz late change). One top ran at a
+time: the 800 MHz top took 94 minutes beside other runs and a CI trial, the 900 MHz top 70, the
+800 MHz late change's 46, and the last three (metal 800 MHz, late change 900 MHz, metal 900 MHz)
+47, 44 and 41 minutes, the first of them beside ``make GRADE=900 handoff``.
 
 Excerpts of the 800 MHz top's run (the whole run took 94 minutes beside other runs, DRC 77 of
 them):
@@ -157,6 +163,25 @@ Excerpts of the 900 MHz top's run (70 minutes, DRC 54 of them):
    PASS  drc          3 of 3 items passed, 4049 s
    figures: setup_slack_ns=0.002778 hold_slack_ns=0.004802 port_skew_ns=0.0200 clock_slew_ps=27.5
    SIGNOFF PASS kale_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Excerpts of the last three tops' runs (metal 800 MHz, late change 900 MHz, metal 900 MHz):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 179 s
+   PASS  drc          3 of 3 items passed, 2779 s
+   figures: period_ns=1.25 setup_slack_ns=0.078443 hold_slack_ns=0.004351
+   SIGNOFF PASS kale_top_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   PASS  frozen       8 of 8 items passed, 233 s
+   PASS  drc          3 of 3 items passed, 2633 s
+   figures: period_ns=1.111 setup_slack_ns=0.002778 hold_slack_ns=0.004272
+   SIGNOFF PASS kale_top_900_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   PASS  frozen       5 of 5 items passed, 150 s
+   PASS  drc          3 of 3 items passed, 2474 s
+   figures: period_ns=1.111 setup_slack_ns=0.002778 hold_slack_ns=0.004772
+   SIGNOFF PASS kale_top_900_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 In shift, ``scan_en`` is now timed: the partition's timed endpoints rose from 24,808 to 30,720
 and its exceptions fell from 2 to 1 (the case analysis), with shift setup at +3,148.5 ps (800
@@ -195,6 +220,14 @@ Own checks, from the steps of ``scripts/signoff.sh`` on the same clone:
    * - IR split, base
      - partition 0.492%, top 0.688%, together 1.180% (limit 2%)
      - partition 0.538%, top 0.771%, together 1.309% (limit 2%)
+   * - IR split, late change / metal (``make ir-split IR_PARTITION=... IR_TOP=...`` after each top's
+       run)
+     - 1.180% / 1.180%
+     - 1.308% / 1.309%
+   * - Hand-off constraints (``make handoff``, 36 files each written and read back alone)
+     - passed; ``kale_top.func.slow`` setup +81.866, hold +23.414 ps in OpenSTA
+     - passed (``make GRADE=900 handoff``, 28 minutes at ``-j 2`` beside a top's sign-off);
+       ``kale_top.func.slow`` setup +2.151, hold +12.660 ps in OpenSTA
 
 Before and after, sign-off's figures:
 
@@ -233,16 +266,24 @@ Before and after, sign-off's figures:
 
 What failed or went unchecked:
 
-- The sign-off runs of three tops (above), and a release run of the repaired design on a new
-  clean checkout.
-- ``make handoff`` ran on the clone at 800 MHz: its 36 constraint files were written and each
-  read back alone with equal slack (for example ``kale_top.func.slow``: setup +81.866, hold
-  +23.414 ps in OpenSTA). At 900 MHz it was not run.
-- The IR split of the metal revisions and of the 900 MHz late change, which reads their tops'
-  reports, could not run; those of both base revisions and of the 800 MHz late change passed
-  (1.180%, 1.309% and 1.180%).
+- A release run of the repaired design on a new clean checkout (section Release run R7 below).
+- The IR split steps of ``scripts/signoff.sh`` for the late change and metal revisions failed on
+  the clone when they ran, since the tops' reports did not exist yet; each was run by hand once its
+  top's report existed (above), and passed.
 - The two 800 MHz partition runs at f2acdfb ran the bench before b175789 (above).
 - CI (``.ci/run`` with an empty HOME) was tried on a clean clone of 59810ae beside the sign-off
   runs, at low priority. Every step that had ended when this record was written passed, 39 of the
   40, the last of them ``make flat-timing-bad``; ``make eco-cones-bad`` was still running. An
   earlier trial at f2acdfb passed it. Later commits change records and documents only.
+
+Release run R7
+--------------
+
+R7 is ``SIGNOFF_ARGS=--release make signoff`` on a new clean checkout of 99aa034 (the commit that
+emptied ``signoff/pending`` once all twelve configurations had passed), with an empty build
+folder, started at 17:42 once the last top's run had ended. It builds the three revisions of the
+800 MHz grade from the committed files, runs the whole sign-off command with the release bars on
+its six configurations, one partition and one top at a time, and compares each run's figures
+with ``runs/signoff.csv``. Its result is not yet recorded here. The 900 MHz grade's release run
+was not started.
+

@@ -762,11 +762,11 @@ without taps and fill.
    * - V1
      - repaired RTL, 800 MHz: partitions rebuilt byte for byte, top laid out again
      - f2acdfb to 59810ae
-     - sign-off runs with ``--record`` on one clean clone: the partitions of the three revisions, the
-       base top and the late change's top PASS; the metal top not run
-     - +92.2, +65.6 (late change), +78.4 (top)
+     - sign-off runs with ``--record`` on one clean clone: the partition and the top of all three
+       revisions PASS
+     - +92.2, +65.6 (late change), +92.2 (metal), +78.4 (each top)
      - 0
-     - +7.5, +7.5, +4.4
+     - +7.5, +7.5, +7.4, +4.4 (each top)
      - 0
      - 0
      - top 19,218 placed cells, 98 spare groups
@@ -775,11 +775,10 @@ without taps and fill.
      - repaired RTL, 900 MHz: partitions rebuilt byte for byte, top laid out again with more hold
        margin at the first column's admission registers
      - d0e604d to 59810ae
-     - sign-off runs with ``--record``: the partitions of the three revisions and the base top PASS;
-       the late-change and metal tops not run
-     - +100.2, +2.8 (top)
+     - sign-off runs with ``--record``: the partition and the top of all three revisions PASS
+     - +100.2, +30.3 (late change), +94.8 (metal), +2.8 (each top)
      - 0
-     - +7.7, +4.8 (top)
+     - +7.7, +8.6, +8.2, +4.8 (top), +4.3 (late change's top), +4.8 (metal top)
      - 0
      - 0
      - top 98 spare groups

@@ -22,11 +22,11 @@ section 900 MHz grade).
 **State.** The design was repaired after release 1.2 (section Repairs after release 1.2), and
 every layout was built again from an empty folder on a clean clone and signed off configuration by
 configuration in runs V1 (800 MHz) and V2 (900 MHz), with the own checks of `make signoff`
-(`runs/repairs.rst`). Every partition configuration of both grades (base, late change and metal) and
-both base tops gave SIGNOFF PASS, as did the 800 MHz late change's top; the metal tops and the
-900 MHz late change's top were not run this time (section What is open). A release run (`SIGNOFF_ARGS=--release make signoff` on a
-new clean checkout) of the repaired design has not been made. Release 1.2 is commit 7f68537 (runs
-R5 and R6, `runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
+(`runs/repairs.rst`). All twelve configurations, the partition and the top of the base revision,
+the late change and the metal revision at both grades, gave SIGNOFF PASS, and `signoff/pending`
+is empty. A release run (`SIGNOFF_ARGS=--release make signoff` on a new clean checkout) of the
+repaired design has not been completed (section What is open). Release 1.2 is commit 7f68537
+(runs R5 and R6, `runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
 
 ## Repairs after release 1.2
 
@@ -59,13 +59,14 @@ both grades were laid out again; no ECO or metal script became unused.
 | `kale_partition_eco` | V1 | PASS (29) | +65.6 / +7.5 | +65.6 / +7.5, the same layout |
 | `kale_partition_metal` | V1 | PASS (29) | +92.2 / +7.4 | +92.2 / +7.4, the same layout |
 | `kale_top` | V1 | PASS (29) | +78.4 / +4.4 | +91.3 / +5.7 |
-| `kale_top_eco` | V1 | PASS (30) | as the base top | PASS |
-| `kale_top_metal` | - | not run | - | PASS |
+| `kale_top_eco` | V1 | PASS (30) | +78.4 / +4.4 | PASS |
+| `kale_top_metal` | V1 | PASS (30) | +78.4 / +4.4 | PASS |
 | `kale_partition_900` | V2 | PASS (28) | +100.2 / +7.7 | +100.2 / +7.7, the same layout |
 | `kale_partition_900_eco` | V2 | PASS (29) | +30.3 / +8.6 | +30.3 / +8.6, the same layout |
 | `kale_partition_900_metal` | V2 | PASS (29) | +94.8 / +8.2 | +94.8 / +8.2, the same layout |
 | `kale_top_900` | V2 | PASS (29) | +2.8 / +4.8 | +3.0 / +1.1 |
-| `kale_top_900_eco`, `kale_top_900_metal` | - | not run | - | PASS |
+| `kale_top_900_eco` | V2 | PASS (30) | +2.8 / +4.3 | PASS |
+| `kale_top_900_metal` | V2 | PASS (30) | +2.8 / +4.8 | PASS |
 
 ## Spare cells and the fix in metal
 
@@ -89,13 +90,12 @@ paths through the ledger and table macros rest on their typical views and are es
 figure is from V1 (sign-off with `--record` and the own checks on one clean clone, commits f2acdfb
 to 59810ae), except those marked R5: release 1.2's run at 7f68537 on the same partition layouts,
 for what V1 did not run. The top's late change and metal revisions are the base top with the
-changed partition; the late change's top passed its own sign-off in V1, and the metal top's was
-not run.
+changed partition, and each passed its own sign-off in V1 with the base top's slack.
 
 | Target | Specification | Base revision (V1) | Late change (V1) | Metal fix (V1) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) | partition PASS (29); top not run |
-| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +7.5 ps; top +78.4 / +4.4 ps | partition +65.6 / +7.5 ps | partition +92.2 / +7.4 ps |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) | partition PASS (29), top PASS (30) |
+| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +7.5 ps; top +78.4 / +4.4 ps | partition +65.6 / +7.5 ps; top +78.4 / +4.4 ps | partition +92.2 / +7.4 ps; top +78.4 / +4.4 ps |
 | Admission loop in one cycle | base at least 40 ps for the late change | flat +96.4 ps over 3,176 decision-register pins | flat +79.6 ps over 3,296 pins | flat +96.1 ps over 3,176 pins |
 | Late change size | at most 300 cells added or moved a partition, top untouched | - | 207 added as sign-off counts them, 7 removed, 0 moved (R5, the same layout) | - |
 | Fix in metal | spares only: no cell added, removed, resized or moved; fill kept | - | - | 8 spares connected, 18 pins moved, 22 nets rerouted; masks M1-M4 and V1-V3, and on M5, M6 and V4-V6 only the wire of 7 excepted nets (R5, the same layout) |
@@ -107,13 +107,13 @@ not run.
 | SLVT share | at most 28% (26.5% in the base revision) | partition 1.53%, top 11.72% | partition 1.57% | as the base |
 | Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.5% after routing, 19,635 placed cells with 324 spares | the base outline | as the base |
 | Top | two rows of four, gaps at most 12 um, M1-M7 | 491.78 x 254.61 um, 19,218 placed cells with 1,176 spares | the base top | the base top |
-| Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD); split passed | partition 0.49%, top 0.69%; split passed | partition 0.49% |
+| Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD); split passed | partition 0.49%, top 0.69%; split passed | partition 0.49%, top 0.69%; split passed (1.180%) |
 | Clock | slew at most 60 ps at TT | partition port skew 36.4 ps, slew 32.4 ps; top port skew 27.7 ps, slew 30.7 ps | partition 35.8 ps, slew 35.1 ps | partition 35.5 ps, slew 32.4 ps (R5) |
 | Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.6 mW a partition on the workload; 456.9 mW the top with its eight partitions | 56.6 mW a partition | 56.6 mW a partition (R5) |
 | Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 85.0%; lines 99.4%, branches 98.3% at the top | partition 93.3% and 85.0% | partition 93.3% and 85.0% (R5) |
 | Scan | full scan, chains by clock leaf | 34 chains flushed at the top (4,772 shifts), 4 in the partition (2,930); each spare flop on its leaf's chain | 31 new flops on their leaves' chains (2,962 shifts) | the base chains (2,930 shifts) |
-| DRC, LVS | no class beyond a stock block's | passed at both levels | partition passed | partition passed |
-| Open | `signoff/pending` holds only the row of the runs not made | none | none | the top's run not made; M5/M6 wire of 7 of the fix's nets excepted |
+| DRC, LVS | no class beyond a stock block's | passed at both levels | passed at both levels | passed at both levels |
+| Open | nothing in `signoff/pending` | none | none | M5/M6 wire of 7 of the fix's nets excepted |
 
 ## Targets and results, 900 MHz
 
@@ -125,8 +125,8 @@ R6: release 1.2's run at 7f68537 on the same partition layouts, for what V2 did 
 
 | Target | Specification | Base revision (V2) | Late change (V2) | Metal fix (V2) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29); top not run | partition PASS (29); top not run |
-| Core clock | 900 MHz (1.111 ns) | partition +100.2 / +7.7 ps; top +2.8 / +4.8 ps | partition +30.3 / +8.6 ps (the loop) | partition +94.8 / +8.2 ps |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) | partition PASS (29), top PASS (30) |
+| Core clock | 900 MHz (1.111 ns) | partition +100.2 / +7.7 ps; top +2.8 / +4.8 ps | partition +30.3 / +8.6 ps (the loop); top +2.8 / +4.3 ps | partition +94.8 / +8.2 ps; top +2.8 / +4.8 ps |
 | Admission loop in one cycle | base margin covers the late change | flat +98.9 ps | flat +13.2 ps over 3,296 pins | flat +98.9 ps |
 | Late change size | at most 300 cells added or moved | - | 231 added as sign-off counts them, 8 removed, 0 moved (R6, the same layout) | - |
 | Fix in metal | spares only | - | - | 9 spares connected, 20 pins moved, 22 nets rerouted; on M5, M6 and V4-V6 only the wire of 4 excepted nets (R6, the same layout) |
@@ -136,22 +136,21 @@ R6: release 1.2's run at 7f68537 on the same partition layouts, for what V2 did 
 | Scan enable | timed in shift with the 5 ns budget | partition shift setup +3,221.6 ps; top shift setup +726.5 ps | the base partition's | the base top |
 | SLVT share | 26.5% base, 28% with the late change | partition 4.12%, top 21.25% | partition 4.32% | as the base |
 | Partition | the 800 MHz outline | 53.8% after routing, 19,874 placed cells with 312 spares | the base outline | as the base |
-| Static IR drop | 1% each level, 2% in all | partition 0.54%, top 0.77% | partition 0.54% | partition 0.54% |
+| Static IR drop | 1% each level, 2% in all | partition 0.54%, top 0.77%; split passed (1.309%) | partition 0.54%, top 0.77%; split passed (1.308%) | partition 0.54%, top 0.77%; split passed (1.309%) |
 | Clock | slew at most 60 ps at TT | partition port skew 39.8 ps, slew 31.8 ps; top port skew 20.0 ps, slew 27.5 ps | partition port skew 40.2 ps, slew 48.8 ps | partition port skew 39.8 ps, slew 31.8 ps |
 | Power | | 63.4 mW a partition; top 512.2 mW with its eight partitions | 63.4 mW a partition (R6) | 63.4 mW a partition (R6) |
 | Bench | mutants 85% and 70% caught, coverage 90% | partition 93.3% and 85.0%; top 96.7% and 90.0% | partition 93.3% and 85.0% | partition 93.3% and 85.0% |
 | Own checks | scan flush, reset check, cells, proof of the patch | scan flush (34 chains at the top, 4,766 shifts; 2,926 in the partition) and four-state reset check passed at both levels | proof of the patched layout, scan flush (2,988 shifts) and reset check passed | proof of the patched layout, scan flush and reset check passed |
-| Open | `signoff/pending` holds only the row of the runs not made | thin: top +2.8 / +4.8 ps | thin: loop +13.2 ps flat; the top's run not made | the top's run not made; M5/M6 wire of 4 of the fix's nets excepted |
+| Open | nothing in `signoff/pending` | thin: top +2.8 / +4.8 ps | thin: loop +13.2 ps flat, top +2.8 / +4.3 ps | thin: top +2.8 / +4.8 ps; M5/M6 wire of 4 of the fix's nets excepted |
 
 ## What is open
 
-- The repaired design is not signed off at every level yet. In V1 and V2 the partitions of all
-  three revisions, both base tops and the 800 MHz late change's top passed; `kale_top_metal`,
-  `kale_top_900_eco` and `kale_top_900_metal` were not run, since one top run took 45 to 95 minutes
-  on the loaded machine and the plan runs one top at a time. Their layouts are the base tops with
-  the changed partitions, whose own runs passed. `signoff/pending`
-  lists this under
-  `repaired-signoff`. No release run of the repaired design has been made.
+- No release run of the repaired design has been completed. Each of the twelve configurations
+  passed in a run of its own with `--record` (V1, V2), so the record check has not yet compared a
+  second clean build with those figures, and the release bars have not been applied.
+  R7, the 800 MHz grade's release run on a new clean checkout of 99aa034, was started once the
+  last top's run had ended (`runs/repairs.rst`, section Release run R7); the 900 MHz grade's was
+  not started, since the plan runs one top at a time and its three tops would follow R7's.
 - The 900 MHz top is thin: top +2.8 / +4.8 ps, and its admission registers of partitions 0 and 1 take 8 ps
   more hold margin in the routed hold repair, because sign-off counts the port budgets from a
   reference register 54 ps ahead of them at FF that the router's timer does not choose
@@ -174,9 +173,10 @@ R6: release 1.2's run at 7f68537 on the same partition layouts, for what V2 did 
   late-change copies (power only, no activity check); the exhaustion check's design side was not
   seen to fail on its own. The reset sweep of `+test=resets` reached no acknowledge later than 3
   `clk_reg` cycles after the assertion that carried the access's own answer, so that branch of its
-  check was exercised only with errors. All ten bench runs take about 40 s together in the
-  sign-off simulator on a loaded machine, at the edge of its 40 s guide.
-- A top sign-off takes 35 to 80 minutes, most of it in DRC, depending on the machine's load.
+  check was exercised only with errors. The bench's runs took 42 to 67 s together in
+  the sign-off simulator in the twelve runs of V1 and V2, over its 40 s guide (a note, not a
+  failure); the reset sweep is most of the growth.
+- A top sign-off took 41 to 94 minutes in V1 and V2, most of it in DRC, depending on the machine's load.
 
 Noticed and left as they are:
 
