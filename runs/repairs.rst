@@ -281,9 +281,31 @@ Release run R7
 
 R7 is ``SIGNOFF_ARGS=--release make signoff`` on a new clean checkout of 99aa034 (the commit that
 emptied ``signoff/pending`` once all twelve configurations had passed), with an empty build
-folder, started at 17:42 once the last top's run had ended. It builds the three revisions of the
-800 MHz grade from the committed files, runs the whole sign-off command with the release bars on
-its six configurations, one partition and one top at a time, and compares each run's figures
-with ``runs/signoff.csv``. Its result is not yet recorded here. The 900 MHz grade's release run
-was not started.
+folder, started at 17:42 once the last top's V1/V2 run had ended, alone on the machine. It built
+the three revisions of the 800 MHz grade from the committed files in 15 minutes and ran the whole
+sign-off command with the release bars on its six configurations, one partition and one top at a
+time. All six configurations gave SIGNOFF PASS with the release bars; the record check passed in
+each (every main figure within 2% of ``runs/signoff.csv``), and the final DEFs of ``kale_partition``, ``kale_top``,
+``kale_partition_eco`` and ``kale_partition_metal`` equal V1's byte for byte (``cmp``).
 
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kale_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS kale_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each run's slack equals V1's: partition +92.2 / +7.5 ps, late change +65.6 / +7.5 ps, metal
++92.2 / +7.4 ps, each top +78.4 / +4.4 ps. The top took 72 minutes beside the partitions' runs,
+the late change's top 41 and the metal top 33 alone. The own checks and ``make handoff`` that
+follow then passed, and R7 ended "signoff: no failures" after 203 minutes: flat loop +96.4 /
++79.6 / +96.1 ps and flat ports +81.8 / +8.1 ps in each revision, IR split passed in all three,
+spare distance 14.8 um (partition) and 15.0 um (top), scan flush (2,930 / 2,962 / 2,930 shifts in
+the partition, 34 chains and 4,772 shifts at the top) and four-state reset check on every routed
+netlist, both patched partitions proved, SLVT 1.53% / 11.72% / 1.57%, and the hand-off views with
+their 36 constraint files each read back alone (767 s). Every figure equals V1's.
+
+The 900 MHz grade's release run was not started: with one top at a time its three tops would have
+followed R7's past the time this record had to be written.

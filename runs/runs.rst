@@ -783,6 +783,17 @@ without taps and fill.
      - 0
      - top 98 spare groups
      - `Repairs after release 1.2`_
+   * - R7
+     - release run of the repaired design, 800 MHz: the layouts of V1
+     - 99aa034
+     - whole sign-off runs with ``--release`` in make signoff on a clean checkout (SIGNOFF PASS in all six)
+     - +92.2, +65.6 (late change), +92.2 (metal), +78.4 (each top)
+     - 0
+     - +7.5, +7.5, +7.4, +4.4 (each top)
+     - as V1
+     - 0
+     - as V1
+     - `Repairs after release 1.2`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.

@@ -24,9 +24,11 @@ every layout was built again from an empty folder on a clean clone and signed of
 configuration in runs V1 (800 MHz) and V2 (900 MHz), with the own checks of `make signoff`
 (`runs/repairs.rst`). All twelve configurations, the partition and the top of the base revision,
 the late change and the metal revision at both grades, gave SIGNOFF PASS, and `signoff/pending`
-is empty. A release run (`SIGNOFF_ARGS=--release make signoff` on a new clean checkout) of the
-repaired design has not been completed (section What is open). Release 1.2 is commit 7f68537
-(runs R5 and R6, `runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
+is empty. The 800 MHz grade's release run (R7, `SIGNOFF_ARGS=--release make signoff` on a new
+clean checkout of 99aa034) gave SIGNOFF PASS with the release bars on its six configurations,
+each within 2% of the recorded figures, and every own check passed; the 900 MHz grade's release
+run has not been made (section What is open). Release 1.2 is commit 7f68537 (runs R5 and R6,
+`runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
 
 ## Repairs after release 1.2
 
@@ -145,12 +147,12 @@ R6: release 1.2's run at 7f68537 on the same partition layouts, for what V2 did 
 
 ## What is open
 
-- No release run of the repaired design has been completed. Each of the twelve configurations
-  passed in a run of its own with `--record` (V1, V2), so the record check has not yet compared a
-  second clean build with those figures, and the release bars have not been applied.
-  R7, the 800 MHz grade's release run on a new clean checkout of 99aa034, was started once the
-  last top's run had ended (`runs/repairs.rst`, section Release run R7); the 900 MHz grade's was
-  not started, since the plan runs one top at a time and its three tops would follow R7's.
+- The release of the repaired design is not complete. R7, the 800 MHz grade's release run on a
+  new clean checkout of 99aa034, gave SIGNOFF PASS with the release bars on all six
+  configurations, the record check passing in each and every final DEF equal to V1's
+  (`runs/repairs.rst`, section Release run R7); its own checks and hand-off views passed, and
+  it ended "signoff: no failures" after 203 minutes. The 900 MHz grade's release run was
+  not started, since the plan runs one top at a time and its three tops would have followed R7's.
 - The 900 MHz top is thin: top +2.8 / +4.8 ps, and its admission registers of partitions 0 and 1 take 8 ps
   more hold margin in the routed hold repair, because sign-off counts the port budgets from a
   reference register 54 ps ahead of them at FF that the router's timer does not choose
