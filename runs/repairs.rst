@@ -306,6 +306,9 @@ spare distance 14.8 um (partition) and 15.0 um (top), scan flush (2,930 / 2,962 
 the partition, 34 chains and 4,772 shifts at the top) and four-state reset check on every routed
 netlist, both patched partitions proved, SLVT 1.53% / 11.72% / 1.57%, and the hand-off views with
 their 36 constraint files each read back alone (767 s). Every figure equals V1's.
+On R7's checkout, ``make routed-picture-kale_top`` drew ``kale_top_v1_routed.png`` again byte for
+byte, so the committed picture stands for R7's top; the late change's and metal tops are that
+layout with the changed partition.
 
 The 900 MHz grade's release run was not started: with one top at a time its three tops would have
 followed R7's past the time this record had to be written.

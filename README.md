@@ -92,7 +92,9 @@ paths through the ledger and table macros rest on their typical views and are es
 figure is from V1 (sign-off with `--record` and the own checks on one clean clone, commits f2acdfb
 to 59810ae), except those marked R5: release 1.2's run at 7f68537 on the same partition layouts,
 for what V1 did not run. The top's late change and metal revisions are the base top with the
-changed partition, and each passed its own sign-off in V1 with the base top's slack.
+changed partition, and each passed its own sign-off in V1 with the base top's slack. The release
+run R7 (commit 99aa034, clean checkout, release bars) measured every V1 figure below again with
+the same value and drew the same picture of the top.
 
 | Target | Specification | Base revision (V1) | Late change (V1) | Metal fix (V1) |
 |---|---|---|---|---|
