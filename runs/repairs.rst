@@ -305,7 +305,10 @@ follow then passed, and R7 ended "signoff: no failures" after 203 minutes: flat 
 spare distance 14.8 um (partition) and 15.0 um (top), scan flush (2,930 / 2,962 / 2,930 shifts in
 the partition, 34 chains and 4,772 shifts at the top) and four-state reset check on every routed
 netlist, both patched partitions proved, SLVT 1.53% / 11.72% / 1.57%, and the hand-off views with
-their 36 constraint files each read back alone (767 s). Every figure equals V1's.
+their 36 constraint files each read back alone (767 s). Every figure of the six reports equals
+V1's but one: the base partition's mutants caught read 93.3% (V1 96.7%), since mutant 5 (the
+table's enable stuck at 1, which the late-change and metal copies never catch) survived in R7 and
+was caught in V1 on the same RTL and bench. Why its run ended differently was not traced.
 On R7's checkout, ``make routed-picture-kale_top`` drew ``kale_top_v1_routed.png`` again byte for
 byte, so the committed picture stands for R7's top; the late change's and metal tops are that
 layout with the changed partition.

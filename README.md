@@ -94,7 +94,9 @@ to 59810ae), except those marked R5: release 1.2's run at 7f68537 on the same pa
 for what V1 did not run. The top's late change and metal revisions are the base top with the
 changed partition, and each passed its own sign-off in V1 with the base top's slack. The release
 run R7 (commit 99aa034, clean checkout, release bars) measured every V1 figure below again with
-the same value and drew the same picture of the top.
+the same value, except the base partition's mutants caught (93.3% against V1's 96.7%: the table
+enable's mutant, which survives in the late-change and metal copies, survived there too), and drew
+the same picture of the top.
 
 | Target | Specification | Base revision (V1) | Late change (V1) | Metal fix (V1) |
 |---|---|---|---|---|
@@ -114,7 +116,7 @@ the same value and drew the same picture of the top.
 | Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD); split passed | partition 0.49%, top 0.69%; split passed | partition 0.49%, top 0.69%; split passed (1.180%) |
 | Clock | slew at most 60 ps at TT | partition port skew 36.4 ps, slew 32.4 ps; top port skew 27.7 ps, slew 30.7 ps | partition 35.8 ps, slew 35.1 ps | partition 35.5 ps, slew 32.4 ps (R5) |
 | Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.6 mW a partition on the workload; 456.9 mW the top with its eight partitions | 56.6 mW a partition | 56.6 mW a partition (R5) |
-| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 85.0%; lines 99.4%, branches 98.3% at the top | partition 93.3% and 85.0% | partition 93.3% and 85.0% (R5) |
+| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0% (93.3% in R7, where the table-enable mutant survived); top 96.7% and 85.0%; lines 99.4%, branches 98.3% at the top | partition 93.3% and 85.0% | partition 93.3% and 85.0% (R5) |
 | Scan | full scan, chains by clock leaf | 34 chains flushed at the top (4,772 shifts), 4 in the partition (2,930); each spare flop on its leaf's chain | 31 new flops on their leaves' chains (2,962 shifts) | the base chains (2,930 shifts) |
 | DRC, LVS | no class beyond a stock block's | passed at both levels | passed at both levels | passed at both levels |
 | Open | nothing in `signoff/pending` | none | none | M5/M6 wire of 7 of the fix's nets excepted |
@@ -172,6 +174,9 @@ R6: release 1.2's run at 7f68537 on the same partition layouts, for what V2 did 
   allowance smaller than its borrows while the others hold the pool and nothing is lent, until
   `POOL_SIZE` is raised or the core is reset (design review RP-4). The specification gives this as
   a rule for software; the RTL has no path that returns allowance.
+- The table enable's mutant is caught in the base partition in some runs and not in others (V1
+  caught it, R7 on the same RTL and bench did not: 96.7% and 93.3%); why the same mutant's run
+  ends differently was not traced. Both figures are above the 85% bar.
 - Verification: the `+test=underflow_clear` resets case fails on the unfixed RTL only through the
   first write served after the core reset; the table-enable mutant survives in the metal and
   late-change copies (power only, no activity check); the exhaustion check's design side was not
