@@ -531,12 +531,21 @@ refused write answers with ``reg_error`` and has no effect.
    * - Register
      - A write of v is refused if
    * - ``POOL_SIZE``
-     - v >= 2^20, or F + v < ``POOL_SIZE`` + ``REFILL_CHUNK``. Otherwise the free space changes
-       by v minus the old size at the write's edge.
+     - v >= 2^20, or F + v < ``POOL_SIZE`` + ``REFILL_CHUNK``, or v < 8 x H. Otherwise the free
+       space changes by v minus the old size at the write's edge.
    * - ``REFILL_LOW``
-     - v < 255, or v + 4 x ``REFILL_CHUNK`` > 65535
+     - v < 255, or v + 4 x ``REFILL_CHUNK`` > 65535, or 8 x (v + ``REFILL_CHUNK``) >
+       ``POOL_SIZE``
    * - ``REFILL_CHUNK``
-     - v = 0, or ``REFILL_LOW`` + 4 x v > 65535
+     - v = 0, or ``REFILL_LOW`` + 4 x v > 65535, or 8 x (``REFILL_LOW`` + v) > ``POOL_SIZE``
+
+H is the larger of ``REFILL_LOW`` + ``REFILL_CHUNK`` and the largest partition level (an
+allowance plus its grants in flight) of the refill decided at the edge before the write's edge.
+At the reset values H is 1,536, so the least pool size is 12,288 cells. The last check of each row keeps the pool at least eight times
+every allowance, so that a partition whose allowance is too small for a borrow is refilled once
+nothing is lent (Kale-BRE specification, section Pool held for the refill). A lowered low mark
+or chunk leaves the allowances above the new refill level in place until their own partitions
+borrow them, and until then H, and with it the least pool size, stays at the largest of them.
 
 Because every access is refused while ``pool_ready`` is low, ``STATUS`` reads 1 whenever a read
 of it is served.

@@ -407,14 +407,38 @@ rises.
 
 ``REFILL_LOW`` is kept at 255 or more, the largest single borrow, so a partition whose
 allowance is too small for a borrow is always eligible for a refill. The refill then needs F
->= ``REFILL_CHUNK``. Software keeps ``POOL_SIZE`` at least 8 x (``REFILL_LOW`` +
-``REFILL_CHUNK``), for the largest values in force since the core reset (12,288 at the reset
-values), so that once the loans are repaid F covers a chunk. Below that, with nothing lent, one
-partition can be left with an allowance smaller than its borrows while the others hold the rest
-of the pool, until ``POOL_SIZE`` is raised or the core is reset. ``REFILL_LOW`` + 4 x
-``REFILL_CHUNK`` is kept within 65,535, so no allowance wraps. Borrows lower A after Aq was
-taken, so the level can only overstate the allowance, and a refill can come late but never
-over-commits the pool.
+>= ``REFILL_CHUNK``. ``REFILL_LOW`` + 4 x ``REFILL_CHUNK`` is kept within 65,535, so no
+allowance wraps. Borrows lower A after Aq was taken, so the level can only overstate the
+allowance, and a refill can come late but never over-commits the pool.
+
+Pool held for the refill
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Allowances never flow back to the free space: only repayments raise F. The register checks
+therefore keep the pool large enough that the allowances can never hold so much of it that a
+chunk is out of reach. At each edge t the top registers Lmax, the largest level(p) of the
+refill decided at t. A write that takes effect at edge w is checked with Lmax after edge w - 1
+and with
+
+H = max(Lmax, ``REFILL_LOW`` + ``REFILL_CHUNK``)
+
+a ``POOL_SIZE`` write below 8 x H is refused, and so is a ``REFILL_LOW`` or ``REFILL_CHUNK``
+write after which 8 x (``REFILL_LOW`` + ``REFILL_CHUNK``) would exceed ``POOL_SIZE`` (Kale-BRE
+interface, section Top registers). At the reset values 8 x H is 12,288 cells.
+
+These checks keep every allowance at or below H, and ``POOL_SIZE`` at 8 x H or more, at all times:
+
+- A grant goes only to a partition below the low mark and leaves its level below the refill
+  level in force when it was made. Grants made at a write's edge and the edge before it use the
+  values before the write, which H counts, and earlier grants are in Lmax.
+- Borrows only lower an allowance, and a lowered low mark or chunk lowers no level.
+
+Once nothing is lent and nothing is in flight, F = ``POOL_SIZE`` minus the sum of the
+allowances. For a partition p below the low mark the other seven hold at most 7 x H, so
+F >= 8 x H - 7 x H - A(p) > H - ``REFILL_LOW`` >= ``REFILL_CHUNK``. The same bound holds after
+each grant to another eligible partition, so the round robin reaches p within eight grants and
+refills it up to the low mark. After any sequence of writes that the checks take, a partition
+whose allowance is too small for a borrow is therefore refilled once nothing is lent.
 
 Access slots
 ------------
@@ -712,7 +736,9 @@ grant, which the register rules keep within 16 bits with three chunks to spare. 
 ``REFILL_LOW`` or ``REFILL_CHUNK`` write form low mark + 4 x chunk from the 16-bit written value
 in 19 bits, which hold the largest sum, 65,535 + 4 x 65,535 = 327,675. The refill level
 ``REFILL_LOW`` + ``REFILL_CHUNK`` fits 16 bits, the counted allowance total U 19 bits
-(8 x 65,535) and the threshold base F + U 21 bits.
+(8 x 65,535) and the threshold base F + U 21 bits. Lmax, like each level, has 18 bits, and the
+pool size checks compare 8 x H in 21 bits with a written value below 2^20 and 8 x the new refill
+level in 20 bits with ``POOL_SIZE``.
 
 Latency and loop
 ~~~~~~~~~~~~~~~~

@@ -73,6 +73,7 @@ module kale_model
   logic [ALLOWANCE_W-1:0] refill_output [PARTITIONS];
   logic [ALLOWANCE_W-1:0] refill_history [2][PARTITIONS];
   int refill_pointer;
+  int level_largest;
 
   // register port, core side
   core_state_t core_state;
@@ -224,6 +225,7 @@ module kale_model
 
   always_ff @(posedge clk_core) begin
     int grant_partition;
+    int level_most;
     int grant;
     int repayment;
     int write_adjust;
@@ -252,6 +254,7 @@ module kale_model
       threshold_top <= '0;
       allowance_total <= 0;
       refill_pointer <= 0;
+      level_largest <= 0;
       repaid_sum <= '0;
       repaid_total <= '0;
       for (int p = 0; p < PARTITIONS; p++) begin
@@ -317,6 +320,7 @@ module kale_model
         refill_history[1][p] <= refill_history[0][p];
       end
       grant_partition = -1;
+      level_most = 0;
       for (int step = 0; step < PARTITIONS; step++) begin
         int p;
         int level;
@@ -325,7 +329,11 @@ module kale_model
         if (grant_partition < 0 && level < int'(refill_low)) begin
           grant_partition = p;
         end
+        if (level > level_most) begin
+          level_most = level;
+        end
       end
+      level_largest <= level_most;
       grant = 0;
       for (int p = 0; p < PARTITIONS; p++) begin
         refill_output[p] <= '0;
@@ -434,6 +442,14 @@ module kale_model
     return (CELLS_W+3)'(sum);
   endfunction
 
+  // the larger of the refill level and the largest partition level of the previous edge's refill,
+  // which bounds every allowance while the low mark and the chunk are not raised
+  function automatic int pool_level_held();
+    int refill_level;
+    refill_level = int'(refill_low) + int'(refill_chunk);
+    return level_largest > refill_level ? level_largest : refill_level;
+  endfunction
+
   // top registers: reads return the value after the accepting edge, writes take effect here
   task automatic top_register(
     input logic [REG_ADDR_W-1:0] addr,
@@ -454,7 +470,8 @@ module kale_model
       16'h0001: begin
         data = DATA_W'(pool_size);
         if (write) begin
-          if (wdata >= 32'(1 << FREE_W) || int'(free_space) + int'(wdata) < int'(pool_size) + int'(refill_chunk)) begin
+          if (wdata >= 32'(1 << FREE_W) || int'(free_space) + int'(wdata) < int'(pool_size) + int'(refill_chunk)
+              || int'(wdata) < 8 * pool_level_held()) begin
             error = 1'b1;
           end else begin
             pool_size <= wdata[FREE_W-1:0];
@@ -475,7 +492,8 @@ module kale_model
       16'h0004: begin
         data = DATA_W'(refill_low);
         if (write) begin
-          if (int'(wdata[15:0]) < int'(REFILL_LOW_MIN) || int'(wdata[15:0]) + 4 * int'(refill_chunk) > 65535) begin
+          if (int'(wdata[15:0]) < int'(REFILL_LOW_MIN) || int'(wdata[15:0]) + 4 * int'(refill_chunk) > 65535
+              || 8 * (int'(wdata[15:0]) + int'(refill_chunk)) > int'(pool_size)) begin
             error = 1'b1;
           end else begin
             refill_low <= wdata[15:0];
@@ -485,7 +503,8 @@ module kale_model
       16'h0005: begin
         data = DATA_W'(refill_chunk);
         if (write) begin
-          if (wdata[15:0] == 16'd0 || int'(refill_low) + 4 * int'(wdata[15:0]) > 65535) begin
+          if (wdata[15:0] == 16'd0 || int'(refill_low) + 4 * int'(wdata[15:0]) > 65535
+              || 8 * (int'(refill_low) + int'(wdata[15:0])) > int'(pool_size)) begin
             error = 1'b1;
           end else begin
             refill_chunk <= wdata[15:0];

@@ -7,7 +7,8 @@ module kale_refill (
   input  logic [15:0] refill_chunk,
   output logic [kale_pkg::PARTITIONS-1:0][15:0] pool_refill,
   output logic grant,
-  output logic [kale_pkg::PARTITIONS-1:0][15:0] allowance
+  output logic [kale_pkg::PARTITIONS-1:0][15:0] allowance,
+  output logic [17:0] level_largest
 );
 
   localparam int PARTITIONS = kale_pkg::PARTITIONS;
@@ -21,6 +22,8 @@ module kale_refill (
   logic [PARTITIONS-1:0] blocked;
   logic [PARTITIONS-1:0] grant_select;
   logic free_enough;
+  logic [PARTITIONS-1:0][17:0] level;
+  logic [17:0] level_max;
 
   // Grants in flight are kept as the two older ones summed, with and without the
   // chunk, so that the newest grant only selects between two precomputed sums.
@@ -43,6 +46,22 @@ module kale_refill (
     assign level_carry = (level_a[18:0] & level_b[18:0]) | (level_a[18:0] & level_c[18:0]) | (level_b[18:0] & level_c[18:0]);
     assign level_minus_low = level_sum + {level_carry, 1'b1};
     assign eligible[p] = $signed(level_minus_low) < 0;
+    assign level[p] = {2'b00, allowance[p]} + pending;
+  end
+
+  // the largest level, as a tree of pairwise maxima, which bounds every allowance until a grant
+  // at a raised low mark or chunk
+  logic [3:0][17:0] level_max_4;
+  logic [1:0][17:0] level_max_2;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      level_max_4[k] = level[2 * k] > level[2 * k + 1] ? level[2 * k] : level[2 * k + 1];
+    end
+    for (int k = 0; k < 2; k++) begin
+      level_max_2[k] = level_max_4[2 * k] > level_max_4[2 * k + 1] ? level_max_4[2 * k] : level_max_4[2 * k + 1];
+    end
+    level_max = level_max_2[0] > level_max_2[1] ? level_max_2[0] : level_max_2[1];
   end
 
   // round robin from the pointer
@@ -72,8 +91,10 @@ module kale_refill (
       pending_older <= '0;
       pending_older_chunk <= '0;
       pointer <= PARTITIONS'(1);
+      level_largest <= '0;
     end else begin
       allowance <= pool_allowance;
+      level_largest <= level_max;
       granted <= grant_select;
       refill_previous <= pool_refill;
       for (int p = 0; p < PARTITIONS; p++) begin

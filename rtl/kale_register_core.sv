@@ -16,6 +16,7 @@ module kale_register_core (
   output logic pool_size_write,
   output logic [31:0] pool_size_value,
   input  logic [kale_pkg::PARTITIONS-1:0][15:0] allowance,
+  input  logic [17:0] level_largest,
   input  logic [kale_pkg::CLASSES-1:0][15:0] threshold,
   output logic [23:0] alpha,
   output logic [15:0] refill_low,
@@ -73,10 +74,22 @@ module kale_register_core (
   logic write_refused;
   logic [18:0] low_with_chunks;
   logic [18:0] chunks_with_low;
+  logic [16:0] level_with_low;
+  logic [16:0] level_with_chunk;
+  logic [17:0] level_held;
+  logic pool_size_short;
 
   assign serve_top = (state == SERVE) && pool_ready && !access_addr[15];
   assign low_with_chunks = {3'b000, access_wdata[15:0]} + {1'b0, refill_chunk, 2'b00};
   assign chunks_with_low = {3'b000, refill_low} + {1'b0, access_wdata[15:0], 2'b00};
+
+  // The pool must hold eight times the larger of the refill level and the largest partition
+  // level, so that the free space covers a chunk for any partition below the low mark once
+  // nothing is lent (specification, section Refill).
+  assign level_with_low = {1'b0, access_wdata[15:0]} + {1'b0, refill_chunk};
+  assign level_with_chunk = {1'b0, refill_low} + {1'b0, access_wdata[15:0]};
+  assign level_held = level_largest > {2'b00, refill_level} ? level_largest : {2'b00, refill_level};
+  assign pool_size_short = (access_wdata[31:21] == 11'd0) && (access_wdata[20:0] < {level_held, 3'b000});
 
   always_comb begin
     read_data = '0;
@@ -88,7 +101,7 @@ module kale_register_core (
       15'h0001: begin
         read_data = {12'd0, pool_size};
         read_only = 1'b0;
-        write_refused = !pool_size_accept;
+        write_refused = !pool_size_accept || pool_size_short;
       end
       15'h0002: read_data = {12'd0, free};
       15'h0003: begin
@@ -98,12 +111,14 @@ module kale_register_core (
       15'h0004: begin
         read_data = {16'd0, refill_low};
         read_only = 1'b0;
-        write_refused = (access_wdata[15:0] < kale_pkg::REFILL_LOW_MIN) || (low_with_chunks > 19'h0_FFFF);
+        write_refused = (access_wdata[15:0] < kale_pkg::REFILL_LOW_MIN) || (low_with_chunks > 19'h0_FFFF)
+                        || ({level_with_low, 3'b000} > pool_size);
       end
       15'h0005: begin
         read_data = {16'd0, refill_chunk};
         read_only = 1'b0;
-        write_refused = (access_wdata[15:0] == 16'd0) || (chunks_with_low > 19'h0_FFFF);
+        write_refused = (access_wdata[15:0] == 16'd0) || (chunks_with_low > 19'h0_FFFF)
+                        || ({level_with_chunk, 3'b000} > pool_size);
       end
       15'h0006: read_data = {31'd0, pool_ready};
       default: begin
@@ -123,7 +138,7 @@ module kale_register_core (
 
   assign top_error = !mapped || (access_write && (read_only || write_refused));
   assign top_write = serve_top && access_write && mapped && !read_only;
-  assign pool_size_write = top_write && (access_addr[14:0] == 15'h0001);
+  assign pool_size_write = top_write && (access_addr[14:0] == 15'h0001) && !pool_size_short;
 
   // top configuration registers
   always_ff @(posedge clk_core) begin

@@ -125,6 +125,7 @@ module kale_top (
   logic [15:0] refill_low;
   logic [15:0] refill_chunk;
   logic [15:0] refill_level;
+  logic [17:0] level_largest;
   logic [23:0] alpha;
   logic pool_size_write;
   logic [31:0] pool_size_value;
@@ -164,7 +165,8 @@ module kale_top (
     .refill_chunk(refill_chunk),
     .pool_refill(pool_refill),
     .grant(grant),
-    .allowance(allowance)
+    .allowance(allowance),
+    .level_largest(level_largest)
   );
 
   // register port
@@ -220,6 +222,7 @@ module kale_top (
     .pool_size_write(pool_size_write),
     .pool_size_value(pool_size_value),
     .allowance(allowance),
+    .level_largest(level_largest),
     .threshold(threshold),
     .alpha(alpha),
     .refill_low(refill_low),

@@ -1583,6 +1583,7 @@ module kale_tb;
     logic [31:0] word;
     logic [31:0] pool_size;
     logic [31:0] free_space;
+    logic [31:0] free_room;
     longint borrows;
     longint refusals;
     longint phase_end;
@@ -1614,6 +1615,8 @@ module kale_tb;
 
     // refill sums at 2^18 and above
     // With the low mark at 1024 a chunk of 65280 gives a sum of exactly 2^18, and with 255 a chunk of 65473 is the first past it.
+    // The largest pool takes eight times any 16-bit refill level, so these writes meet the sum checks alone.
+    reg_write_ok(ADDRESS_POOL_SIZE, 32'hFFFFF);
     reg_write_refused(ADDRESS_REFILL_CHUNK, 16384);
     reg_write_refused(ADDRESS_REFILL_CHUNK, 65279);
     reg_write_refused(ADDRESS_REFILL_CHUNK, 65280);
@@ -1633,6 +1636,7 @@ module kale_tb;
     reg_read_expect(ADDRESS_REFILL_CHUNK, 16320);
     reg_write_ok(ADDRESS_REFILL_CHUNK, 512);
     reg_write_ok(ADDRESS_REFILL_LOW, 1024);
+    reg_write_ok(ADDRESS_POOL_SIZE, POOL_SIZE_RESET);
 
     // bits above a field are dropped, the table's spare bit is kept
     reg_write_ok(ADDRESS_ALPHA, 32'hFF24_9249);
@@ -1665,16 +1669,18 @@ module kale_tb;
     quiesce();
     check_conservation("small allowance");
 
-    // 5000 cells free, chunk 4096, several partitions low
+    // 5000 cells free, or more where the pool must hold 8 x 8,192 cells, chunk 4096, several partitions low
     reg_write_ok(ADDRESS_REFILL_CHUNK, 4096);
     reg_write_ok(ADDRESS_REFILL_LOW, 4096);
     wait_core(100);
     reg_read_ok(ADDRESS_POOL_SIZE, pool_size);
     reg_read_ok(ADDRESS_POOL_FREE, free_space);
     reg_write_refused(ADDRESS_POOL_SIZE, pool_size - free_space + 4095);
-    reg_write_ok(ADDRESS_POOL_SIZE, pool_size - free_space + 5000);
-    reg_read_expect(ADDRESS_POOL_FREE, 5000);
-    free_least = 5000;
+    free_room = pool_size - free_space + 5000 < 8 * 8192 ? 8 * 8192 - (pool_size - free_space) : 5000;
+    reg_write_ok(ADDRESS_POOL_SIZE, pool_size - free_space + free_room);
+    reg_read_expect(ADDRESS_POOL_FREE, free_room);
+    $display("exhaustion: pool size %0d, %0d cells free", pool_size - free_space + free_room, free_room);
+    free_least = free_room;
     low_mark = 4096;
     low_most = 0;
     track_pool = 1'b1;
@@ -1840,43 +1846,50 @@ module kale_tb;
             $sformatf("%s: partition %0d: queue 3 holds a loan of %0d after the charge of 10 cells, expected 10", label, p, drawn[23:0] - repaid[23:0]));
   endtask
 
-  // the whole pool in allowances, then free space of one cell, each with no loan outstanding
+  // the pool in allowances, then free space of eight cells, each with no loan outstanding
   task automatic borrow_from_allowances();
     longint allowances;
-    logic [31:0] word;
 
-    // a low mark that takes the whole pool into the allowances
-    reg_write_ok(ADDRESS_REFILL_LOW, 63487);
+    // a low mark and chunk that take the pool into the allowances at the least pool size they allow
+    // From 1,024, 137 chunks of 232 reach the low mark of 32,768: 32,808 each, 262,464 in all, above 2^18.
+    reg_write_ok(ADDRESS_POOL_SIZE, 264000);
+    reg_write_ok(ADDRESS_REFILL_CHUNK, 232);
+    reg_write_refused(ADDRESS_REFILL_LOW, 32769);
+    reg_write_ok(ADDRESS_REFILL_LOW, 32768);
     wait_core(2000);
-    // every allowance within the refill level, so the thresholds count the whole pool, 2^18 cells
+    // every allowance within the refill level, so the thresholds count the whole pool
     reg_read_expect(ADDRESS_THRESHOLD, 16'hFFFF);
     reg_write_ok(ADDRESS_REFILL_LOW, 1024);
-    reg_read_expect(ADDRESS_POOL_FREE, 0);
+    reg_read_expect(ADDRESS_POOL_FREE, 264000 - 262464);
     read_allowances(allowances);
-    require(allowances == longint'(POOL_SIZE_RESET), $sformatf("pool in allowances: allowances sum to %0d, expected the pool", allowances));
+    require(allowances == 262464, $sformatf("pool in allowances: allowances sum to %0d, expected 262464", allowances));
     load_table(5, 3, 0, 100, 0, 15);
     borrow_without_loans(5, "pool in allowances");
     check_conservation("pool in allowances");
     core_reset_idle();
 
-    // the least pool size, one borrow that takes the last chunk, and its repayment
+    // the least pool size at the reset refill settings, a 1-cell borrow in each partition that
+    // takes the free space to 0 in chunks, and the repayments, which leave 8 cells free
     reg_read_expect(ADDRESS_POOL_FREE, POOL_SIZE_RESET - P * REFILL_LOW_RESET);
-    reg_write_refused(ADDRESS_POOL_SIZE, 8703);
-    reg_write_ok(ADDRESS_POOL_SIZE, 8704);
-    reg_read_expect(ADDRESS_POOL_FREE, 512);
-    load_table(2, 3, 0, 100, 0, 15);
-    charge_once(2, 3, 1, 1'b1, 1'b1, "one cell free");
+    reg_write_refused(ADDRESS_POOL_SIZE, 8 * (REFILL_LOW_RESET + REFILL_CHUNK_RESET) - 1);
+    reg_write_ok(ADDRESS_POOL_SIZE, 8 * (REFILL_LOW_RESET + REFILL_CHUNK_RESET));
+    reg_read_expect(ADDRESS_POOL_FREE, 8 * REFILL_CHUNK_RESET);
+    for (int p = 0; p < P; p++) begin
+      load_table(p, 3, 0, 100, 0, 15);
+      charge_once(p, 3, 1, 1'b1, 1'b1, "eight cells free");
+    end
     reg_read_expect(ADDRESS_POOL_FREE, 0);
     reg_read_expect(ADDRESS_ALLOWANCE + 16'd2, REFILL_LOW_RESET - 1 + REFILL_CHUNK_RESET);
-    reclaim_once(2);
-    reg_read_expect(ADDRESS_POOL_FREE, 1);
-    part_read(2, LOCAL_REPAID_C + 12'd3, word);
-    require(word[23:0] == 1, $sformatf("one cell free: queue 3 repaid %0d, expected 1", word[23:0]));
+    for (int p = 0; p < P; p++) begin
+      reclaim_once(p);
+    end
+    reg_read_expect(ADDRESS_POOL_FREE, 8);
     read_allowances(allowances);
-    require(allowances == 8703, $sformatf("one cell free: allowances sum to %0d, expected 8703", allowances));
+    require(allowances == 8 * (REFILL_LOW_RESET - 1 + REFILL_CHUNK_RESET),
+            $sformatf("eight cells free: allowances sum to %0d, expected %0d", allowances, 8 * (REFILL_LOW_RESET - 1 + REFILL_CHUNK_RESET)));
     wait_core(2000);
-    borrow_without_loans(2, "one cell free");
-    check_conservation("one cell free");
+    borrow_without_loans(2, "eight cells free");
+    check_conservation("eight cells free");
     core_reset_idle();
   endtask
 
@@ -2042,6 +2055,134 @@ module kale_tb;
       require(model_loan(p, 140 + p) <= model_occupancy(p, 140 + p), $sformatf("partition %0d: loan above occupancy after clamped reclaims", p));
       reclaim_kind[p] = RECLAIM_FIFO;
     end
+  endtask
+
+  // charges of partition p that lend its whole allowance in steps of at most 255 cells, spread
+  // over queues first_queue to first_queue + 9, then the reclaim of every one of them
+  task automatic lend_allowance(input int p, input int first_queue, input string label);
+    logic [31:0] word;
+    longint remaining;
+    int charges;
+    reg_read_ok(ADDRESS_ALLOWANCE + 16'(p), word);
+    remaining = longint'(word);
+    charges = 0;
+    while (remaining > 0) begin
+      int cells;
+      cells = remaining > 255 ? 255 : int'(remaining);
+      charge_once(p, first_queue + charges % 10, cells, 1'b1, 1'b1, label);
+      remaining = remaining - cells;
+      charges = charges + 1;
+    end
+    for (int i = 0; i < charges; i++) begin
+      reclaim_once(p);
+    end
+    wait_core(200);
+  endtask
+
+  // A partition must be refilled once nothing is lent, whatever writes the checks took before
+  // (specification, section Pool held for the refill). Inputs A and B are writes that the checks
+  // refuse; before the checks they left one partition with no allowance and the free space below
+  // a chunk, so that its every borrow was refused. Each test then puts the checks of its
+  // register at their boundaries, with the other checks of the same write passed.
+  task automatic test_refill_stop_size();
+    logic [31:0] word;
+    logic [31:0] read_data;
+    longint allowances;
+    bit size_refused;
+    watchdog_cycles = 60000;
+
+    // input A: POOL_SIZE 10,000 at the reset refill settings
+    reg_access(1'b1, ADDRESS_POOL_SIZE, 10000, read_data, size_refused);
+    for (int p = 0; p < 6; p++) begin
+      load_table(p, 3, 0, 4095, 0, 15);
+    end
+    for (int p = 1; p < 4; p++) begin
+      charge_once(p, 3, 1, 1'b1, 1'b1, "input A");
+    end
+    for (int p = 1; p < 4; p++) begin
+      reclaim_once(p);
+    end
+    for (int i = 0; i < 4; i++) begin
+      charge_once(0, 3, 255, 1'b1, 1'b1, "input A");
+    end
+    charge_once(0, 3, 4, 1'b1, 1'b1, "input A");
+    charge_once(4, 3, 1, 1'b1, 1'b1, "input A");
+    charge_once(5, 3, 1, 1'b1, 1'b1, "input A");
+    for (int i = 0; i < 5; i++) begin
+      reclaim_once(0);
+    end
+    reclaim_once(4);
+    reclaim_once(5);
+    wait_core(2000);
+    load_table(0, 3, 0, 100, 0, 15);
+    borrow_without_loans(0, "input A");
+    require(size_refused, "input A: POOL_SIZE write of 10000 taken at the reset refill settings, which need 12288");
+    check_conservation("input A");
+    core_reset_idle();
+
+    // the largest level check at its boundary, one allowance far above the others
+    // A chunk of 16,000 goes to partition 0 alone, after a 1-cell borrow, and is then lowered.
+    reg_write_ok(ADDRESS_REFILL_CHUNK, 16000);
+    load_table(0, 3, 0, 100, 0, 15);
+    charge_once(0, 3, 1, 1'b1, 1'b1, "one allowance high");
+    reclaim_once(0);
+    reg_write_ok(ADDRESS_REFILL_CHUNK, 512);
+    reg_read_expect(ADDRESS_ALLOWANCE, 17023);
+    read_allowances(allowances);
+    require(allowances == 17023 + 7 * 1024, $sformatf("one allowance high: allowances sum to %0d, expected %0d", allowances, 17023 + 7 * 1024));
+    reg_write_refused(ADDRESS_POOL_SIZE, 8 * 17023 - 1);
+    reg_read_expect(ADDRESS_POOL_SIZE, POOL_SIZE_RESET);
+    reg_write_ok(ADDRESS_POOL_SIZE, 8 * 17023);
+    reg_read_expect(ADDRESS_POOL_FREE, 8 * 17023 - allowances);
+    load_table(3, 3, 0, 100, 0, 15);
+    borrow_without_loans(3, "one allowance high");
+    check_conservation("one allowance high");
+  endtask
+
+  task automatic test_refill_stop_low();
+    logic [31:0] word;
+    logic [31:0] read_data;
+    longint allowances;
+    bit low_refused;
+    watchdog_cycles = 60000;
+
+    // input B: the reset pool size, a low mark that takes the whole pool into the allowances
+    reg_access(1'b1, ADDRESS_REFILL_LOW, 63487, read_data, low_refused);
+    wait_core(2000);
+    for (int q = 0; q < 10; q++) begin
+      load_table(1, 3 + q, 0, 4095, 0, 15);
+    end
+    for (int round = 0; round < 3; round++) begin
+      lend_allowance(1, 3, "input B");
+    end
+    reg_write_ok(ADDRESS_REFILL_LOW, 1024);
+    wait_core(2000);
+    load_table(1, 3, 0, 100, 0, 15);
+    borrow_without_loans(1, "input B");
+    require(low_refused, "input B: REFILL_LOW write of 63487 taken with POOL_SIZE 262144, which allows at most 32256");
+    check_conservation("input B");
+    core_reset_idle();
+
+    // the free space check at its boundary, every allowance at the refill level less one
+    // A low mark of 1025 gives each partition one chunk of 4,096: 5,120 each, 40,960 in all.
+    reg_write_ok(ADDRESS_REFILL_CHUNK, 4096);
+    reg_write_ok(ADDRESS_REFILL_LOW, 1025);
+    wait_core(200);
+    read_allowances(allowances);
+    require(allowances == 40960, $sformatf("refill level 5121: allowances sum to %0d, expected 40960", allowances));
+    reg_read_expect(ADDRESS_POOL_FREE, POOL_SIZE_RESET - 40960);
+    reg_write_refused(ADDRESS_POOL_SIZE, 40960 + 4095);
+    reg_write_ok(ADDRESS_POOL_SIZE, 40960 + 4096);
+    reg_read_expect(ADDRESS_POOL_FREE, 4096);
+    // the refill level checks at a pool of 45,056 cells: low mark + chunk at most 5,632
+    reg_write_refused(ADDRESS_REFILL_CHUNK, 4608);
+    reg_read_expect(ADDRESS_REFILL_CHUNK, 4096);
+    reg_write_ok(ADDRESS_REFILL_CHUNK, 4607);
+    reg_write_refused(ADDRESS_REFILL_LOW, 1026);
+    reg_read_expect(ADDRESS_REFILL_LOW, 1025);
+    reg_write_ok(ADDRESS_REFILL_LOW, 1025);
+    check_conservation("refill level 5121");
+    core_reset_idle();
   endtask
 
   realtime ack_rise_time = 0;
@@ -2602,6 +2743,8 @@ module kale_tb;
       "access": test_access();
       "exhaustion": test_exhaustion();
       "limits": test_limits();
+      "refill_stop_size": test_refill_stop_size();
+      "refill_stop_low": test_refill_stop_low();
       "resets": test_resets();
       "estimators": test_estimators();
       "random": test_random();
