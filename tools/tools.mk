@@ -233,21 +233,25 @@ REPAIRS_BAD = $(BUILD)/repairs_bad
 .PHONY: repairs-bad
 repairs-bad: $(wildcard $(TEST_CASES)/unmended_*.patch) designs/kale_top.json tb/kale_tb.sv
 	@rm -rf $(REPAIRS_BAD)
-	@for case in refill_check:exhaustion result_reset:resets thresholds:limits; do \
+	@for case in refill_check:exhaustion result_reset:resets thresholds:limits refill_stop:refill_stop_size refill_stop:refill_stop_low; do \
 	  name=$${case%%:*}; test=$${case#*:}; \
-	  case $$name in \
-	    refill_check) check="^ERROR: reg_error: design 0, model 1 (address 0005)";; \
-	    result_reset) check="^ERROR: read of 0000, rst_core_n asserted [0-9]* core cycles after the request: reg_ack rose .* with reg_error 0 and reg_rdata 00000000";; \
-	    thresholds) check="^ERROR: read of 0020 gave 00000000, expected 0000ffff";; \
+	  case $$test in \
+	    exhaustion) check="^ERROR: reg_error: design 0, model 1 (address 0005)";; \
+	    resets) check="^ERROR: read of 0000, rst_core_n asserted [0-9]* core cycles after the request: reg_ack rose .* with reg_error 0 and reg_rdata 00000000";; \
+	    limits) check="^ERROR: read of 0020 gave 00000300, expected 0000ffff";; \
+	    refill_stop_size) check="^ERROR: input A: partition 0: charge of 10 cells to queue 3 gave admit 0 and borrowed 0, expected admit 1";; \
+	    refill_stop_low) check="^ERROR: input B: partition 1: charge of 10 cells to queue 3 gave admit 0 and borrowed 0, expected admit 1";; \
 	  esac; \
-	  mkdir -p $(REPAIRS_BAD)/$$name/sources; \
-	  cp -r rtl model tb $(REPAIRS_BAD)/$$name/sources/; \
-	  patch -s -p1 --fuzz=0 -d $(REPAIRS_BAD)/$$name/sources < $(TEST_CASES)/unmended_$$name.patch \
-	    || { echo "unmended_$$name.patch does not apply to the sources"; exit 1; }; \
-	  python3 -c 'import json, sys; d = json.load(open("designs/kale_top.json")); \
-	    models = ["model/" + m + ".v" for m in d["macros"] if m != "kale_partition"] + ["model/ICGx1_ASAP7_75t_R.v"]; \
-	    print("\n".join(sys.argv[1] + "/" + f for f in d["files"] + models + d["bench"]["files"]))' \
-	    $(REPAIRS_BAD)/$$name/sources > $(REPAIRS_BAD)/$$name/files.f; \
+	  if [ ! -d $(REPAIRS_BAD)/$$name/sources ]; then \
+	    mkdir -p $(REPAIRS_BAD)/$$name/sources; \
+	    cp -r rtl model tb $(REPAIRS_BAD)/$$name/sources/; \
+	    patch -s -p1 --fuzz=0 -d $(REPAIRS_BAD)/$$name/sources < $(TEST_CASES)/unmended_$$name.patch \
+	      || { echo "unmended_$$name.patch does not apply to the sources"; exit 1; }; \
+	    python3 -c 'import json, sys; d = json.load(open("designs/kale_top.json")); \
+	      models = ["model/" + m + ".v" for m in d["macros"] if m != "kale_partition"] + ["model/ICGx1_ASAP7_75t_R.v"]; \
+	      print("\n".join(sys.argv[1] + "/" + f for f in d["files"] + models + d["bench"]["files"]))' \
+	      $(REPAIRS_BAD)/$$name/sources > $(REPAIRS_BAD)/$$name/files.f; \
+	  fi; \
 	  for period in 1.25 1.111; do \
 	    log=$(REPAIRS_BAD)/$$name/$${test}_$$period.log; \
 	    $(SIM_RUN) -f $(REPAIRS_BAD)/$$name/files.f --top kale_tb +test=$$test +period_ns=$$period > $$log 2>&1; \
