@@ -17,7 +17,9 @@ of the plan for spare cells and the fix in metal (specification, section Spare c
 in metal). RP-1, RP-6 and RP-7 are faults found in the RTL after release 1.2, with the failing
 case of each, and RP-2 to RP-5 come from the review of RP-1's repair, which changes the
 architecture (specification, section Thresholds and pool status), against the requirements and
-the specification alone.
+the specification alone. RP-4 was first answered with a rule for software and is now repaired
+in the RTL (specification, section Refill). RP-8 to RP-10 come from the review of that repair,
+which changes the architecture, against the requirements and the specification alone.
 
 The table reflects the tests as written. Whether each test passes is recorded in the run
 records, and a row's status is updated from them.
@@ -417,8 +419,10 @@ records, and a row's status is updated from them.
      - high
      - The thresholds count each allowance up to one refill level as free (specification,
        section Thresholds and pool status), so they never fall to 0 while nothing is lent.
-     - ``+test=limits`` (both cases, each seen to fail before the repair in ``make
-       repairs-bad``)
+     - ``+test=limits``, restated with writes that the checks of RP-4 take: pool size 264,000
+       with low mark 32,768 and chunk 232 (1,536 free, 262,464 in allowances), and the least
+       pool size of 12,288 with eight cells free. Both cases are seen to fail before the repair
+       in ``make repairs-bad``.
    * - RP-2
      - With every allowance counted in full, the late change's hold-off run could no longer
        build a class threshold below its caps: 5,000 cells free at alpha 7 beside allowances of
@@ -436,15 +440,22 @@ records, and a row's status is updated from them.
      - ``+test=limits`` (``THRESHOLD_0`` reads 65,535 with the pool in allowances, which an
        18-bit total fails)
    * - RP-4
-     - ``POOL_SIZE`` 8,704: partition 1 borrows 1,536 cells and every other partition one. The
-       chunks that the repayments free go to partitions 2 to 4, and at rest partition 1 holds 0,
-       the free space is 7 and nothing is lent, so every borrow of partition 1 is refused until
-       ``POOL_SIZE`` is raised by 2,553 cells or the core is reset.
-     - medium
-     - None in the RTL, which would need a path that returns allowance. The specification
-       (section Refill) has software keep ``POOL_SIZE`` at least 8 x (``REFILL_LOW`` +
-       ``REFILL_CHUNK``), at which the free space covers a chunk once the loans are repaid.
-     - none: a rule for software
+     - Allowances never return to the free space, and only repayments raise it. ``POOL_SIZE``
+       10,000 at the reset refill settings, 1-cell borrows in partitions 1 to 3, 1,024 cells
+       borrowed in partition 0 and 1-cell borrows in partitions 4 and 5, all reclaimed, left
+       partition 0 at 0 with 277 cells free and nothing lent. ``REFILL_LOW`` 63,487 at the reset
+       pool size, with partition 1 lending its whole allowance three times, left partition 1 at
+       0 with nothing free. In both every later borrow of that partition was refused until
+       ``POOL_SIZE`` was raised or the core was reset.
+     - high
+     - A ``POOL_SIZE`` write below 8 x H, where H is the larger of the refill level and the
+       largest partition level, is refused, and so is a ``REFILL_LOW`` or ``REFILL_CHUNK``
+       write that takes 8 x the refill level above ``POOL_SIZE`` (specification, section
+       Refill). Every allowance then stays at or below H, so with nothing lent the
+       free space covers a chunk for any partition below the low mark.
+     - ``+test=refill_stop_size`` (the first case) and ``+test=refill_stop_low`` (the second),
+       each seen to fail before the repair in ``make repairs-bad``, with the checks at their
+       boundaries in both and in the model's own cases
    * - RP-5
      - ``pool_status`` still gives the free space, which counts the allowances as used, so it can
        read 0 while the pool is idle and the thresholds are large, and the interface called it
@@ -469,7 +480,36 @@ records, and a row's status is updated from them.
        formed in 18 bits and wrapped, and the next grants wrapped the 16-bit allowances.
      - high
      - Both refill write checks form the sum in 19 bits.
-     - ``+test=exhaustion`` (the boundary values of both checks, seen to fail before the repair)
+     - ``+test=exhaustion`` (the boundary values of both checks at a pool of 2^20 - 1, where
+       the pool size checks of RP-4 take every 16-bit refill level, seen to fail before the
+       repair)
+   * - RP-8
+     - An allowance left above the refill level holds the least pool size up. Partition 0 at
+       17,023 (a chunk of 16,000, then 512 again) and the others at 1,024 are safe with any pool
+       of 27,768 cells or more, yet every ``POOL_SIZE`` write below 136,184 is refused until
+       partition 0 borrows its allowance down or the core is reset.
+     - low
+     - The interface states it and gives the order for shrinking the pool (refill values first).
+       A check on the sum of the levels would take smaller pools, at the cost of an adder tree
+       and a sum with the written value, and was not taken.
+     - ``+test=refill_stop_size`` (136,183 refused and 136,184 taken in that state)
+   * - RP-9
+     - The outcome of a ``POOL_SIZE`` write that meets a borrow of the partition with the largest
+       level was not given.
+     - low
+     - The interface gives the edge (section Register writes against charges and grants): a
+       borrow decided at edge d counts if the write takes effect at d + 3 or later.
+     - ``+test=refill_stop_size``: a write of 8 x (A - 255) against a 255-cell borrow moved one
+       core cycle at a time over 44 steps, taken while the borrow comes first and refused after,
+       with the model deciding each step alike. A largest level delayed by one edge fails it.
+   * - RP-10
+     - The grants in flight in Lmax change no verdict, because top register writes are more than
+       four core edges apart, so the grants in flight at a write were made with the values in
+       force.
+     - low
+     - Kept, so that the bound does not rest on the register port's pace (specification,
+       section Refill).
+     - none possible: a mutant that drops the term passes ``+test=refill_stop_size``
 
 Two further runs are not tied to one finding. The sustained line-rate workload
 (``+test=workload``) measures the charge rate and the verdict latency and gives the activity

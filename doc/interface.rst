@@ -540,12 +540,14 @@ refused write answers with ``reg_error`` and has no effect.
      - v = 0, or ``REFILL_LOW`` + 4 x v > 65535, or 8 x (``REFILL_LOW`` + v) > ``POOL_SIZE``
 
 H is the larger of ``REFILL_LOW`` + ``REFILL_CHUNK`` and the largest partition level (an
-allowance plus its grants in flight) of the refill decided at the edge before the write's edge.
-At the reset values H is 1,536, so the least pool size is 12,288 cells. The last check of each row keeps the pool at least eight times
-every allowance, so that a partition whose allowance is too small for a borrow is refilled once
-nothing is lent (Kale-BRE specification, section Pool held for the refill). A lowered low mark
-or chunk leaves the allowances above the new refill level in place until their own partitions
-borrow them, and until then H, and with it the least pool size, stays at the largest of them.
+allowance plus its grants in flight) of the refill decided at the edge before the write's edge
+(Kale-BRE specification, section Refill). The last check of each row keeps the pool at eight
+times every allowance or more, so that a partition whose allowance is too small for a borrow is
+refilled once nothing is lent. After a core reset H is 1,536, so the least pool size is 12,288
+cells. A lowered low mark or chunk leaves the allowances above the new refill level in place,
+and H stays at the largest of them until its own partition borrows it down or the core is reset.
+To shrink the pool, software lowers ``REFILL_LOW`` and ``REFILL_CHUNK`` first and then writes
+``POOL_SIZE``, or writes the new size right after a core reset.
 
 Because every access is refused while ``pool_ready`` is low, ``STATUS`` reads 1 whenever a read
 of it is served.
@@ -719,7 +721,8 @@ partition's edge w = t + 1.
    * - ``POOL_SIZE``
      - The change W is added to the free space at edge w, together with any grant and
        repayments of that edge. The refusal rule leaves at least one chunk free before a grant
-       of the same edge, so the free space never goes below zero.
+       of the same edge, so the free space never goes below zero. A borrow decided at edge d
+       lowers the largest level that the write is checked with if w >= d + 3.
    * - ``REFILL_LOW``, ``REFILL_CHUNK``
      - A grant made at edge w uses the old values, and grants from edge w + 1 the new ones.
        Grants in flight count with the amount they were made with.

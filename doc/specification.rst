@@ -411,22 +411,16 @@ allowance is too small for a borrow is always eligible for a refill. The refill 
 allowance wraps. Borrows lower A after Aq was taken, so the level can only overstate the
 allowance, and a refill can come late but never over-commits the pool.
 
-Pool held for the refill
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Allowances never flow back to the free space: only repayments raise F. The register checks
-therefore keep the pool large enough that the allowances can never hold so much of it that a
-chunk is out of reach. At each edge t the top registers Lmax, the largest level(p) of the
-refill decided at t. A write that takes effect at edge w is checked with Lmax after edge w - 1
-and with
+Allowances never flow back to the free space, and only repayments raise F. The pool is
+therefore held large enough that the allowances can never take so much of it that a chunk is out
+of reach. At each edge t the top registers Lmax, the largest level(p) of the refill decided at t,
+and
 
 H = max(Lmax, ``REFILL_LOW`` + ``REFILL_CHUNK``)
 
-a ``POOL_SIZE`` write below 8 x H is refused, and so is a ``REFILL_LOW`` or ``REFILL_CHUNK``
-write after which 8 x (``REFILL_LOW`` + ``REFILL_CHUNK``) would exceed ``POOL_SIZE`` (Kale-BRE
-interface, section Top registers). At the reset values 8 x H is 12,288 cells.
-
-These checks keep every allowance at or below H, and ``POOL_SIZE`` at 8 x H or more, at all times:
+bounds every allowance. The checks of ``POOL_SIZE``, ``REFILL_LOW`` and ``REFILL_CHUNK`` writes
+(Kale-BRE interface, section Top registers) keep ``POOL_SIZE`` at 8 x H or more, with H taken
+from Lmax after the edge before the write's edge:
 
 - A grant goes only to a partition below the low mark and leaves its level below the refill
   level in force when it was made. Grants made at a write's edge and the edge before it use the
@@ -439,6 +433,10 @@ F >= 8 x H - 7 x H - A(p) > H - ``REFILL_LOW`` >= ``REFILL_CHUNK``. The same bou
 each grant to another eligible partition, so the round robin reaches p within eight grants and
 refills it up to the low mark. After any sequence of writes that the checks take, a partition
 whose allowance is too small for a borrow is therefore refilled once nothing is lent.
+
+Top register writes are more than four core edges apart, so the grants in flight at a write
+were all made with the values in force and stay below ``REFILL_LOW`` + ``REFILL_CHUNK``. Lmax
+counts them anyway, so that the bound does not rest on the register port's pace.
 
 Access slots
 ------------

@@ -2089,6 +2089,9 @@ module kale_tb;
     logic [31:0] read_data;
     longint allowances;
     bit size_refused;
+    bit race_first;
+    bit race_last;
+    int race_flips;
     watchdog_cycles = 60000;
 
     // input A: POOL_SIZE 10,000 at the reset refill settings
@@ -2136,6 +2139,32 @@ module kale_tb;
     reg_read_expect(ADDRESS_POOL_FREE, 8 * 17023 - allowances);
     load_table(3, 3, 0, 100, 0, 15);
     borrow_without_loans(3, "one allowance high");
+
+    // a pool size write of 8 x (A - 255) against a 255-cell borrow of partition 0, moved one core
+    // cycle later each step: refused while the write is checked before the borrow reaches the
+    // largest level, taken after, with the model deciding every step alike
+    for (int step = 0; step < 44; step++) begin
+      load_table(0, 4 + step, 0, 4095, 0, 15);
+    end
+    race_flips = 0;
+    for (int step = 0; step < 44; step++) begin
+      int allowance;
+      reg_read_ok(ADDRESS_ALLOWANCE, word);
+      allowance = int'(word);
+      background_access(1'b1, ADDRESS_POOL_SIZE, 32'(8 * (allowance - 255)));
+      wait_core(step);
+      charge_once(0, 4 + step, 255, 1'b1, 1'b1, "pool size against a borrow");
+      wait_background();
+      if (step == 0) begin
+        race_first = background_error;
+      end else if (background_error != race_last) begin
+        race_flips = race_flips + 1;
+      end
+      race_last = background_error;
+    end
+    require(!race_first && race_last && race_flips == 1,
+            $sformatf("pool size against a borrow: first write refused %0d, last refused %0d, %0d changes, expected 0, 1 and 1",
+                      race_first, race_last, race_flips));
     check_conservation("one allowance high");
   endtask
 
