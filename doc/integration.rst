@@ -52,7 +52,10 @@ Start-up
    the partitions clear their tables and ledgers. Register accesses before then are answered
    with ``reg_error``.
 3. Set the pool (``POOL_SIZE``, ``ALPHA``, ``REFILL_LOW``, ``REFILL_CHUNK``) and the partition
-   registers (estimator settings and ``BOOST``).
+   registers (estimator settings and ``BOOST``). The pool must hold at least 8 x
+   (``REFILL_LOW`` + ``REFILL_CHUNK``) cells after each write, or the write is refused
+   (interface, section Top registers), so ``POOL_SIZE`` is written before the refill values are
+   raised and after they are lowered.
 4. Load the reserve and cap table of every queue in use (``TABLE_q``).
 5. Start traffic.
 
