@@ -1584,6 +1584,7 @@ module kale_tb;
     logic [31:0] pool_size;
     logic [31:0] free_space;
     logic [31:0] free_room;
+    logic [31:0] level_most;
     longint borrows;
     longint refusals;
     longint phase_end;
@@ -1669,14 +1670,20 @@ module kale_tb;
     quiesce();
     check_conservation("small allowance");
 
-    // 5000 cells free, or more where the pool must hold 8 x 8,192 cells, chunk 4096, several partitions low
+    // 5000 cells free, or more where the pool must hold 8 x the largest allowance or refill level, chunk 4096,
+    // several partitions low
     reg_write_ok(ADDRESS_REFILL_CHUNK, 4096);
     reg_write_ok(ADDRESS_REFILL_LOW, 4096);
     wait_core(100);
     reg_read_ok(ADDRESS_POOL_SIZE, pool_size);
     reg_read_ok(ADDRESS_POOL_FREE, free_space);
     reg_write_refused(ADDRESS_POOL_SIZE, pool_size - free_space + 4095);
-    free_room = pool_size - free_space + 5000 < 8 * 8192 ? 8 * 8192 - (pool_size - free_space) : 5000;
+    level_most = 8192;
+    for (int p = 0; p < P; p++) begin
+      reg_read_ok(ADDRESS_ALLOWANCE + 16'(p), word);
+      level_most = word > level_most ? word : level_most;
+    end
+    free_room = pool_size - free_space + 5000 < 8 * level_most ? 8 * level_most - (pool_size - free_space) : 5000;
     reg_write_ok(ADDRESS_POOL_SIZE, pool_size - free_space + free_room);
     reg_read_expect(ADDRESS_POOL_FREE, free_room);
     $display("exhaustion: pool size %0d, %0d cells free", pool_size - free_space + free_room, free_room);
