@@ -62,8 +62,6 @@
       "+test=access",
       "+test=exhaustion",
       "+test=limits",
-      "+test=refill_stop_size",
-      "+test=refill_stop_low",
       "+test=resets",
       "+test=estimators",
       "+test=random +seed=1",

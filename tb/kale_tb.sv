@@ -1906,8 +1906,11 @@ module kale_tb;
     logic [31:0] pool_size;
     logic [31:0] free_space;
     longint occupancy;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 160000;
     borrow_from_allowances();
+    test_refill_stop_size();
+    core_reset_idle();
+    test_refill_stop_low();
 
     // a large pool and allowance, class 3 at alpha 0 and boost 3, incast at once
     reg_write_ok(ADDRESS_REFILL_CHUNK, 8192);
@@ -2087,10 +2090,11 @@ module kale_tb;
   endtask
 
   // A partition must be refilled once nothing is lent, whatever writes the checks took before
-  // (specification, section Pool held for the refill). Inputs A and B are writes that the checks
-  // refuse; before the checks they left one partition with no allowance and the free space below
-  // a chunk, so that its every borrow was refused. Each test then puts the checks of its
-  // register at their boundaries, with the other checks of the same write passed.
+  // (specification, section Refill). Inputs A and B are writes that the checks refuse; before the
+  // checks they left one partition with no allowance and the free space below a chunk, so that
+  // its every borrow was refused. Each part then puts the checks of its register at their
+  // boundaries, with the other checks of the same write passed. Both parts run within
+  // +test=limits, and each alone as +test=refill_stop_size and +test=refill_stop_low.
   task automatic test_refill_stop_size();
     logic [31:0] word;
     logic [31:0] read_data;
@@ -2099,7 +2103,6 @@ module kale_tb;
     bit race_first;
     bit race_last;
     int race_flips;
-    watchdog_cycles = 60000;
 
     // input A: POOL_SIZE 10,000 at the reset refill settings
     reg_access(1'b1, ADDRESS_POOL_SIZE, 10000, read_data, size_refused);
@@ -2180,7 +2183,6 @@ module kale_tb;
     logic [31:0] read_data;
     longint allowances;
     bit low_refused;
-    watchdog_cycles = 60000;
 
     // input B: the reset pool size, a low mark that takes the whole pool into the allowances
     reg_access(1'b1, ADDRESS_REFILL_LOW, 63487, read_data, low_refused);
@@ -2779,8 +2781,14 @@ module kale_tb;
       "access": test_access();
       "exhaustion": test_exhaustion();
       "limits": test_limits();
-      "refill_stop_size": test_refill_stop_size();
-      "refill_stop_low": test_refill_stop_low();
+      "refill_stop_size": begin
+        watchdog_cycles = 60000;
+        test_refill_stop_size();
+      end
+      "refill_stop_low": begin
+        watchdog_cycles = 60000;
+        test_refill_stop_low();
+      end
       "resets": test_resets();
       "estimators": test_estimators();
       "random": test_random();
