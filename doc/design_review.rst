@@ -453,9 +453,10 @@ records, and a row's status is updated from them.
        write that takes 8 x the refill level above ``POOL_SIZE`` (specification, section
        Refill). Every allowance then stays at or below H, so with nothing lent the
        free space covers a chunk for any partition below the low mark.
-     - ``+test=refill_stop_size`` (the first case) and ``+test=refill_stop_low`` (the second),
-       each seen to fail before the repair in ``make repairs-bad``, with the checks at their
-       boundaries in both and in the model's own cases
+     - ``+test=limits``, which runs the first case with the largest-level check at its boundary
+       and the second with the other checks at theirs. Each part alone (``+test=refill_stop_size``,
+       ``+test=refill_stop_low``) is seen to fail before the repair in ``make repairs-bad``. The
+       model's own cases hold the checks at their boundaries too.
    * - RP-5
      - ``pool_status`` still gives the free space, which counts the allowances as used, so it can
        read 0 while the pool is idle and the thresholds are large, and the interface called it
@@ -492,14 +493,14 @@ records, and a row's status is updated from them.
      - The interface states it and gives the order for shrinking the pool (refill values first).
        A check on the sum of the levels would take smaller pools, at the cost of an adder tree
        and a sum with the written value, and was not taken.
-     - ``+test=refill_stop_size`` (136,183 refused and 136,184 taken in that state)
+     - ``+test=limits`` (136,183 refused and 136,184 taken in that state)
    * - RP-9
      - The outcome of a ``POOL_SIZE`` write that meets a borrow of the partition with the largest
        level was not given.
      - low
      - The interface gives the edge (section Register writes against charges and grants): a
        borrow decided at edge d counts if the write takes effect at d + 3 or later.
-     - ``+test=refill_stop_size``: a write of 8 x (A - 255) against a 255-cell borrow moved one
+     - ``+test=limits``: a write of 8 x (A - 255) against a 255-cell borrow moved one
        core cycle at a time over 44 steps, taken while the borrow comes first and refused after,
        with the model deciding each step alike. A largest level delayed by one edge fails it.
    * - RP-10
@@ -509,7 +510,7 @@ records, and a row's status is updated from them.
      - low
      - Kept, so that the bound does not rest on the register port's pace (specification,
        section Refill).
-     - none possible: a mutant that drops the term passes ``+test=refill_stop_size``
+     - none possible: a mutant that drops the term passes the input A part of ``+test=limits``
 
 Two further runs are not tied to one finding. The sustained line-rate workload
 (``+test=workload``) measures the charge rate and the verdict latency and gives the activity
