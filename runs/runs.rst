@@ -794,6 +794,30 @@ without taps and fill.
      - 0
      - as V1
      - `Repairs after release 1.2`_
+   * - W1
+     - pool size checks (RP-4), 800 MHz: partitions rebuilt byte for byte, top laid out again
+     - 5eea8ce
+     - sign-off runs with ``--record``: partition, late change's and metal partitions and top
+       PASS; the late change's and metal tops not completed
+     - +92.2, +65.6 (late change), +92.2 (metal), +30.8 (top)
+     - 0
+     - +7.5, +7.5, +7.4, +7.7 (top)
+     - 0
+     - 0
+     - top 20,341 placed cells, 100 spare groups
+     - `Pool size checks`_
+   * - W2
+     - pool size checks (RP-4), 900 MHz: partitions rebuilt byte for byte, top laid out again
+     - 5eea8ce
+     - sign-off runs with ``--record``: the three partitions and the late change's top PASS;
+       the base and metal tops not completed
+     - +100.2, +30.3 (late change), +94.8 (metal), +0.7 (late change's top)
+     - 0
+     - +7.7, +8.6, +8.2, +2.9 (late change's top)
+     - 0
+     - 0
+     - top 101 spare groups
+     - `Pool size checks`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.
@@ -812,6 +836,7 @@ figure is dominated by the estimators' shared write value, which drives 48 regis
 .. _900 MHz grade: grade_900.rst
 .. _Late change at 900 MHz: late_change_900.rst
 .. _Spare cells and the fix in metal: spares_metal.rst
+.. _Pool size checks: refill_stop.rst
 
 The first sign-off run of the routed partition (P8) is recorded in `Partition sign-off, first run`_.
 

@@ -113,19 +113,19 @@ kale_top,bench_reclaim_rate,1
 kale_top,bench_sustained_end_ns,14878.1
 kale_top,bench_sustained_start_ns,11160.6
 kale_top,bench_verdict_latency,6
-kale_top,cell_area_um2,2364.47
+kale_top,cell_area_um2,2550.28
 kale_top,core_area_um2,123604
 kale_top,die_area_um2,125212
-kale_top,excepted_endpoints,2834
+kale_top,excepted_endpoints,2854
 kale_top,exceptions,17
-kale_top,hold_slack_ns,0.004351
+kale_top,hold_slack_ns,0.00772
 kale_top,max_delays_ns,1.25
 kale_top,period_ns,1.25
-kale_top,power_mw,456.852
-kale_top,setup_slack_ns,0.078443
-kale_top,synth_cells,8232
-kale_top,timed_endpoints,16404
-kale_top,wire_length_um,469729
+kale_top,power_mw,456.969
+kale_top,setup_slack_ns,0.030844
+kale_top,synth_cells,9413
+kale_top,timed_endpoints,16500
+kale_top,wire_length_um,503785
 kale_top_900,bench_charge_rate,1
 kale_top_900,bench_cycles,26536
 kale_top_900,bench_reclaim_rate,1
@@ -151,19 +151,19 @@ kale_top_900_eco,bench_reclaim_rate,1
 kale_top_900_eco,bench_sustained_end_ns,15948.9
 kale_top_900_eco,bench_sustained_start_ns,12565
 kale_top_900_eco,bench_verdict_latency,6
-kale_top_900_eco,cell_area_um2,2375.08
+kale_top_900_eco,cell_area_um2,2503.18
 kale_top_900_eco,core_area_um2,123604
 kale_top_900_eco,die_area_um2,125212
-kale_top_900_eco,excepted_endpoints,2834
+kale_top_900_eco,excepted_endpoints,2855
 kale_top_900_eco,exceptions,17
-kale_top_900_eco,hold_slack_ns,0.004272
+kale_top_900_eco,hold_slack_ns,0.002906
 kale_top_900_eco,max_delays_ns,1.111
 kale_top_900_eco,period_ns,1.111
-kale_top_900_eco,power_mw,512.17
-kale_top_900_eco,setup_slack_ns,0.002778
-kale_top_900_eco,synth_cells,8295
-kale_top_900_eco,timed_endpoints,16404
-kale_top_900_eco,wire_length_um,480135
+kale_top_900_eco,power_mw,512.228
+kale_top_900_eco,setup_slack_ns,0.000729
+kale_top_900_eco,synth_cells,9685
+kale_top_900_eco,timed_endpoints,16503
+kale_top_900_eco,wire_length_um,483675
 kale_top_900_metal,bench_charge_rate,1
 kale_top_900_metal,bench_cycles,26536
 kale_top_900_metal,bench_reclaim_rate,1
