@@ -852,8 +852,9 @@ P11 and T5), and signed off again from a clean checkout with the scan chains ord
 leaf (runs P13 and T7 at f2d06ff). The partition's RTL has not changed since. The top's register
 core and pool accountant were changed after it, up to commit c6aaffd, to repair three faults
 (design review, RP-1, RP-6 and RP-7), and both grades' layouts were built again with them (runs
-V1 and V2). The bench covers 99.4% of the lines and 98.3% of the branches of the whole RTL,
-with no exclusion (the 800 MHz top's sign-off in V1). A later
+V1 and V2). The refill and the register core were changed again at b028f58 to repair RP-4, and
+both grades' tops were laid out again (runs W1 and W2). The bench covers 99.4% of the lines and
+98.3% of the branches of the whole RTL, with no exclusion (the 800 MHz top's sign-off in W1). A later
 change to the RTL needs a reason from a report, a review or a failing test, and the late change
 below is made as an ECO on the routed database.
 

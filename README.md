@@ -6,7 +6,7 @@ pool up to the queue's loan cap, and takes reclaims back, one charge and one rec
 in each of eight hardened partitions (four 400G ports, 256 queues each). The design is
 SystemVerilog for ASAP7 at 800 MHz, with 72 SRAM macros in all.
 
-![Routed 800 MHz top, run V1](runs/kale_top_v1_routed.png)
+![Routed 800 MHz top, run W1](runs/kale_top_w1_routed.png)
 
 Three revisions are built: the base revision; the late change (the revised burst policy with its
 hold-off flag, specification, section Late change), a patch on the routed base partition inside
@@ -19,21 +19,33 @@ base behaviour of `UNDERFLOW` (read-only). Two speed grades are built from the s
 scripts: 800 MHz, and a 900 MHz grade in the same floorplan (`make GRADE=900`, integration notes,
 section 900 MHz grade).
 
-**State.** The design was repaired after release 1.2 (section Repairs after release 1.2), and
-every layout was built again from an empty folder on a clean clone and signed off configuration by
-configuration in runs V1 (800 MHz) and V2 (900 MHz), with the own checks of `make signoff`
-(`runs/repairs.rst`). All twelve configurations, the partition and the top of the base revision,
-the late change and the metal revision at both grades, gave SIGNOFF PASS, and `signoff/pending`
-is empty. The 800 MHz grade's release run (R7, `SIGNOFF_ARGS=--release make signoff` on a new
-clean checkout of 99aa034) gave SIGNOFF PASS with the release bars on its six configurations,
-each within 2% of the recorded figures, and every own check passed; the 900 MHz grade's release
-run has not been made (section What is open). Release 1.2 is commit 7f68537 (runs R5 and R6,
+**State.** The design was repaired after release 1.2 (section Repairs after release 1.2), last
+by the pool size checks that keep every partition refillable (design review RP-4). Those checks
+change the top's RTL alone: the six partition layouts were rebuilt byte for byte and the tops of
+both grades were laid out again. Runs W1 (800 MHz) and W2 (900 MHz), sign-off with `--record`
+configuration by configuration on one clone, and the own checks of `make signoff` on the same
+layouts, are recorded in `runs/refill_stop.rst`. Eight of the twelve configurations gave
+SIGNOFF PASS on the new layouts: all six partitions, `kale_top` and `kale_top_900_eco`. The runs
+of the other four tops (`kale_top_eco`, `kale_top_metal`, `kale_top_900`, `kale_top_900_metal`)
+were not completed (section What is open); their last SIGNOFF PASS (V1, V2) was on the tops before
+the pool size checks, and `runs/signoff.csv` still holds those runs' figures for them.
+`signoff/pending` is empty, since no check failed. No release
+run has been made of this design: the 800 MHz release run R7 (`runs/repairs.rst`) was of the
+design before the pool size checks. Release 1.2 is commit 7f68537 (runs R5 and R6,
 `runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
 
 ## Repairs after release 1.2
 
-Three faults in the top's RTL, an untimed scan enable and hand-off constraints that could not be
-read elsewhere were mended together (`runs/repairs.rst`, design review RP-1 to RP-7):
+A partition could be left unable to borrow for good, and three more faults in the top's RTL, an
+untimed scan enable and hand-off constraints that could not be read elsewhere were mended
+(`runs/refill_stop.rst` and `runs/repairs.rst`, design review RP-1 to RP-10):
+
+- A `POOL_SIZE` write below 8 x H, where H is the larger of the refill level and the largest
+  partition level, is refused with `reg_error`, and so is a `REFILL_LOW` or `REFILL_CHUNK` write
+  that takes 8 x the refill level above `POOL_SIZE` (interface, section Top registers). Every
+  allowance then stays at or below H, so a partition whose allowance is too small for a borrow is
+  refilled once nothing is lent, after any writes the checks take (specification, section
+  Refill). This replaces a rule for software; allowances still never return to the free space.
 
 - A `REFILL_CHUNK` write of 65,280 to 65,535 is refused, as the interface says: both refill
   write checks form low mark + 4 x chunk in 19 bits.
@@ -55,20 +67,20 @@ Each RTL repair has a bench test that fails on the sources before it (`make repa
 The partitions' RTL did not change, and their six layouts were rebuilt byte for byte. The tops of
 both grades were laid out again; no ECO or metal script became unused.
 
-| Configuration | Run | Verdict (checks) | Setup / hold (ps) | Release 1.2 (R5, R6) |
+| Configuration | Run | Verdict (checks) | Setup / hold (ps) | Before the pool size checks (V1, V2) |
 |---|---|---|---|---|
-| `kale_partition` | V1 | PASS (28) | +92.2 / +7.5 | +92.2 / +7.5, the same layout |
-| `kale_partition_eco` | V1 | PASS (29) | +65.6 / +7.5 | +65.6 / +7.5, the same layout |
-| `kale_partition_metal` | V1 | PASS (29) | +92.2 / +7.4 | +92.2 / +7.4, the same layout |
-| `kale_top` | V1 | PASS (29) | +78.4 / +4.4 | +91.3 / +5.7 |
-| `kale_top_eco` | V1 | PASS (30) | +78.4 / +4.4 | PASS |
-| `kale_top_metal` | V1 | PASS (30) | +78.4 / +4.4 | PASS |
-| `kale_partition_900` | V2 | PASS (28) | +100.2 / +7.7 | +100.2 / +7.7, the same layout |
-| `kale_partition_900_eco` | V2 | PASS (29) | +30.3 / +8.6 | +30.3 / +8.6, the same layout |
-| `kale_partition_900_metal` | V2 | PASS (29) | +94.8 / +8.2 | +94.8 / +8.2, the same layout |
-| `kale_top_900` | V2 | PASS (29) | +2.8 / +4.8 | +3.0 / +1.1 |
-| `kale_top_900_eco` | V2 | PASS (30) | +2.8 / +4.3 | PASS |
-| `kale_top_900_metal` | V2 | PASS (30) | +2.8 / +4.8 | PASS |
+| `kale_partition` | W1 | PASS (28) | +92.2 / +7.5 | +92.2 / +7.5, the same layout |
+| `kale_partition_eco` | W1 | PASS (29) | +65.6 / +7.5 | +65.6 / +7.5, the same layout |
+| `kale_partition_metal` | W1 | PASS (29) | +92.2 / +7.4 | +92.2 / +7.4, the same layout |
+| `kale_top` | W1 | PASS (29) | +30.8 / +7.7 | +78.4 / +4.4 |
+| `kale_top_eco` | W1 | not completed: the kernel's out-of-memory killer stopped it beside two other tops | - | PASS (30), +78.4 / +4.4 |
+| `kale_top_metal` | W1 | not completed: still running when this record was written | - | PASS (30), +78.4 / +4.4 |
+| `kale_partition_900` | W2 | PASS (28) | +100.2 / +7.7 | +100.2 / +7.7, the same layout |
+| `kale_partition_900_eco` | W2 | PASS (29) | +30.3 / +8.6 | +30.3 / +8.6, the same layout |
+| `kale_partition_900_metal` | W2 | PASS (29) | +94.8 / +8.2 | +94.8 / +8.2, the same layout |
+| `kale_top_900` | W2 | not completed: still running when this record was written | - | PASS (29), +2.8 / +4.8 |
+| `kale_top_900_eco` | W2 | PASS (30) | +0.7 / +2.9 | PASS (30), +2.8 / +4.3 |
+| `kale_top_900_metal` | W2 | not completed (stopped to free memory) | - | PASS (30), +2.8 / +4.8 |
 
 ## Spare cells and the fix in metal
 
@@ -89,78 +101,84 @@ Slack is sign-off's on each routed level, with its own extraction, propagated cl
 the top timing each partition by its Liberty view. Flat timing is the project's own run across
 both levels (`make flat-timing`, `make flat-timing-eco`, `make flat-timing-metal`). Figures on
 paths through the ledger and table macros rest on their typical views and are estimates. Every
-figure is from V1 (sign-off with `--record` and the own checks on one clean clone, commits f2acdfb
-to 59810ae), except those marked R5: release 1.2's run at 7f68537 on the same partition layouts,
-for what V1 did not run. The top's late change and metal revisions are the base top with the
-changed partition, and each passed its own sign-off in V1 with the base top's slack. The release
-run R7 (commit 99aa034, clean checkout, release bars) measured every V1 figure below again with
-the same value, except the base partition's mutants caught (93.3% against V1's 96.7%: the table
-enable's mutant, which survives in the late-change and metal copies, survived there too), and drew
-the same picture of the top.
+figure is from W1 (sign-off with `--record` and the own checks on clone b1 at 5eea8ce), except
+those marked V1 or R5, runs on the same partition layouts before the pool size checks, for what
+W1 did not run. The top's late change and metal revisions are the base top with the changed
+partition. The late change's and metal tops were not signed off in W1 (section What is open).
 
-| Target | Specification | Base revision (V1) | Late change (V1) | Metal fix (V1) |
+| Target | Specification | Base revision (W1) | Late change (W1) | Metal fix (W1) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) | partition PASS (29), top PASS (30) |
-| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +7.5 ps; top +78.4 / +4.4 ps | partition +65.6 / +7.5 ps; top +78.4 / +4.4 ps | partition +92.2 / +7.4 ps; top +78.4 / +4.4 ps |
-| Admission loop in one cycle | base at least 40 ps for the late change | flat +96.4 ps over 3,176 decision-register pins | flat +79.6 ps over 3,296 pins | flat +96.1 ps over 3,176 pins |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top not completed | partition PASS (29), top not completed |
+| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +7.5 ps; top +30.8 / +7.7 ps | partition +65.6 / +7.5 ps; top not signed off | partition +92.2 / +7.4 ps; top not signed off |
+| Admission loop in one cycle | base at least 40 ps for the late change | flat +94.3 ps over 3,176 decision-register pins | flat +79.6 ps over 3,296 pins | flat +94.0 ps over 3,176 pins |
 | Late change size | at most 300 cells added or moved a partition, top untouched | - | 207 added as sign-off counts them, 7 removed, 0 moved (R5, the same layout) | - |
 | Fix in metal | spares only: no cell added, removed, resized or moved; fill kept | - | - | 8 spares connected, 18 pins moved, 22 nets rerouted; masks M1-M4 and V1-V3, and on M5, M6 and V4-V6 only the wire of 7 excepted nets (R5, the same layout) |
 | `UNDERFLOW` write | cleared by a write (metal revision) | read-only | read-only | `+test=underflow_clear`, four cases, pass; each fails on the base |
-| Spare cells | every cell within about 15 um of a group | partition 27 groups (324 cells), at most 14.8 um (17.3 um in the loop region); top 98 groups (1,176 cells), 15.0 um | the base partition's | the base partition's, 8 used |
+| Spare cells | every cell within about 15 um of a group | partition 27 groups (324 cells), at most 14.8 um (17.3 um in the loop region); top 100 groups (1,200 cells), 14.9 um | the base partition's | the base partition's, 8 used |
 | Charge rate, verdict latency | 1.0 per cycle, at most 7 cycles | 1.000, 6 | 1.000, 6 | 1.000, 6 (R5) |
-| Port budgets | 810 ps admission, 560 ps reclaim, 500 ps pool status, 5 ns register port | top met, port skew 27.7 ps; flat ports +81.8 ps setup, +8.1 ps hold | the base top | the base top |
-| Scan enable | timed in shift with the 5 ns budget | partition shift setup +3,148.5 ps, top +865.5 ps; hold +7.5 and +4.4 ps | partition +3,151.0 ps | the base top |
-| SLVT share | at most 28% (26.5% in the base revision) | partition 1.53%, top 11.72% | partition 1.57% | as the base |
+| Port budgets | 810 ps admission, 560 ps reclaim, 500 ps pool status, 5 ns register port | top met, port skew 19.7 ps; flat ports +25.2 ps setup at `charge_tag[26]`, +8.5 ps hold | the base top | the base top |
+| Scan enable | timed in shift with the 5 ns budget | partition shift setup +3,148.5 ps, top +836.1 ps; hold +7.5 and +7.7 ps | partition +3,150.9 ps | the base top |
+| SLVT share | at most 28% (26.5% in the base revision) | partition 1.53%, top 23.13% | partition 1.57% | as the base |
 | Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.5% after routing, 19,635 placed cells with 324 spares | the base outline | as the base |
-| Top | two rows of four, gaps at most 12 um, M1-M7 | 491.78 x 254.61 um, 19,218 placed cells with 1,176 spares | the base top | the base top |
-| Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD); split passed | partition 0.49%, top 0.69%; split passed | partition 0.49%, top 0.69%; split passed (1.180%) |
-| Clock | slew at most 60 ps at TT | partition port skew 36.4 ps, slew 32.4 ps; top port skew 27.7 ps, slew 30.7 ps | partition 35.8 ps, slew 35.1 ps | partition 35.5 ps, slew 32.4 ps (R5) |
-| Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.6 mW a partition on the workload; 456.9 mW the top with its eight partitions | 56.6 mW a partition | 56.6 mW a partition (R5) |
-| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0% (93.3% in R7, where the table-enable mutant survived); top 96.7% and 85.0%; lines 99.4%, branches 98.3% at the top | partition 93.3% and 85.0% | partition 93.3% and 85.0% (R5) |
-| Scan | full scan, chains by clock leaf | 34 chains flushed at the top (4,772 shifts), 4 in the partition (2,930); each spare flop on its leaf's chain | 31 new flops on their leaves' chains (2,962 shifts) | the base chains (2,930 shifts) |
-| DRC, LVS | no class beyond a stock block's | passed at both levels | passed at both levels | passed at both levels |
-| Open | nothing in `signoff/pending` | none | none | M5/M6 wire of 7 of the fix's nets excepted |
+| Top | two rows of four, gaps at most 12 um, M1-M7 | 491.78 x 254.61 um, 20,341 placed cells with 1,200 spares | the base top | the base top |
+| Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD); split passed (1.180%) | partition 0.49%; split not run | partition 0.49%; split not run |
+| Clock | slew at most 60 ps at TT | partition port skew 36.4 ps, slew 32.4 ps; top port skew 19.7 ps, slew 28.3 ps | partition 35.8 ps, slew 35.1 ps | partition 36.4 ps, slew 32.4 ps |
+| Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.6 mW a partition on the workload; 457.0 mW the top with its eight partitions | 56.6 mW a partition | 56.6 mW a partition |
+| Bench | mutants 85% and 70% caught, coverage 90% | partition 93.3% and 85.0% (the table-enable mutant survived, as in R7; V1 96.7%); top 96.7% and 90.0%; lines 99.4%, branches 98.3% at the top | partition 93.3% and 85.0% | partition 93.3% and 85.0% |
+| Scan | full scan, chains by clock leaf | 34 chains flushed at the top (4,808 shifts), 4 in the partition (2,930); each spare flop on its leaf's chain | 31 new flops on their leaves' chains (2,962 shifts) | the base chains (2,930 shifts) |
+| DRC, LVS | no class beyond a stock block's | passed at both levels | passed in the partition | passed in the partition |
+| Open | nothing in `signoff/pending` | none | the top's sign-off | the top's sign-off; M5/M6 wire of 7 of the fix's nets excepted |
 
 ## Targets and results, 900 MHz
 
-Every figure is from V2 (the same clone as V1, commits d0e604d to 59810ae), except those marked
-R6: release 1.2's run at 7f68537 on the same partition layouts, for what V2 did not run
-(`runs/repairs.rst`, `runs/spares_metal.rst`, `runs/grade_900.rst`, `runs/late_change_900.rst`).
+Every figure is from W2 (sign-off with `--record` and the own checks on clone b1 at 5eea8ce),
+except those marked V2 or R6, runs on the same partition layouts before the pool size checks, for
+what W2 did not run. The new top was signed off only inside the late change's top
+(`kale_top_900_eco`, the base top with the late change's partition), and its figures stand for
+the top in every column (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade_900.rst`).
 
-![Routed 900 MHz top, run V2](runs/kale_top_900_v2_routed.png)
+![Routed 900 MHz top, run W2](runs/kale_top_900_w2_routed.png)
 
-| Target | Specification | Base revision (V2) | Late change (V2) | Metal fix (V2) |
+| Target | Specification | Base revision (W2) | Late change (W2) | Metal fix (W2) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) | partition PASS (29), top PASS (30) |
-| Core clock | 900 MHz (1.111 ns) | partition +100.2 / +7.7 ps; top +2.8 / +4.8 ps | partition +30.3 / +8.6 ps (the loop); top +2.8 / +4.3 ps | partition +94.8 / +8.2 ps; top +2.8 / +4.8 ps |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top not completed | partition PASS (29), top PASS (30) | partition PASS (29), top not completed |
+| Core clock | 900 MHz (1.111 ns) | partition +100.2 / +7.7 ps; top not signed off alone | partition +30.3 / +8.6 ps (the loop); top +0.7 / +2.9 ps | partition +94.8 / +8.2 ps; top not signed off |
 | Admission loop in one cycle | base margin covers the late change | flat +98.9 ps | flat +13.2 ps over 3,296 pins | flat +98.9 ps |
 | Late change size | at most 300 cells added or moved | - | 231 added as sign-off counts them, 8 removed, 0 moved (R6, the same layout) | - |
 | Fix in metal | spares only | - | - | 9 spares connected, 20 pins moved, 22 nets rerouted; on M5, M6 and V4-V6 only the wire of 4 excepted nets (R6, the same layout) |
 | Floorplan | the 800 MHz grade's outline, pins, macros and grid | both levels equal to the 800 MHz ones (`make check-grade-floorplan`) | the base layout | the base layout |
-| Spare cells | every cell within about 15 um of a group | partition 26 groups (312 cells), at most 14.5 um (17.9 um in the loop region); top 98 groups (1,176 cells), 14.8 um | the base partition's | the base partition's, 9 used |
-| Port budgets | as at 800 MHz, 271 ps left at an admission pin | top met, port skew 20.0 ps; flat ports +0.3 ps setup at `charge_tag[15]`, +8.2 ps hold | the base top | the base top |
-| Scan enable | timed in shift with the 5 ns budget | partition shift setup +3,221.6 ps; top shift setup +726.5 ps | the base partition's | the base top |
-| SLVT share | 26.5% base, 28% with the late change | partition 4.12%, top 21.25% | partition 4.32% | as the base |
+| Spare cells | every cell within about 15 um of a group | partition 26 groups (312 cells), at most 14.5 um (17.9 um in the loop region); top 101 groups (1,212 cells), 14.9 um | the base partition's | the base partition's, 9 used |
+| Port budgets | as at 800 MHz, 271 ps left at an admission pin | top met, port skew 21.4 ps; flat ports +0.7 ps setup at `charge_queue[7]`, +7.8 ps hold | the base top | the base top |
+| Scan enable | timed in shift with the 5 ns budget | partition shift setup +3,221.6 ps; top shift setup +675.6 ps | partition +3,211.7 ps | the base top |
+| SLVT share | 26.5% base, 28% with the late change | partition 4.12%, top 26.22% | partition 4.32% | as the base |
 | Partition | the 800 MHz outline | 53.8% after routing, 19,874 placed cells with 312 spares | the base outline | as the base |
-| Static IR drop | 1% each level, 2% in all | partition 0.54%, top 0.77%; split passed (1.309%) | partition 0.54%, top 0.77%; split passed (1.308%) | partition 0.54%, top 0.77%; split passed (1.309%) |
-| Clock | slew at most 60 ps at TT | partition port skew 39.8 ps, slew 31.8 ps; top port skew 20.0 ps, slew 27.5 ps | partition port skew 40.2 ps, slew 48.8 ps | partition port skew 39.8 ps, slew 31.8 ps |
-| Power | | 63.4 mW a partition; top 512.2 mW with its eight partitions | 63.4 mW a partition (R6) | 63.4 mW a partition (R6) |
-| Bench | mutants 85% and 70% caught, coverage 90% | partition 93.3% and 85.0%; top 96.7% and 90.0% | partition 93.3% and 85.0% | partition 93.3% and 85.0% |
-| Own checks | scan flush, reset check, cells, proof of the patch | scan flush (34 chains at the top, 4,766 shifts; 2,926 in the partition) and four-state reset check passed at both levels | proof of the patched layout, scan flush (2,988 shifts) and reset check passed | proof of the patched layout, scan flush and reset check passed |
-| Open | nothing in `signoff/pending` | thin: top +2.8 / +4.8 ps | thin: loop +13.2 ps flat, top +2.8 / +4.3 ps | thin: top +2.8 / +4.8 ps; M5/M6 wire of 4 of the fix's nets excepted |
+| Static IR drop | 1% each level, 2% in all | partition 0.54%, top 0.77%; split not run | partition 0.54%, top 0.77%; split passed (1.308%) | partition 0.54%; split not run |
+| Clock | slew at most 60 ps at TT | partition port skew 39.8 ps, slew 31.8 ps; top port skew 21.4 ps, slew 31.8 ps | partition port skew 40.2 ps, slew 48.8 ps | partition port skew 39.8 ps, slew 31.8 ps |
+| Power | | 63.4 mW a partition; top 512.2 mW with its eight partitions | 63.4 mW a partition | 63.4 mW a partition |
+| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 100% and 90.0% | partition 93.3% and 85.0% | partition 93.3% and 85.0% |
+| Own checks | scan flush, reset check, cells, proof of the patch | scan flush (34 chains at the top, 4,804 shifts; 2,926 in the partition) and four-state reset check passed at both levels | proof of the patched layout, scan flush (2,988 shifts) and reset check passed | proof of the patched layout, scan flush and reset check passed |
+| Open | nothing in `signoff/pending` | the top's own sign-off; thin: top +0.7 ps | thin: loop +13.2 ps flat, top +0.7 / +2.9 ps | the top's sign-off; M5/M6 wire of 4 of the fix's nets excepted |
 
 ## What is open
 
-- The release of the repaired design is not complete. R7, the 800 MHz grade's release run on a
-  new clean checkout of 99aa034, gave SIGNOFF PASS with the release bars on all six
-  configurations, the record check passing in each and every final DEF equal to V1's
-  (`runs/repairs.rst`, section Release run R7); its own checks and hand-off views passed, and
-  it ended "signoff: no failures" after 203 minutes. The 900 MHz grade's release run was
-  not started, since the plan runs one top at a time and its three tops would have followed R7's.
-- The 900 MHz top is thin: top +2.8 / +4.8 ps, and its admission registers of partitions 0 and 1 take 8 ps
-  more hold margin in the routed hold repair, because sign-off counts the port budgets from a
-  reference register 54 ps ahead of them at FF that the router's timer does not choose
-  (`runs/repairs.rst`). Flat timing of its ports reads +0.3 ps of setup at `charge_tag[15]`.
+- Four tops of the design with the pool size checks are not signed off. The kernel's
+  out-of-memory killer stopped the W1 run of `kale_top_eco` while three tops ran side by side;
+  `kale_top_900_metal` was then stopped to keep two tops at a time; and the runs of
+  `kale_top_metal` and `kale_top_900`, started side by side, had not ended when this record was
+  written. Each is its grade's new base top, which passed as
+  `kale_top` (W1) or inside `kale_top_900_eco` (W2), with a partition that passed in W1 or W2.
+  All four passed before the checks (V1, V2), and their rows of `runs/signoff.csv` are still V1's
+  and V2's. The IR split of the late change at 800 MHz and of both metal revisions was not run.
+- No release run has been made of this design. R7, the 800 MHz release run, was of the design
+  before the pool size checks (`runs/repairs.rst`, section Release run R7), and the 900 MHz
+  grade has had none since release 1.2. The hand-off views (`make handoff`) were not built from
+  the new tops.
+- The tops are thinner than before: the 800 MHz top +30.8 ps (V1 +78.4 ps) with flat ports at
+  +25.2 ps at `charge_tag[26]`, and the 900 MHz late change's top +0.7 / +2.9 ps (V2 +2.8 /
+  +4.3 ps), flat ports +0.7 ps at `charge_queue[7]`. The 900 MHz top's admission registers of
+  partitions 0 and 1 still take 8 ps more hold margin in the routed hold repair (`runs/repairs.rst`).
+  Both tops' SLVT shares rose with their new layouts, to 23.13% and 26.22% against the base
+  revision's 26.5%.
 - The 900 MHz late change keeps +30.3 ps at its partition's sign-off and +13.2 ps flat (release
   1.2's figures on the same layout, `runs/spares_metal.rst`); which spare cell or wire made its
   worse start against release 1.1 was not traced.
@@ -168,24 +186,28 @@ R6: release 1.2's run at 7f68537 on the same partition layouts, for what V2 did 
   reached M5 or M6 lose it there (7 nets at 800 MHz, 4 at 900 MHz), which the frozen check names
   as exceptions. Two tries to keep those wires failed.
 - Spares: a spare flop sits beside the flop it follows, up to 52 um from its group in the
-  partitions and up to 135 um at the tops; the 800 MHz top's spares are 6.1% of its placed cells, and each
-  partition holds 27 or 26 groups where about 20 were planned.
-- With `POOL_SIZE` below 8 x (`REFILL_LOW` + `REFILL_CHUNK`), one partition can be left with an
-  allowance smaller than its borrows while the others hold the pool and nothing is lent, until
-  `POOL_SIZE` is raised or the core is reset (design review RP-4). The specification gives this as
-  a rule for software; the RTL has no path that returns allowance.
+  partitions and up to 135 um at the tops; each partition holds 27 or 26 groups where about 20
+  were planned.
+- The pool size checks refuse more than they must: an allowance left above the refill level by a
+  lowered low mark or chunk holds the least pool size at eight times it until its own partition
+  borrows it down or the core is reset (design review RP-8). The grants in flight in the largest
+  level change no verdict, so a mutant that drops them cannot be caught (RP-10).
 - The table enable's mutant is caught in the base partition in some runs and not in others (V1
-  caught it, R7 on the same RTL and bench did not: 96.7% and 93.3%); why the same mutant's run
-  ends differently was not traced. Both figures are above the 85% bar.
+  and the 900 MHz partition in W2 caught it, R7 and W1 on the same RTL and bench did not: 96.7%
+  and 93.3%); why the same mutant's run ends differently was not traced. Both figures are above
+  the 85% bar.
 - Verification: the `+test=underflow_clear` resets case fails on the unfixed RTL only through the
   first write served after the core reset; the table-enable mutant survives in the metal and
   late-change copies (power only, no activity check); the exhaustion check's design side was not
   seen to fail on its own. The reset sweep of `+test=resets` reached no acknowledge later than 3
   `clk_reg` cycles after the assertion that carried the access's own answer, so that branch of its
-  check was exercised only with errors. The bench's runs took 42 to 67 s together in
-  the sign-off simulator in the twelve runs of V1 and V2, over its 40 s guide (a note, not a
-  failure); the reset sweep is most of the growth.
-- A top sign-off took 41 to 94 minutes in V1 and V2, most of it in DRC, depending on the machine's load.
+  check was exercised only with errors. The bench's runs took 46 to 83 s together in the sign-off
+  simulator in W1 and W2, over its 40 s guide (a note, not a failure); `+test=limits`, which now
+  runs both refill-stop parts, and the reset sweep are most of the growth.
+- A top sign-off took 79 to 81 minutes in W1 and W2 beside other runs, most of it in DRC. With
+  two tops and two partitions running, a partition's gate-level estimators run passed its 20-minute
+  limit (W2's first `kale_partition_900` run, which was run again alone beside one top), and with
+  three tops the machine ran out of memory.
 
 Noticed and left as they are:
 
@@ -194,7 +216,6 @@ Noticed and left as they are:
   thread counts.
 - Five mutants of logic shared by both revisions survive with written reasons, one of them (the
   table enable) without a test or proof (`runs/bench_mutants.rst`).
-- The 900 MHz top's SLVT share rose from 16.40% to 21.25% with its new layout, within 26.5%.
 
 ## Building
 
