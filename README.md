@@ -46,7 +46,6 @@ untimed scan enable and hand-off constraints that could not be read elsewhere we
   allowance then stays at or below H, so a partition whose allowance is too small for a borrow is
   refilled once nothing is lent, after any writes the checks take (specification, section
   Refill). This replaces a rule for software; allowances still never return to the free space.
-
 - A `REFILL_CHUNK` write of 65,280 to 65,535 is refused, as the interface says: both refill
   write checks form low mark + 4 x chunk in 19 bits.
 - A core reset just after the core has answered an access no longer turns the answer into
