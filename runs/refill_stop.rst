@@ -101,6 +101,9 @@ its limit.
 .. image:: kale_top_w1_routed.png
    :alt: Routed 800 MHz top, run W1
 
+.. image:: kale_top_900_w2_routed.png
+   :alt: Routed 900 MHz top, run W2
+
 Sign-off
 --------
 
@@ -233,6 +236,8 @@ What failed or went unchecked:
 - ``make handoff`` was started on the new 800 MHz layouts and stopped to free the machine; no
   hand-off view was built from the new tops.
 - No release run (``--release``) was made of this design.
+- ``signoff/pending`` holds a row for each miss above: ``refill-signoff``, ``refill-ir-split``
+  and ``refill-handoff``.
 - CI (``.ci/run`` with an empty HOME) was tried on a clean clone of 8fdc722 beside the sign-off
   runs, at low priority: 39 passed, 0 failed, in 56 minutes. An earlier trial at 527b993 found
   that the late change's bench had 14 runs where sign-off takes 12, which 5eea8ce mended by running

@@ -29,7 +29,8 @@ SIGNOFF PASS on the new layouts: all six partitions, `kale_top` and `kale_top_90
 of the other four tops (`kale_top_eco`, `kale_top_metal`, `kale_top_900`, `kale_top_900_metal`)
 were not completed (section What is open); their last SIGNOFF PASS (V1, V2) was on the tops before
 the pool size checks, and `runs/signoff.csv` still holds those runs' figures for them.
-`signoff/pending` is empty, since no check failed. No release
+No check failed; `signoff/pending` lists these runs and the own checks not made on the new tops
+(rows `refill-signoff`, `refill-ir-split`, `refill-handoff`). No release
 run has been made of this design: the 800 MHz release run R7 (`runs/repairs.rst`) was of the
 design before the pool size checks. Release 1.2 is commit 7f68537 (runs R5 and R6,
 `runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
@@ -126,7 +127,7 @@ partition. The late change's and metal tops were not signed off in W1 (section W
 | Bench | mutants 85% and 70% caught, coverage 90% | partition 93.3% and 85.0% (the table-enable mutant survived, as in R7; V1 96.7%); top 96.7% and 90.0%; lines 99.4%, branches 98.3% at the top | partition 93.3% and 85.0% | partition 93.3% and 85.0% |
 | Scan | full scan, chains by clock leaf | 34 chains flushed at the top (4,808 shifts), 4 in the partition (2,930); each spare flop on its leaf's chain | 31 new flops on their leaves' chains (2,962 shifts) | the base chains (2,930 shifts) |
 | DRC, LVS | no class beyond a stock block's | passed at both levels | passed in the partition | passed in the partition |
-| Open | nothing in `signoff/pending` | none | the top's sign-off | the top's sign-off; M5/M6 wire of 7 of the fix's nets excepted |
+| Open | nothing in `signoff/pending` | hand-off views (`refill-handoff`) | the top's sign-off and IR split (`refill-signoff`, `refill-ir-split`) | the same; M5/M6 wire of 7 of the fix's nets excepted |
 
 ## Targets and results, 900 MHz
 
@@ -156,7 +157,7 @@ the top in every column (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade
 | Power | | 63.4 mW a partition; top 512.2 mW with its eight partitions | 63.4 mW a partition | 63.4 mW a partition |
 | Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 100% and 90.0% | partition 93.3% and 85.0% | partition 93.3% and 85.0% |
 | Own checks | scan flush, reset check, cells, proof of the patch | scan flush (34 chains at the top, 4,804 shifts; 2,926 in the partition) and four-state reset check passed at both levels | proof of the patched layout, scan flush (2,988 shifts) and reset check passed | proof of the patched layout, scan flush and reset check passed |
-| Open | nothing in `signoff/pending` | the top's own sign-off; thin: top +0.7 ps | thin: loop +13.2 ps flat, top +0.7 / +2.9 ps | the top's sign-off; M5/M6 wire of 4 of the fix's nets excepted |
+| Open | nothing in `signoff/pending` | the top's own sign-off and IR split (`refill-signoff`, `refill-ir-split`), hand-off views; thin: top +0.7 ps | thin: loop +13.2 ps flat, top +0.7 / +2.9 ps | the top's sign-off and IR split; M5/M6 wire of 4 of the fix's nets excepted |
 
 ## What is open
 
