@@ -144,8 +144,33 @@ change, except the mutants caught, which the record leaves out: the base partiti
    hold/func/FF: 0.002906 ns (at least 0), charge_source[31] to charge_source_q[31]$_DFF_P_/D
    SIGNOFF PASS kale_top_900_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Both tops' worst setup paths are admission inputs, as before; the new checks' paths are not
-among them at sign-off. The runs were not all made one top at a time, and two failed on the
+The four other tops were signed off on 2026-12-26 on the same clone and checkout, with the same
+build folder and the partitions' reports of the runs above, two tops at a time and nothing else
+heavy beside them (``kale_top_eco`` beside ``kale_top_900``, then ``kale_top_metal`` beside
+``kale_top_900_metal``; 65 to 77 minutes each, most of it in DRC; at most 27 GB in use):
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_top_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS kale_top_900_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   kale_top_eco, kale_top_metal:
+   setup/func/SS: 0.030844 ns (at least 0), charge_tag[26] to charge_tag_q[26]$_DFF_P_/D
+   hold/func/FF: 0.00772 ns (at least 0), reg_addr[5] to u_register_port.request_addr[5]$_DFFE_PP_/D
+   kale_top_900, kale_top_900_metal:
+   setup/func/SS: 0.000729 ns (at least 0), charge_cells[42] to charge_cells_q[42]$_DFF_P_/D
+   hold/func/FF: 0.002906 ns (at least 0), charge_source[31] to charge_source_q[31]$_DFF_P_/D
+
+Each grade's three tops give the same slack, since the late change and the metal fix change the
+partition view only inside the partition. Mutants caught at the tops: 100% and 90.0% in the late
+change's tops, 96.7% and 90.0% in the base and metal tops, where mutant 28 (the hold-off flag
+stuck at 0, an equivalent mutant in the base RTL, ``runs/bench_mutants.rst``) survives.
+``runs/signoff.csv`` now holds all twelve configurations' W1 and W2 figures.
+
+Both grades' worst setup paths are admission inputs, as before; the new checks' paths are not
+among them at sign-off. The first runs were not all made one top at a time, and two failed on the
 machine, not on the design:
 
 - W2's first ``kale_partition_900`` run, beside two tops, another partition and ``make
@@ -154,7 +179,7 @@ machine, not on the design:
 - ``kale_top_eco`` was stopped by the kernel's out-of-memory killer (exit 137, ``Out of memory:
   Killed process ... (python3) ... anon-rss:7257588kB``) after 55 minutes, with three tops and a
   partition running. ``kale_top_900_metal``, started beside two other tops, was then stopped by
-  hand to keep two tops at a time. Neither was run again in this record.
+  hand to keep two tops at a time. Both were run again (above) and passed.
 
 Own checks, from the steps of ``scripts/signoff.sh`` (without the hand-off views) on the same
 clone:
@@ -187,9 +212,12 @@ clone:
    * - Proofs of the patched layouts (late change, metal)
      - proved, proved
      - proved, proved
-   * - IR split (``make ir-split`` after the tops' runs)
-     - base 1.180%
-     - late change 1.308%
+   * - IR split (``make ir-split`` after the tops' runs), base / late change / metal
+     - 1.180% / 1.180% / 1.180%
+     - 1.309% / 1.308% / 1.309%
+   * - Hand-off views (``make handoff``), top's own constraint check, func mode, SS setup / FF hold
+     - +26.3 / +8.5 ps, each revision; 36 constraint files read back alone
+     - +2.3 / +7.2 ps, each revision
    * - Floorplan against the 800 MHz grade
      - -
      - equal at both levels
@@ -212,6 +240,14 @@ Before and after:
      - +78.4 / +4.4 ps
      - +30.8 / +7.7 ps
      - laid out again
+   * - ``kale_top_eco``, ``kale_top_metal``
+     - +78.4 / +4.4 ps
+     - +30.8 / +7.7 ps
+     - laid out again
+   * - ``kale_top_900``, ``kale_top_900_metal``
+     - +2.8 / +4.8 ps
+     - +0.7 / +2.9 ps
+     - laid out again
    * - ``kale_top_900_eco``
      - +2.8 / +4.3 ps
      - +0.7 / +2.9 ps
@@ -227,17 +263,14 @@ Before and after:
 
 What failed or went unchecked:
 
-- ``kale_top_eco`` and ``kale_top_900_metal`` were not signed off on the new tops (above), and
-  the runs of ``kale_top_metal`` and ``kale_top_900``, started at 03:26 beside each other, had not
-  ended when this record was written (every check reported until then had passed). So the 900
-  MHz base top was signed off only inside its late change's top.
-- The IR split of the 800 MHz late change and of both metal revisions, which reads their tops'
-  reports, was not run.
-- ``make handoff`` was started on the new 800 MHz layouts and stopped to free the machine; no
-  hand-off view was built from the new tops.
-- No release run (``--release``) was made of this design.
-- ``signoff/pending`` holds a row for each miss above: ``refill-signoff``, ``refill-ir-split``
-  and ``refill-handoff``.
+- The first runs of four tops did not end (above); each was run again and passed, so the
+  figures of every configuration are from the new layouts.
+- ``make handoff`` was started after the first runs and stopped to free the machine once its
+  constraint files were written and each read back alone (36 a grade); it was run to the end
+  after the tops' sign-off, copying the views of all three revisions at both grades.
+- No release run (``--release``) was made of this design; the runs above are sign-off with
+  ``--record`` configuration by configuration, not one ``make signoff`` from a clean checkout.
+- ``signoff/pending`` is empty: no check failed.
 - CI (``.ci/run`` with an empty HOME) was tried on a clean clone of 8fdc722 beside the sign-off
   runs, at low priority: 39 passed, 0 failed, in 56 minutes. An earlier trial at 527b993 found
   that the late change's bench had 14 runs where sign-off takes 12, which 5eea8ce mended by running

@@ -797,11 +797,11 @@ without taps and fill.
    * - W1
      - pool size checks (RP-4), 800 MHz: partitions rebuilt byte for byte, top laid out again
      - 5eea8ce
-     - sign-off runs with ``--record``: partition, late change's and metal partitions and top
-       PASS; the late change's and metal tops not completed
-     - +92.2, +65.6 (late change), +92.2 (metal), +30.8 (top)
+     - sign-off runs with ``--record``: all six configurations PASS (the late change's and metal
+       tops in a second run)
+     - +92.2, +65.6 (late change), +92.2 (metal), +30.8 (each top)
      - 0
-     - +7.5, +7.5, +7.4, +7.7 (top)
+     - +7.5, +7.5, +7.4, +7.7 (each top)
      - 0
      - 0
      - top 20,341 placed cells, 100 spare groups
@@ -809,11 +809,11 @@ without taps and fill.
    * - W2
      - pool size checks (RP-4), 900 MHz: partitions rebuilt byte for byte, top laid out again
      - 5eea8ce
-     - sign-off runs with ``--record``: the three partitions and the late change's top PASS;
-       the base and metal tops not completed
-     - +100.2, +30.3 (late change), +94.8 (metal), +0.7 (late change's top)
+     - sign-off runs with ``--record``: all six configurations PASS (the base and metal tops in
+       a second run)
+     - +100.2, +30.3 (late change), +94.8 (metal), +0.7 (each top)
      - 0
-     - +7.7, +8.6, +8.2, +2.9 (late change's top)
+     - +7.7, +8.6, +8.2, +2.9 (each top)
      - 0
      - 0
      - top 101 spare groups

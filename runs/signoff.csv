@@ -132,19 +132,19 @@ kale_top_900,bench_reclaim_rate,1
 kale_top_900,bench_sustained_end_ns,14509.9
 kale_top_900,bench_sustained_start_ns,11125
 kale_top_900,bench_verdict_latency,6
-kale_top_900,cell_area_um2,2375.08
+kale_top_900,cell_area_um2,2503.18
 kale_top_900,core_area_um2,123604
 kale_top_900,die_area_um2,125212
-kale_top_900,excepted_endpoints,2834
+kale_top_900,excepted_endpoints,2855
 kale_top_900,exceptions,17
-kale_top_900,hold_slack_ns,0.004802
+kale_top_900,hold_slack_ns,0.002906
 kale_top_900,max_delays_ns,1.111
 kale_top_900,period_ns,1.111
-kale_top_900,power_mw,512.188
-kale_top_900,setup_slack_ns,0.002778
-kale_top_900,synth_cells,8295
-kale_top_900,timed_endpoints,16404
-kale_top_900,wire_length_um,480135
+kale_top_900,power_mw,512.245
+kale_top_900,setup_slack_ns,0.000729
+kale_top_900,synth_cells,9685
+kale_top_900,timed_endpoints,16503
+kale_top_900,wire_length_um,483675
 kale_top_900_eco,bench_charge_rate,1
 kale_top_900_eco,bench_cycles,27831
 kale_top_900_eco,bench_reclaim_rate,1
@@ -170,54 +170,54 @@ kale_top_900_metal,bench_reclaim_rate,1
 kale_top_900_metal,bench_sustained_end_ns,14509.9
 kale_top_900_metal,bench_sustained_start_ns,11125
 kale_top_900_metal,bench_verdict_latency,6
-kale_top_900_metal,cell_area_um2,2375.08
+kale_top_900_metal,cell_area_um2,2503.18
 kale_top_900_metal,core_area_um2,123604
 kale_top_900_metal,die_area_um2,125212
-kale_top_900_metal,excepted_endpoints,2834
+kale_top_900_metal,excepted_endpoints,2855
 kale_top_900_metal,exceptions,17
-kale_top_900_metal,hold_slack_ns,0.004772
+kale_top_900_metal,hold_slack_ns,0.002906
 kale_top_900_metal,max_delays_ns,1.111
 kale_top_900_metal,period_ns,1.111
-kale_top_900_metal,power_mw,512.193
-kale_top_900_metal,setup_slack_ns,0.002778
-kale_top_900_metal,synth_cells,8295
-kale_top_900_metal,timed_endpoints,16404
-kale_top_900_metal,wire_length_um,480135
+kale_top_900_metal,power_mw,512.25
+kale_top_900_metal,setup_slack_ns,0.000729
+kale_top_900_metal,synth_cells,9685
+kale_top_900_metal,timed_endpoints,16503
+kale_top_900_metal,wire_length_um,483675
 kale_top_eco,bench_charge_rate,1
 kale_top_eco,bench_cycles,25071
 kale_top_eco,bench_reclaim_rate,1
 kale_top_eco,bench_sustained_end_ns,16318.1
 kale_top_eco,bench_sustained_start_ns,12600.6
 kale_top_eco,bench_verdict_latency,6
-kale_top_eco,cell_area_um2,2364.47
+kale_top_eco,cell_area_um2,2550.28
 kale_top_eco,core_area_um2,123604
 kale_top_eco,die_area_um2,125212
-kale_top_eco,excepted_endpoints,2834
+kale_top_eco,excepted_endpoints,2854
 kale_top_eco,exceptions,17
-kale_top_eco,hold_slack_ns,0.004351
+kale_top_eco,hold_slack_ns,0.00772
 kale_top_eco,max_delays_ns,1.25
 kale_top_eco,period_ns,1.25
-kale_top_eco,power_mw,456.798
-kale_top_eco,setup_slack_ns,0.078443
-kale_top_eco,synth_cells,8232
-kale_top_eco,timed_endpoints,16404
-kale_top_eco,wire_length_um,469729
+kale_top_eco,power_mw,456.915
+kale_top_eco,setup_slack_ns,0.030844
+kale_top_eco,synth_cells,9413
+kale_top_eco,timed_endpoints,16500
+kale_top_eco,wire_length_um,503785
 kale_top_metal,bench_charge_rate,1
 kale_top_metal,bench_cycles,23919
 kale_top_metal,bench_reclaim_rate,1
 kale_top_metal,bench_sustained_end_ns,14878.1
 kale_top_metal,bench_sustained_start_ns,11160.6
 kale_top_metal,bench_verdict_latency,6
-kale_top_metal,cell_area_um2,2364.47
+kale_top_metal,cell_area_um2,2550.28
 kale_top_metal,core_area_um2,123604
 kale_top_metal,die_area_um2,125212
-kale_top_metal,excepted_endpoints,2834
+kale_top_metal,excepted_endpoints,2854
 kale_top_metal,exceptions,17
-kale_top_metal,hold_slack_ns,0.004351
+kale_top_metal,hold_slack_ns,0.00772
 kale_top_metal,max_delays_ns,1.25
 kale_top_metal,period_ns,1.25
-kale_top_metal,power_mw,456.857
-kale_top_metal,setup_slack_ns,0.078443
-kale_top_metal,synth_cells,8232
-kale_top_metal,timed_endpoints,16404
-kale_top_metal,wire_length_um,469729
+kale_top_metal,power_mw,456.974
+kale_top_metal,setup_slack_ns,0.030844
+kale_top_metal,synth_cells,9413
+kale_top_metal,timed_endpoints,16500
+kale_top_metal,wire_length_um,503785

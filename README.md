@@ -24,13 +24,10 @@ by the pool size checks that keep every partition refillable (design review RP-4
 change the top's RTL alone: the six partition layouts were rebuilt byte for byte and the tops of
 both grades were laid out again. Runs W1 (800 MHz) and W2 (900 MHz), sign-off with `--record`
 configuration by configuration on one clone, and the own checks of `make signoff` on the same
-layouts, are recorded in `runs/refill_stop.rst`. Eight of the twelve configurations gave
-SIGNOFF PASS on the new layouts: all six partitions, `kale_top` and `kale_top_900_eco`. The runs
-of the other four tops (`kale_top_eco`, `kale_top_metal`, `kale_top_900`, `kale_top_900_metal`)
-were not completed (section What is open); their last SIGNOFF PASS (V1, V2) was on the tops before
-the pool size checks, and `runs/signoff.csv` still holds those runs' figures for them.
-No check failed; `signoff/pending` lists these runs and the own checks not made on the new tops
-(rows `refill-signoff`, `refill-ir-split`, `refill-handoff`). No release
+layouts, are recorded in `runs/refill_stop.rst`. All twelve configurations gave SIGNOFF PASS on
+the new layouts, the own checks passed, and the hand-off views of both grades were built from the
+new tops; `signoff/pending` is empty. The sign-off runs were made configuration by
+configuration, not as one `make signoff` from a clean checkout, and no release
 run has been made of this design: the 800 MHz release run R7 (`runs/repairs.rst`) was of the
 design before the pool size checks. Release 1.2 is commit 7f68537 (runs R5 and R6,
 `runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
@@ -73,14 +70,14 @@ both grades were laid out again; no ECO or metal script became unused.
 | `kale_partition_eco` | W1 | PASS (29) | +65.6 / +7.5 | +65.6 / +7.5, the same layout |
 | `kale_partition_metal` | W1 | PASS (29) | +92.2 / +7.4 | +92.2 / +7.4, the same layout |
 | `kale_top` | W1 | PASS (29) | +30.8 / +7.7 | +78.4 / +4.4 |
-| `kale_top_eco` | W1 | not completed: the kernel's out-of-memory killer stopped it beside two other tops | - | PASS (30), +78.4 / +4.4 |
-| `kale_top_metal` | W1 | not completed: still running when this record was written | - | PASS (30), +78.4 / +4.4 |
+| `kale_top_eco` | W1 | PASS (30) | +30.8 / +7.7 | PASS (30), +78.4 / +4.4 |
+| `kale_top_metal` | W1 | PASS (30) | +30.8 / +7.7 | PASS (30), +78.4 / +4.4 |
 | `kale_partition_900` | W2 | PASS (28) | +100.2 / +7.7 | +100.2 / +7.7, the same layout |
 | `kale_partition_900_eco` | W2 | PASS (29) | +30.3 / +8.6 | +30.3 / +8.6, the same layout |
 | `kale_partition_900_metal` | W2 | PASS (29) | +94.8 / +8.2 | +94.8 / +8.2, the same layout |
-| `kale_top_900` | W2 | not completed: still running when this record was written | - | PASS (29), +2.8 / +4.8 |
+| `kale_top_900` | W2 | PASS (29) | +0.7 / +2.9 | PASS (29), +2.8 / +4.8 |
 | `kale_top_900_eco` | W2 | PASS (30) | +0.7 / +2.9 | PASS (30), +2.8 / +4.3 |
-| `kale_top_900_metal` | W2 | not completed (stopped to free memory) | - | PASS (30), +2.8 / +4.8 |
+| `kale_top_900_metal` | W2 | PASS (30) | +0.7 / +2.9 | PASS (30), +2.8 / +4.8 |
 
 ## Spare cells and the fix in metal
 
@@ -104,12 +101,12 @@ paths through the ledger and table macros rest on their typical views and are es
 figure is from W1 (sign-off with `--record` and the own checks on clone b1 at 5eea8ce), except
 those marked V1 or R5, runs on the same partition layouts before the pool size checks, for what
 W1 did not run. The top's late change and metal revisions are the base top with the changed
-partition. The late change's and metal tops were not signed off in W1 (section What is open).
+partition.
 
 | Target | Specification | Base revision (W1) | Late change (W1) | Metal fix (W1) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top not completed | partition PASS (29), top not completed |
-| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +7.5 ps; top +30.8 / +7.7 ps | partition +65.6 / +7.5 ps; top not signed off | partition +92.2 / +7.4 ps; top not signed off |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) | partition PASS (29), top PASS (30) |
+| Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +7.5 ps; top +30.8 / +7.7 ps | partition +65.6 / +7.5 ps; top +30.8 / +7.7 ps | partition +92.2 / +7.4 ps; top +30.8 / +7.7 ps |
 | Admission loop in one cycle | base at least 40 ps for the late change | flat +94.3 ps over 3,176 decision-register pins | flat +79.6 ps over 3,296 pins | flat +94.0 ps over 3,176 pins |
 | Late change size | at most 300 cells added or moved a partition, top untouched | - | 207 added as sign-off counts them, 7 removed, 0 moved (R5, the same layout) | - |
 | Fix in metal | spares only: no cell added, removed, resized or moved; fill kept | - | - | 8 spares connected, 18 pins moved, 22 nets rerouted; masks M1-M4 and V1-V3, and on M5, M6 and V4-V6 only the wire of 7 excepted nets (R5, the same layout) |
@@ -121,28 +118,26 @@ partition. The late change's and metal tops were not signed off in W1 (section W
 | SLVT share | at most 28% (26.5% in the base revision) | partition 1.53%, top 23.13% | partition 1.57% | as the base |
 | Partition | 52% utilization, near-square, M1-M6 | 111.24 x 111.24 um, 53.5% after routing, 19,635 placed cells with 324 spares | the base outline | as the base |
 | Top | two rows of four, gaps at most 12 um, M1-M7 | 491.78 x 254.61 um, 20,341 placed cells with 1,200 spares | the base top | the base top |
-| Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD); split passed (1.180%) | partition 0.49%; split not run | partition 0.49%; split not run |
+| Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD); split passed (1.180%) | partition 0.49%, top 0.69%; split passed (1.180%) | partition 0.49%, top 0.69%; split passed (1.180%) |
 | Clock | slew at most 60 ps at TT | partition port skew 36.4 ps, slew 32.4 ps; top port skew 19.7 ps, slew 28.3 ps | partition 35.8 ps, slew 35.1 ps | partition 36.4 ps, slew 32.4 ps |
 | Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.6 mW a partition on the workload; 457.0 mW the top with its eight partitions | 56.6 mW a partition | 56.6 mW a partition |
-| Bench | mutants 85% and 70% caught, coverage 90% | partition 93.3% and 85.0% (the table-enable mutant survived, as in R7; V1 96.7%); top 96.7% and 90.0%; lines 99.4%, branches 98.3% at the top | partition 93.3% and 85.0% | partition 93.3% and 85.0% |
+| Bench | mutants 85% and 70% caught, coverage 90% | partition 93.3% and 85.0% (the table-enable mutant survived, as in R7; V1 96.7%); top 96.7% and 90.0%; lines 99.4%, branches 98.3% at the top | partition 93.3% and 85.0%; top 100% and 90.0% | partition 93.3% and 85.0%; top 96.7% and 90.0% |
 | Scan | full scan, chains by clock leaf | 34 chains flushed at the top (4,808 shifts), 4 in the partition (2,930); each spare flop on its leaf's chain | 31 new flops on their leaves' chains (2,962 shifts) | the base chains (2,930 shifts) |
 | DRC, LVS | no class beyond a stock block's | passed at both levels | passed in the partition | passed in the partition |
-| Open | nothing in `signoff/pending` | hand-off views (`refill-handoff`) | the top's sign-off and IR split (`refill-signoff`, `refill-ir-split`) | the same; M5/M6 wire of 7 of the fix's nets excepted |
+| Open | nothing in `signoff/pending` | no release run (section What is open) | the same | the same; M5/M6 wire of 7 of the fix's nets excepted |
 
 ## Targets and results, 900 MHz
 
 Every figure is from W2 (sign-off with `--record` and the own checks on clone b1 at 5eea8ce),
 except those marked V2 or R6, runs on the same partition layouts before the pool size checks, for
-what W2 did not run. The new top was signed off only inside the late change's top
-(`kale_top_900_eco`, the base top with the late change's partition), and its figures stand for
-the top in every column (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade_900.rst`).
+what W2 did not run (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade_900.rst`).
 
 ![Routed 900 MHz top, run W2](runs/kale_top_900_w2_routed.png)
 
 | Target | Specification | Base revision (W2) | Late change (W2) | Metal fix (W2) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top not completed | partition PASS (29), top PASS (30) | partition PASS (29), top not completed |
-| Core clock | 900 MHz (1.111 ns) | partition +100.2 / +7.7 ps; top not signed off alone | partition +30.3 / +8.6 ps (the loop); top +0.7 / +2.9 ps | partition +94.8 / +8.2 ps; top not signed off |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) | partition PASS (29), top PASS (30) |
+| Core clock | 900 MHz (1.111 ns) | partition +100.2 / +7.7 ps; top +0.7 / +2.9 ps | partition +30.3 / +8.6 ps (the loop); top +0.7 / +2.9 ps | partition +94.8 / +8.2 ps; top +0.7 / +2.9 ps |
 | Admission loop in one cycle | base margin covers the late change | flat +98.9 ps | flat +13.2 ps over 3,296 pins | flat +98.9 ps |
 | Late change size | at most 300 cells added or moved | - | 231 added as sign-off counts them, 8 removed, 0 moved (R6, the same layout) | - |
 | Fix in metal | spares only | - | - | 9 spares connected, 20 pins moved, 22 nets rerouted; on M5, M6 and V4-V6 only the wire of 4 excepted nets (R6, the same layout) |
@@ -152,30 +147,22 @@ the top in every column (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade
 | Scan enable | timed in shift with the 5 ns budget | partition shift setup +3,221.6 ps; top shift setup +675.6 ps | partition +3,211.7 ps | the base top |
 | SLVT share | 26.5% base, 28% with the late change | partition 4.12%, top 26.22% | partition 4.32% | as the base |
 | Partition | the 800 MHz outline | 53.8% after routing, 19,874 placed cells with 312 spares | the base outline | as the base |
-| Static IR drop | 1% each level, 2% in all | partition 0.54%, top 0.77%; split not run | partition 0.54%, top 0.77%; split passed (1.308%) | partition 0.54%; split not run |
+| Static IR drop | 1% each level, 2% in all | partition 0.54%, top 0.77%; split passed (1.309%) | partition 0.54%, top 0.77%; split passed (1.308%) | partition 0.54%, top 0.77%; split passed (1.309%) |
 | Clock | slew at most 60 ps at TT | partition port skew 39.8 ps, slew 31.8 ps; top port skew 21.4 ps, slew 31.8 ps | partition port skew 40.2 ps, slew 48.8 ps | partition port skew 39.8 ps, slew 31.8 ps |
 | Power | | 63.4 mW a partition; top 512.2 mW with its eight partitions | 63.4 mW a partition | 63.4 mW a partition |
-| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 100% and 90.0% | partition 93.3% and 85.0% | partition 93.3% and 85.0% |
+| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 90.0% | partition 93.3% and 85.0%; top 100% and 90.0% | partition 93.3% and 85.0%; top 96.7% and 90.0% |
 | Own checks | scan flush, reset check, cells, proof of the patch | scan flush (34 chains at the top, 4,804 shifts; 2,926 in the partition) and four-state reset check passed at both levels | proof of the patched layout, scan flush (2,988 shifts) and reset check passed | proof of the patched layout, scan flush and reset check passed |
-| Open | nothing in `signoff/pending` | the top's own sign-off and IR split (`refill-signoff`, `refill-ir-split`), hand-off views; thin: top +0.7 ps | thin: loop +13.2 ps flat, top +0.7 / +2.9 ps | the top's sign-off and IR split; M5/M6 wire of 4 of the fix's nets excepted |
+| Open | nothing in `signoff/pending` | no release run; thin: top +0.7 / +2.9 ps | thin: loop +13.2 ps flat, top +0.7 / +2.9 ps | thin: top +0.7 / +2.9 ps; M5/M6 wire of 4 of the fix's nets excepted |
 
 ## What is open
 
-- Four tops of the design with the pool size checks are not signed off. The kernel's
-  out-of-memory killer stopped the W1 run of `kale_top_eco` while three tops ran side by side;
-  `kale_top_900_metal` was then stopped to keep two tops at a time; and the runs of
-  `kale_top_metal` and `kale_top_900`, started side by side, had not ended when this record was
-  written. Each is its grade's new base top, which passed as
-  `kale_top` (W1) or inside `kale_top_900_eco` (W2), with a partition that passed in W1 or W2.
-  All four passed before the checks (V1, V2), and their rows of `runs/signoff.csv` are still V1's
-  and V2's. The IR split of the late change at 800 MHz and of both metal revisions was not run.
-- No release run has been made of this design. R7, the 800 MHz release run, was of the design
-  before the pool size checks (`runs/repairs.rst`, section Release run R7), and the 900 MHz
-  grade has had none since release 1.2. The hand-off views (`make handoff`) were not built from
-  the new tops.
-- The tops are thinner than before: the 800 MHz top +30.8 ps (V1 +78.4 ps) with flat ports at
-  +25.2 ps at `charge_tag[26]`, and the 900 MHz late change's top +0.7 / +2.9 ps (V2 +2.8 /
-  +4.3 ps), flat ports +0.7 ps at `charge_queue[7]`. The 900 MHz top's admission registers of
+- No release run has been made of this design: W1 and W2 signed off each configuration with
+  `--record` on one clone, not as one `make signoff` with the release bars from a clean checkout.
+  R7, the 800 MHz release run, was of the design before the pool size checks (`runs/repairs.rst`,
+  section Release run R7), and the 900 MHz grade has had none since release 1.2.
+- The tops are thinner than before: the 800 MHz tops +30.8 / +7.7 ps (V1 +78.4 / +4.4 ps) with
+  flat ports at +25.2 ps at `charge_tag[26]`, and the 900 MHz tops +0.7 / +2.9 ps (V2 +2.8 /
+  +4.8 ps, late change +2.8 / +4.3 ps), flat ports +0.7 ps at `charge_queue[7]`. The 900 MHz top's admission registers of
   partitions 0 and 1 still take 8 ps more hold margin in the routed hold repair (`runs/repairs.rst`).
   Both tops' SLVT shares rose with their new layouts, to 23.13% and 26.22% against the base
   revision's 26.5%.
@@ -204,7 +191,7 @@ the top in every column (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade
   check was exercised only with errors. The bench's runs took 46 to 83 s together in the sign-off
   simulator in W1 and W2, over its 40 s guide (a note, not a failure); `+test=limits`, which now
   runs both refill-stop parts, and the reset sweep are most of the growth.
-- A top sign-off took 79 to 81 minutes in W1 and W2 beside other runs, most of it in DRC. With
+- A top sign-off took 65 to 81 minutes in W1 and W2 beside another top, most of it in DRC. With
   two tops and two partitions running, a partition's gate-level estimators run passed its 20-minute
   limit (W2's first `kale_partition_900` run, which was run again alone beside one top), and with
   three tops the machine ran out of memory.
