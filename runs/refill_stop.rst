@@ -1,5 +1,5 @@
-Pool size checks, runs W1 and W2
-================================
+Pool size checks, runs W1, W2 and R8
+====================================
 
 Allowances never return to the free space, and only repayments raise it. A partition whose
 allowance was lent and repaid while other partitions were eligible for a refill saw the repaid
@@ -261,6 +261,48 @@ Before and after:
      - 9,413 (sign-off's count)
      - largest level and the checks
 
+Release run R8
+--------------
+
+R8 is ``SIGNOFF_ARGS=--release make signoff`` on a new clean checkout of c12b4c0 (the commit that
+emptied ``signoff/pending`` once all twelve configurations had passed in W1 and W2), with an empty
+build folder, started at 07:32 on 2026-12-26, with nothing else heavy on the machine. It built the
+three revisions of the 800 MHz grade from the committed files in 18 minutes; the final DEFs of
+``kale_partition``, ``kale_top``, ``kale_partition_eco`` and ``kale_partition_metal`` equal W1's
+byte for byte (``cmp``). All six configurations gave SIGNOFF PASS with the release bars, and the
+record check passed in each; the run ended "signoff: no failures" at 10:33 (181 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kale_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS kale_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: no failures
+
+Slack equals W1's in every configuration: partition +92.2 / +7.5 ps, late change +65.6 / +7.5 ps,
+metal +92.2 / +7.4 ps, each top +30.8 / +7.7 ps. Mutants caught: base partition 96.7% (the
+table-enable mutant caught, where W1 missed it), late change and metal partitions 93.3%, tops
+96.7% / 100% / 96.7%. The own checks gave W1's figures: flat loop +94.3 / +79.6 / +94.0 ps, flat
+ports +25.2 ps at ``charge_tag[26]`` and +8.5 ps hold in each revision, IR split passed in all
+three, SLVT 1.53% / 23.13% / 1.57%, spare distance 14.8 um (partition) and 14.9 um (top), scan
+flush (2,930 / 2,962 / 2,930 shifts in the partition, 34 chains and 4,808 shifts at the top),
+four-state reset check on every routed netlist, and both patched partitions proved.
+
+What R8 did not do as a release run should:
+
+- The clone stood where the sign-off command found no specification lock beside it, so the first
+  four runs (the three partitions and ``kale_top``) report the lock check as not applicable. The
+  lock was put beside the clone while ``kale_top`` ran; ``kale_top_eco`` and ``kale_top_metal``
+  then passed it (31 checks), and ``signoff lock`` on the same checkout gave LOCK PASS.
+- The hand-off constraint files of the three revisions (36 files, each read back alone) and the
+  base top's views were made by ``make -j 2 handoff-sdc`` on the same checkout while the tops were
+  signed off, so the script's ``make -j 4 handoff`` step found them current and only copied the
+  views (2 s).
+- The 900 MHz grade had no release run.
+
 What failed or went unchecked:
 
 - The first runs of four tops did not end (above); each was run again and passed, so the
@@ -268,8 +310,7 @@ What failed or went unchecked:
 - ``make handoff`` was started after the first runs and stopped to free the machine once its
   constraint files were written and each read back alone (36 a grade); it was run to the end
   after the tops' sign-off, copying the views of all three revisions at both grades.
-- No release run (``--release``) was made of this design; the runs above are sign-off with
-  ``--record`` configuration by configuration, not one ``make signoff`` from a clean checkout.
+- The 900 MHz grade had no release run (``--release``); R8 (above) is the 800 MHz grade's.
 - ``signoff/pending`` is empty: no check failed.
 - CI (``.ci/run`` with an empty HOME) was tried on a clean clone of 8fdc722 beside the sign-off
   runs, at low priority: 39 passed, 0 failed, in 56 minutes. An earlier trial at 527b993 found

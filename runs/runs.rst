@@ -818,6 +818,18 @@ without taps and fill.
      - 0
      - top 101 spare groups
      - `Pool size checks`_
+   * - R8
+     - release run of the design with the pool size checks, 800 MHz: the layouts of W1
+     - c12b4c0
+     - whole sign-off runs with ``--release`` in make signoff on a clean checkout (SIGNOFF PASS
+       in all six; the lock check not applicable in the first four)
+     - +92.2, +65.6 (late change), +92.2 (metal), +30.8 (each top)
+     - 0
+     - +7.5, +7.5, +7.4, +7.7 (each top)
+     - 0
+     - 0
+     - as W1
+     - `Pool size checks`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.

@@ -26,10 +26,11 @@ both grades were laid out again. Runs W1 (800 MHz) and W2 (900 MHz), sign-off wi
 configuration by configuration on one clone, and the own checks of `make signoff` on the same
 layouts, are recorded in `runs/refill_stop.rst`. All twelve configurations gave SIGNOFF PASS on
 the new layouts, the own checks passed, and the hand-off views of both grades were built from the
-new tops; `signoff/pending` is empty. The sign-off runs were made configuration by
-configuration, not as one `make signoff` from a clean checkout, and no release
-run has been made of this design: the 800 MHz release run R7 (`runs/repairs.rst`) was of the
-design before the pool size checks. Release 1.2 is commit 7f68537 (runs R5 and R6,
+new tops; `signoff/pending` is empty. R8, `SIGNOFF_ARGS=--release make signoff` on a clean
+checkout of c12b4c0, rebuilt the 800 MHz grade byte for byte and gave SIGNOFF PASS with the
+release bars in all six configurations and "signoff: no failures"
+(`runs/refill_stop.rst`, section Release run R8; its first four runs found no specification lock
+beside the clone). The 900 MHz grade has had no release run since release 1.2. Release 1.2 is commit 7f68537 (runs R5 and R6,
 `runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
 
 ## Repairs after release 1.2
@@ -124,7 +125,7 @@ partition.
 | Bench | mutants 85% and 70% caught, coverage 90% | partition 93.3% and 85.0% (the table-enable mutant survived, as in R7; V1 96.7%); top 96.7% and 90.0%; lines 99.4%, branches 98.3% at the top | partition 93.3% and 85.0%; top 100% and 90.0% | partition 93.3% and 85.0%; top 96.7% and 90.0% |
 | Scan | full scan, chains by clock leaf | 34 chains flushed at the top (4,808 shifts), 4 in the partition (2,930); each spare flop on its leaf's chain | 31 new flops on their leaves' chains (2,962 shifts) | the base chains (2,930 shifts) |
 | DRC, LVS | no class beyond a stock block's | passed at both levels | passed in the partition | passed in the partition |
-| Open | nothing in `signoff/pending` | no release run (section What is open) | the same | the same; M5/M6 wire of 7 of the fix's nets excepted |
+| Open | nothing in `signoff/pending` | release run R8 passed; its lock check not applicable in the partition's and top's runs | release run R8 passed | M5/M6 wire of 7 of the fix's nets excepted |
 
 ## Targets and results, 900 MHz
 
@@ -156,10 +157,11 @@ what W2 did not run (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade_900
 
 ## What is open
 
-- No release run has been made of this design: W1 and W2 signed off each configuration with
-  `--record` on one clone, not as one `make signoff` with the release bars from a clean checkout.
-  R7, the 800 MHz release run, was of the design before the pool size checks (`runs/repairs.rst`,
-  section Release run R7), and the 900 MHz grade has had none since release 1.2.
+- The 900 MHz grade has had no release run since release 1.2; W2 signed off each of its
+  configurations with `--record` on one clone. In R8, the 800 MHz release run, the lock check was
+  not applicable in the three partitions' runs and `kale_top`'s, since the clone had no
+  specification lock beside it when they started (`signoff lock` on that checkout passed, and the
+  two later tops passed the check).
 - The tops are thinner than before: the 800 MHz tops +30.8 / +7.7 ps (V1 +78.4 / +4.4 ps) with
   flat ports at +25.2 ps at `charge_tag[26]`, and the 900 MHz tops +0.7 / +2.9 ps (V2 +2.8 /
   +4.8 ps, late change +2.8 / +4.3 ps), flat ports +0.7 ps at `charge_queue[7]`. The 900 MHz top's admission registers of
@@ -180,7 +182,7 @@ what W2 did not run (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade_900
   borrows it down or the core is reset (design review RP-8). The grants in flight in the largest
   level change no verdict, so a mutant that drops them cannot be caught (RP-10).
 - The table enable's mutant is caught in the base partition in some runs and not in others (V1
-  and the 900 MHz partition in W2 caught it, R7 and W1 on the same RTL and bench did not: 96.7%
+  and the 900 MHz partition in W2 and R8 caught it, R7 and W1 on the same RTL and bench did not: 96.7%
   and 93.3%); why the same mutant's run ends differently was not traced. Both figures are above
   the 85% bar.
 - Verification: the `+test=underflow_clear` resets case fails on the unfixed RTL only through the
