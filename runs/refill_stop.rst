@@ -269,7 +269,9 @@ emptied ``signoff/pending`` once all twelve configurations had passed in W1 and 
 build folder, started at 07:32 on 2026-12-26, with nothing else heavy on the machine. It built the
 three revisions of the 800 MHz grade from the committed files in 18 minutes; the final DEFs of
 ``kale_partition``, ``kale_top``, ``kale_partition_eco`` and ``kale_partition_metal`` equal W1's
-byte for byte (``cmp``). All six configurations gave SIGNOFF PASS with the release bars, and the
+byte for byte (``cmp``), and ``make routed-picture-kale_top`` on R8's checkout drew
+``kale_top_w1_routed.png`` again byte for byte, so the committed picture stands for R8's top. All
+six configurations gave SIGNOFF PASS with the release bars, and the
 record check passed in each; the run ended "signoff: no failures" at 10:33 (181 minutes):
 
 .. code-block:: text

@@ -101,8 +101,9 @@ both levels (`make flat-timing`, `make flat-timing-eco`, `make flat-timing-metal
 paths through the ledger and table macros rest on their typical views and are estimates. Every
 figure is from W1 (sign-off with `--record` and the own checks on clone b1 at 5eea8ce), except
 those marked V1 or R5, runs on the same partition layouts before the pool size checks, for what
-W1 did not run. The top's late change and metal revisions are the base top with the changed
-partition.
+W1 did not run. Release run R8 (`make signoff` with `--release` on a clean checkout of c12b4c0)
+rebuilt the same layouts byte for byte and gave the same figures in every row. The top's late
+change and metal revisions are the base top with the changed partition.
 
 | Target | Specification | Base revision (W1) | Late change (W1) | Metal fix (W1) |
 |---|---|---|---|---|
