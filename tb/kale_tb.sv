@@ -1578,6 +1578,29 @@ module kale_tb;
     end
   end
 
+  // pool size writes at the edge of a grant
+  // The free space then changes by the write and the chunk at one edge. The watch counts the
+  // model's pool size changes and those made at the edge of a grant.
+  bit resize_watch = 1'b0;
+  longint resize_seen = 0;
+  longint resize_granted = 0;
+  longint resize_last = 0;
+
+  always @(negedge clk_core) begin
+    if (resize_watch && model_pool_size() != resize_last) begin
+      bit granted;
+      granted = 1'b0;
+      for (int p = 0; p < P; p++) begin
+        if (model.refill_output[p] != '0) begin
+          granted = 1'b1;
+        end
+      end
+      resize_seen = resize_seen + 1;
+      resize_granted = resize_granted + longint'(granted);
+    end
+    resize_last = model_pool_size();
+  end
+
   // pool exhaustion
   task automatic test_exhaustion();
     logic [31:0] word;
@@ -1863,6 +1886,16 @@ module kale_tb;
     reg_write_ok(ADDRESS_REFILL_CHUNK, 232);
     reg_write_refused(ADDRESS_REFILL_LOW, 32769);
     reg_write_ok(ADDRESS_REFILL_LOW, 32768);
+    // a larger pool and the least one again, written while the 1,096 grants go out one per edge
+    resize_seen = 0;
+    resize_granted = 0;
+    resize_watch = 1'b1;
+    reg_write_ok(ADDRESS_POOL_SIZE, 264512);
+    reg_write_ok(ADDRESS_POOL_SIZE, 264000);
+    resize_watch = 1'b0;
+    require(resize_seen == 2 && resize_granted == 2,
+            $sformatf("pool in allowances: %0d of %0d pool size writes took effect at the edge of a grant, expected 2 of 2",
+                      resize_granted, resize_seen));
     wait_core(2000);
     // every allowance within the refill level, so the thresholds count the whole pool
     reg_read_expect(ADDRESS_THRESHOLD, 16'hFFFF);
