@@ -51,7 +51,7 @@ step exhaustion-bad make -s exhaustion-bad
 step repairs-bad make -s repairs-bad
 step model-cases make -s model-cases
 step model-cases-bad make -s model-cases-bad
-step function-top signoff_step build/ci/function-top signoff/kale_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-kale_top
+step function-top signoff_step build/ci/function-top signoff/kale_top.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff-kale_top
 
 step eco-src make -s eco-src
 step eco-src-bad make -s eco-src-bad

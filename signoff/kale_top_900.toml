@@ -64,3 +64,8 @@ reason = "request, busy, done and ready levels of the register handshake"
 scheme = "qualified"
 from = ["u_register_port.request_write", "u_register_port.request_addr", "u_register_port.request_wdata", "u_register_core.result_rdata", "u_register_core.result_error"]
 reason = "address, data and direction held while the request is high; results held while done is high"
+
+# a fault of the free space sum that only a pool size write during a run of grants shows
+[[fault]]
+patch = "tests/cases/fault_resize_grant.patch"
+fails = "bench:run/test=limits"

@@ -84,3 +84,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# a fault of the free space sum that only a pool size write during a run of grants shows
+[[fault]]
+patch = "tests/cases/fault_resize_grant.patch"
+build = "make -s eco-src"
+fails = "bench:run/test=limits"
