@@ -45,6 +45,36 @@ this bench looks, for the reasons given below.
      - ``kale_charge_pipeline.sv:132``, copy C bank 0 read enable stuck at 1
      - reason: reads that no output uses
 
+Pool size write at the edge of a grant
+--------------------------------------
+
+The pool accountant forms the next free space for a ``POOL_SIZE`` write and a grant at the same
+edge in a sum of its own (``free_resize_grant`` in ``kale_pool_accountant.sv``), beside the sums
+for a write alone and a grant alone. A fault in that sum shows at the ports only when a write
+takes effect at the edge of a grant, which no run reached. With the old size's upper bits taken
+as 001 instead of 000, the sum is 2^20 cells low, wraps in its 23 bits and saturates the free
+space at 2^20 - 1. On a copy of the sources with that fault, ``+test=limits`` of the bench at
+7dc4851 gave BENCH PASS at 1.25 ns (run by hand in the simulator).
+
+``+test=limits`` writes ``POOL_SIZE`` twice, 264,512 and then 264,000, while the 1,096 grants
+of its pool-in-allowances case go out one per edge, and fails unless both writes took effect at
+the edge of a grant in the model. With the fault the run fails at the next cycle's
+``pool_status`` compare:
+
+.. code-block:: text
+
+   ERROR: pool_status: design 65535, model 15092 (test limits, core cycle 652, time 816000)
+   ERROR: pool_status: design 65535, model 14976 (test limits, core cycle 705, time 785000)
+
+at 1.25 and 1.111 ns. The run's own requirement was seen to fail on a copy of the bench with the
+writes moved after the grants ("0 of 2 pool size writes took effect at the edge of a grant").
+
+Every top configuration names the fault in its fault check (``[[fault]]`` with
+``tests/cases/fault_resize_grant.patch``, which must fail ``bench:run/test=limits``); the late
+change and metal tops remake their patched sources in the planted copy. ``signoff run --only
+faults`` caught it in ``kale_top``, ``kale_top_eco`` and ``kale_top_metal`` (115 to 147 s each),
+and CI's top function step runs the check.
+
 Unmapped partition pages
 ------------------------
 

@@ -62,6 +62,9 @@ untimed scan enable and hand-off constraints that could not be read elsewhere we
   Hand-off views).
 
 Each RTL repair has a bench test that fails on the sources before it (`make repairs-bad`, in CI).
+The fault check of every top configuration plants a one-line fault in the free space that a
+`POOL_SIZE` write and a grant at one edge give, which `+test=limits` must catch
+(`runs/bench_mutants.rst`, section Pool size write at the edge of a grant).
 The partitions' RTL did not change, and their six layouts were rebuilt byte for byte. The tops of
 both grades were laid out again; no ECO or metal script became unused.
 
@@ -227,7 +230,8 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
     make ir-split            static IR drop of both levels against the 2% budget
     make routed-picture-kale_top  picture of the routed top
 
-`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and the
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, with the
+fault check at the top, and the
 function checks of the late change's partition, the exhaustion run on a refill that leaves out
 its grants in flight at both grades (which must fail on the allowance bound), each RTL repair's test
 on the sources before it (which must fail on that test's check), the reference model's own directed
