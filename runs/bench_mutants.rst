@@ -75,6 +75,39 @@ change and metal tops remake their patched sources in the planted copy. ``signof
 faults`` caught it in ``kale_top``, ``kale_top_eco`` and ``kale_top_metal`` (115 to 147 s each),
 and CI's top function step runs the check.
 
+Release run R9
+~~~~~~~~~~~~~~
+
+R9 is ``SIGNOFF_ARGS=--release make signoff`` on a new clean checkout of 2e9f125, the commit with
+the new writes and the fault check, with the specification lock beside the clone and an empty
+build folder. It started at 22:28 on 2026-12-26 beside a CI trial of the same commit and ended
+"signoff: no failures" at 00:42 (134 minutes). All six configurations of the 800 MHz grade gave
+SIGNOFF PASS with the release bars; the lock check passed in every run, and the fault check in each
+top (178 to 226 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS kale_top_eco: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS kale_top_metal: 32 passed; not applicable: antenna, rebuilt
+   signoff: no failures
+
+Slack and the own checks' figures equal W1's and R8's (partition +92.2 / +7.5 ps, late change
++65.6 / +7.5 ps, metal +92.2 / +7.4 ps, each top +30.8 / +7.7 ps; flat loop +94.3 / +79.6 / +94.0
+ps; flat ports +25.2 ps setup at ``charge_tag[26]`` and +8.5 ps hold; IR split 1.180% in each
+revision), the record check passed in every run, and ``make routed-picture-kale_top`` on R9's
+checkout drew ``kale_top_w1_routed.png`` again byte for byte. Mutants caught: partition 96.7%
+(the table-enable mutant caught), late change and metal partitions 93.3%, tops 96.7%, 100% and
+96.7%, control mutants 85.0% and 90.0%. The top's coverage is 99.5% of lines and 98.6% of
+branches. The select's branch for a resize with a grant (``kale_pool_accountant.sv:68``), which
+the coverage check of the bench at 7dc4851 listed as not taken (``signoff run --only
+design,bench,coverage``, run for this record), is taken. Five branches stay untaken at the top,
+among them the saturation of the free space (line 78). The script built the hand-off views itself
+(595 s).
+
 Unmapped partition pages
 ------------------------
 

@@ -830,6 +830,19 @@ without taps and fill.
      - 0
      - as W1
      - `Pool size checks`_
+   * - R9
+     - release run after the pool size writes at the edge of a grant and the tops' fault check,
+       800 MHz: the layouts of W1
+     - 2e9f125
+     - whole sign-off runs with ``--release`` in make signoff on a clean checkout (SIGNOFF PASS
+       in all six, with the lock check and the tops' fault check)
+     - +92.2, +65.6 (late change), +92.2 (metal), +30.8 (each top)
+     - 0
+     - +7.5, +7.5, +7.4, +7.7 (each top)
+     - 0
+     - 0
+     - as W1
+     - `Bench mutants`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.

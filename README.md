@@ -30,7 +30,10 @@ new tops; `signoff/pending` is empty. R8, `SIGNOFF_ARGS=--release make signoff` 
 checkout of c12b4c0, rebuilt the 800 MHz grade byte for byte and gave SIGNOFF PASS with the
 release bars in all six configurations and "signoff: no failures"
 (`runs/refill_stop.rst`, section Release run R8; its first four runs found no specification lock
-beside the clone). The 900 MHz grade has had no release run since release 1.2. Release 1.2 is commit 7f68537 (runs R5 and R6,
+beside the clone). R9, the same on a clean checkout of 2e9f125, which adds pool size writes at the
+edge of a grant to `+test=limits` and a planted fault to each top's fault check, gave SIGNOFF PASS in
+all six 800 MHz configurations, with the lock check in each, and "signoff: no failures"
+(`runs/bench_mutants.rst`, section Release run R9). The 900 MHz grade has had no release run since release 1.2. Release 1.2 is commit 7f68537 (runs R5 and R6,
 `runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
 
 ## Repairs after release 1.2
@@ -104,13 +107,15 @@ both levels (`make flat-timing`, `make flat-timing-eco`, `make flat-timing-metal
 paths through the ledger and table macros rest on their typical views and are estimates. Every
 figure is from W1 (sign-off with `--record` and the own checks on clone b1 at 5eea8ce), except
 those marked V1 or R5, runs on the same partition layouts before the pool size checks, for what
-W1 did not run. Release run R8 (`make signoff` with `--release` on a clean checkout of c12b4c0)
-rebuilt the same layouts byte for byte and gave the same figures in every row. The top's late
+W1 did not run. Release runs R8 (`make signoff` with `--release` on a clean checkout of c12b4c0) and R9 (the
+same on 2e9f125, with the pool size writes of `+test=limits` at the edge of a grant and the tops'
+fault check) rebuilt the same layouts and gave the same figures in every row but the sign-off
+verdict and bench rows, which are R9's. The top's late
 change and metal revisions are the base top with the changed partition.
 
 | Target | Specification | Base revision (W1) | Late change (W1) | Metal fix (W1) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) | partition PASS (29), top PASS (30) |
+| Sign-off verdict | SIGNOFF PASS at every level | R9: partition PASS (29 checks), top PASS (31) | R9: partition PASS (30), top PASS (32) | R9: partition PASS (30), top PASS (32) |
 | Core clock | 800 MHz (1.25 ns), setup at SS, hold at FF | partition +92.2 / +7.5 ps; top +30.8 / +7.7 ps | partition +65.6 / +7.5 ps; top +30.8 / +7.7 ps | partition +92.2 / +7.4 ps; top +30.8 / +7.7 ps |
 | Admission loop in one cycle | base at least 40 ps for the late change | flat +94.3 ps over 3,176 decision-register pins | flat +79.6 ps over 3,296 pins | flat +94.0 ps over 3,176 pins |
 | Late change size | at most 300 cells added or moved a partition, top untouched | - | 207 added as sign-off counts them, 7 removed, 0 moved (R5, the same layout) | - |
@@ -126,10 +131,10 @@ change and metal revisions are the base top with the changed partition.
 | Static IR drop | 2% per rail, 1% each level | partition 0.49%, top 0.69% (VDD); split passed (1.180%) | partition 0.49%, top 0.69%; split passed (1.180%) | partition 0.49%, top 0.69%; split passed (1.180%) |
 | Clock | slew at most 60 ps at TT | partition port skew 36.4 ps, slew 32.4 ps; top port skew 19.7 ps, slew 28.3 ps | partition 35.8 ps, slew 35.1 ps | partition 36.4 ps, slew 32.4 ps |
 | Power | 2.0 mW a ledger macro, 1.0 mW the table | 56.6 mW a partition on the workload; 457.0 mW the top with its eight partitions | 56.6 mW a partition | 56.6 mW a partition |
-| Bench | mutants 85% and 70% caught, coverage 90% | partition 93.3% and 85.0% (the table-enable mutant survived, as in R7; V1 96.7%); top 96.7% and 90.0%; lines 99.4%, branches 98.3% at the top | partition 93.3% and 85.0%; top 100% and 90.0% | partition 93.3% and 85.0%; top 96.7% and 90.0% |
+| Bench | mutants 85% and 70% caught, coverage 90% | R9: partition 96.7% and 85.0% (the table-enable mutant caught; W1 and R7 93.3%); top 96.7% and 90.0%; lines 99.5%, branches 98.6% at the top; the top's planted fault caught by `+test=limits` | R9: partition 93.3% and 85.0%; top 100% and 90.0%; fault caught | R9: partition 93.3% and 85.0%; top 96.7% and 90.0%; fault caught |
 | Scan | full scan, chains by clock leaf | 34 chains flushed at the top (4,808 shifts), 4 in the partition (2,930); each spare flop on its leaf's chain | 31 new flops on their leaves' chains (2,962 shifts) | the base chains (2,930 shifts) |
 | DRC, LVS | no class beyond a stock block's | passed at both levels | passed in the partition | passed in the partition |
-| Open | nothing in `signoff/pending` | release run R8 passed; its lock check not applicable in the partition's and top's runs | release run R8 passed | M5/M6 wire of 7 of the fix's nets excepted |
+| Open | nothing in `signoff/pending` | release run R9 passed, with the lock check in every run | release run R9 passed | M5/M6 wire of 7 of the fix's nets excepted |
 
 ## Targets and results, 900 MHz
 
@@ -185,8 +190,8 @@ what W2 did not run (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade_900
   lowered low mark or chunk holds the least pool size at eight times it until its own partition
   borrows it down or the core is reset (design review RP-8). The grants in flight in the largest
   level change no verdict, so a mutant that drops them cannot be caught (RP-10).
-- The table enable's mutant is caught in the base partition in some runs and not in others (V1
-  and the 900 MHz partition in W2 and R8 caught it, R7 and W1 on the same RTL and bench did not: 96.7%
+- The table enable's mutant is caught in the base partition in some runs and not in others (V1,
+  R8, R9 and the 900 MHz partition in W2 caught it, R7 and W1 on the same RTL did not: 96.7%
   and 93.3%); why the same mutant's run ends differently was not traced. Both figures are above
   the 85% bar.
 - Verification: the `+test=underflow_clear` resets case fails on the unfixed RTL only through the
