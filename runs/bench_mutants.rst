@@ -105,8 +105,38 @@ checkout drew ``kale_top_w1_routed.png`` again byte for byte. Mutants caught: pa
 branches. The select's branch for a resize with a grant (``kale_pool_accountant.sv:68``), which
 the coverage check of the bench at 7dc4851 listed as not taken (``signoff run --only
 design,bench,coverage``, run for this record), is taken. Five branches stay untaken at the top,
-among them the saturation of the free space (line 78). The script built the hand-off views itself
-(595 s).
+among them the saturation of the free space (line 78), which the free space cannot reach while it
+stays within the pool size (specification, section Free space). The script built the hand-off
+views itself (595 s).
+
+Release run R10
+~~~~~~~~~~~~~~~
+
+R10 is ``GRADE=900 SIGNOFF_ARGS=--release make signoff`` on a new clean checkout of ff67c2d (2e9f125
+with this record's first part), with the lock beside the clone. It started at 23:51 beside R9,
+sharing its sign-off slots, and ended "signoff: no failures" at 01:58 (127 minutes). All six
+configurations of the 900 MHz grade gave SIGNOFF PASS with the release bars, with the lock, fault
+and record checks in every run that has them:
+
+.. code-block:: text
+
+   SIGNOFF PASS kale_partition_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_900_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_partition_900_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kale_top_900: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS kale_top_900_eco: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS kale_top_900_metal: 32 passed; not applicable: antenna, rebuilt
+   signoff: no failures
+
+Slack and the own checks' figures equal W2's: partition +100.2 / +7.7 ps, late change +30.3 / +8.6
+ps, metal +94.8 / +8.2 ps, each top +0.7 / +2.9 ps; flat loop +98.9 / +13.2 / +98.9 ps; flat
+ports +0.7 ps setup at ``charge_queue[7]`` and +7.8 ps hold; IR split 1.309%, 1.308% and 1.309%;
+SLVT 4.12% / 26.22% / 4.32%; scan flush 2,926 / 2,988 / 2,926 shifts in the partition and 4,804
+at the top; each level's floorplan equal to the 800 MHz one. ``make GRADE=900
+routed-picture-kale_top_900`` on R10's checkout drew ``kale_top_900_w2_routed.png`` again byte for
+byte. Mutants caught: partitions 96.7%, 93.3% and 93.3%, tops 96.7%, 100% and 96.7%; the top's
+coverage is 99.5% of lines and 98.6% of branches. The fault check caught the planted fault in
+each top (151 to 194 s). The script built the hand-off views itself (354 s).
 
 Unmapped partition pages
 ------------------------

@@ -843,6 +843,19 @@ without taps and fill.
      - 0
      - as W1
      - `Bench mutants`_
+   * - R10
+     - release run after the pool size writes at the edge of a grant and the tops' fault check,
+       900 MHz: the layouts of W2
+     - ff67c2d
+     - whole sign-off runs with ``--release`` in make signoff on a clean checkout (SIGNOFF PASS
+       in all six, with the lock check and the tops' fault check)
+     - +100.2, +30.3 (late change), +94.8 (metal), +0.7 (each top)
+     - 0
+     - +7.7, +8.6, +8.2, +2.9 (each top)
+     - 0
+     - 0
+     - as W2
+     - `Bench mutants`_
 
 Synthesis slack (P1, P2) is the synthesis timer's estimate before placement buffering, and P2's
 figure is dominated by the estimators' shared write value, which drives 48 registers unbuffered.

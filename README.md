@@ -33,7 +33,9 @@ release bars in all six configurations and "signoff: no failures"
 beside the clone). R9, the same on a clean checkout of 2e9f125, which adds pool size writes at the
 edge of a grant to `+test=limits` and a planted fault to each top's fault check, gave SIGNOFF PASS in
 all six 800 MHz configurations, with the lock check in each, and "signoff: no failures"
-(`runs/bench_mutants.rst`, section Release run R9). The 900 MHz grade has had no release run since release 1.2. Release 1.2 is commit 7f68537 (runs R5 and R6,
+(`runs/bench_mutants.rst`, section Release run R9). R10, the same at 900 MHz on a clean checkout
+of ff67c2d, gave SIGNOFF PASS in all six 900 MHz configurations and "signoff: no failures"
+(`runs/bench_mutants.rst`, section Release run R10). Release 1.2 is commit 7f68537 (runs R5 and R6,
 `runs/runs.rst`), release 1.1 commit 6bfee8f and release 1.0 commit 7d2eb6a.
 
 ## Repairs after release 1.2
@@ -140,13 +142,17 @@ change and metal revisions are the base top with the changed partition.
 
 Every figure is from W2 (sign-off with `--record` and the own checks on clone b1 at 5eea8ce),
 except those marked V2 or R6, runs on the same partition layouts before the pool size checks, for
-what W2 did not run (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade_900.rst`).
+what W2 did not run (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade_900.rst`). Release
+run R10 (`GRADE=900 make signoff` with `--release` on a clean checkout of ff67c2d, with the pool
+size writes of `+test=limits` at the edge of a grant and the tops' fault check) rebuilt the same
+layouts and gave the same figures in every row but the sign-off verdict and bench rows, which
+are R10's.
 
 ![Routed 900 MHz top, run W2](runs/kale_top_900_w2_routed.png)
 
 | Target | Specification | Base revision (W2) | Late change (W2) | Metal fix (W2) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29) | partition PASS (29), top PASS (30) | partition PASS (29), top PASS (30) |
+| Sign-off verdict | SIGNOFF PASS at every level | R10: partition PASS (29 checks), top PASS (31) | R10: partition PASS (30), top PASS (32) | R10: partition PASS (30), top PASS (32) |
 | Core clock | 900 MHz (1.111 ns) | partition +100.2 / +7.7 ps; top +0.7 / +2.9 ps | partition +30.3 / +8.6 ps (the loop); top +0.7 / +2.9 ps | partition +94.8 / +8.2 ps; top +0.7 / +2.9 ps |
 | Admission loop in one cycle | base margin covers the late change | flat +98.9 ps | flat +13.2 ps over 3,296 pins | flat +98.9 ps |
 | Late change size | at most 300 cells added or moved | - | 231 added as sign-off counts them, 8 removed, 0 moved (R6, the same layout) | - |
@@ -160,17 +166,12 @@ what W2 did not run (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade_900
 | Static IR drop | 1% each level, 2% in all | partition 0.54%, top 0.77%; split passed (1.309%) | partition 0.54%, top 0.77%; split passed (1.308%) | partition 0.54%, top 0.77%; split passed (1.309%) |
 | Clock | slew at most 60 ps at TT | partition port skew 39.8 ps, slew 31.8 ps; top port skew 21.4 ps, slew 31.8 ps | partition port skew 40.2 ps, slew 48.8 ps | partition port skew 39.8 ps, slew 31.8 ps |
 | Power | | 63.4 mW a partition; top 512.2 mW with its eight partitions | 63.4 mW a partition | 63.4 mW a partition |
-| Bench | mutants 85% and 70% caught, coverage 90% | partition 96.7% and 85.0%; top 96.7% and 90.0% | partition 93.3% and 85.0%; top 100% and 90.0% | partition 93.3% and 85.0%; top 96.7% and 90.0% |
+| Bench | mutants 85% and 70% caught, coverage 90% | R10: partition 96.7% and 85.0%; top 96.7% and 90.0%; lines 99.5%, branches 98.6% at the top; the top's planted fault caught by `+test=limits` | R10: partition 93.3% and 85.0%; top 100% and 90.0%; fault caught | R10: partition 93.3% and 85.0%; top 96.7% and 90.0%; fault caught |
 | Own checks | scan flush, reset check, cells, proof of the patch | scan flush (34 chains at the top, 4,804 shifts; 2,926 in the partition) and four-state reset check passed at both levels | proof of the patched layout, scan flush (2,988 shifts) and reset check passed | proof of the patched layout, scan flush and reset check passed |
-| Open | nothing in `signoff/pending` | no release run; thin: top +0.7 / +2.9 ps | thin: loop +13.2 ps flat, top +0.7 / +2.9 ps | thin: top +0.7 / +2.9 ps; M5/M6 wire of 4 of the fix's nets excepted |
+| Open | nothing in `signoff/pending` | release run R10 passed; thin: top +0.7 / +2.9 ps | thin: loop +13.2 ps flat, top +0.7 / +2.9 ps | thin: top +0.7 / +2.9 ps; M5/M6 wire of 4 of the fix's nets excepted |
 
 ## What is open
 
-- The 900 MHz grade has had no release run since release 1.2; W2 signed off each of its
-  configurations with `--record` on one clone. In R8, the 800 MHz release run, the lock check was
-  not applicable in the three partitions' runs and `kale_top`'s, since the clone had no
-  specification lock beside it when they started (`signoff lock` on that checkout passed, and the
-  two later tops passed the check).
 - The tops are thinner than before: the 800 MHz tops +30.8 / +7.7 ps (V1 +78.4 / +4.4 ps) with
   flat ports at +25.2 ps at `charge_tag[26]`, and the 900 MHz tops +0.7 / +2.9 ps (V2 +2.8 /
   +4.8 ps, late change +2.8 / +4.3 ps), flat ports +0.7 ps at `charge_queue[7]`. The 900 MHz top's admission registers of
