@@ -99,7 +99,8 @@ Slack and the own checks' figures equal W1's and R8's (partition +92.2 / +7.5 ps
 +65.6 / +7.5 ps, metal +92.2 / +7.4 ps, each top +30.8 / +7.7 ps; flat loop +94.3 / +79.6 / +94.0
 ps; flat ports +25.2 ps setup at ``charge_tag[26]`` and +8.5 ps hold; IR split 1.180% in each
 revision), the record check passed in every run, and ``make routed-picture-kale_top`` on R9's
-checkout drew ``kale_top_w1_routed.png`` again byte for byte. Mutants caught: partition 96.7%
+checkout drew ``kale_top_w1_routed.png`` again byte for byte. W1's DEFs were no longer on the
+machine, so R9's were not compared with them. Mutants caught: partition 96.7%
 (the table-enable mutant caught), late change and metal partitions 93.3%, tops 96.7%, 100% and
 96.7%, control mutants 85.0% and 90.0%. The top's coverage is 99.5% of lines and 98.6% of
 branches. The select's branch for a resize with a grant (``kale_pool_accountant.sv:68``), which
@@ -134,7 +135,8 @@ ports +0.7 ps setup at ``charge_queue[7]`` and +7.8 ps hold; IR split 1.309%, 1.
 SLVT 4.12% / 26.22% / 4.32%; scan flush 2,926 / 2,988 / 2,926 shifts in the partition and 4,804
 at the top; each level's floorplan equal to the 800 MHz one. ``make GRADE=900
 routed-picture-kale_top_900`` on R10's checkout drew ``kale_top_900_w2_routed.png`` again byte for
-byte. Mutants caught: partitions 96.7%, 93.3% and 93.3%, tops 96.7%, 100% and 96.7%; the top's
+byte; its DEFs were not compared with W2's, which were no longer on the machine. Mutants caught:
+partitions 96.7%, 93.3% and 93.3%, tops 96.7%, 100% and 96.7%; the top's
 coverage is 99.5% of lines and 98.6% of branches. The fault check caught the planted fault in
 each top (151 to 194 s). The script built the hand-off views itself (354 s).
 

@@ -111,8 +111,9 @@ figure is from W1 (sign-off with `--record` and the own checks on clone b1 at 5e
 those marked V1 or R5, runs on the same partition layouts before the pool size checks, for what
 W1 did not run. Release runs R8 (`make signoff` with `--release` on a clean checkout of c12b4c0) and R9 (the
 same on 2e9f125, with the pool size writes of `+test=limits` at the edge of a grant and the tops'
-fault check) rebuilt the same layouts and gave the same figures in every row but the sign-off
-verdict and bench rows, which are R9's. The top's late
+fault check) gave the same figures in every row but the sign-off verdict and bench rows, which
+are R9's. R8's DEFs equal W1's byte for byte; R9's routed top picture equals W1's byte for byte,
+and its DEFs were not compared with W1's. The top's late
 change and metal revisions are the base top with the changed partition.
 
 | Target | Specification | Base revision (W1) | Late change (W1) | Metal fix (W1) |
@@ -144,9 +145,9 @@ Every figure is from W2 (sign-off with `--record` and the own checks on clone b1
 except those marked V2 or R6, runs on the same partition layouts before the pool size checks, for
 what W2 did not run (`runs/refill_stop.rst`, `runs/repairs.rst`, `runs/grade_900.rst`). Release
 run R10 (`GRADE=900 make signoff` with `--release` on a clean checkout of ff67c2d, with the pool
-size writes of `+test=limits` at the edge of a grant and the tops' fault check) rebuilt the same
-layouts and gave the same figures in every row but the sign-off verdict and bench rows, which
-are R10's.
+size writes of `+test=limits` at the edge of a grant and the tops' fault check) gave the same
+figures in every row but the sign-off verdict and bench rows, which are R10's. Its routed top
+picture equals W2's byte for byte; its DEFs were not compared with W2's.
 
 ![Routed 900 MHz top, run W2](runs/kale_top_900_w2_routed.png)
 
