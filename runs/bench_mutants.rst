@@ -100,7 +100,24 @@ Slack and the own checks' figures equal W1's and R8's (partition +92.2 / +7.5 ps
 ps; flat ports +25.2 ps setup at ``charge_tag[26]`` and +8.5 ps hold; IR split 1.180% in each
 revision), the record check passed in every run, and ``make routed-picture-kale_top`` on R9's
 checkout drew ``kale_top_w1_routed.png`` again byte for byte. W1's DEFs were no longer on the
-machine, so R9's were not compared with them. Mutants caught: partition 96.7%
+machine, so R9's were not compared with them.
+
+.. image:: kale_top_w1_routed.png
+   :alt: Routed 800 MHz top, drawn again byte for byte from R9's layout
+
+Lines of ``kale_top``'s report in R9:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 171 s
+   PASS  mutants      2 of 2 items passed, 1082 s
+           note: survivor 28 (all): rtl/kale_admission_loop.sv:331: u_partition_5.u_charge.charge_decided_entry[48] stuck at 0
+   PASS  faults       1 of 1 items passed, 178 s
+           note: the project is over 3 GB, so its copies lack 144 built files of over 1 MB; a fault's needs = [paths] adds some
+   PASS  record       21 of 21 items passed, 0 s
+
+The planted copy needs only the sources and the bench, so the built files that it lacks do not
+touch the fault check. Mutants caught: partition 96.7%
 (the table-enable mutant caught), late change and metal partitions 93.3%, tops 96.7%, 100% and
 96.7%, control mutants 85.0% and 90.0%. The top's coverage is 99.5% of lines and 98.6% of
 branches. The select's branch for a resize with a grant (``kale_pool_accountant.sv:68``), which
@@ -139,6 +156,18 @@ byte; its DEFs were not compared with W2's, which were no longer on the machine.
 partitions 96.7%, 93.3% and 93.3%, tops 96.7%, 100% and 96.7%; the top's
 coverage is 99.5% of lines and 98.6% of branches. The fault check caught the planted fault in
 each top (151 to 194 s). The script built the hand-off views itself (354 s).
+
+.. image:: kale_top_900_w2_routed.png
+   :alt: Routed 900 MHz top, drawn again byte for byte from R10's layout
+
+Lines of ``kale_top_900``'s report in R10:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 440 s
+   PASS  faults       1 of 1 items passed, 151 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... setup_slack_ns=0.000729 hold_slack_ns=0.002906 timed_endpoints=16503 ... excepted_endpoints=2855
 
 Unmapped partition pages
 ------------------------
